@@ -1,0 +1,534 @@
+.. ============================================================================
+.. specification.rst  Pibgorn-D2D design specification
+.. ============================================================================
+
+=================================
+Pibgorn-D2D Design Specification
+=================================
+
+1 Design
+========
+
+Pibgorn-D2D is a die-to-die link controller for a compute chiplet, built in
+ASAP7 for a 1.0 GHz core clock. It moves one 2,048-bit beat per cycle in each
+direction between the on-die fabric and eight PHY lanes. Each lane carries one
+256-bit flit per cycle over four groups of five single-ended wires, so the
+block carries 2.048 Tb/s each way. Flits are protected by CRC-16 and recovered
+by go-back-N retry over a 64-flit window.
+
+The block has two levels. The top, ``pibgorn_d2d``, holds one retiming stage
+per direction at the fabric edge, the link state machine, training-pattern
+generation and checking, and the configuration decoder. It instantiates the
+hardened partition ``d2d_module`` eight times as ``u_module0`` to
+``u_module7``. Module K serves PHY K and carries bits 256K+255 to 256K of both
+fabric buses, called lane K.
+
+The memory release withdraws fakeram7_64x256. Each module's replay buffer is
+four fakeram7_128x64 width slices, 32 macros in the block, with the 64-flit
+window and the replay latency of the withdrawn macro. No level instantiates
+fakeram7_64x256, and the platform set-up script removes it from the kit's
+lists at build time.
+
+Table 1 gives the planned sizes.
+
+========================  ======  ==============  =============  ===================
+Level                     Copies  Cells, planned  Cells, limit   Macros
+========================  ======  ==============  =============  ===================
+d2d_module                8       24,000 each     48,000         4 fakeram7_128x64
+pibgorn_d2d, own logic    1       14,000          28,000         none
+========================  ======  ==============  =============  ===================
+
+1.1 Deskew depth
+----------------
+
+``DESKEW_DEPTH`` (D) is the number of 64-bit entries in each group's deskew
+FIFO. It is a parameter of ``d2d_module`` with the default set in the RTL. It
+is chosen after the first synthesis among the working depths up to 6, nearest
+24,000 cells per module. Section 4.3 derives the synchronization margin, the
+smallest working depth and the skew range.
+
+2 Clocks, Resets and Modes
+==========================
+
+Table 2 lists the clocks. Clock names equal their top-level source ports.
+
+==========================  ===========  ==========  ===========  ===========================================
+Clock                       Module pin   func        shift        Registers
+==========================  ===========  ==========  ===========  ===========================================
+core_clk                    core_clk     1.000 ns    10.0 ns      everything but the receive front end
+phy0_rx_clk to phy7_rx_clk  phy_rx_clk   1.000 ns    10.0 ns      receive input register, FIFO storage, write pointer, receive reset synchronizer
+==========================  ===========  ==========  ===========  ===========================================
+
+A receive clock is forwarded by the partner's PHY. It has the core clock's
+frequency, since both dies take their clocks from one package reference, but
+its phase is arbitrary and wanders slowly after training. The largest phase
+wander after training is 2 UI (0.125 cycle) either way. The receive clock is
+asynchronous to core_clk for timing. The deskew FIFO is the only data
+crossing. Its write pointer crosses as a Johnson count, which changes one bit
+per step, through a two-stage synchronizer, and the core side reads only
+entries that the synchronized pointer shows written. The receive-domain reset
+state crosses through its own two-stage synchronizer. These crossings are
+bounded by set_max_delay of one period with set_false_path -hold. No other
+timing exception is used in func mode.
+
+2.1 Resets
+----------
+
+Table 3 states what each reset does. No port accepts a transfer while the
+logic behind it is in reset.
+
+===============  ===================================================================================================================
+Reset            Effect
+===============  ===================================================================================================================
+core_rst_n       Asserted asynchronously, released through a two-stage synchronizer at the top. Every core-domain register of the
+                 top takes its reset value, and each module gets the registered, active-high synchronous reset ``core_rst``, one
+                 cycle after the top. The link goes to disabled and every setting to its default. fab_in_ready and fab_out_valid are
+                 low from the first core edge after core_rst_n falls until reset ends. fab_in_ready rises at the third core edge
+                 after core_rst_n rises, and a beat offered in that cycle is taken. The receive domains are not reset.
+phyK_rx_rst_n    Resets the receive domain of module K alone, through a reset synchronizer inside the module (asynchronous
+                 assertion, release on the second phy_rx_clk edge). The write pointer returns to zero and no FIFO entry is written
+                 while it is asserted. The state crosses to the core side as sts_rx_reset. If the link is active it leaves active
+                 for error (cause receive reset). The core side restarts the FIFO read pointers itself on the fourth core edge
+                 after sts_rx_reset falls. The other modules and the top are untouched.
+===============  ===================================================================================================================
+
+Functional flip-flops use a synchronous reset or none, because ASAP7 scan
+flip-flops have no asynchronous reset. Only the reset synchronizers use an
+asynchronous reset, and they are kept out of the scan chains. In test_mode the
+synchronizers pass their reset input straight through, so scan controls every
+reset.
+
+2.2 Modes
+---------
+
+In func every clock runs at 1.0 GHz, with scan_en and test_mode low. In shift,
+scan_en and test_mode are high and every clock runs at 100 MHz from its own
+port. Capture is timed by the func constraints.
+
+3 Flit and Link Protocol
+========================
+
+3.1 Flit format
+---------------
+
+Table 4 gives the flit fields. The fabric fills type and payload, and the
+transmit flit stage fills the rest.
+
+==========  ==========  =========================================================================
+Bits        Field       Meaning
+==========  ==========  =========================================================================
+255:240     crc         CRC-16, polynomial 0x1021, initial value 0xFFFF, no reflection and no
+                        final XOR, over bits 239 down to 0, bit 239 first
+239:232     seq         sequence number of a data flit, zero in an idle flit
+231:224     ack         last sequence number received in order
+223:220     type        0 idle, 1 data, 2 config (fab_in lane 0 only), 15 training word
+219         nak         retry request from ack + 1
+218         busy        the sender's output buffer is full
+217:216     reserved    zero
+215:0       payload     fabric data; zero in an idle flit
+==========  ==========  =========================================================================
+
+Only data flits take a sequence number and are stored in the replay buffer.
+Idle flits carry ack, nak and busy. A lane of fab_in whose type is not data
+(or config in lane 0) is an empty lane and is not sent.
+
+3.2 Training word
+-----------------
+
+A training word is a raw 256-bit pattern from the top's generator. It bypasses
+sequence fill, CRC and the replay buffer in both directions. Each group G
+carries the 64-bit word of Table 5, with bit numbers local to the group
+(flit bit 64G + b). The layout puts type 15 and reserved 2'b11 where a flit
+has its type and reserved fields, so no flit is ever taken for a training
+word.
+
+=======  ======================================================
+Bits     Value
+=======  ======================================================
+63:56    signature 8'hA7
+55:54    group identity G
+53       ready marker
+52       marker acknowledge
+51:48    zero
+47:32    word count, one more in each word
+31:28    4'hF
+27:26    zero
+25:24    2'b11
+23:16    8'h5A
+15:0     inverted word count
+=======  ======================================================
+
+A received word is a training word when every group has the signature in
+bits 63:56 and 8'hF3 in bits 31:24. The receiver recognizes it whatever its
+CRC field holds.
+
+3.3 Go-back-N retry
+-------------------
+
+Each lane runs its own protocol with a window of 64 flits. Sequence numbers
+are 8 bits and wrap.
+
+Receiver rules:
+
+* A data flit is accepted only with a good CRC, the expected sequence number
+  and a free slot in the module's two-flit output buffer. Only an accepted
+  flit advances the expected number and the ack. An accepted flit is never
+  dropped later.
+* Every flit with a good CRC, idle or data, delivers its ack, nak and busy
+  fields to the transmitter of the same module.
+* A flit with a bad CRC, or a data flit whose number is ahead of the expected
+  one, is dropped, and the receiver sends one nak for the gap. It sends no
+  further nak until the expected flit is accepted, because the sender's replay
+  timer covers a lost nak. No nak is sent before the first flit with a good
+  CRC after activation.
+* A duplicate, with a number behind the expected one (up to 128 behind), is
+  dropped without a nak and acknowledged again by the ack field.
+* A flit dropped because the output buffer is full sets busy instead of a
+  nak. Busy stays set in every transmitted flit while the buffer is full. When
+  the buffer has a free slot again, busy clears and one nak is sent for the
+  expected number, whatever the gap state.
+* The nak and busy that the receiver owes are placed in the next flit that
+  the transmitter sends, idle or data, and the nak in that flit only.
+
+Transmitter rules:
+
+* A new data flit takes the next sequence number, starting at 0, and is
+  written to the replay buffer at address seq[6:0].
+* New flits stop while a replay runs, while 64 flits are unacknowledged and
+  while busy is seen. Idle flits are sent when nothing else is.
+* An ack that lies within the outstanding window releases every flit up to
+  it. Other ack values are ignored.
+* A received nak starts a replay from its ack + 1 to the newest flit written,
+  or restarts a replay in progress from that point. New flits resume after
+  the replay.
+* The replay timer counts cycles while flits are outstanding and busy is not
+  seen. It restarts when the window advances or a replay starts, and when it
+  reaches ctl_replay_timeout it starts a replay from the oldest unacknowledged
+  flit.
+* Busy, seen as set in the last flit received with a good CRC, stops new
+  flits and replays (a replay in progress is abandoned) and holds the replay
+  timer. The nak that follows busy restarts the flow, and the timer covers its
+  loss.
+* The retry counter counts consecutive replays that bring no window advance.
+  A replay started by the nak that follows busy is not counted. When the count
+  exceeds ctl_retry_limit the module reports sts_retry_limit.
+
+3.4 Requests that meet
+----------------------
+
+The following outcomes are fixed. Each has a directed case in the testbench
+or a property in the Murphi models.
+
+* An ack and a nak in one flit: the ack is applied first, then the replay
+  starts from ack + 1.
+* A nak during a replay restarts the replay from the nak's ack + 1.
+* A replay request in the cycle of a replay-buffer write: the write completes
+  first and the replay read follows one cycle later.
+* A full window with a nak: the replay runs, and new flits stay stopped until
+  the window has room and the replay has ended.
+* Duplicates after a replay are dropped and acknowledged again, with no nak.
+* Busy during a replay abandons the replay. The nak after busy restarts it.
+* A lost nak is covered by the replay timer.
+
+3.5 Activation handshake
+------------------------
+
+An end commanded active keeps sending training words. Once all 32 of its
+groups are locked it sets the ready marker. It sets the marker acknowledge
+once it has received the partner's ready marker on every lane. It enters
+active when it has received, on every lane, a training word with both the
+ready marker and the marker acknowledge, or when any lane receives a flit
+with a good CRC. It then switches every lane to flits, starts its replay
+timer and raises lnk_up. Both sequence numbers start at zero, and the ack
+starts at 255.
+
+After entering active, a lane ignores training words until it has received
+its first flit with a good CRC, because training words that were in flight
+when the partner switched still arrive for a round trip. After that, a
+training word on any lane means that the partner is retraining. The link then
+leaves active for train, keeps the activation request, and runs the handshake
+again without a new command.
+
+If the last marker word is corrupted, the partner's good flits still bring
+the waiting end into active, so the handshake cannot hang.
+
+4 Module Units and Pipeline
+===========================
+
+4.1 Units
+---------
+
+Each module has five units.
+
+* Transmit flit stage (``tx_flit``): the input buffer, sequence fill, replay
+  buffer write, transmit mux, ack, nak and busy fill, and CRC-16.
+* Encoder (``tx_encoder``): maps 64 nibbles per cycle to codewords of five
+  wires with a 2-bit level each, 640 bits to the PHY.
+* Receive front end (``rx_frontend``): the 256-bit input register on
+  phy_rx_clk and one deskew FIFO of D 64-bit words per group.
+* Rotator, decode and check (``rx_align``): a 16-position UI rotator per
+  group, the group map, symbol decode, training-word detection, CRC and
+  sequence check, and the two-flit output buffer.
+* Replay controller (``replay_ctl``): window pointers, ack and nak handling,
+  the replay timer and retry counter, replay read sequencing, the transmit
+  mux select, and the replay buffer wrapper.
+
+4.2 Line code
+-------------
+
+Each group sends one nibble per UI on five wires. Each wire carries one of
+four levels, coded in 2 bits as sign and magnitude: 2'b00 is +1, 2'b01 is +2,
+2'b10 is -1 and 2'b11 is -2. Every codeword sums to zero. The receiver's
+comparator network gives four bits per UI, where w0 to w4 are the wire
+levels:
+
+* c0 = (w0 > w1)
+* c1 = (w0 + w1 > w2 + w3)
+* c2 = (w0 + w1 > w2 + w4)
+* c3 = (w0 + w1 > w3 + w4)
+
+Table 6 gives the code table. No comparator sees equal inputs for any
+codeword, every codeword has energy 8, and the 16 comparator outputs are
+distinct.
+
+======  ==================  =====================  ============
+Nibble  Levels w0 to w4     Codes w4 to w0         c3 to c0
+======  ==================  =====================  ============
+0       -2 -1 +1 +1 +1      00 00 00 10 11         0000
+1       -1 -2 +1 +1 +1      00 00 00 11 10         0001
+2       -1 +1 -2 +1 +1      00 00 11 00 10         0110
+3       -1 +1 -1 -1 +2      01 10 10 00 10         0010
+4       -1 +1 -1 +2 -1      10 01 10 00 10         0100
+5       -1 +1 +1 -2 +1      00 11 00 00 10         1010
+6       -1 +1 +1 +1 -2      11 00 00 00 10         1100
+7       -1 +1 +2 -1 -1      10 10 01 00 10         1000
+8       -1 +2 -1 -1 +1      00 10 10 01 10         1110
+9       +1 -1 -2 +1 +1      00 00 11 10 00         0111
+10      +1 -1 -1 -1 +2      01 10 10 10 00         0011
+11      +1 -1 -1 +2 -1      10 01 10 10 00         0101
+12      +1 -1 +1 -2 +1      00 11 00 10 00         1011
+13      +1 -1 +1 +1 -2      11 00 00 10 00         1101
+14      +1 -1 +2 -1 -1      10 10 01 10 00         1001
+15      +2 -1 -1 -1 +1      00 10 10 10 01         1111
+======  ==================  =====================  ============
+
+Nibble j of group G is flit bits 64G+4j+3 to 64G+4j, and it is sent in UI j
+of the flit's cycle, UI 0 first. On phy_tx_data, group G occupies bits
+160G+159 to 160G, UI u bits 160G+10u+9 to 160G+10u, and wire w of that UI
+bits 160G+10u+2w+1 to 160G+10u+2w. On phy_rx_data, comparator bit i of UI u
+of group G is bit 64G+4u+i. A receive word is the 16 UI of one group in one
+phy_rx_clk cycle.
+
+4.3 Deskew FIFO
+---------------
+
+The input register captures phy_rx_data at every phy_rx_clk edge. Word n,
+captured at receive edge n, is written to entry n mod D of each group's FIFO
+at receive edge n+1, through a clock gate per entry, and the write pointer
+advances at the same edge. The core side synchronizes the pointer in two
+stages. Each group has its own read pointer, which advances once per core
+cycle, and a FIFO read register that captures the entry the read pointer
+selects at every core edge.
+
+A FIFO start sets each group's read pointer from the synchronized write
+pointer and the group's read offset o (ctl_offset). If word v is the newest
+word that the synchronized pointer shows at the start edge, the read pointer
+takes the value v + 1 - o, so the FIFO read register captures word v + 1 - o
+at the next edge. Let c_n be the first core edge at least 60 ps after receive
+edge n+1. Word n is then captured by the FIFO read register at core edge
+c_n + 2 + o, and this relation holds from the start on while the phase stays
+within the wander. A start happens on the fourth core edge after sts_rx_reset
+falls and whenever the top pulses ctl_fifo_start, which it does after every
+write to that module's datapath settings.
+
+The read age of a word is the time from its write to its read. From the
+relation above it lies between 2 cycles plus 60 ps and 3 cycles plus the
+synchronizer's resolution time, plus o. The synchronization margin is
+therefore m = 3 entries. Phase wander moves the age by up to 0.125 cycle
+either way. The word is overwritten D cycles after its write, and the read
+register needs its setup time before that, so a working read needs
+3 + o + 0.125 + setup < D. This gives:
+
+* The smallest working depth is 4, with one offset (o = 0) and no word skew.
+  Depths 2 and 3 carry no data.
+* At depth D the offsets 0 to D - 4 work, so group offsets can differ by up
+  to D - 4 words, and the skew range between groups is
+  (D - m - 1) x 16 + 15 = (D - 3) x 16 - 1 UI. Depth 4 gives 15 UI, 5 gives
+  31 UI and 6 gives 47 UI. The plan's expression (D - m) x 16 UI plus 15 UI
+  counts the rotator's 15 UI twice.
+
+A slip is reported on sts_slip when the distance from the read pointer to the
+synchronized write pointer shows a read age outside the working range, that
+is when the distance d = v - rp, taken modulo 2D, lies outside -2 to D - 5.
+A configured offset one word beyond the working range (o = D - 3) gives a
+distance of D - 4 and is reported. The synchronizer can show the pointer one
+step late but never early, which is why the range reaches to -2.
+
+4.4 Rotator and group map
+-------------------------
+
+For physical group g, the rotator takes the current read word (cur) and the
+previous one (prev) and outputs ({cur, prev} >> 4 x (16 - r))[63:0], where r
+is ctl_rotate for g, the number of leading UIs of the flit that lie in the
+previous word. r = 0 takes cur whole. Logical group G of the flit then takes
+physical group ctl_map[2G+1:2G]. A flit's FIFO read is the read of its last
+word.
+
+4.5 Pipeline
+------------
+
+Table 7 gives the stages. Edge 0 is the event named first in each row, and
+each later edge is one core cycle.
+
+=========  ====================================================================================  =======  =====
+Path       Edges                                                                                 Stages   Limit
+=========  ====================================================================================  =======  =====
+Transmit   0 beat taken at fab_in, 1 top ingress register, 2 module input buffer, 3 sequence      5        6
+           fill and replay write, 4 transmit mux, ack fill and CRC, 5 encoder and PHY output
+           register
+Replay     0 retry request registered, 1 macro read, 2 read data registered, 3 transmit mux,     4, or 5  6
+           ack fill and CRC, 4 encoder and PHY output register                                   behind
+                                                                                                 a write
+Receive    0 FIFO read register, 1 rotator and group map, 2 decode, 3 CRC, sequence check and    5        7
+           training detection, 4 module output buffer, 5 top egress register
+=========  ====================================================================================  =======  =====
+
+The retry request of a received nak is registered at receive edge 4, the same
+edge at which an accepted flit enters the output buffer. A timer replay's
+request is registered at the edge where the timer expires.
+
+The testbench measures each latency from ports:
+
+* fabric_to_phy_cycles: from the core edge at which fab_in_valid and
+  fab_in_ready are both high to the core edge after which phy_tx_data carries
+  the flit.
+* fifo_to_fabric_cycles: from the FIFO read edge of the flit's last word,
+  c_n + 2 + o with n the receive word that carries the last UI of the flit,
+  to the core edge after which fab_out_valid and fab_out_data carry it.
+* replay_cycles: from the retry request edge, four core edges after the FIFO
+  read edge of the flit that carries the nak, to the core edge after which
+  phy_tx_data carries the first replayed flit.
+
+The bench drives each receive clock at least 100 ps away from the core
+edges in the runs that measure latency, so c_n is certain.
+
+4.6 Replay buffer
+-----------------
+
+The replay buffer wrapper holds four fakeram7_128x64. Slice G holds flit bits
+64G+63 to 64G, the nibbles of group G, with the CRC field computed before the
+ack, nak and busy fill. The address is seq[6:0]. The macro is single-port, so
+a write and a replay read never share a cycle. A flit already in the write
+stage when a retry request arrives is written first, and the replay read
+follows one cycle later. The macro's read data is registered before use,
+which leaves a full cycle after its 240 ps derated clock-to-output.
+
+4.7 Flow control and window
+---------------------------
+
+The input buffer holds IN_DEPTH = 5 flits. tx_flit_ready is registered and
+falls while fewer than four entries are free, which covers the four beats in
+flight between the module's ready register, the top's fab_in_ready register,
+the fabric and the ingress register. The output buffer holds two flits.
+
+The round trip from a flit's sequence fill to its ack taking effect at the
+sender, with a PHY and channel latency of 5 cycles each way and the largest
+depth D = 6, is 2 (transmit) + 5 (channel) + 1 (input register) + 5 (FIFO age
+with o = 2) + 4 (receive to ack register) + 2 (ack fill and PHY register)
++ 5 (channel) + 1 + 5 + 4 = 34 cycles. A 64-flit window therefore never
+stops a lane at full rate, and leaves 30 cycles for longer channels.
+
+5 Top
+=====
+
+5.1 Ingress
+-----------
+
+The ingress stage is one register per lane with a mux that selects the lane's
+training generator while the link trains or is in error, zeros while it is
+disabled, and fab_in otherwise. fab_in_ready is registered and low during
+reset. While the link is active it is the AND of the eight registered
+tx_flit_ready outputs. Outside the active state the top holds fab_in_ready
+high by itself, takes config flits and discards data beats, counting each in
+lnk_discards. A config flit in lane 0 is consumed by the decoder, module 0
+gets an empty lane in its place, and lanes 1 to 7 of that beat go to their
+modules. fab_in_valid loads the ingress registers through clock-gate enables,
+one gate per 64 bits.
+
+5.2 Egress
+----------
+
+The egress stage is a two-entry skid buffer across all 2,048 bits with a
+registered ready, rx_flit_accept, to every module. Each module pops the head
+of its output buffer in every cycle in which rx_flit_accept is high, so all
+lanes move together. fab_out_valid is set when any lane has a data flit.
+Lanes with no flit carry zeros (an idle flit), and fab_out_valid and
+fab_out_data hold while fab_out_ready is low. A delivered lane carries the
+flit as received. fab_out_ready loads the egress registers through
+clock-gate enables, one gate per 64 bits.
+
+5.3 Link state machine
+----------------------
+
+The link has the states disabled, train, active and error. Commands from the
+configuration decoder move it between disabled, train and active. Active is
+entered only through the handshake of section 3.5. The link leaves active for
+error on a FIFO slip, a receive reset, the retry limit, a lane with no good
+flit for ctl flit-timeout cycles, or a lane that sees busy continuously for
+the busy-timeout, and for train when the partner retrains. Only a command
+leaves error. Leaving active flushes every lane's input buffer, window and
+replay state. Flits already accepted into the output buffers are delivered
+to fab_out before any training word takes the receive port.
+
+5.4 Training
+------------
+
+Generation and checking are replicated per lane. The generator's word count
+runs while the link is not active. A group's word is good when it has the
+layout of Table 5 with its own group identity, its inverted count matches,
+its count equals the count carried by at least three of the lane's four
+groups, and that count is one more than the previous word's. A group locks
+after lock_words consecutive good words and unlocks on a bad one. The ready
+marker and marker acknowledge of a lane are taken only from words whose four
+groups are good.
+
+6 Test
+======
+
+Every functional flip-flop is a scan flip-flop. Each chain has one clock, so
+no lockup latch is needed. A module has four core_clk chains and two
+phy_rx_clk chains on scan_in[5:0] and scan_out[5:0]. The top has eight
+core_clk chains of its own. Chains are stitched by location after the first
+global placement, and no chain ends on a synchronizer's first stage. Clock
+gates are ICGx1 cells behind a wrapper, with their test enable on test_mode.
+They gate the pipeline registers by valid, each FIFO entry by its write
+enable, the replay read register, the settings and the training logic.
+
+7 Floorplan
+===========
+
+The module core is sized from the first synthesis as (standard-cell area
+after placement + macro area) / 0.52, with h = 1.6 w - 4 so that the top is
+5:1. The PHY pins fill the south edge in group order, group 0 at the west,
+alternating between M3 on every fifth track (0.180 um) and M5 on every third
+track (0.144 um). The lane's fabric-side pins sit on the north edge in bit
+order. The receive front end and the encoder sit along the south edge,
+rx_align and tx_flit in the middle, and the input buffer and output buffer
+along the north edge. The macros stand two at the west edge (slices 0 and 1)
+and two at the east edge (slices 2 and 3), flush with the core edge at
+mid-height, pins facing the centre. Modules route signals on M1 to M6 and
+carry their supply pins on M6.
+
+The top is a 5:1 rectangle. The modules sit in a row 4 um above the south
+edge, with 6 um channels between them, 4 um at the west and east edges and a
+10 um strip along the north edge, so that for a module of w x h the die is
+(8w + 50) x (h + 14) um. Each lane's ingress, egress, training and status
+logic is placed in the north strip above its module, and the link state
+machine and configuration decoder at the centre. The top routes signals on
+M1 to M7 and uses M8 and M9 for power only.
+
+Power is fed from VDD and VSS bump pads, 16 um wide on the M9 straps, on a
+50 um grid per rail. The chiplet's bump map is not given, so this is an
+assumption of the integration notes, used as the sign-off feed points. The
+3% static IR limit is shared as 2.5% for the top grid and 0.5% inside a
+module. For IR analysis each macro is counted at 2.5 mW.
