@@ -467,6 +467,12 @@ fab_out_data hold while fab_out_ready is low. A delivered lane carries the
 flit as received. fab_out_ready loads the egress registers through
 clock-gate enables, one gate per 64 bits.
 
+The eight lanes are independent ordered streams. Each lane delivers its own
+flits in order, once, but a beat at fab_out can hold flits that entered
+fab_in in different beats, because a retry or a different receive phase
+delays one lane against the others. A fabric that needs whole beats must
+number them in its payload and regroup them itself.
+
 5.3 Link state machine
 ----------------------
 
