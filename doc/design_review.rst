@@ -1,0 +1,162 @@
+.. ============================================================================
+.. design_review.rst  Review findings on the plan and their coverage
+.. ============================================================================
+
+=======================
+Pibgorn-D2D Plan Review
+=======================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, each working concrete cases through one class of
+failure. A second reading of the plan added the cases S1 to S5. Table 1 keeps
+each finding with its failing case, its severity, the fix taken into the
+specification and the test or run that covers it. The state column says
+what that test or run showed on the design as it stands.
+
+.. list-table:: Table 1. Findings, fixes and coverage
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - fab_out_ready low for two cycles at full rate. With the accept
+       registered twice and one skid entry, acknowledged flits found no room
+       and were lost.
+     - serious
+     - Acceptance is decided inside the module against a free slot of its
+       two-flit output buffer. The top egress is a two-entry skid buffer with
+       a registered ready, and every lane pops together.
+     - bench run ``stall``
+     - open
+   * - R2
+     - fab_out_ready low for a few hundred cycles. Every refused flit drew a
+       nak and the retry limit put the link in error.
+     - serious
+     - A flit dropped for a full output buffer sets busy. The sender stops
+       and holds its timer while it sees busy, busy drops never count toward
+       the retry limit, and one nak restarts the flow.
+     - bench run ``stall`` (long stall part)
+     - open
+   * - R3
+     - Flit n corrupted, then n+1 sent. Two naks came back and the duplicates
+       were naked again, which replayed everything in a loop.
+     - serious
+     - One nak per gap, none again until the expected flit arrives.
+       Duplicates are dropped without a nak and acknowledged again.
+     - Murphi message model, bench run ``retry`` (one replay per error)
+     - open
+   * - R4
+     - The partner stops acknowledging. Every window fills, fab_in_ready stays
+       low and the config beat that would leave error is never taken.
+     - serious
+     - Outside active the top holds fab_in_ready high, takes config and
+       discards data beats with a count. Leaving active flushes every lane's
+       transmit state.
+     - bench run ``silent``
+     - open
+   * - R5
+     - One die commanded active long before the other sends flits into the
+       other's training checker, reaches the retry limit and breaks lock.
+     - serious
+     - Activation handshake with ready marker and marker acknowledge. An
+       active receiver that sees training words leaves active.
+     - bench run ``handshake``, Murphi message model
+     - open
+   * - R6
+     - Depths 2 and 3 carry no data and depth 4 leaves no word skew, because
+       the pointer synchronizer delays what the core side can read.
+     - serious
+     - The specification derives m = 3 and the smallest working depth 4, and
+       the skew range (D - 3) x 16 - 1 UI. The depth is chosen among the
+       working depths.
+     - bench run ``skew`` (both ends, worst phase, one word beyond)
+     - open
+   * - R7
+     - Bumps fed as single points read 3.0 to 3.4% of drop at the top, over
+       the share and the total.
+     - serious
+     - 16 um bump pads on the M9 straps as feed points, extra straps over
+       the macro columns, 2.5% top and 0.5% module.
+     - signoff ir at both levels
+     - not run
+   * - R8
+     - 900 PHY pins at 0.18 um on one layer are off the M5 track grid and do
+       not fit the module edge.
+     - moderate
+     - M3 pins on every fifth track (0.180 um) and M5 pins on every third
+       (0.144 um), the same at the top.
+     - floorplan check, signoff routing of the module
+     - open
+   * - R9
+     - A config beat was consumed whole, so data in lanes 1 to 7 of that beat
+       was never sent.
+     - moderate
+     - Only the lane 0 config flit is consumed. Module 0 gets an empty lane,
+       lanes 1 to 7 go to their modules.
+     - bench run ``config``
+     - open
+   * - R10
+     - fab_out_ready must reach 4,096 egress loads, which does not close from
+       a pin at one end of the edge.
+     - moderate
+     - fab_in_valid and fab_out_ready sit at the centre of the north edge and
+       drive clock-gate enables, one gate per 64 bits.
+     - placed timing of the top at SS
+     - not run
+   * - S1
+     - A partner that last sent busy and then fails, or whose fabric never
+       takes flits, holds busy for good. The sender holds its timer, no
+       retry limit is reached, and fab_in_ready stays low, so no config can
+       enter.
+     - serious
+     - Per-lane flit timeout and busy timeout (FLIT_TIMEOUT, BUSY_TIMEOUT)
+       move the link to error, after which the top takes config by itself.
+     - bench run ``silent`` (dead partner after busy, stalled partner
+       fabric)
+     - open
+   * - S2
+     - With both ends commanded at once, training words in flight after the
+       switch made each active end leave active. Ignoring them instead left a
+       hang when the last marker word was corrupted.
+     - serious
+     - The marker acknowledge in the training word, active only on the
+       partner's acknowledge or a good flit, and training words ignored after
+       activation until the lane's first good flit.
+     - bench run ``handshake`` (15-cycle delay, corrupted marker word),
+       Murphi message model
+     - open
+   * - S3
+     - Training words and acknowledged flits still waiting for the fabric
+       need the one receive port while fab_out_ready is low.
+     - serious
+     - The module detects training words itself and reports them on
+       sts_train_word. After leaving active it drains the output buffer
+       first, then presents raw words with sts_raw_valid, which the checker
+       takes whatever rx_flit_accept says.
+     - bench run ``config`` (retrain with fab_out_ready low)
+     - open
+   * - S4
+     - The deskew margin left out phase wander, so a group trained at the
+       edge of the skew range slipped when the phase moved by 0.1 cycle.
+     - serious
+     - A phase wander of 2 UI either way is stated, and the working depth
+       and skew range include it.
+     - bench run ``skew`` (phase moved by 2 UI during traffic at both ends)
+     - open
+   * - S5
+     - Flits taken in one beat can leave in different beats, and a fabric
+       that expects whole beats cannot regroup them.
+     - moderate
+     - The specification states that the eight lanes are independent ordered
+       streams, and that a fabric that needs whole beats numbers them in its
+       payload.
+     - bench run ``retry`` (one lane delayed, per-lane scoreboards)
+     - open
