@@ -1,0 +1,27 @@
+// ============================================================================
+// fakeram7_128x64.v  Simulation model of the 128x64 SRAM macro
+// ============================================================================
+
+module fakeram7_128x64 (
+    output reg [63:0] rd_out,
+    input      [6:0]  addr_in,
+    input             we_in,
+    input      [63:0] wd_in,
+    input             clk,
+    input             ce_in
+);
+
+    reg [63:0] memory [0:127];
+
+    // Single port: a write leaves rd_out as it was
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end else begin
+                rd_out <= memory[addr_in];
+            end
+        end
+    end
+
+endmodule
