@@ -112,6 +112,15 @@ rx_flit_accept. Once it is empty, every received word, after rotation, group
 map and decode, is presented on rx_flit_data with sts_raw_valid high and
 rx_flit_valid low, in every cycle and whatever rx_flit_accept says.
 
+The module registers ctl_active once more. A word on tx_flit_data in cycle
+k is sent raw if ctl_active was low in cycle k - 1, and tx_flit_valid is
+taken only if ctl_active was high in cycle k - 1. The top raises lnk_up and
+ctl_active at the same edge, so the first beat offered with lnk_up high
+reaches the module two cycles after its ctl_active copy rises. On
+activation two raw slots already in flight leave before the first idle flit.
+On deactivation one slot leaves with the old state, then one idle flit, then
+raw words.
+
 sts_good_flit and sts_train_word are reported in both modes, one cycle after
 the word's check stage. sts_busy is low while ctl_active is low.
 

@@ -213,6 +213,32 @@ Transmitter rules:
   A replay started by the nak that follows busy is not counted. When the count
   exceeds ctl_retry_limit the module reports sts_retry_limit.
 
+Further transmitter rules, settled while the replay controller was designed:
+
+* A nak whose ack lies outside the window, or whose ack + 1 is the next
+  sequence number, starts no replay and counts no retry. A nak in a flit
+  that also has busy set is ignored, but its ack and busy apply.
+* Within one cycle, busy of the received flit takes priority over its nak,
+  and the nak over a due timer replay. A window advance in the same cycle
+  cancels a due timer replay.
+* A flit in the write stage when a replay starts is written, is not sent as
+  a new flit, and leaves as the last flit of the replay.
+* Reads already issued when a replay restarts or is abandoned are still
+  sent, so at most three stale flits follow the request edge. The receiver
+  drops them as duplicates or as out of order.
+* Acks during a replay release the window but do not move the replay
+  pointer. The first new flit follows the last replayed one without a gap.
+* The timer runs while active, flits are outstanding and busy is not seen.
+  If busy blocks its replay, it holds at the limit and fires once busy
+  clears. A limit of 0 fires in every cycle in which the timer runs.
+* The retry counter saturates at ctl_retry_limit, and sts_retry_limit pulses
+  at every counted replay start that finds the count at the limit. A nak
+  whose own ack advances the window restarts the count at 1.
+* The nak that follows busy is found by a flag that any good flit with busy
+  sets and the next nak without busy clears.
+* A stored flit has its CRC computed with ack, nak and busy zero and the
+  reserved bits forced to 0. The type is kept as the fabric gave it.
+
 3.4 Requests that meet
 ----------------------
 

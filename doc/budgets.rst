@@ -1,0 +1,149 @@
+.. ============================================================================
+.. budgets.rst  Port budgets of both levels
+.. ============================================================================
+
+8 Port Budgets
+==============
+
+Every port delay counts from the mean clock arrival at the registers of the
+level that is timed, at each corner. A level that is timed alone sees only
+its own registers, so the top's clock tree must give the module registers
+the same mean core_clk arrival as its own port registers. The receive clocks
+reach no register of the top, so the top times phyK_rx_data from the
+phyK_rx_clk port edge, and the module times phy_rx_data from the phy_rx_clk
+pin edge to match (section 8.2). Minimum delays are 0 ps throughout. The
+figures below are taken at SS (0.63 V, 100 C) with RVT cells.
+
+8.1 Top ports
+-------------
+
+Table 8 gives the top's budgets. The PHY and fabric figures are the
+specification's. The lnk_ outputs leave at the north edge for the same
+fabric-side logic as fab_out and take the fabric budget. Scan ports are
+given 30% of the 10 ns shift period on each side of the block.
+
+==========================================  ============  ========  ========
+Ports                                       Clock         func      shift
+==========================================  ============  ========  ========
+phyK_rx_data                                phyK_rx_clk   400 ps    3.0 ns
+phyK_tx_data                                core_clk      400 ps    3.0 ns
+fab_in_valid, fab_in_data, fab_out_ready    core_clk      500 ps    3.0 ns
+fab_in_ready, fab_out_valid, fab_out_data   core_clk      500 ps    3.0 ns
+lnk_state, lnk_up, lnk_lock, lnk_cause,     core_clk      500 ps    3.0 ns
+lnk_retry, lnk_discards
+scan_in, scan_out                           chain clock   500 ps    3.0 ns
+==========================================  ============  ========  ========
+
+Inputs are driven by BUFx4_ASAP7_75t_R. Outputs carry 8 fF on the fab_
+ports and 4 fF elsewhere.
+
+8.2 Module PHY ports
+--------------------
+
+The top's PHY pins lie directly under the module's pins, on the same layer,
+and the module row sits 4 um above the die's south edge. The top therefore
+adds 4 um of straight wire and no cell to each PHY path. Table 9 gives its
+cost at SS with the platform's M3 figures, the worse of the two pin layers.
+
+===================================  =========
+Item                                 Value
+===================================  =========
+Wire length                          4 um
+Resistance, 36.3 ohm/um              145 ohm
+Capacitance, 0.154 fF/um             0.62 fF
+Distributed RC delay                 0.05 ps
+Added delay of a BUFx4 driver        1.3 ps
+Allowance                            10 ps
+===================================  =========
+
+The allowance rounds the 1.4 ps up to cover the pin's via stack and the
+difference between estimated and extracted wire, so the module's PHY
+budgets are 400 + 10 = 410 ps.
+
+The PHY launches phyK_rx_data on the edge of the forwarded clock at the
+port, and its minimum delay of 0 ps means the data can change at that edge.
+phy_rx_data is therefore timed against the phy_rx_clk pin edge and not the
+mean arrival. For setup this gives the module the insertion delay of its
+receive clock tree. For hold, the data path from the pin to the input
+register must be longer than that insertion delay plus the register's hold
+time and the 10 ps hold uncertainty, so the layout keeps the receive tree
+short and pads the data path where it must. A mean-arrival budget would hide
+that hold requirement until the top is timed with the module's views.
+
+8.3 Module fabric-side ports
+----------------------------
+
+Every fabric-side port (tx_flit_, rx_flit_, ctl_, sts_ and core_rst) runs
+from a register on one level to a register on the other, so the top's
+register and wire and the module's own path share one 1,000 ps cycle. Each
+level subtracts the 30 ps setup uncertainty in its own check, and a flat path
+carries it once. A top share of T ps as the module's port delay leaves the
+module 1,000 - T - 30 ps, and the top then meets its part if its own path
+takes no more than T.
+
+Table 10 gives the worst path on each side. A repeated wire on M4 or M5 was
+taken at 1.0 ps/um (a BUFx4 every 55 um, 55 ps per stage with its wire). The
+configuration decoder, the link state machine, the egress stage's ready
+register and the register that drives core_rst serve all eight modules from
+the die centre, up to 350 um from module 0 and module 7, and fab_in_ready is
+the AND of the eight tx_flit_ready outputs there. Inside the module, every
+output leaves a register, while an input can pass several gates (the reset
+and the input buffer's valid) before it reaches a register up to 130 um from
+the north edge.
+
+=============================  ============  ============  ============  ============
+Path part                      Top, into     Top, out of   Module,       Module,
+                               the module    the module    from input    to output
+=============================  ============  ============  ============  ============
+Clock to output, DFFHQNx1      65 ps                                     65 ps
+Wire                           350 ps        350 ps        130 ps        130 ps
+Logic                          40 ps         90 ps         250 ps        40 ps
+Setup                                        30 ps         30 ps
+Skew between the levels        30 ps         30 ps
+Worst path                     485 ps        500 ps        410 ps        235 ps
+Share                          500 ps        600 ps        470 ps        370 ps
+=============================  ============  ============  ============  ============
+
+The top's logic into the module is the buffer that fans a shared register out
+to eight modules, and out of the module it is the AND of the eight readies.
+The module's input logic is five gates of 50 ps. The shares leave 15 ps and
+100 ps at the top, and 60 ps and 135 ps in the module, so the module takes
+500 ps as the outside delay of its fabric-side inputs and 600 ps as that of
+its fabric-side outputs.
+
+8.4 Module budgets
+------------------
+
+Table 11 gives the module's budgets. In shift, every port of the module
+takes the top's 3.0 ns plus 1.0 ns for up to 700 um of repeated top wire
+between the top's scan pins and the module's.
+
+=====================================================  ============  ========  ========
+Ports                                                  Clock         func      shift
+=====================================================  ============  ========  ========
+phy_rx_data, pin edge                                  phy_rx_clk    410 ps    4.0 ns
+phy_tx_data                                            core_clk      410 ps    4.0 ns
+core_rst, tx_flit_valid, tx_flit_data,                 core_clk      500 ps    4.0 ns
+rx_flit_accept, ctl_
+tx_flit_ready, rx_flit_valid, rx_flit_data, sts_       core_clk      600 ps    4.0 ns
+scan_en                                                core_clk,     500 ps    4.0 ns
+                                                       phy_rx_clk
+scan_in[3:0]                                           core_clk      500 ps    4.0 ns
+scan_out[3:0]                                          core_clk      600 ps    4.0 ns
+scan_in[5:4]                                           phy_rx_clk    500 ps    4.0 ns
+scan_out[5:4]                                          phy_rx_clk    600 ps    4.0 ns
+=====================================================  ============  ========  ========
+
+Inputs are driven by BUFx4_ASAP7_75t_R, and outputs carry 4 fF, which holds
+the 4 um of PHY wire and a few um of wire with one or two gate inputs on the
+fabric side. scan_en and test_mode are held by case analysis in both modes,
+and their budgets serve only the implementation runs that leave them free.
+
+8.5 Asynchronous inputs
+-----------------------
+
+core_rst_n at the top and phy_rx_rst_n at the module (phyK_rx_rst_n at the
+top) are asynchronous and have no budget against a clock. Each is bounded by
+one period of the mode from the port to every register that it reaches,
+ignoring clock latency, with no hold check, as for the clock-domain
+crossings of section 2.
