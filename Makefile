@@ -1,0 +1,190 @@
+# -----------------------------------------------------------------------------
+# Makefile  Build of Pibgorn-D2D from RTL to placed layout
+# -----------------------------------------------------------------------------
+
+MODULE  := d2d_module
+TOP     := pibgorn_d2d
+THREADS ?= 8
+
+BUILD_DIR    := build
+PLATFORM_DIR := $(BUILD_DIR)/platform/asap7
+FLOW_DIR     := $(BUILD_DIR)/flow
+PYTHON       ?= python3
+
+.DEFAULT_GOAL := place-module
+.DELETE_ON_ERROR:
+.PHONY: platform synth-module synth-top synth-depths place-module place-top \
+        check-floorplan check-floorplan-bad check-no-64x256 check-no-64x256-bad picture-module picture-top module-views clean
+
+# ---- Platform ---------------------------------------------------------------
+PLATFORM_STAMP := $(PLATFORM_DIR).stamp
+
+platform:
+	scripts/setup_platform.sh $(PLATFORM_DIR)
+
+$(PLATFORM_STAMP):
+	scripts/setup_platform.sh $(PLATFORM_DIR)
+
+# ---- Libraries --------------------------------------------------------------
+LIB_DIR   := $(PLATFORM_DIR)/lib/NLDM
+VT_NAMES  := RVT LVT SLVT
+SYNTH_LIBS = $(foreach vt,$(VT_NAMES), \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+             $(LIB_DIR)/fakeram7_128x64.lib
+
+include tools/tools.mk
+
+# ---- Constraints ------------------------------------------------------------
+# Trials before the project's constraints exist read a scratch SDC from the
+# build folder.
+sdc_of = $(firstword $(wildcard constraints/$(1).$(2).sdc) $(FLOW_DIR)/scratch/$(1).$(2).sdc)
+
+MODULE_SDC := $(call sdc_of,$(MODULE),func)
+TOP_SDC    := $(call sdc_of,$(TOP),func)
+
+# ---- Synthesis --------------------------------------------------------------
+MODULE_SOURCES ?= $(shell $(PYTHON) scripts/design_sources.py $(MODULE))
+TOP_SOURCES    ?= $(shell $(PYTHON) scripts/design_sources.py $(TOP))
+DESKEW_DEPTH  ?=
+DEPTHS        := 4 5 6
+
+MODULE_SYNTH_DIR := $(FLOW_DIR)/$(MODULE)/synth
+MODULE_NETLIST   := $(MODULE_SYNTH_DIR)/$(MODULE).v
+MODULE_PNR_DIR   := $(FLOW_DIR)/$(MODULE)/pnr
+
+synth-module: $(MODULE_NETLIST)
+
+$(MODULE_NETLIST): $(PLATFORM_STAMP) $(MODULE_SOURCES) $(MODULE_SDC) $(SYNTH_TCL) tools/tools.mk
+	$(call synth_run,$(MODULE),$(MODULE_SOURCES),$(if $(DESKEW_DEPTH),DESKEW_DEPTH=$(DESKEW_DEPTH)),$(MODULE_SDC),$(MODULE_SYNTH_DIR))
+	$(PYTHON) scripts/netlist_stats.py $@ $(MODULE) $(PLATFORM_DIR) | tee $(MODULE_SYNTH_DIR)/reports/stats.rpt
+	$(PYTHON) scripts/check_no_64x256.py $@
+
+# Cell counts across the accepted deskew depths
+synth-depths: $(foreach depth,$(DEPTHS),$(FLOW_DIR)/$(MODULE)/synth_depth$(depth)/reports/stats.rpt)
+	@for depth in $(DEPTHS); do \
+	  printf 'DESKEW_DEPTH=%s  ' $$depth; grep -E '^total' $(FLOW_DIR)/$(MODULE)/synth_depth$$depth/reports/stats.rpt; \
+	done
+
+$(FLOW_DIR)/$(MODULE)/synth_depth%/reports/stats.rpt: $(PLATFORM_STAMP) $(MODULE_SOURCES) $(MODULE_SDC) $(SYNTH_TCL)
+	$(call synth_run,$(MODULE),$(MODULE_SOURCES),DESKEW_DEPTH=$*,$(MODULE_SDC),$(FLOW_DIR)/$(MODULE)/synth_depth$*)
+	$(PYTHON) scripts/netlist_stats.py $(FLOW_DIR)/$(MODULE)/synth_depth$*/$(MODULE).v $(MODULE) $(PLATFORM_DIR) > $@
+
+TOP_SYNTH_DIR := $(FLOW_DIR)/$(TOP)/synth
+TOP_NETLIST   := $(TOP_SYNTH_DIR)/$(TOP).v
+
+synth-top: $(TOP_NETLIST)
+
+# The top reads the placed module as a hardened cell through its timing
+# model, so the module's own RTL is left out of the top's sources.
+TOP_BLOCK_SOURCES = $(filter-out rtl/$(MODULE).v,$(TOP_SOURCES))
+
+$(TOP_NETLIST): SYNTH_LIBS += $(MODULE_PNR_DIR)/$(MODULE).lib
+$(TOP_NETLIST): $(PLATFORM_STAMP) $(TOP_SOURCES) $(TOP_SDC) $(SYNTH_TCL) tools/tools.mk $(MODULE_PNR_DIR)/$(MODULE).lib
+	$(call synth_run,$(TOP),$(TOP_BLOCK_SOURCES),,$(TOP_SDC),$(TOP_SYNTH_DIR))
+	$(PYTHON) scripts/netlist_stats.py $@ $(TOP) $(PLATFORM_DIR) | tee $(TOP_SYNTH_DIR)/reports/stats.rpt
+	$(PYTHON) scripts/check_no_64x256.py $@
+
+# ---- Module layout ----------------------------------------------------------
+MODULE_STAGES  := 1_floorplan 2_io 3_pdn 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+FLOW_SETTINGS  := flow/settings.tcl
+# Cell area measured after a placement; empty means an estimate from synthesis.
+PLACED_CELL_AREA ?=
+
+module_env = FLOW_DESIGN=$(MODULE) FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
+             FLOW_RESULTS_DIR=$(MODULE_PNR_DIR) FLOW_NETLIST=$(MODULE_NETLIST) \
+             FLOW_SDC=$(MODULE_SDC) FLOW_PLACED_CELL_AREA=$(PLACED_CELL_AREA)
+
+place-module: $(MODULE_PNR_DIR)/7_detail_place.odb
+
+$(MODULE_PNR_DIR)/1_floorplan.odb: $(MODULE_NETLIST) $(MODULE_SDC) flow/floorplan.tcl $(FLOW_SETTINGS)
+	mkdir -p $(MODULE_PNR_DIR)
+	$(call pnr_run,flow/floorplan.tcl,$(MODULE_PNR_DIR)/1_floorplan.log,$(module_env))
+
+# Each stage reads the checkpoint of the one before, so make restarts from
+# the first stage whose script or input changed.
+define module_stage
+$(MODULE_PNR_DIR)/$(1).odb: $(MODULE_PNR_DIR)/$(2).odb flow/$(3).tcl $(FLOW_SETTINGS) $(MODULE_SDC)
+	$$(call pnr_run,flow/$(3).tcl,$(MODULE_PNR_DIR)/$(1).log,$$(module_env) FLOW_STAGE_IN=$$<)
+endef
+
+$(eval $(call module_stage,2_io,1_floorplan,io))
+$(eval $(call module_stage,3_pdn,2_io,pdn))
+$(eval $(call module_stage,4_scan_swap,3_pdn,scan_swap))
+$(eval $(call module_stage,5_global_place,4_scan_swap,global_place))
+$(eval $(call module_stage,6_scan_stitch,5_global_place,scan_stitch))
+$(eval $(call module_stage,7_detail_place,6_scan_stitch,detail_place))
+
+# ---- Module views -----------------------------------------------------------
+MODULE_LEF := $(MODULE_PNR_DIR)/$(MODULE).lef
+MODULE_LIB := $(MODULE_PNR_DIR)/$(MODULE).lib
+
+module-views: $(MODULE_LEF)
+
+$(MODULE_LEF): $(MODULE_PNR_DIR)/7_detail_place.odb flow/abstract.tcl $(FLOW_SETTINGS)
+	$(call pnr_run,flow/abstract.tcl,$(MODULE_PNR_DIR)/abstract.log,$(module_env) FLOW_STAGE_IN=$<)
+
+$(MODULE_LIB): $(MODULE_LEF)
+
+# ---- Checks -----------------------------------------------------------------
+check-floorplan: $(MODULE_PNR_DIR)/7_detail_place.odb
+	$(call pnr_run,flow/check_floorplan.tcl,$(MODULE_PNR_DIR)/check_floorplan.log,$(module_env) FLOW_STAGE_IN=$<)
+	@grep -E '^(PASS|FAIL|check_floorplan)' $(MODULE_PNR_DIR)/check_floorplan.log
+
+# The check must fail on a placement with known faults.
+check-floorplan-bad: $(MODULE_PNR_DIR)/7_detail_place.odb
+	@if $(call pnr_cmd,flow/check_floorplan.tcl,$(MODULE_PNR_DIR)/check_floorplan_bad.log,$(module_env) \
+	  FLOW_STAGE_IN=$< FLOW_CHECK_EDIT=tests/cases/floorplan/bad_floorplan.tcl); then \
+	  echo "check-floorplan-bad: the check passed a faulty floorplan"; exit 1; fi
+	grep -E '^FAIL' $(MODULE_PNR_DIR)/check_floorplan_bad.log
+
+check-no-64x256: $(MODULE_NETLIST) $(MODULE_PNR_DIR)/7_detail_place.odb
+	$(PYTHON) scripts/check_no_64x256.py $(MODULE_NETLIST) $(MODULE_PNR_DIR)/7_detail_place.def \
+	  $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/lib $(PLATFORM_DIR)/verilog $(PLATFORM_DIR)/ram \
+	  $(wildcard $(MODULE_LEF) $(TOP_NETLIST) $(FLOW_DIR)/$(TOP)/pnr/4_place.def)
+
+# The check must fail on each kept case of the withdrawn macro.
+check-no-64x256-bad:
+	@for case in tests/cases/no_64x256/*old*; do \
+	  if $(PYTHON) scripts/check_no_64x256.py $$case > /dev/null; then \
+	    echo "check-no-64x256-bad: $$case passed"; exit 1; fi; \
+	  echo "check-no-64x256-bad: $$case fails as it must"; \
+	done
+
+# ---- Pictures ---------------------------------------------------------------
+picture-module: $(MODULE_PNR_DIR)/7_detail_place.odb
+	$(call view_run,flow/picture.tcl,$(MODULE_PNR_DIR)/picture.log,$(module_env) \
+	  FLOW_PICTURE_DEF=$(MODULE_PNR_DIR)/7_detail_place.def FLOW_PICTURE=$(MODULE_PNR_DIR)/reports/7_detail_place.png)
+
+# ---- Top layout -------------------------------------------------------------
+TOP_PNR_DIR := $(FLOW_DIR)/$(TOP)/pnr
+TOP_SETTINGS_SDC := $(TOP_SDC)
+
+top_env = FLOW_DESIGN=$(TOP) FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
+          FLOW_RESULTS_DIR=$(TOP_PNR_DIR) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) \
+          FLOW_BLOCK_LEF=$(MODULE_LEF) FLOW_BLOCK_LIB=$(MODULE_LIB)
+
+place-top: $(TOP_PNR_DIR)/4_place.odb
+
+$(TOP_PNR_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(MODULE_LEF) $(TOP_SDC) flow/top_floorplan.tcl $(FLOW_SETTINGS)
+	mkdir -p $(TOP_PNR_DIR)
+	$(call pnr_run,flow/top_floorplan.tcl,$(TOP_PNR_DIR)/1_floorplan.log,$(top_env))
+
+define top_stage
+$(TOP_PNR_DIR)/$(1).odb: $(TOP_PNR_DIR)/$(2).odb flow/$(3).tcl $(FLOW_SETTINGS) $(TOP_SDC)
+	$$(call pnr_run,flow/$(3).tcl,$(TOP_PNR_DIR)/$(1).log,$$(top_env) FLOW_STAGE_IN=$$<)
+endef
+
+$(eval $(call top_stage,2_io,1_floorplan,top_io))
+$(eval $(call top_stage,3_pdn,2_io,top_pdn))
+$(eval $(call top_stage,4_place,3_pdn,top_place))
+
+picture-top: $(TOP_PNR_DIR)/4_place.odb
+	$(call view_run,flow/picture.tcl,$(TOP_PNR_DIR)/picture.log,$(top_env) \
+	  FLOW_PICTURE_DEF=$(TOP_PNR_DIR)/4_place.def FLOW_PICTURE=$(TOP_PNR_DIR)/reports/4_place.png)
+
+clean:
+	rm -rf $(FLOW_DIR)/$(MODULE) $(FLOW_DIR)/$(TOP)
