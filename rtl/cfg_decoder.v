@@ -1,0 +1,311 @@
+// ============================================================================
+// cfg_decoder.v  Configuration flit decoder and registers
+// ============================================================================
+
+module cfg_decoder (
+    input          clk,
+    input          rst,
+    input          test_mode,
+
+    input          beat_taken,
+    input  [3:0]   lane_type,
+    input  [11:0]  lane_address,
+    input  [11:0]  lane_data,
+    input  [1:0]   link_state,
+    input  [7:0]   discard,
+
+    output         cmd_valid,
+    output [1:0]   cmd_value,
+    output         cfg_busy,
+
+    output [7:0]   lock_threshold,
+    output [11:0]  flit_timeout_limit,
+    output [11:0]  busy_timeout_limit,
+    output [7:0]   ctl_replay_timeout,
+    output [3:0]   ctl_retry_limit,
+    output [127:0] ctl_rotate,
+    output [95:0]  ctl_offset,
+    output [63:0]  ctl_map,
+    output [7:0]   ctl_fifo_start,
+    output [7:0]   lnk_discards
+);
+
+    localparam [1:0]  STATE_ACTIVE   = 2'd2;
+    localparam [3:0]  TYPE_CONFIG    = 4'd2;
+
+    localparam [11:0] ADDR_LINK_CMD  = 12'h000;
+    localparam [11:0] ADDR_TRAIN     = 12'h001;
+    localparam [11:0] ADDR_FLIT_TIME = 12'h002;
+    localparam [11:0] ADDR_BUSY_TIME = 12'h003;
+    localparam [11:0] ADDR_REPLAY    = 12'h004;
+    localparam [6:0]  ADDR_GROUP     = 7'h08;
+
+    genvar entry;
+
+    // ========================================================================
+    // Capture, edge 0
+    // ========================================================================
+
+    reg config_valid_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            config_valid_q <= 1'b0;
+        end else begin
+            config_valid_q <= beat_taken & (lane_type == TYPE_CONFIG);
+        end
+    end
+
+    wire capture_clk;
+
+    clock_gate u_capture_gate (
+        .clk     (clk),
+        .en      (beat_taken),
+        .test_en (test_mode),
+        .gclk    (capture_clk)
+    );
+
+    reg [11:0] address_q;
+    reg [11:0] data_q;
+
+    always @(posedge capture_clk) begin
+        address_q <= lane_address;
+        data_q <= lane_data;
+    end
+
+    // ========================================================================
+    // Decode, edge 1
+    // ========================================================================
+
+    wire address_link  = address_q == ADDR_LINK_CMD;
+    wire address_train = address_q == ADDR_TRAIN;
+    wire address_flit  = address_q == ADDR_FLIT_TIME;
+    wire address_busy  = address_q == ADDR_BUSY_TIME;
+    wire address_retry = address_q == ADDR_REPLAY;
+    wire address_group = address_q[11:5] == ADDR_GROUP;
+
+    // The link state machine takes LINK_CMD straight from the capture
+    // register, so the state changes at the first edge and lnk_state at
+    // the second, together with the other registers.
+    assign cmd_valid = config_valid_q & address_link;
+    assign cmd_value = data_q[1:0];
+
+    wire setting_ok = config_valid_q & (link_state != STATE_ACTIVE);
+
+    reg       link_write_q;
+    reg       train_write_q;
+    reg       flit_write_q;
+    reg       busy_write_q;
+    reg       retry_write_q;
+    reg       group_write_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            link_write_q <= 1'b0;
+            train_write_q <= 1'b0;
+            flit_write_q <= 1'b0;
+            busy_write_q <= 1'b0;
+            retry_write_q <= 1'b0;
+            group_write_q <= 1'b0;
+        end else begin
+            link_write_q <= config_valid_q & address_link;
+            train_write_q <= setting_ok & address_train;
+            flit_write_q <= setting_ok & address_flit;
+            busy_write_q <= setting_ok & address_busy;
+            retry_write_q <= setting_ok & address_retry;
+            group_write_q <= setting_ok & address_group;
+        end
+    end
+
+    wire decode_clk;
+
+    clock_gate u_decode_gate (
+        .clk     (clk),
+        .en      (config_valid_q),
+        .test_en (test_mode),
+        .gclk    (decode_clk)
+    );
+
+    reg [4:0]  group_index_q;
+    reg [11:0] write_data_q;
+
+    always @(posedge decode_clk) begin
+        group_index_q <= address_q[4:0];
+        write_data_q <= data_q;
+    end
+
+    // ========================================================================
+    // Link registers, edge 2
+    // ========================================================================
+
+    wire train_clk;
+    wire flit_clk;
+    wire busy_clk;
+    wire retry_clk;
+
+    clock_gate u_train_gate (
+        .clk     (clk),
+        .en      (train_write_q | rst),
+        .test_en (test_mode),
+        .gclk    (train_clk)
+    );
+
+    clock_gate u_flit_gate (
+        .clk     (clk),
+        .en      (flit_write_q | rst),
+        .test_en (test_mode),
+        .gclk    (flit_clk)
+    );
+
+    clock_gate u_busy_gate (
+        .clk     (clk),
+        .en      (busy_write_q | rst),
+        .test_en (test_mode),
+        .gclk    (busy_clk)
+    );
+
+    clock_gate u_retry_gate (
+        .clk     (clk),
+        .en      (retry_write_q | rst),
+        .test_en (test_mode),
+        .gclk    (retry_clk)
+    );
+
+    // TRAIN_CFG is kept as lock_words - 1, the run of earlier good words
+    // that locks a group, with 0 acting as 1. There is no read path.
+    reg [7:0]  lock_threshold_q;
+    reg [11:0] flit_timeout_q;
+    reg [11:0] busy_timeout_q;
+    reg [7:0]  replay_timeout_q;
+    reg [3:0]  retry_limit_q;
+
+    always @(posedge train_clk) begin
+        if (rst) begin
+            lock_threshold_q <= 8'd15;
+        end else begin
+            lock_threshold_q <= write_data_q[7:0] - {7'd0, |write_data_q[7:0]};
+        end
+    end
+
+    always @(posedge flit_clk) begin
+        if (rst) begin
+            flit_timeout_q <= 12'd64;
+        end else begin
+            flit_timeout_q <= write_data_q;
+        end
+    end
+
+    always @(posedge busy_clk) begin
+        if (rst) begin
+            busy_timeout_q <= 12'd4095;
+        end else begin
+            busy_timeout_q <= write_data_q;
+        end
+    end
+
+    always @(posedge retry_clk) begin
+        if (rst) begin
+            replay_timeout_q <= 8'd96;
+            retry_limit_q <= 4'd8;
+        end else begin
+            replay_timeout_q <= write_data_q[7:0];
+            retry_limit_q <= write_data_q[11:8];
+        end
+    end
+
+    assign lock_threshold = lock_threshold_q;
+    assign flit_timeout_limit = flit_timeout_q;
+    assign busy_timeout_limit = busy_timeout_q;
+    assign ctl_replay_timeout = replay_timeout_q;
+    assign ctl_retry_limit = retry_limit_q;
+
+    // ========================================================================
+    // Group registers, edge 2
+    // ========================================================================
+
+    // Entry 4K+g holds the rotation and FIFO offset of physical group g and
+    // the map of logical group g, all of module K.
+    generate
+        for (entry = 0; entry < 32; entry = entry + 1) begin : g_group
+            localparam [4:0] INDEX = entry;
+            localparam [1:0] GROUP = INDEX[1:0];
+
+            wire      gclk;
+            reg [3:0] rotate_q;
+            reg [2:0] offset_q;
+            reg [1:0] map_q;
+
+            clock_gate u_gate (
+                .clk     (clk),
+                .en      ((group_write_q & (group_index_q == INDEX)) | rst),
+                .test_en (test_mode),
+                .gclk    (gclk)
+            );
+
+            always @(posedge gclk) begin
+                if (rst) begin
+                    rotate_q <= 4'd0;
+                    offset_q <= 3'd0;
+                    map_q <= GROUP;
+                end else begin
+                    rotate_q <= write_data_q[3:0];
+                    offset_q <= write_data_q[6:4];
+                    map_q <= write_data_q[9:8];
+                end
+            end
+
+            assign ctl_rotate[4*entry+3:4*entry] = rotate_q;
+            assign ctl_offset[3*entry+2:3*entry] = offset_q;
+            assign ctl_map[2*entry+1:2*entry] = map_q;
+        end
+    endgenerate
+
+    // ========================================================================
+    // FIFO start
+    // ========================================================================
+
+    // The module registers its settings once more, so the start pulse
+    // leaves one cycle after the new setting.
+    reg [7:0] fifo_pending_q;
+    reg [7:0] fifo_start_q;
+
+    wire [7:0] group_module = 8'd1 << group_index_q[4:2];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fifo_pending_q <= 8'h00;
+            fifo_start_q <= 8'h00;
+        end else begin
+            fifo_pending_q <= {8{group_write_q}} & group_module;
+            fifo_start_q <= fifo_pending_q;
+        end
+    end
+
+    assign ctl_fifo_start = fifo_start_q;
+
+    // Entry into active waits for every setting write and start pulse
+    assign cfg_busy = (config_valid_q & ~address_link) | train_write_q | flit_write_q | busy_write_q
+                    | retry_write_q | group_write_q | (|fifo_pending_q) | (|fifo_start_q);
+
+    // ========================================================================
+    // Discarded beats
+    // ========================================================================
+
+    // A LINK_CMD write clears the count of its own beat and of every beat
+    // before it. The next beat is counted at the clearing edge and stays.
+    wire      discard_beat = |discard;
+    reg [7:0] discards_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            discards_q <= 8'd0;
+        end else if (link_write_q) begin
+            discards_q <= {7'd0, discard_beat};
+        end else if (discard_beat & (discards_q != 8'hFF)) begin
+            discards_q <= discards_q + 8'd1;
+        end
+    end
+
+    assign lnk_discards = discards_q;
+
+endmodule

@@ -1,0 +1,404 @@
+// ============================================================================
+// top_lane.v  Lane ingress, training and status logic
+// ============================================================================
+
+module top_lane (
+    input          clk,
+    input          rst,
+    input          test_mode,
+
+    input  [1:0]   link_state,
+    input          marker_ready,
+    input          marker_ack,
+    input  [7:0]   lock_threshold,
+    input  [11:0]  flit_timeout_limit,
+    input  [11:0]  busy_timeout_limit,
+
+    input          beat_taken,
+    input  [255:0] fab_in_lane,
+    output         discard,
+
+    output         tx_flit_valid,
+    output [255:0] tx_flit_data,
+    output         ctl_active,
+    input  [255:0] rx_flit_data,
+    input          sts_raw_valid,
+    input          sts_good_flit,
+    input          sts_busy,
+    input          sts_train_word,
+    input          sts_slip,
+    input          sts_rx_reset,
+    input          sts_retry_limit,
+    input          sts_replay,
+
+    output [3:0]   lock,
+    output         ready_word,
+    output         ready_ack_word,
+    output         good_flit,
+    output         train_word,
+    output         slip,
+    output         rx_reset,
+    output         retry_limit,
+    output         replay,
+    output         flit_timeout,
+    output         busy_timeout
+);
+
+    localparam [1:0] STATE_ACTIVE = 2'd2;
+    localparam [3:0] TYPE_DATA    = 4'd1;
+
+    genvar group;
+    genvar slice;
+
+    // ========================================================================
+    // Link mode
+    // ========================================================================
+
+    // Train (1) and error (3) both send training words, so bit 0 of the
+    // state selects the generator.
+    reg active_q;
+    reg train_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            active_q <= 1'b0;
+            train_q <= 1'b0;
+        end else begin
+            active_q <= link_state == STATE_ACTIVE;
+            train_q <= link_state[0];
+        end
+    end
+
+    assign ctl_active = active_q;
+
+    // ========================================================================
+    // Training generator
+    // ========================================================================
+
+    wire count_clk;
+
+    clock_gate u_count_gate (
+        .clk     (clk),
+        .en      (~active_q | rst),
+        .test_en (test_mode),
+        .gclk    (count_clk)
+    );
+
+    reg [15:0] word_count_q;
+
+    always @(posedge count_clk) begin
+        if (rst) begin
+            word_count_q <= 16'd0;
+        end else begin
+            word_count_q <= word_count_q + 16'd1;
+        end
+    end
+
+    wire [255:0] train_data;
+
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_train
+            localparam [1:0] IDENTITY = group;
+            assign train_data[64*group+63:64*group] = {8'hA7, IDENTITY, marker_ready, marker_ack, 4'h0,
+                                                       word_count_q, 8'hF3, 8'h5A, ~word_count_q};
+        end
+    endgenerate
+
+    // ========================================================================
+    // Ingress register
+    // ========================================================================
+
+    wire         ingress_load = ~active_q | beat_taken;
+    wire [255:0] ingress_next = (fab_in_lane & {256{active_q}}) | (train_data & {256{train_q}});
+
+    // The register holds the complement, because the library's flops have
+    // a QN output only, so tx_flit_data leaves QN with no inverter.
+    generate
+        for (slice = 0; slice < 4; slice = slice + 1) begin : g_ingress
+            wire       gclk;
+            reg [63:0] data_n_q;
+
+            clock_gate u_gate (
+                .clk     (clk),
+                .en      (ingress_load),
+                .test_en (test_mode),
+                .gclk    (gclk)
+            );
+
+            always @(posedge gclk) begin
+                data_n_q <= ~ingress_next[64*slice+63:64*slice];
+            end
+
+            assign tx_flit_data[64*slice+63:64*slice] = ~data_n_q;
+        end
+    endgenerate
+
+    // Data beat sent or discarded
+    wire data_type = fab_in_lane[223:220] == TYPE_DATA;
+    reg  tx_valid_q;
+    reg  discard_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tx_valid_q <= 1'b0;
+            discard_q <= 1'b0;
+        end else begin
+            tx_valid_q <= beat_taken & active_q & data_type;
+            discard_q <= beat_taken & ~active_q & data_type;
+        end
+    end
+
+    assign tx_flit_valid = tx_valid_q;
+    assign discard = discard_q;
+
+    // ========================================================================
+    // Module status
+    // ========================================================================
+
+    reg good_q;
+    reg busy_q;
+    reg train_word_q;
+    reg slip_q;
+    reg rx_reset_q;
+    reg retry_limit_q;
+    reg replay_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            good_q <= 1'b0;
+            busy_q <= 1'b0;
+            train_word_q <= 1'b0;
+            slip_q <= 1'b0;
+            rx_reset_q <= 1'b0;
+            retry_limit_q <= 1'b0;
+            replay_q <= 1'b0;
+        end else begin
+            good_q <= sts_good_flit;
+            busy_q <= sts_busy;
+            train_word_q <= sts_train_word;
+            slip_q <= sts_slip;
+            rx_reset_q <= sts_rx_reset;
+            retry_limit_q <= sts_retry_limit;
+            replay_q <= sts_replay;
+        end
+    end
+
+    assign good_flit = good_q;
+    assign train_word = train_word_q;
+    assign slip = slip_q;
+    assign rx_reset = rx_reset_q;
+    assign retry_limit = retry_limit_q;
+    assign replay = replay_q;
+
+    // ========================================================================
+    // Flit and busy timeouts
+    // ========================================================================
+
+    // Each count holds the cycles in active since the last good flit, or
+    // the cycles of unbroken busy. The limits count units of 16 cycles.
+    reg [15:0] idle_count_q;
+    reg [15:0] busy_count_q;
+    reg        flit_timeout_q;
+    reg        busy_timeout_q;
+
+    always @(posedge clk) begin
+        if (rst | ~active_q | good_q) begin
+            idle_count_q <= 16'd0;
+        end else begin
+            idle_count_q <= idle_count_q + 16'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst | ~active_q | ~busy_q) begin
+            busy_count_q <= 16'd0;
+        end else begin
+            busy_count_q <= busy_count_q + 16'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            flit_timeout_q <= 1'b0;
+            busy_timeout_q <= 1'b0;
+        end else begin
+            flit_timeout_q <= active_q & (flit_timeout_limit != 12'd0) & (idle_count_q[15:4] == flit_timeout_limit);
+            busy_timeout_q <= active_q & (busy_timeout_limit != 12'd0) & (busy_count_q[15:4] == busy_timeout_limit);
+        end
+    end
+
+    assign flit_timeout = flit_timeout_q;
+    assign busy_timeout = busy_timeout_q;
+
+    // ========================================================================
+    // Training checker, field checks
+    // ========================================================================
+
+    wire [63:0] rx_count;
+    wire [3:0]  rx_header_ok;
+    wire [3:0]  rx_inverse_ok;
+    wire [3:0]  rx_ready;
+    wire [3:0]  rx_ack;
+
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_fields
+            localparam [1:0] IDENTITY = group;
+            wire [63:0] word = rx_flit_data[64*group+63:64*group];
+
+            assign rx_count[16*group+15:16*group] = word[47:32];
+            assign rx_header_ok[group] = (word[63:56] == 8'hA7) & (word[55:54] == IDENTITY) & (word[51:48] == 4'h0)
+                                       & (word[31:24] == 8'hF3) & (word[23:16] == 8'h5A);
+            assign rx_inverse_ok[group] = word[15:0] == ~word[47:32];
+            assign rx_ready[group] = word[53];
+            assign rx_ack[group] = word[52];
+        end
+    endgenerate
+
+    // Pairs in the order 01, 02, 03, 12, 13, 23
+    wire [5:0] rx_equal;
+
+    assign rx_equal[0] = rx_count[15:0] == rx_count[31:16];
+    assign rx_equal[1] = rx_count[15:0] == rx_count[47:32];
+    assign rx_equal[2] = rx_count[15:0] == rx_count[63:48];
+    assign rx_equal[3] = rx_count[31:16] == rx_count[47:32];
+    assign rx_equal[4] = rx_count[31:16] == rx_count[63:48];
+    assign rx_equal[5] = rx_count[47:32] == rx_count[63:48];
+
+    wire check_clk;
+
+    clock_gate u_check_gate (
+        .clk     (clk),
+        .en      (sts_raw_valid),
+        .test_en (test_mode),
+        .gclk    (check_clk)
+    );
+
+    // Only groups 0 and 1 can carry the majority count, so the counts of
+    // groups 2 and 3 are kept only through the pair results.
+    reg [31:0] count_q;
+    reg [3:0]  header_ok_q;
+    reg [3:0]  inverse_ok_q;
+    reg [3:0]  ready_q;
+    reg [3:0]  ack_q;
+    reg [5:0]  equal_q;
+
+    always @(posedge check_clk) begin
+        count_q <= rx_count[31:0];
+        header_ok_q <= rx_header_ok;
+        inverse_ok_q <= rx_inverse_ok;
+        ready_q <= rx_ready;
+        ack_q <= rx_ack;
+        equal_q <= rx_equal;
+    end
+
+    reg field_valid_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            field_valid_q <= 1'b0;
+        end else begin
+            field_valid_q <= sts_raw_valid;
+        end
+    end
+
+    // ========================================================================
+    // Training checker, word count and group good
+    // ========================================================================
+
+    // A group agrees when its count equals those of two other groups
+    wire [3:0] agree;
+
+    assign agree[0] = (equal_q[0] & equal_q[1]) | (equal_q[0] & equal_q[2]) | (equal_q[1] & equal_q[2]);
+    assign agree[1] = (equal_q[0] & equal_q[3]) | (equal_q[0] & equal_q[4]) | (equal_q[3] & equal_q[4]);
+    assign agree[2] = (equal_q[1] & equal_q[3]) | (equal_q[1] & equal_q[5]) | (equal_q[3] & equal_q[5]);
+    assign agree[3] = (equal_q[2] & equal_q[4]) | (equal_q[2] & equal_q[5]) | (equal_q[4] & equal_q[5]);
+
+    wire        has_majority = agree[0] | agree[1];
+    wire [15:0] majority = agree[0] ? count_q[15:0] : count_q[31:16];
+
+    reg  [15:0] expected_q;
+    reg         expected_valid_q;
+
+    wire        step_ok = expected_valid_q & (majority == expected_q);
+    wire [3:0]  group_good = header_ok_q & inverse_ok_q & agree & {4{step_ok}};
+    wire        word_good = &group_good;
+
+    wire expect_clk;
+
+    clock_gate u_expect_gate (
+        .clk     (clk),
+        .en      (field_valid_q | active_q | rst),
+        .test_en (test_mode),
+        .gclk    (expect_clk)
+    );
+
+    reg [3:0] group_good_q;
+
+    always @(posedge expect_clk) begin
+        if (rst | active_q) begin
+            expected_valid_q <= 1'b0;
+        end else begin
+            expected_valid_q <= has_majority;
+        end
+    end
+
+    always @(posedge expect_clk) begin
+        expected_q <= majority + 16'd1;
+        group_good_q <= group_good;
+    end
+
+    // Markers count only from words whose four groups are good
+    reg good_valid_q;
+    reg ready_word_q;
+    reg ready_ack_word_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            good_valid_q <= 1'b0;
+            ready_word_q <= 1'b0;
+            ready_ack_word_q <= 1'b0;
+        end else begin
+            good_valid_q <= field_valid_q & ~active_q;
+            ready_word_q <= field_valid_q & ~active_q & word_good & (&ready_q);
+            ready_ack_word_q <= field_valid_q & ~active_q & word_good & (&ready_q) & (&ack_q);
+        end
+    end
+
+    assign ready_word = ready_word_q;
+    assign ready_ack_word = ready_ack_word_q;
+
+    // ========================================================================
+    // Training checker, group lock
+    // ========================================================================
+
+    wire lock_clk;
+
+    clock_gate u_lock_gate (
+        .clk     (clk),
+        .en      (good_valid_q | active_q | rst),
+        .test_en (test_mode),
+        .gclk    (lock_clk)
+    );
+
+    // The run stops once the group locks, so it never passes the largest
+    // threshold (254) and needs no saturation.
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_lock
+            reg [7:0] run_q;
+            reg       locked_q;
+
+            always @(posedge lock_clk) begin
+                if (rst | active_q | ~group_good_q[group]) begin
+                    run_q <= 8'd0;
+                    locked_q <= 1'b0;
+                end else if (~locked_q) begin
+                    run_q <= run_q + 8'd1;
+                    locked_q <= run_q >= lock_threshold;
+                end
+            end
+
+            assign lock[group] = locked_q;
+        end
+    endgenerate
+
+endmodule
