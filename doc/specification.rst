@@ -276,7 +276,16 @@ leaves active for train, keeps the activation request, and runs the handshake
 again without a new command.
 
 If the last marker word is corrupted, the partner's good flits still bring
-the waiting end into active, so the handshake cannot hang.
+the waiting end into active, so the handshake cannot hang. A good flit
+brings the link into active only after the partner's ready marker has been
+seen on every lane. Without this guard two ends that were both commanded
+again after a flit timeout entered active on each other's stale flits in
+flight and left it again on the training words that followed, for ever.
+
+The ready and ready-with-acknowledge flags are sticky per lane and are
+cleared outside train with a request and by every LINK_CMD. A marker counts
+only when all four groups of the word are good and carry it. The marker
+acknowledge does not wait for the end's own ready marker.
 
 4 Module Units and Pipeline
 ===========================
@@ -377,18 +386,44 @@ register needs its setup time before that, so a working read needs
 
 * The smallest working depth is 4, with one offset (o = 0) and no word skew.
   Depths 2 and 3 carry no data.
-* At depth D the offsets 0 to D - 4 work, so group offsets can differ by up
-  to D - 4 words, and the skew range between groups is
-  (D - m - 1) x 16 + 15 = (D - 3) x 16 - 1 UI. Depth 4 gives 15 UI, 5 gives
-  31 UI and 6 gives 47 UI. The plan's expression (D - m) x 16 UI plus 15 UI
-  counts the rotator's 15 UI twice.
+* At depth D the offsets 0 to D - 4 work, so the words in which the groups
+  complete a flit can differ by up to D - 4. The rotator (r from 0 to 15)
+  fixes that word for each group from where the flit starts, so the skew
+  that every framing of the PHY's words can carry is 16 x (D - 4) UI:
+  0 UI at depth 4, 16 UI at 5 and 32 UI at 6. With a favourable framing it
+  reaches (D - 3) x 16 - 1 UI. The plan's expression (D - m) x 16 UI plus
+  15 UI assumes that the rotator adds 15 UI on top of every offset, which a
+  16-position rotator over two words cannot do for every framing.
 
 A slip is reported on sts_slip when the distance from the read pointer to the
 synchronized write pointer shows a read age outside the working range, that
-is when the distance d = v - rp, taken modulo 2D, lies outside -2 to D - 5.
-A configured offset one word beyond the working range (o = D - 3) gives a
-distance of D - 4 and is reported. The synchronizer can show the pointer one
-step late but never early, which is why the range reaches to -2.
+is when the written count W that the synchronized pointer shows leads the
+read pointer by less than 0 or more than D - 3 words (modulo 2D). This is the
+distance d = v - rp of -2 to D - 5 between the newest word shown and the
+pointer used at one edge. A configured offset one word beyond the working
+range (o = D - 3) is reported. sts_slip is high in every cycle in which the
+distance is out of range.
+
+Further receive-side rules, settled while the front end was designed:
+
+* fifo_valid qualifies the read words. It rises with the first word read
+  after a start, so the word read at a start edge is not used, and the first
+  word after a start is also dropped by the rotator stage, because its
+  previous word is stale. It falls on the first edge that sees the receive
+  reset.
+* A core reset restarts the FIFO on the fourth core edge after core_rst
+  falls. ctl_fifo_start is ignored during either reset, and the module
+  registers it once, so a start comes one cycle after the pulse.
+* A training word is never taken as a flit, even when its CRC field happens
+  to match.
+* The received ack, nak and busy reach the transmitter only while active.
+* Any good data flit, expected or ahead, that finds no free output slot sets
+  busy. No gap nak is sent while busy, and the nak sent when busy clears
+  also serves as the nak for the gap.
+* After leaving active, words that arrive while the output buffer drains are
+  dropped, and raw presentation starts in the cycle of the last pop.
+* Each entry of each group has its own clock gate, and each group's read
+  register one more, enabled while reading.
 
 4.4 Rotator and group map
 -------------------------
@@ -512,6 +547,19 @@ leaves error. Leaving active flushes every lane's input buffer, window and
 replay state. Flits already accepted into the output buffers are delivered
 to fab_out before any training word takes the receive port.
 
+The state register runs one cycle ahead of what the ports show, and
+lnk_state, lnk_up, lnk_cause, fab_in_ready, every lane's ingress select and
+ctl_active load from it at the same edge, so lnk_up always matches the lane
+that takes the beat. An exit shows at the ports three to four cycles after
+the module's sts_ pulse. When several exits occur in one cycle, the lowest
+cause code sets both the cause and the next state, and a command applies
+after an event exit. The activation request is kept only on a retrain.
+Entry into active is held off while a settings write is in flight, up to
+the end of its ctl_fifo_start pulse, so no setting or FIFO start reaches a
+module after its ctl_active rises. Each lane counts, while active, the
+cycles since its last good flit and the cycles of continuous busy, and
+signals a timeout when the count reaches 16 times the limit.
+
 5.4 Training
 ------------
 
@@ -522,7 +570,10 @@ its count equals the count carried by at least three of the lane's four
 groups, and that count is one more than the previous word's. A group locks
 after lock_words consecutive good words and unlocks on a bad one. The ready
 marker and marker acknowledge of a lane are taken only from words whose four
-groups are good.
+groups are good. The previous word is the lane's previous raw word, and a
+word with no count shared by three groups leaves no reference, so the word
+after it is bad. Lock and the expected count are cleared while the lane is
+active, so lnk_lock reads 0 in active.
 
 6 Test
 ======
