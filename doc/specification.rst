@@ -47,6 +47,11 @@ is chosen after the first synthesis among the working depths up to 6, nearest
 24,000 cells per module. Section 4.3 derives the synchronization margin, the
 smallest working depth and the skew range.
 
+The first synthesis at SS gave 17,390 cells at depth 4, 18,180 at depth 5 and
+18,005 at depth 6 (the run record of the module cell counts). No depth
+reaches 24,000, and depth 5 is nearest, so DESKEW_DEPTH is 5. It carries
+16 UI of skew between groups for any framing and 31 UI for a favourable one.
+
 2 Clocks, Resets and Modes
 ==========================
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module d2d_module #(
-    parameter DESKEW_DEPTH = 4
+    parameter DESKEW_DEPTH = 5
 ) (
     input          core_clk,
     input          core_rst,
