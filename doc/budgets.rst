@@ -19,8 +19,9 @@ figures below are taken at SS (0.63 V, 100 C) with RVT cells.
 
 Table 8 gives the top's budgets. The PHY and fabric figures are the
 specification's. The lnk_ outputs leave at the north edge for the same
-fabric-side logic as fab_out and take the fabric budget. Scan ports are
-given 30% of the 10 ns shift period on each side of the block.
+fabric-side logic as fab_out and take the fabric budget, as do the scan
+ports. In shift, every port is given 30% of the 10 ns period on each side of
+the block.
 
 ==========================================  ============  ========  ========
 Ports                                       Clock         func      shift
@@ -116,7 +117,8 @@ its fabric-side outputs.
 
 Table 11 gives the module's budgets. In shift, every port of the module
 takes the top's 3.0 ns plus 1.0 ns for up to 700 um of repeated top wire
-between the top's scan pins and the module's.
+between the top's scan pins and the module's. The scan ports take the
+fabric-side budgets in func.
 
 =====================================================  ============  ========  ========
 Ports                                                  Clock         func      shift
@@ -126,7 +128,7 @@ phy_tx_data                                            core_clk      410 ps    4
 core_rst, tx_flit_valid, tx_flit_data,                 core_clk      500 ps    4.0 ns
 rx_flit_accept, ctl_
 tx_flit_ready, rx_flit_valid, rx_flit_data, sts_       core_clk      600 ps    4.0 ns
-scan_en                                                core_clk,     500 ps    4.0 ns
+scan_en                                                core_clk,     500 ps    held
                                                        phy_rx_clk
 scan_in[3:0]                                           core_clk      500 ps    4.0 ns
 scan_out[3:0]                                          core_clk      600 ps    4.0 ns
@@ -136,8 +138,9 @@ scan_out[5:4]                                          phy_rx_clk    600 ps    4
 
 Inputs are driven by BUFx4_ASAP7_75t_R, and outputs carry 4 fF, which holds
 the 4 um of PHY wire and a few um of wire with one or two gate inputs on the
-fabric side. scan_en and test_mode are held by case analysis in both modes,
-and their budgets serve only the implementation runs that leave them free.
+fabric side. scan_en and test_mode are held by case analysis in both modes.
+The budget of scan_en serves only the implementation runs that leave it free,
+so that hold repair also covers the scan shift paths.
 
 8.5 Asynchronous inputs
 -----------------------
