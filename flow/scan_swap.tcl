@@ -57,6 +57,11 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# ---- Supplies of the new instances ------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
 puts "scan_swap: $swapped flops swapped to scan flops"
 dict for {master count} $kept {
     puts "scan_swap: $count $master left as they are"
