@@ -73,8 +73,10 @@ crossing. Its write pointer crosses as a Johnson count, which changes one bit
 per step, through a two-stage synchronizer, and the core side reads only
 entries that the synchronized pointer shows written. The receive-domain reset
 state crosses through its own two-stage synchronizer. These crossings are
-bounded by set_max_delay of one period with set_false_path -hold. No other
-timing exception is used in func mode.
+bounded by set_max_delay of one period with set_false_path -hold. The
+asynchronous reset inputs (core_rst_n, phyK_rx_rst_n) reach only their reset
+synchronizers and carry the same bound. No other timing exception is used in
+func mode.
 
 2.1 Resets
 ----------
@@ -620,3 +622,5 @@ Power is fed from VDD and VSS bump pads, 16 um wide on the M9 straps, on a
 assumption of the integration notes, used as the sign-off feed points. The
 3% static IR limit is shared as 2.5% for the top grid and 0.5% inside a
 module. For IR analysis each macro is counted at 2.5 mW.
+
+.. include:: budgets.rst
