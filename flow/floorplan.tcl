@@ -84,7 +84,9 @@ set column_bottom [expr {$core_margin + round(($core_height / 2.0 - $macro_heigh
 foreach inst $macros {
     set index [slice_index $inst]
     set level [expr {$index % 2}]
-    set y [expr {$column_bottom + $level * $macro_height}]
+    # A 0.48 um gap keeps the upper macro's pins clear of M4 spacing to the
+    # obstruction of the macro below.
+    set y [expr {$column_bottom + $level * ($macro_height + 0.48)}]
     if {$index < 2} {
         set x $core_margin
         set orient MY
@@ -92,7 +94,9 @@ foreach inst $macros {
         set x [expr {$width - $core_margin - $macro_width}]
         set orient R0
     }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    # Without -exact the macro snaps so that its M4 pins sit on the tracks;
+    # placed exactly, every pin was 30 nm off and none could be reached.
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     puts [format "floorplan: %s slice %d at (%.3f, %.3f) %s" [$inst getName] $index $x $y $orient]
 }
