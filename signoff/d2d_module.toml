@@ -7,7 +7,7 @@ design  = "designs/d2d_module.json"
 
 [files]
 synth = "build/flow/d2d_module/synth/d2d_module.v"
-def   = "build/flow/d2d_module/pnr/7_detail_place.def"
+def   = "build/flow/d2d_module/pnr/13_final.def"
 gds   = "build/flow/d2d_module/pnr/d2d_module.gds"
 
 # ---- Modes ------------------------------------------------------------------

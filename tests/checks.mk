@@ -1,0 +1,102 @@
+# -----------------------------------------------------------------------------
+# checks.mk  Scan shift, reset and target checks
+# -----------------------------------------------------------------------------
+
+include tools/sim.mk
+
+.PHONY: scan-shift scan-shift-module scan-shift-top scan-shift-bad \
+        reset-x reset-x-module reset-x-top reset-x-bad check-targets check-targets-bad
+
+CHECKS_DIR   := $(BUILD_DIR)/checks
+CHECK_ENV    := SIM_RUN=$(SIM_RUN) PYTHON=$(PYTHON)
+
+# The latest layout of each level is checked: the finished one where it
+# exists, else the placed one.
+MODULE_PLACED := $(MODULE_PNR_DIR)/7_detail_place
+TOP_PLACED    := $(TOP_PNR_DIR)/4_place
+CHECK_MODULE_DEF ?= $(firstword $(wildcard $(MODULE_FINAL).def) $(MODULE_PLACED).def)
+CHECK_TOP_DEF    ?= $(firstword $(wildcard $(TOP_FINAL).def) $(TOP_PLACED).def)
+
+# ---- Scan shift -------------------------------------------------------------
+scan_shift = $(CHECK_ENV) tests/scan_shift/run_scan_shift.sh --lef-dir $(PLATFORM_DIR)/lef \
+             --module-def $(CHECK_MODULE_DEF)
+
+scan-shift: scan-shift-module scan-shift-top
+
+scan-shift-module: $(MODULE_PLACED).odb
+	$(scan_shift) --level $(MODULE) --out $(CHECKS_DIR)/scan_shift/$(MODULE)
+
+scan-shift-top: $(MODULE_PLACED).odb $(TOP_PLACED).odb
+	$(scan_shift) --level $(TOP) --top-def $(CHECK_TOP_DEF) --block-lef $(MODULE_LEF) \
+	  --out $(CHECKS_DIR)/scan_shift/$(TOP)
+
+# Each kept case edits a copy of the module netlist, and the check must fail.
+scan-shift-bad: $(MODULE_PLACED).odb
+	@for case in tests/cases/scan_shift/*.edit; do \
+	  name=$$(basename $$case .edit); \
+	  if $(scan_shift) --level $(MODULE) --edit $$case --out $(CHECKS_DIR)/scan_shift/bad_$$name \
+	     > $(CHECKS_DIR)/scan_shift_bad_$$name.log 2>&1; then \
+	    echo "scan-shift-bad: $$case passed"; exit 1; fi; \
+	  grep -q 'swapped' $(CHECKS_DIR)/scan_shift_bad_$$name.log \
+	    || { echo "scan-shift-bad: $$case was not applied"; exit 1; }; \
+	  grep -E '^(FAIL|edit_netlist)|^scan-shift' $(CHECKS_DIR)/scan_shift_bad_$$name.log; \
+	  echo "scan-shift-bad: $$case fails as it must"; \
+	done
+
+# ---- Reset from unknown state -----------------------------------------------
+reset-x: reset-x-module reset-x-top
+
+reset-x-module:
+	$(CHECK_ENV) tests/reset_x/run_reset_x.sh --level $(MODULE) --out $(CHECKS_DIR)/reset_x/$(MODULE)
+
+reset-x-top:
+	$(CHECK_ENV) tests/reset_x/run_reset_x.sh --level $(TOP) --out $(CHECKS_DIR)/reset_x/$(TOP)
+
+# Each kept case removes one reset from a copy of an RTL file. The check must
+# fail at every level whose sources hold that file.
+reset-x-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@for case in tests/cases/reset_x/*.patch; do \
+	  name=$$(basename $$case .patch); \
+	  file=$$(sed -n 's|^+++ b/||p' $$case | head -1); \
+	  for level in $(MODULE) $(TOP); do \
+	    $(PYTHON) scripts/design_sources.py $$level | tr ' ' '\n' | grep -qx "$$file" || continue; \
+	    if $(CHECK_ENV) tests/reset_x/run_reset_x.sh --level $$level --patch $$case \
+	       --out $(CHECKS_DIR)/reset_x/bad_$${name}_$$level > $(CHECKS_DIR)/reset_x_bad_$${name}_$$level.log 2>&1; then \
+	      echo "reset-x-bad: $$case passed at $$level"; exit 1; fi; \
+	    grep -q 'unknown control output samples' $(CHECKS_DIR)/reset_x_bad_$${name}_$$level.log \
+	      || { echo "reset-x-bad: $$case did not run at $$level"; exit 1; }; \
+	    grep -m 3 -E '^reset_x_tb' $(CHECKS_DIR)/reset_x_bad_$${name}_$$level.log; \
+	    echo "reset-x-bad: $$case fails at $$level as it must"; \
+	  done; \
+	done
+
+# ---- Targets ----------------------------------------------------------------
+TARGET_VIEWS = rtl macros $(MODULE_NETLIST) $(TOP_NETLIST) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF) \
+               $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/lib $(PLATFORM_DIR)/verilog $(MODULE_LEF)
+TARGET_FIGURES = $(foreach report,$(wildcard $(BUILD_DIR)/signoff/$(TOP)/report.json),--report $(report)) \
+                 $(foreach log,$(wildcard $(BUILD_DIR)/bench/*.log),--bench-log '$(log)')
+
+check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb
+	$(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef \
+	  --module-def $(MODULE_PLACED).def --module-vt-def $(CHECK_MODULE_DEF) --module-lef $(MODULE_LEF) \
+	  --top-def $(CHECK_TOP_DEF) $(foreach view,$(TARGET_VIEWS),--view $(view)) $(TARGET_FIGURES)
+
+# Every target must fail on the kept faulty inputs, and on missing ones.
+TARGET_CASES := tests/cases/targets
+
+check-targets-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef \
+	    --module-def $(TARGET_CASES)/module_crowded.def --module-lef $(MODULE_LEF) \
+	    --top-def $(TARGET_CASES)/top_wide_channels.def --view $(TARGET_CASES)/replay_64x256.v \
+	    --bench-log $(TARGET_CASES)/bench_late.log > $(CHECKS_DIR)/check_targets_bad.log; \
+	  then echo "check-targets-bad: faulty inputs passed"; exit 1; fi
+	@cat $(CHECKS_DIR)/check_targets_bad.log
+	@if $(PYTHON) scripts/check_targets.py --lef-dir $(CHECKS_DIR)/none --module-def $(CHECKS_DIR)/none.def \
+	    --module-lef $(CHECKS_DIR)/none.lef --top-def $(CHECKS_DIR)/none.def > $(CHECKS_DIR)/check_targets_missing.log; \
+	  then echo "check-targets-bad: missing inputs passed"; exit 1; fi
+	@grep -c '^FAIL' $(CHECKS_DIR)/check_targets_missing.log | sed 's/^/check-targets-bad: missing inputs give /; s/$$/ failures/'
+	@if grep -q '^PASS' $(CHECKS_DIR)/check_targets_bad.log $(CHECKS_DIR)/check_targets_missing.log; then \
+	  echo "check-targets-bad: a target passed on faulty or missing inputs"; exit 1; fi
+	@echo "check-targets-bad: every target fails on the kept cases"
