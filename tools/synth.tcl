@@ -48,7 +48,14 @@ if {$sdc ne ""} {
 }
 
 # ---- Build ------------------------------------------------------------------
-synthesize -effort [env_or SYNTH_EFFORT medium]
+# The inner stages guide the equivalence check of the later netlists.
+set build_options [list -effort [env_or SYNTH_EFFORT medium]]
+set stages_dir [env_or SYNTH_STAGES {}]
+if {$stages_dir ne ""} {
+    file mkdir $stages_dir
+    lappend build_options -stages $stages_dir
+}
+synthesize {*}$build_options
 
 write_netlist $netlist
 report_results                > $report_dir/results.rpt

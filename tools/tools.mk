@@ -25,7 +25,7 @@ define synth_run
 	@SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_PARAMS='$(3)' SYNTH_SDC='$(4)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_THREADS='$(THREADS)' SYNTH_SDC_DIR='$(SIGNOFF_HOME)' \
-	SYNTH_NETLIST='$(5)/$(1).v' SYNTH_REPORT_DIR='$(5)/reports' \
+	SYNTH_NETLIST='$(5)/$(1).v' SYNTH_REPORT_DIR='$(5)/reports' SYNTH_STAGES='$(5)/stages' \
 	TMPDIR=/tmp $(SYNTH_EXE) $(SYNTH_TCL) > $(5)/synth.log 2>&1 \
 	  || { tail -20 $(5)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]|ERROR' $(5)/synth.log || true
