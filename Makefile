@@ -73,20 +73,7 @@ $(FLOW_DIR)/$(MODULE)/synth_depth%/reports/stats.rpt: $(PLATFORM_STAMP) $(MODULE
 	$(call synth_run,$(MODULE),$(MODULE_SOURCES),DESKEW_DEPTH=$*,$(MODULE_SDC),$(FLOW_DIR)/$(MODULE)/synth_depth$*)
 	$(PYTHON) scripts/netlist_stats.py $(FLOW_DIR)/$(MODULE)/synth_depth$*/$(MODULE).v $(MODULE) $(PLATFORM_DIR) > $@
 
-TOP_SYNTH_DIR := $(FLOW_DIR)/$(TOP)/synth
-TOP_NETLIST   := $(TOP_SYNTH_DIR)/$(TOP).v
-
-synth-top: $(TOP_NETLIST)
-
-# The top reads the placed module as a hardened cell through its timing
-# model, so the module's own RTL is left out of the top's sources.
-TOP_BLOCK_SOURCES = $(filter-out rtl/$(MODULE).v,$(TOP_SOURCES))
-
-$(TOP_NETLIST): SYNTH_LIBS += $(MODULE_PNR_DIR)/$(MODULE).lib
-$(TOP_NETLIST): $(PLATFORM_STAMP) $(TOP_SOURCES) $(TOP_SDC) $(SYNTH_TCL) tools/tools.mk $(MODULE_PNR_DIR)/$(MODULE).lib
-	$(call synth_run,$(TOP),$(TOP_BLOCK_SOURCES),,$(TOP_SDC),$(TOP_SYNTH_DIR))
-	$(PYTHON) scripts/netlist_stats.py $@ $(TOP) $(PLATFORM_DIR) | tee $(TOP_SYNTH_DIR)/reports/stats.rpt
-	$(PYTHON) scripts/check_no_64x256.py $@
+# The top's rules stand in flow/top.mk.
 
 # ---- Module layout ----------------------------------------------------------
 MODULE_STAGES  := 1_floorplan 2_io 3_pdn 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
@@ -159,32 +146,74 @@ picture-module: $(MODULE_PNR_DIR)/7_detail_place.odb
 	$(call view_run,flow/picture.tcl,$(MODULE_PNR_DIR)/picture.log,$(module_env) \
 	  FLOW_PICTURE_DEF=$(MODULE_PNR_DIR)/7_detail_place.def FLOW_PICTURE=$(MODULE_PNR_DIR)/reports/7_detail_place.png)
 
-# ---- Top layout -------------------------------------------------------------
-TOP_PNR_DIR := $(FLOW_DIR)/$(TOP)/pnr
-TOP_SETTINGS_SDC := $(TOP_SDC)
+# ---- Top level and equivalence ---------------------------------------------
+include flow/top.mk
+include tools/eqcheck.mk
 
-top_env = FLOW_DESIGN=$(TOP) FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
-          FLOW_RESULTS_DIR=$(TOP_PNR_DIR) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) \
-          FLOW_BLOCK_LEF=$(MODULE_LEF) FLOW_BLOCK_LIB=$(MODULE_LIB)
+# ---- Stage checks -----------------------------------------------------------
+# The CI flow ends at the stitched global placement, which must have no
+# unconstrained endpoint, no constraint that matches nothing, no illegal
+# macro and no open supply pin.
+check-stage-module: $(MODULE_PNR_DIR)/6_scan_stitch.odb flow/check_stage.tcl
+	$(call pnr_run,flow/check_stage.tcl,$(MODULE_PNR_DIR)/check_stage.log,$(module_env) FLOW_STAGE_IN=$<)
+	@grep -E '^(PASS|FAIL)' $(MODULE_PNR_DIR)/check_stage.log
 
-place-top: $(TOP_PNR_DIR)/4_place.odb
+# The check must fail on a stage with known faults.
+check-stage-module-bad: $(MODULE_PNR_DIR)/6_scan_stitch.odb flow/check_stage.tcl
+	@if $(call pnr_cmd,flow/check_stage.tcl,$(MODULE_PNR_DIR)/check_stage_bad.log,$(module_env) \
+	  FLOW_STAGE_IN=$< FLOW_SDC=tests/cases/stage/bad_stage.sdc FLOW_CHECK_EDIT=tests/cases/stage/bad_stage.tcl); then \
+	  echo "check-stage-module-bad: the check passed a faulty stage"; exit 1; fi
+	grep -E '^FAIL' $(MODULE_PNR_DIR)/check_stage_bad.log
 
-$(TOP_PNR_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(MODULE_LEF) $(TOP_SDC) flow/top_floorplan.tcl $(FLOW_SETTINGS)
-	mkdir -p $(TOP_PNR_DIR)
-	$(call pnr_run,flow/top_floorplan.tcl,$(TOP_PNR_DIR)/1_floorplan.log,$(top_env))
+# ---- Early sign-off ---------------------------------------------------------
+# The module is judged on its placed DEF and the top on its own, with the
+# placed module's views at each corner.
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_OUT  := $(BUILD_DIR)/signoff
 
-define top_stage
-$(TOP_PNR_DIR)/$(1).odb: $(TOP_PNR_DIR)/$(2).odb flow/$(3).tcl $(FLOW_SETTINGS) $(TOP_SDC)
-	$$(call pnr_run,flow/$(3).tcl,$(TOP_PNR_DIR)/$(1).log,$$(top_env) FLOW_STAGE_IN=$$<)
-endef
+early: early-module early-top
 
-$(eval $(call top_stage,2_io,1_floorplan,top_io))
-$(eval $(call top_stage,3_pdn,2_io,top_pdn))
-$(eval $(call top_stage,4_place,3_pdn,top_place))
+early-module: $(MODULE_PNR_DIR)/7_detail_place.odb
+	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE).early \
+	  --early $(MODULE_PNR_DIR)/7_detail_place.def
 
-picture-top: $(TOP_PNR_DIR)/4_place.odb
-	$(call view_run,flow/picture.tcl,$(TOP_PNR_DIR)/picture.log,$(top_env) \
-	  FLOW_PICTURE_DEF=$(TOP_PNR_DIR)/4_place.def FLOW_PICTURE=$(TOP_PNR_DIR)/reports/4_place.png)
+early-top: $(TOP_PNR_DIR)/4_place.odb $(MODULE_CORNER_LIBS)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).early \
+	  --early $(TOP_PNR_DIR)/4_place.def
+
+# ---- Continuous integration -------------------------------------------------
+# Each step runs in its own make, so that one failure does not stop the
+# others, and its log stands in build/ci.
+CI_DIR   := $(BUILD_DIR)/ci
+CI_STEPS := signoff-top signoff-module check-stage-module eqcheck-module \
+            early-module early-top check-floorplan check-floorplan-top
+
+.PHONY: ci early early-module early-top signoff-top signoff-module check-stage-module check-stage-module-bad
+
+signoff-top:
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).ci --only lock,design,bench
+
+signoff-module:
+	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE).ci --only lock,design,bench
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@passed=0; failed=0; start=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); result=PASS; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; tail -15 $(CI_DIR)/$$step.log; \
+	  fi; \
+	  echo "ci: $$result $$step in $$(($$(date +%s) - begin)) s"; \
+	done; \
+	echo "ci: $$(($$(date +%s) - start)) s in all"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(FLOW_DIR)/$(MODULE) $(FLOW_DIR)/$(TOP)
+
+include flow/module_backend.mk

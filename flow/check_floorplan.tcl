@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# check_floorplan.tcl  Placed module held to floorplan and scan targets
+# check_floorplan.tcl  Placed layout held to floorplan and scan targets
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
 open_stage $::env(FLOW_STAGE_IN)
@@ -27,6 +27,12 @@ proc verdict {name ok detail} {
 
 proc um {value} {
     return [expr {double($value) / $::dbu}]
+}
+
+# ---- Top level --------------------------------------------------------------
+# The top has its own targets, and its part of the check ends the run.
+if {[$block findInst [lindex $top_blocks 0]] ne "NULL"} {
+    source [file join [file dirname [info script]] top_check_floorplan.tcl]
 }
 
 set util_tolerance 0.02

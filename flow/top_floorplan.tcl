@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
-# top_floorplan.tcl  Top outline, module row, rows and taps
+# top_floorplan.tcl  Top outline, module row, lane fences and taps
 # -----------------------------------------------------------------------------
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] top_settings.tcl]
 
 # ---- Design -----------------------------------------------------------------
 read_lef $tech_lef
@@ -55,9 +55,152 @@ foreach name $top_blocks {
     incr index
 }
 
-# ---- Taps and keep-outs -----------------------------------------------------
-# Row pieces in the 6 um channels are too short for a tap and are dropped,
-# so the top's cells stand in the north strip and the side and south margins.
+# ---- North strip ------------------------------------------------------------
+# Rows are kept only in the strip over the modules, so the top's logic stands
+# there and its nets do not wander through the channels. The rows of the
+# channels and margins go, with no taps in them.
+set row_dbu   [expr {round($row_height * $dbu)}]
+set core      [$block getCoreArea]
+set strip_low [[[$block findInst [lindex $top_blocks 0]] getBBox] yMax]
+set strip_low [expr {[$core yMin] + (($strip_low - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
+set removed 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] < $strip_low} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+puts [format "top_floorplan: %d rows removed under y %.3f um, %d rows in the north strip" \
+    $removed [expr {double($strip_low) / $dbu}] [llength [$block getRows]]]
+
+# ---- Lane and centre regions ------------------------------------------------
+# Each region is a fence for the registers and clock gates that it names.
+# A fence is closed to every other cell, so the lowest rows of the strip stay
+# outside all fences, for the logic shared by the lanes and for the buffers
+# that repair adds to nets that span them.
+set site_dbu   [expr {round($site_width * $dbu)}]
+set fence_low  [expr {$strip_low + $region_free_rows * $row_dbu}]
+set fence_high [$core yMax]
+set centre_x   [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_half [expr {round($centre_width / 2.0 / $site_width) * $site_dbu}]
+set centre_low  [expr {$centre_x - $centre_half}]
+set centre_high [expr {$centre_x + $centre_half}]
+
+proc make_fence {fence low high patterns} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $fence]
+    odb::dbBox_create $region $low $::fence_low $high $::fence_high
+    set group [odb::dbGroup_create $region $fence]
+    set area 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                $group addInst $inst
+                set master [$inst getMaster]
+                set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}]
+                incr count
+                break
+            }
+        }
+    }
+    set box_area [expr {double($high - $low) * ($::fence_high - $::fence_low) / ($::dbu * $::dbu)}]
+    puts [format "top_floorplan: region %s x %.3f to %.3f um, %d cells, %.1f of %.1f um2 (%.2f)" \
+        $fence [expr {double($low) / $::dbu}] [expr {double($high) / $::dbu}] $count $area $box_area \
+        [expr {$area / $box_area}]]
+}
+
+# Lane 0 is made first, so that it takes the decoder's capture registers
+# before the centre's patterns match them.
+set fences {0 centre}
+for {set lane 1} {$lane < $lane_count} {incr lane} {
+    lappend fences $lane
+}
+foreach lane $fences {
+    if {$lane eq "centre"} {
+        make_fence centre $centre_low $centre_high $centre_members
+        continue
+    }
+    lassign [lane_span $lane] low high
+    if {$low < $centre_high && $high > $centre_high} {
+        set low $centre_high
+    }
+    if {$high > $centre_low && $low < $centre_low} {
+        set high $centre_low
+    }
+    set patterns [lmap pattern $lane_members {lane_pattern $pattern $lane}]
+    if {$lane == 0} {
+        lappend patterns {*}$lane0_members
+    }
+    make_fence lane$lane $low $high $patterns
+}
+
+# ---- Lane logic -------------------------------------------------------------
+# Synthesis names the combinational cells flat. A flat cell joins lane K
+# when the grouped cells on its nets, high-fanout inputs aside, all belong to
+# lane K and the only ports on them are lane K's fabric bits. A cell that
+# touches two lanes, a centre pin, the centre's registers, a high-fanout net
+# that it drives or a cell already found shared is shared itself and stays
+# out, so that it is placed between the lanes that it serves. Each pass takes
+# in one more level of the cones between a lane's registers and its pins.
+set absorb_passes     8
+set absorb_max_fanout 24
+set shared [dict create]
+
+proc port_lane {bterm} {
+    if {[regexp {^fab_(in|out)_data\[(\d+)\]$} [$bterm getName] -> direction bit]} {
+        return lane[expr {$bit / 256}]
+    }
+    return shared
+}
+
+for {set pass 0} {$pass < $absorb_passes} {incr pass} {
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [dict exists $shared $inst]} {
+            continue
+        }
+        set labels {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[llength [$net getITerms]] > $absorb_max_fanout} {
+                if {[$iterm isOutputSignal]} {
+                    lappend labels shared
+                }
+                continue
+            }
+            foreach bterm [$net getBTerms] {
+                lappend labels [port_lane $bterm]
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                set group [$neighbour getGroup]
+                if {$group ne "NULL"} {
+                    lappend labels [expr {[string match lane* [$group getName]] ? [$group getName] : "shared"}]
+                } elseif {[dict exists $shared $neighbour]} {
+                    lappend labels shared
+                }
+            }
+        }
+        set labels [lsort -unique $labels]
+        if {[llength $labels] == 1 && [string match lane* [lindex $labels 0]]} {
+            [$block findGroup [lindex $labels 0]] addInst $inst
+            incr joined
+        } elseif {[llength $labels] > 1 || $labels eq "shared"} {
+            dict set shared $inst 1
+        }
+    }
+    puts "top_floorplan: pass $pass took $joined flat cells into lanes, [dict size $shared] shared"
+}
+
+# ---- Taps -------------------------------------------------------------------
 tapcell -distance $tap_distance \
     -tapcell_master $tap_master \
     -endcap_master  $tap_master \

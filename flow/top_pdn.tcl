@@ -1,7 +1,7 @@
 # -----------------------------------------------------------------------------
 # top_pdn.tcl  Top power grid, M8 and M9 straps, module feeds
 # -----------------------------------------------------------------------------
-source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] top_settings.tcl]
 open_stage $::env(FLOW_STAGE_IN)
 
 # ---- Supply nets ------------------------------------------------------------
