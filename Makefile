@@ -217,3 +217,4 @@ clean:
 	rm -rf $(FLOW_DIR)/$(MODULE) $(FLOW_DIR)/$(TOP)
 
 include flow/module_backend.mk
+include tests/checks.mk

@@ -531,7 +531,9 @@ registered ready, rx_flit_accept, to every module. Each module pops the head
 of its output buffer in every cycle in which rx_flit_accept is high, so all
 lanes move together. fab_out_valid is set when any lane has a data flit.
 Lanes with no flit carry zeros (an idle flit), and fab_out_valid and
-fab_out_data hold while fab_out_ready is low. A delivered lane carries the
+fab_out_data hold while fab_out_ready is low. While fab_out_valid is low,
+fab_out_data carries no meaning, since the wide egress registers have no
+reset. A delivered lane carries the
 flit as received. fab_out_ready loads the egress registers through
 clock-gate enables, one gate per 64 bits.
 

@@ -79,14 +79,15 @@ set macros [lsort -command {apply {{a b} {expr {[slice_index $a] - [slice_index 
 set macro_master [[lindex $macros 0] getMaster]
 set macro_width  [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
-set column_bottom [expr {$core_margin + round(($core_height / 2.0 - $macro_height) / $row_height) * $row_height}]
+set macro_gap     0.48
+set column_bottom [expr {$core_margin + round(($core_height / 2.0 - $macro_height - $macro_gap / 2.0) / $row_height) * $row_height}]
 
 foreach inst $macros {
     set index [slice_index $inst]
     set level [expr {$index % 2}]
     # A 0.48 um gap keeps the upper macro's pins clear of M4 spacing to the
     # obstruction of the macro below.
-    set y [expr {$column_bottom + $level * ($macro_height + 0.48)}]
+    set y [expr {$column_bottom + $level * ($macro_height + $macro_gap)}]
     if {$index < 2} {
         set x $core_margin
         set orient MY
