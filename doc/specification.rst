@@ -451,15 +451,19 @@ each later edge is one core cycle.
 =========  ====================================================================================  =======  =====
 Path       Edges                                                                                 Stages   Limit
 =========  ====================================================================================  =======  =====
-Transmit   0 beat taken at fab_in, 1 top ingress register, 2 module input buffer, 3 sequence      5        6
-           fill and replay write, 4 transmit mux, ack fill and CRC, 5 encoder and PHY output
-           register
+Transmit   0 beat taken at fab_in into the top ingress register, 1 module input buffer,          4        6
+           2 sequence fill and replay write, 3 transmit mux, ack fill and CRC, 4 encoder and PHY
+           output register
 Replay     0 retry request registered, 1 macro read, 2 read data registered, 3 transmit mux,     4, or 5  6
            ack fill and CRC, 4 encoder and PHY output register                                   behind
                                                                                                  a write
 Receive    0 FIFO read register, 1 rotator and group map, 2 decode, 3 CRC, sequence check and    5        7
            training detection, 4 module output buffer, 5 top egress register
 =========  ====================================================================================  =======  =====
+
+The top's ingress register captures a beat at the edge that takes it, so the
+plan's separate edges for taking the beat and for the ingress register are
+one edge here, and the transmit path has four stages.
 
 The retry request of a received nak is registered at receive edge 4, the same
 edge at which an accepted flit enters the output buffer. A timer replay's
