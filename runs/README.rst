@@ -1,0 +1,96 @@
+.. ============================================================================
+.. README.rst  Table of implementation runs
+.. ============================================================================
+
+=========================
+Pibgorn-D2D Run Table
+=========================
+
+Table 1 lists the runs that decided something, in order, with the record
+that describes each. Setup and hold are worst slacks at SS (hold also at
+FF). Figures from placement use ideal clocks and estimated parasitics.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS SS
+     - TNS SS
+     - Hold SS / FF
+     - Overflow
+     - DRC
+     - Area or cells
+   * - synth_cells
+     - d2d_module
+     - synthesis, depths 4 to 6
+     - met (synthesis estimate)
+     - 0
+     - not judged
+     - n/a
+     - n/a
+     - 17,390 / 18,180 / 18,005 cells
+   * - module_place_first (long CRC)
+     - d2d_module
+     - detailed placement
+     - -690 ps
+     - -20,208 ps
+     - ideal clocks
+     - n/a
+     - n/a
+     - 20,216 cells, 52.0%
+   * - module_place_first (CRC rebuilt)
+     - d2d_module
+     - detailed placement
+     - +77.7 ps
+     - 0
+     - ideal clocks
+     - n/a
+     - n/a
+     - 19,949 cells, 51.4%
+   * - module_cts_first
+     - d2d_module
+     - clock tree and repair
+     - +12.5 ps
+     - 0
+     - +28.5 / +10.0 ps
+     - n/a
+     - n/a
+     - 55%
+   * - module_route_first
+     - d2d_module
+     - final, extracted
+     - +41.6 ps
+     - 0
+     - +25.4 / +8.2 ps
+     - 0
+     - 0
+     - 21,518 cells, 55%
+   * - signoff_module_first
+     - d2d_module
+     - sign-off, all but function group
+     - +44.5 ps
+     - 0
+     - +31.3 / +7.7 ps
+     - 0
+     - 0
+     - 9,821 um2 die, 21,514 cells
+   * - top_place_first
+     - pibgorn_d2d
+     - detailed placement
+     - -253 ps
+     - -4,720 ps
+     - ideal clocks
+     - n/a
+     - n/a
+     - 26,283 cells (older top RTL)
+   * - top_place_lanes
+     - pibgorn_d2d
+     - detailed placement
+     - +47.7 ps
+     - 0
+     - ideal clocks
+     - n/a
+     - n/a
+     - 26,492 cells, 689.7 x 137.7 um
