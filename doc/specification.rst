@@ -402,14 +402,22 @@ register needs its setup time before that, so a working read needs
   15 UI assumes that the rotator adds 15 UI on top of every offset, which a
   16-position rotator over two words cannot do for every framing.
 
-A slip is reported on sts_slip when the distance from the read pointer to the
-synchronized write pointer shows a read age outside the working range, that
-is when the written count W that the synchronized pointer shows leads the
-read pointer by less than 0 or more than D - 3 words (modulo 2D). This is the
-distance d = v - rp of -2 to D - 5 between the newest word shown and the
-pointer used at one edge. A configured offset one word beyond the working
-range (o = D - 3) is reported. sts_slip is high in every cycle in which the
-distance is out of range.
+A slip is reported on sts_slip when a group's read position has moved
+against its write, or when its offset lies beyond the working range
+(o > D - 4). Just after a start, the written count W that the synchronized
+pointer shows leads the read pointer by o + 1 words. The synchronizer
+quantizes the receive phase to whole cycles, so a phase that wanders across
+a core edge moves this lead by one word either way while the read age
+changes by a few picoseconds only. A lead outside o to o + 2 is therefore a
+slip, and a lead inside it is not. A configured offset one word beyond the
+working range (o = D - 3) is reported at once. sts_slip is high in every
+cycle in which the condition holds.
+
+A first version compared the lead with one fixed window for every offset.
+It reported a false slip when a lane started with its receive edge just
+before a core edge and its phase then moved a few picoseconds earlier at the
+largest offset, because the lead then grew by one. The skew run of the
+testbench now wanders every lane across a core edge both ways.
 
 Further receive-side rules, settled while the front end was designed:
 

@@ -43,13 +43,13 @@ module rx_frontend #(
     localparam WRAPS = (SPAN + 6) / SPAN;
 
     localparam LAST      = SPAN - 1;
-    localparam SLIP_EDGE = DEPTH - 2;
     localparam BIAS      = WRAPS * SPAN;
+    localparam WORKING   = (DEPTH > 4) ? DEPTH - 4 : 0;
 
     localparam [CW-1:0] DEPTH_COUNT = DEPTH[CW-1:0];
     localparam [CW-1:0] SPAN_COUNT  = SPAN[CW-1:0];
     localparam [CW-1:0] LAST_COUNT  = LAST[CW-1:0];
-    localparam [CW-1:0] SLIP_FROM   = SLIP_EDGE[CW-1:0];
+    localparam [2:0]    OFFSET_LAST = WORKING[2:0];
     localparam [CW:0]   SPAN_LEAD   = SPAN[CW:0];
     localparam [CW+1:0] SPAN_WIDE   = SPAN[CW+1:0];
     localparam [CW+1:0] OFFSET_BIAS = BIAS[CW+1:0];
@@ -276,14 +276,18 @@ module rx_frontend #(
 
             assign fifo_word[64*g +: 64] = word;
 
-            // The pointer is in the working range while the written count
-            // leads it by 0 to DEPTH - 3 words. Compared with the newest word
-            // v shown at an edge and the pointer taken at that edge, this is
-            // the distance v - rp of -2 to DEPTH - 5.
+            // After a start the written count leads the pointer by o + 1.
+            // The synchronizer quantizes the receive phase to whole cycles,
+            // so a phase that wanders across a core edge moves the lead by
+            // one either way while the read age hardly changes. Only a lead
+            // that leaves o .. o + 2, or an offset beyond the working range,
+            // is a slip.
             wire [CW:0]   lead     = {1'b0, written} + SPAN_LEAD - {1'b0, pointer};
             wire [CW-1:0] distance = (lead >= SPAN_LEAD) ? lead[CW-1:0] - SPAN_COUNT : lead[CW-1:0];
+            wire [CW:0]   drift    = {1'b0, distance} + SPAN_LEAD - {{(CW-2){1'b0}}, offset[3*g +: 3]};
+            wire [CW-1:0] step     = (drift >= SPAN_LEAD) ? drift[CW-1:0] - SPAN_COUNT : drift[CW-1:0];
 
-            assign out_of_range[g] = (distance >= SLIP_FROM);
+            assign out_of_range[g] = (step > 2) | (offset[3*g +: 3] > OFFSET_LAST);
         end
     endgenerate
 
