@@ -218,3 +218,9 @@ clean:
 
 include flow/module_backend.mk
 include tests/checks.mk
+
+# ---- Protocol models --------------------------------------------------------
+# Outside CI: each model runs within five minutes.
+.PHONY: model
+model:
+	model/run_models.sh
