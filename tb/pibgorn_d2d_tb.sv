@@ -1997,10 +1997,11 @@ module pibgorn_d2d_tb;
 
   function automatic void finish_run();
     $display("FIGURE cycles %0d", edges);
-    if (d2d_report::failures == 0)
-      $display("BENCH PASS %s: %0d flits delivered at fab_out, %0d accepted by the partner, %0d cycles",
+    if (d2d_report::failures == 0) begin
+      $display("run %s: %0d flits delivered at fab_out, %0d accepted by the partner, %0d cycles",
                test_name, board.total_delivered(), board.total_checked(), edges);
-    else begin
+      $display("BENCH PASS");
+    end else begin
       d2d_report::summary();
       $display("BENCH FAIL %s: %0d checks failed", test_name, d2d_report::failures);
     end

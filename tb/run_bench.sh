@@ -50,7 +50,7 @@ for plusargs in "${runs[@]}"; do
   status=$?
   seconds=$(echo "$(date +%s.%N) - $begin" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ $status -eq 0 ] && [[ "$last" == "BENCH PASS"* ]] && \
+  if [ $status -eq 0 ] && [[ "$last" == "BENCH PASS" ]] && \
      ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
     result=PASS
     passed=$((passed + 1))
