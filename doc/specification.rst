@@ -263,7 +263,57 @@ or a property in the Murphi models.
 * Busy during a replay abandons the replay. The nak after busy restarts it.
 * A lost nak is covered by the replay timer.
 
-3.5 Activation handshake
+3.5 Findings of the protocol models
+-----------------------------------
+
+The Murphi models of the link messages and of the replay pipeline (their
+own document in the model folder) found five faults in an earlier form of
+these rules. Table 4a gives each and where the design stands on it.
+
+.. list-table:: Table 4a. Model findings
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - ID
+     - Case found
+     - Rule in the design
+   * - F1
+     - Busy clears before any flit has carried it, so the sender sees a nak
+       without busy and counts a replay for an ordinary stall.
+     - Busy is carried by at least one transmitted flit before it clears. A
+       flit leaves the transmit mux in every active cycle and takes loc_busy
+       before the edge at which busy can clear, so this holds as built.
+   * - F2
+     - A corrupted idle flit on an empty window draws a nak, and the sender
+       counts a replay that sends nothing.
+     - A nak whose ack + 1 is the next sequence number starts no replay and
+       counts no retry (section 3.3).
+   * - F3
+     - After a busy timeout and a new activate command, a stale good flit of
+       the partner's old session brings the end into active, and a flit of
+       the new session is taken as the old session's next.
+     - A good flit counts toward activation only after the partner's ready
+       marker has been seen on every lane, and every LINK_CMD clears those
+       flags. The channel keeps order, so every flit of the partner's old
+       session arrives before its first new ready marker. The model's
+       proposed session bits in the reserved field were not needed.
+   * - F4
+     - With one flit outstanding, a nak at edge 0 and new flits resuming at
+       edge 2, a new flit and the replayed flit meet at the transmit mux.
+     - New flits resume only after the last replayed flit has passed the
+       read-data register, so the first new flit follows it by one cycle.
+   * - F5
+     - With the ready register loaded from the count before the edge, five
+       beats arrive after tx_flit_ready falls and the fifth overflows.
+     - The ingress register captures at the taking edge, so three beats are
+       in flight after tx_flit_ready falls, against the four free entries
+       that it guarantees.
+
+The replay timer limit must exceed the round trip of section 4.7 (34 cycles
+at depth 6), or a timer replay starts while the acks are still in flight.
+The reset value of 96 cycles does.
+
+3.6 Activation handshake
 ------------------------
 
 An end commanded active keeps sending training words. Once all 32 of its
@@ -560,7 +610,7 @@ number them in its payload and regroup them itself.
 
 The link has the states disabled, train, active and error. Commands from the
 configuration decoder move it between disabled, train and active. Active is
-entered only through the handshake of section 3.5. The link leaves active for
+entered only through the handshake of section 3.6. The link leaves active for
 error on a FIFO slip, a receive reset, the retry limit, a lane with no good
 flit for ctl flit-timeout cycles, or a lane that sees busy continuously for
 the busy-timeout, and for train when the partner retrains. Only a command
