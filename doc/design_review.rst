@@ -14,7 +14,9 @@ requirements and the plan, each working concrete cases through one class of
 failure. A second reading of the plan added the cases S1 to S5. Table 1 keeps
 each finding with its failing case, its severity, the fix taken into the
 specification and the test or run that covers it. The state column says
-what that test or run showed on the design as it stands.
+what that test or run showed on the design of commit 0c90f75: the bench
+runs under sign-off's bench check (all ten passed), the Murphi models under
+``make model``, and the layout runs of the run records.
 
 .. list-table:: Table 1. Findings, fixes and coverage
    :header-rows: 1
@@ -35,7 +37,7 @@ what that test or run showed on the design as it stands.
        two-flit output buffer. The top egress is a two-entry skid buffer with
        a registered ready, and every lane pops together.
      - bench run ``stall``
-     - open
+     - passes
    * - R2
      - fab_out_ready low for a few hundred cycles. Every refused flit drew a
        nak and the retry limit put the link in error.
@@ -44,7 +46,7 @@ what that test or run showed on the design as it stands.
        and holds its timer while it sees busy, busy drops never count toward
        the retry limit, and one nak restarts the flow.
      - bench run ``stall`` (long stall part)
-     - open
+     - passes
    * - R3
      - Flit n corrupted, then n+1 sent. Two naks came back and the duplicates
        were naked again, which replayed everything in a loop.
@@ -52,7 +54,7 @@ what that test or run showed on the design as it stands.
      - One nak per gap, none again until the expected flit arrives.
        Duplicates are dropped without a nak and acknowledged again.
      - Murphi message model, bench run ``retry`` (one replay per error)
-     - open
+     - passes
    * - R4
      - The partner stops acknowledging. Every window fills, fab_in_ready stays
        low and the config beat that would leave error is never taken.
@@ -60,8 +62,8 @@ what that test or run showed on the design as it stands.
      - Outside active the top holds fab_in_ready high, takes config and
        discards data beats with a count. Leaving active flushes every lane's
        transmit state.
-     - bench run ``silent``
-     - open
+     - bench runs ``silent`` and ``window``
+     - passes
    * - R5
      - One die commanded active long before the other sends flits into the
        other's training checker, reaches the retry limit and breaks lock.
@@ -69,7 +71,7 @@ what that test or run showed on the design as it stands.
      - Activation handshake with ready marker and marker acknowledge. An
        active receiver that sees training words leaves active.
      - bench run ``handshake``, Murphi message model
-     - open
+     - passes
    * - R6
      - Depths 2 and 3 carry no data and depth 4 leaves no word skew, because
        the pointer synchronizer delays what the core side can read.
@@ -78,7 +80,7 @@ what that test or run showed on the design as it stands.
        the skew range (D - 3) x 16 - 1 UI. The depth is chosen among the
        working depths.
      - bench run ``skew`` (both ends, worst phase, one word beyond)
-     - open
+     - passes
    * - R7
      - Bumps fed as single points read 3.0 to 3.4% of drop at the top, over
        the share and the total.
@@ -86,7 +88,7 @@ what that test or run showed on the design as it stands.
      - 16 um bump pads on the M9 straps as feed points, extra straps over
        the macro columns, 2.5% top and 0.5% module.
      - signoff ir at both levels
-     - not run
+     - not run: needs the routed top and the workload
    * - R8
      - 900 PHY pins at 0.18 um on one layer are off the M5 track grid and do
        not fit the module edge.
@@ -94,7 +96,7 @@ what that test or run showed on the design as it stands.
      - M3 pins on every fifth track (0.180 um) and M5 pins on every third
        (0.144 um), the same at the top.
      - floorplan check, signoff routing of the module
-     - open
+     - passes at the module
    * - R9
      - A config beat was consumed whole, so data in lanes 1 to 7 of that beat
        was never sent.
@@ -102,7 +104,7 @@ what that test or run showed on the design as it stands.
      - Only the lane 0 config flit is consumed. Module 0 gets an empty lane,
        lanes 1 to 7 go to their modules.
      - bench run ``config``
-     - open
+     - passes
    * - R10
      - fab_out_ready must reach 4,096 egress loads, which does not close from
        a pin at one end of the edge.
@@ -110,7 +112,7 @@ what that test or run showed on the design as it stands.
      - fab_in_valid and fab_out_ready sit at the centre of the north edge and
        drive clock-gate enables, one gate per 64 bits.
      - placed timing of the top at SS
-     - not run
+     - passes at placement, +47.7 ps
    * - S1
      - A partner that last sent busy and then fails, or whose fabric never
        takes flits, holds busy for good. The sender holds its timer, no
@@ -121,7 +123,7 @@ what that test or run showed on the design as it stands.
        move the link to error, after which the top takes config by itself.
      - bench run ``silent`` (dead partner after busy, stalled partner
        fabric)
-     - open
+     - passes
    * - S2
      - With both ends commanded at once, training words in flight after the
        switch made each active end leave active. Ignoring them instead left a
@@ -132,7 +134,7 @@ what that test or run showed on the design as it stands.
        activation until the lane's first good flit.
      - bench run ``handshake`` (15-cycle delay, corrupted marker word),
        Murphi message model
-     - open
+     - passes
    * - S3
      - Training words and acknowledged flits still waiting for the fabric
        need the one receive port while fab_out_ready is low.
@@ -141,8 +143,8 @@ what that test or run showed on the design as it stands.
        sts_train_word. After leaving active it drains the output buffer
        first, then presents raw words with sts_raw_valid, which the checker
        takes whatever rx_flit_accept says.
-     - bench run ``config`` (retrain with fab_out_ready low)
-     - open
+     - bench run ``stall`` (retrain with the output buffers full)
+     - passes
    * - S4
      - The deskew margin left out phase wander, so a group trained at the
        edge of the skew range slipped when the phase moved by 0.1 cycle.
@@ -150,7 +152,7 @@ what that test or run showed on the design as it stands.
      - A phase wander of 2 UI either way is stated, and the working depth
        and skew range include it.
      - bench run ``skew`` (phase moved by 2 UI during traffic at both ends)
-     - open
+     - passes
    * - S5
      - Flits taken in one beat can leave in different beats, and a fabric
        that expects whole beats cannot regroup them.
@@ -159,4 +161,4 @@ what that test or run showed on the design as it stands.
        streams, and that a fabric that needs whole beats numbers them in its
        payload.
      - bench run ``retry`` (one lane delayed, per-lane scoreboards)
-     - open
+     - passes
