@@ -192,10 +192,10 @@ CI_STEPS := signoff-top signoff-module check-stage-module eqcheck-module \
 .PHONY: ci early early-module early-top signoff-top signoff-module check-stage-module check-stage-module-bad
 
 signoff-top:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).ci --only lock,design,bench
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).ci --only lock,design,bench,coverage,mutants
 
 signoff-module:
-	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE).ci --only lock,design,bench
+	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE).ci --only lock,design,bench,coverage,mutants
 
 ci:
 	@mkdir -p $(CI_DIR)
