@@ -94,3 +94,12 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - n/a
      - n/a
      - 26,492 cells, 689.7 x 137.7 um
+   * - signoff_module_full1
+     - d2d_module
+     - whole sign-off run
+     - +36.9 ps
+     - 0
+     - +30.6 / +8.2 ps
+     - 0
+     - 0
+     - 21,884 cells, IR 0.458%
