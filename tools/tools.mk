@@ -49,3 +49,7 @@ VIEW_EXE ?= openroad
 define view_run
 	$(3) QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1
 endef
+
+# ---- Hooks ------------------------------------------------------------------
+FLOW_PNR_HOOK ?= tools/pnr_hook.tcl
+export FLOW_PNR_HOOK
