@@ -5,6 +5,15 @@
 .PHONY: synth-top place-top check-floorplan-top check-floorplan-top-bad \
         check-stage-top picture-top
 
+# ---- Module views -----------------------------------------------------------
+# The top reads the routed module through its abstract and one timing view
+# for each corner, each written in a session of its own.
+TOP_BLOCK_VIEW_DIR := $(MODULE_PNR_DIR)/views
+TOP_BLOCK_LEF      := $(TOP_BLOCK_VIEW_DIR)/$(MODULE).lef
+TOP_BLOCK_LIB      := $(TOP_BLOCK_VIEW_DIR)/$(MODULE)_ss.lib
+TOP_BLOCK_LIBS     := $(foreach corner,ss tt ff,$(TOP_BLOCK_VIEW_DIR)/$(MODULE)_$(corner).lib)
+TOP_BLOCK_DEF      := $(MODULE_PNR_DIR)/13_final.def
+
 TOP_SETTINGS := flow/top_settings.tcl $(FLOW_SETTINGS)
 
 # ---- Synthesis --------------------------------------------------------------
@@ -13,12 +22,12 @@ TOP_NETLIST   := $(TOP_SYNTH_DIR)/$(TOP).v
 
 synth-top: $(TOP_NETLIST)
 
-# The top reads the placed module as a hardened cell through its timing
-# model, so the module's own RTL is left out of the top's sources.
+# The top reads the module as a hardened cell through its timing model, so
+# the module's own RTL is left out of the top's sources.
 TOP_BLOCK_SOURCES = $(filter-out rtl/$(MODULE).v,$(TOP_SOURCES))
 
-$(TOP_NETLIST): SYNTH_LIBS += $(MODULE_LIB)
-$(TOP_NETLIST): $(PLATFORM_STAMP) $(TOP_SOURCES) $(TOP_SDC) $(SYNTH_TCL) tools/tools.mk $(MODULE_LIB)
+$(TOP_NETLIST): SYNTH_LIBS += $(TOP_BLOCK_LIB)
+$(TOP_NETLIST): $(PLATFORM_STAMP) $(TOP_SOURCES) $(TOP_SDC) $(SYNTH_TCL) tools/tools.mk $(TOP_BLOCK_LIB)
 	$(call synth_run,$(TOP),$(TOP_BLOCK_SOURCES),,$(TOP_SDC),$(TOP_SYNTH_DIR))
 	$(PYTHON) scripts/netlist_stats.py $@ $(TOP) $(PLATFORM_DIR) | tee $(TOP_SYNTH_DIR)/reports/stats.rpt
 	$(PYTHON) scripts/check_no_64x256.py $@
@@ -37,11 +46,12 @@ TOP_PNR_DIR := $(FLOW_DIR)/$(TOP)/pnr
 
 top_env = FLOW_DESIGN=$(TOP) FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
           FLOW_RESULTS_DIR=$(TOP_PNR_DIR) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) \
-          FLOW_BLOCK_LEF=$(MODULE_LEF) FLOW_BLOCK_LIB=$(MODULE_LIB)
+          FLOW_BLOCK_LEF=$(TOP_BLOCK_LEF) FLOW_BLOCK_LIB=$(TOP_BLOCK_LIB) \
+          FLOW_BLOCK_DEF=$(TOP_BLOCK_DEF)
 
 place-top: $(TOP_PNR_DIR)/4_place.odb
 
-$(TOP_PNR_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(MODULE_LEF) $(TOP_SDC) flow/top_floorplan.tcl $(TOP_SETTINGS)
+$(TOP_PNR_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_BLOCK_LEF) $(TOP_SDC) flow/top_floorplan.tcl $(TOP_SETTINGS)
 	mkdir -p $(TOP_PNR_DIR)
 	$(call pnr_run,flow/top_floorplan.tcl,$(TOP_PNR_DIR)/1_floorplan.log,$(top_env))
 
@@ -54,6 +64,8 @@ endef
 
 $(eval $(call top_stage,2_io,1_floorplan,top_io))
 $(eval $(call top_stage,3_pdn,2_io,top_pdn))
+# The extra straps follow the macro columns of the routed module.
+$(TOP_PNR_DIR)/3_pdn.odb: $(TOP_BLOCK_DEF)
 $(eval $(call top_stage,4_1_scan_swap,3_pdn,top_scan_swap))
 $(eval $(call top_stage,4_2_global_place,4_1_scan_swap,top_global_place))
 $(eval $(call top_stage,4_3_scan_stitch,4_2_global_place,top_scan_stitch))
@@ -81,3 +93,68 @@ check-floorplan-top-bad: $(TOP_PNR_DIR)/4_place.odb flow/check_floorplan.tcl flo
 picture-top: $(TOP_PNR_DIR)/4_place.odb
 	$(call view_run,flow/picture.tcl,$(TOP_PNR_DIR)/picture.log,$(top_env) \
 	  FLOW_PICTURE_DEF=$(TOP_PNR_DIR)/4_place.def FLOW_PICTURE=$(TOP_PNR_DIR)/reports/4_place.png)
+
+# ---- Back end ---------------------------------------------------------------
+# Scan enable is left free after placement, so that hold repair also sees
+# the shift paths. Each stage reads the module view of each of its corners.
+TOP_BACKEND_TCL := flow/top_backend.tcl flow/backend.tcl
+TOP_MODULE_FINAL := $(MODULE_PNR_DIR)/13_final
+TOP_FINAL       := $(TOP_PNR_DIR)/13_final
+
+.PHONY: cts-top repair-top groute-top route-top final-top gds-top picture-top-route flat-timing
+
+top_backend_env = $(top_env) FLOW_SCAN_FREE=1 FLOW_BLOCK_VIEW_DIR=$(TOP_BLOCK_VIEW_DIR)
+
+define top_backend_stage
+$(TOP_PNR_DIR)/$(1).odb: $(TOP_PNR_DIR)/$(2).odb flow/$(3).tcl $(TOP_BACKEND_TCL) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_BLOCK_LIBS)
+	$$(call pnr_run,flow/$(3).tcl,$(TOP_PNR_DIR)/$(1).log,$$(top_backend_env) FLOW_STAGE_IN=$$<)
+endef
+
+$(eval $(call top_backend_stage,8_cts,4_place,top_cts))
+$(eval $(call top_backend_stage,9_repair,8_cts,top_repair))
+$(eval $(call top_backend_stage,10_groute,9_repair,top_global_route))
+$(eval $(call top_backend_stage,11_droute,10_groute,top_detail_route))
+$(eval $(call top_backend_stage,13_final,11_droute,top_final))
+
+cts-top:    $(TOP_PNR_DIR)/8_cts.odb
+repair-top: $(TOP_PNR_DIR)/9_repair.odb
+groute-top: $(TOP_PNR_DIR)/10_groute.odb
+route-top:  $(TOP_PNR_DIR)/11_droute.odb
+final-top:  $(TOP_FINAL).odb
+
+$(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef: $(TOP_FINAL).odb
+
+# ---- GDS --------------------------------------------------------------------
+# The top's GDS holds the routed module's own GDS in place of its abstract.
+TOP_GDS        := $(TOP_PNR_DIR)/$(TOP).gds
+TOP_MODULE_GDS := $(MODULE_PNR_DIR)/$(MODULE).gds
+TOP_CELL_LEFS   = $(CELL_LEFS) $(TOP_BLOCK_LEF)
+
+gds-top: $(TOP_GDS)
+
+$(TOP_GDS): $(TOP_FINAL).def $(TOP_MODULE_GDS) scripts/stream_gds.py
+	$(PYTHON) scripts/stream_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TOP_CELL_LEFS) --gds $(CELL_GDS) --block $(MODULE)=$(TOP_MODULE_GDS) \
+	  --top $(TOP) -o $@
+
+# ---- Flat timing ------------------------------------------------------------
+# Both levels' final netlists and extracted parasitics, one corner a session:
+# setup at SS, hold at SS and FF.
+FLAT_DIR     := $(TOP_PNR_DIR)/flat
+FLAT_CORNERS := ss_setup ss_hold ff_hold
+
+flat-timing: $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).rpt)
+	@cat $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).summary)
+
+# The functional mode is timed as sign-off times it, with scan_en held.
+$(FLAT_DIR)/%.rpt: $(TOP_FINAL).odb $(TOP_MODULE_FINAL).odb flow/flat_timing.tcl $(TOP_SDC) $(MODULE_SDC) $(TOP_BACKEND_TCL)
+	@mkdir -p $(FLAT_DIR)
+	$(call pnr_run,flow/flat_timing.tcl,$(FLAT_DIR)/$*.log,$(top_env) FLOW_BLOCK_VIEW_DIR=$(TOP_BLOCK_VIEW_DIR) \
+	  FLOW_FLAT_RUN=$* FLOW_FLAT_DIR=$(FLAT_DIR) FLOW_MODULE_SDC=$(MODULE_SDC) FLOW_TOP_NETLIST=$(TOP_FINAL).v \
+	  FLOW_TOP_SPEF=$(TOP_FINAL).spef FLOW_MODULE_NETLIST=$(TOP_MODULE_FINAL).v \
+	  FLOW_MODULE_SPEF=$(TOP_MODULE_FINAL).spef)
+
+# ---- Pictures ---------------------------------------------------------------
+picture-top-route: $(TOP_FINAL).odb
+	$(call view_run,flow/picture.tcl,$(TOP_PNR_DIR)/picture_final.log,$(top_env) \
+	  FLOW_PICTURE_DEF=$(TOP_FINAL).def FLOW_PICTURE=$(TOP_PNR_DIR)/reports/13_final.png)

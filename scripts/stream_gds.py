@@ -14,6 +14,8 @@ parser.add_argument("--tech", required=True, help="KLayout technology file with 
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cell LEFs")
 parser.add_argument("--gds", nargs="+", required=True, help="layouts of the standard cells")
 parser.add_argument("--empty", nargs="*", default=[], help="cells that have no layout and stay empty")
+parser.add_argument("--block", nargs="*", default=[], metavar="NAME=GDS",
+                    help="hardened blocks whose own GDS takes the place of their abstract")
 parser.add_argument("--top", required=True)
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
@@ -43,9 +45,16 @@ for path in args.gds:
     library.read(path)
     gds_cells.update(cell.name for cell in library.each_cell())
 
+blocks = {}
+for entry in args.block:
+    name, _, path = entry.partition("=")
+    if not path:
+        sys.exit(f"stream_gds: --block {entry} is not NAME=GDS")
+    blocks[name] = path
+
 used = {layout.cell(index).name for index in top.called_cells()}
 for name in used:
-    if name in gds_cells or name in args.empty:
+    if name in gds_cells or name in args.empty or name in blocks:
         layout.cell(name).clear()
 
 merge = db.LoadLayoutOptions()
@@ -53,13 +62,57 @@ merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.Add
 for path in args.gds:
     layout.read(path, merge)
 
+# ---- Block layouts ----------------------------------------------------------
+# A block's GDS already holds the standard cells that it uses. Those cells and
+# the vias of the same name are taken from the top's layout, so that each
+# stands once in the file, and only the block's own cells are copied.
+def copy_cell(source, source_cell, target_cell, cell_for):
+    for layer_index in source.layer_indexes():
+        shapes = source_cell.shapes(layer_index)
+        if not shapes.is_empty():
+            target_cell.shapes(layout.layer(source.get_info(layer_index))).insert(shapes)
+    for instance in source_cell.each_inst():
+        array = instance.cell_inst.dup()
+        array.cell_index = cell_for(source, source.cell(instance.cell_index)).cell_index()
+        target_cell.insert(array)
+
+
+def block_cell_for(copied):
+    def cell_for(source, source_cell):
+        name = source_cell.name
+        if name in copied:
+            return copied[name]
+        existing = layout.cell(name)
+        if existing is not None and (name in gds_cells or not existing.is_empty()):
+            return existing
+        target_cell = existing if existing is not None else layout.create_cell(name)
+        copied[name] = target_cell
+        copy_cell(source, source_cell, target_cell, cell_for)
+        return target_cell
+    return cell_for
+
+
+for name, path in blocks.items():
+    if name not in used:
+        sys.exit(f"stream_gds: block {name} is not instantiated under {args.top}")
+    source = db.Layout()
+    source.read(path)
+    source_cell = source.cell(name)
+    if source_cell is None:
+        sys.exit(f"stream_gds: no cell {name} in {path}")
+    if abs(source.dbu - layout.dbu) > 1e-12:
+        source.transform(db.ICplxTrans(source.dbu / layout.dbu))
+        source.dbu = layout.dbu
+    copy_cell(source, source_cell, layout.cell(name), block_cell_for({name: layout.cell(name)}))
+    print(f"stream_gds: {name} from {path}, {len(source_cell.called_cells())} cells below it")
+
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.prune_cell(cell.cell_index(), -1)
 
 # ---- Checks -----------------------------------------------------------------
-# Every instantiated LEF macro has a GDS layout or is named as empty, and the
-# signal vias came through.
+# Every instantiated LEF macro has a GDS layout, a block GDS or is named as
+# empty, and the signal vias came through.
 macros = set()
 for path in args.lef:
     with open(path) as lef:
@@ -67,7 +120,7 @@ for path in args.lef:
             words = line.split()
             if len(words) == 2 and words[0] == "MACRO":
                 macros.add(words[1])
-missing = sorted((used & macros) - gds_cells - set(args.empty))
+missing = sorted((used & macros) - gds_cells - set(args.empty) - set(blocks))
 if missing:
     sys.exit(f"stream_gds: no layout for {', '.join(missing)}")
 

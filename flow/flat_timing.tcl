@@ -1,0 +1,111 @@
+# -----------------------------------------------------------------------------
+# flat_timing.tcl  Flat timing of the top with every module inside
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] top_backend.tcl]
+
+# ---- Run --------------------------------------------------------------------
+# One corner a session: ss_setup, ss_hold or ff_hold.
+set run $::env(FLOW_FLAT_RUN)
+if {![regexp {^(ss|ff)_(setup|hold)$} $run -> corner check]} {
+    error "flat_timing: no run $run"
+}
+set side [expr {$check eq "setup" ? "max" : "min"}]
+set flat_dir $::env(FLOW_FLAT_DIR)
+foreach name {FLOW_TOP_NETLIST FLOW_TOP_SPEF FLOW_MODULE_NETLIST FLOW_MODULE_SPEF} {
+    if {![file exists $::env($name)]} {
+        error "flat_timing: $name $::env($name) is missing"
+    }
+}
+
+# ---- Netlists ---------------------------------------------------------------
+define_corners $corner
+foreach lib [corner_libs $corner] {
+    read_liberty -corner $corner $lib
+}
+read_verilog $::env(FLOW_MODULE_NETLIST)
+read_verilog $::env(FLOW_TOP_NETLIST)
+link_design $design
+
+# ---- Constraints ------------------------------------------------------------
+# The top's functional constraints, read after the tree, with the module's
+# own crossing bounds applied inside each copy. Those name the module's
+# registers by get_cells, and are taken from the module's constraints with
+# the instance path put in front of each pattern.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+proc module_exceptions {sdc_file} {
+    set source [open $sdc_file]
+    set text [string map {"\\\n" " "} [read $source]]
+    close $source
+    set commands {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^set_(max_delay|false_path)\M} $line] && [string match {*get_cells*} $line]
+            && ![string match {*get_ports*} $line]} {
+            lappend commands $line
+        }
+    }
+    return $commands
+}
+
+set exceptions [module_exceptions $::env(FLOW_MODULE_SDC)]
+foreach instance $top_blocks {
+    foreach command $exceptions {
+        eval [string map [list {[get_cells } "\[get_cells $instance/"] $command]
+    }
+}
+puts "flat_timing: [llength $exceptions] module exceptions in each of [llength $top_blocks] modules"
+set_propagated_clock [all_clocks]
+
+# ---- Parasitics -------------------------------------------------------------
+read_spef -corner $corner $::env(FLOW_TOP_SPEF)
+foreach instance $top_blocks {
+    read_spef -corner $corner -path $instance $::env(FLOW_MODULE_SPEF)
+}
+
+# ---- Reports ----------------------------------------------------------------
+# Ends with more than flat_slack_max ps of slack are not listed.
+set flat_slack_max 100
+# Each end is sorted by where its path lies: inside one module, at the top
+# alone, or across a module's boundary.
+proc path_level {path} {
+    set from [get_full_name [get_property $path startpoint]]
+    set to   [get_full_name [get_property $path endpoint]]
+    set from_module [regexp {^(u_module\d+)/} $from -> from_name]
+    set to_module   [regexp {^(u_module\d+)/} $to -> to_name]
+    if {$from_module && $to_module && $from_name eq $to_name} {
+        return module
+    }
+    if {!$from_module && !$to_module} {
+        return top
+    }
+    return boundary
+}
+
+set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+               -endpoint_path_count 1 -sort_by_slack -slack_max $flat_slack_max]
+set worst [dict create module none top none boundary none]
+set ends  [open $flat_dir/$run.ends w]
+foreach path $paths {
+    set level [path_level $path]
+    set slack [get_property $path slack]
+    if {[dict get $worst $level] eq "none" || $slack < [dict get $worst $level]} {
+        dict set worst $level $slack
+    }
+    puts $ends [format "%-8s %9.1f  %-60s %s" $level $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $ends
+
+report_checks -path_delay $side -scenes $corner -group_path_count 20 -sort_by_slack \
+    -fields {slew cap fanout} > $flat_dir/$run.rpt
+with_output_to_variable tns [list report_tns -$side]
+
+set summary [open $flat_dir/$run.summary w]
+set line [format "flat %s %s: worst %s ps; inside a module %s, top %s, across the boundary %s; %s; %d ends" \
+    $corner $check [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}] \
+    [dict get $worst module] [dict get $worst top] [dict get $worst boundary] [string trim $tns] [llength $paths]]
+puts $line
+puts $summary $line
+close $summary

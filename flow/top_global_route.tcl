@@ -1,0 +1,38 @@
+# -----------------------------------------------------------------------------
+# top_global_route.tcl  Top global routes, repair on routed estimates
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] top_backend.tcl]
+open_top_corners $::env(FLOW_STAGE_IN) {ss ff}
+hold_module_wires
+
+# ---- Routes -----------------------------------------------------------------
+foreach {layer adjustment} $top_route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports_dir/10_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corners 10_before {ss ff}
+
+# ---- Repair -----------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+buffer_top_inputs
+connect_supplies
+join_lane_regions
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports_dir/10_congestion_repaired.rpt
+
+# ---- Routed estimates -------------------------------------------------------
+estimate_parasitics -global_routing
+report_corners 10_groute {ss ff}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/10_electrical.rpt
+report_tree_balance $reports_dir/10_tree_balance.rpt ss
+check_antennas -report_file $reports_dir/10_antennas.rpt
+
+save_stage 10_groute
