@@ -224,3 +224,4 @@ include tests/checks.mk
 .PHONY: model
 model:
 	model/run_models.sh
+include flow/handoff.mk
