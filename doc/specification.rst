@@ -295,8 +295,10 @@ these rules. Table 4a gives each and where the design stands on it.
      - A good flit counts toward activation only after the partner's ready
        marker has been seen on every lane, and every LINK_CMD clears those
        flags. The channel keeps order, so every flit of the partner's old
-       session arrives before its first new ready marker. The model's
-       proposed session bits in the reserved field were not needed.
+       session arrives before its first new ready marker. The message
+       model passes with session bits in place of this guard. It has not
+       been run with the design's guard, so that proof is open, and the
+       bench covers the case by a directed run only.
    * - F4
      - With one flit outstanding, a nak at edge 0 and new flits resuming at
        edge 2, a new flit and the replayed flit meet at the transmit mux.
