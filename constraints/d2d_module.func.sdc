@@ -62,8 +62,11 @@ set_output_delay {*}$core_edge -max 600 $fabric_outputs
 set_output_delay {*}$core_edge -min 0   $fabric_outputs
 
 # ---- core_clk: PHY transmit -------------------------------------------------
+# The top adds no cell on the phy_tx_data wires to its south-edge pins, so
+# the module holds 10 ps more hold margin there, by a minimum output delay
+# of -10 ps.
 set_output_delay {*}$core_edge -max 410 [get_ports phy_tx_data*]
-set_output_delay {*}$core_edge -min 0   [get_ports phy_tx_data*]
+set_output_delay {*}$core_edge -min -10 [get_ports phy_tx_data*]
 
 # ---- core_clk: scan ---------------------------------------------------------
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]

@@ -24,6 +24,13 @@ SDC                               func and shift for both levels
 Set-up script                     makes the run-time platform copy without fakeram7_64x256
 ================================  ==================================================
 
+The module routes its signals on M2 to M5. M6 carries only its supply
+stripes, VDD and VSS pairs on a 5.4 um pitch, which are the abstract's
+supply pins. The abstract blocks M1 to M5 over the whole outline and has no
+M6 obstruction, so the top routes across the module on M6 between the
+stripes and on M7. A wire placed over the module at chip level must keep the
+M6 spacing to those stripes.
+
 2 Bring-up Sequence
 ===================
 

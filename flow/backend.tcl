@@ -73,8 +73,8 @@ proc open_corners {db_file corners {tree_built 1}} {
     read_db $db_file
     set ::clock_tree_built $tree_built
     read_stage_sdc
-    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
-        -clock $::min_clock_layer-$::max_routing_layer
+    set_routing_layers -signal $::min_routing_layer-$::max_signal_layer \
+        -clock $::min_clock_layer-$::max_signal_layer
     set_wire_rc -clock -layer $::clock_estimate_layer
     if {$tree_built} {
         set_propagated_clock [all_clocks]

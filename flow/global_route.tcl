@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] backend.tcl]
 open_corners $::env(FLOW_STAGE_IN) {ss ff}
 
 # ---- Routes -----------------------------------------------------------------
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
+set_global_routing_layer_adjustment $min_routing_layer-$max_signal_layer $route_layer_adjustment
 global_route -congestion_report_file $reports_dir/10_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

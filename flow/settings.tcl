@@ -78,8 +78,11 @@ set pin_edge_margin  1.0
 set phy_ports   {phy_tx_data phy_rx_data phy_rx_clk phy_rx_rst_n}
 
 # ---- Routing ----------------------------------------------------------------
+# The module holds M1 to M6, but its signals stop at M5. M6 carries only the
+# supply stripes, so the top can route across the module between them.
 set min_routing_layer   M2
 set max_routing_layer   M6
+set max_signal_layer    M5
 set min_clock_layer     M4
 set supply_pin_layer    M6
 

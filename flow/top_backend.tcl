@@ -6,8 +6,8 @@ source [file join [file dirname [info script]] backend.tcl]
 
 # ---- Layers -----------------------------------------------------------------
 # Signals route on M2 to M7, M1 serving pin access alone. Over the modules
-# only M7 is free, so the top's wiring stays in the north strip, the
-# channels and the south margin.
+# M6 is free between the module's supply stripes and M7 between the top's
+# straps, so horizontal wiring can leave the north strip on M6.
 set top_min_routing_layer M2
 set top_min_clock_layer   M4
 

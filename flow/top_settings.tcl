@@ -21,9 +21,10 @@ set lane_members {
     {u_egress.g_slice\[%S3%\].*}
 }
 set lane0_members {
-    {u_cfg_decoder.address_q*}
+    {u_cfg_decoder.select_q*}
+    {u_cfg_decoder.index_q*}
+    {u_cfg_decoder.config_type_q*}
     {u_cfg_decoder.data_q*}
-    {u_cfg_decoder.config_valid_q*}
     {u_cfg_decoder.u_capture_gate.*}
 }
 set centre_members    {{u_link_fsm.*} {u_cfg_decoder.*}}

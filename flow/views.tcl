@@ -37,8 +37,83 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 read_spef $results_dir/13_final.spef
 
-# ---- Views ------------------------------------------------------------------
+# ---- Timing view ------------------------------------------------------------
 write_timing_model -library_name ${design}_$corner -corner $corner $view_dir/${design}_$corner.lib
+
+# ---- Abstract ---------------------------------------------------------------
+# The abstract blocks M1 to M5 over the whole outline and leaves the layers
+# above max_signal_layer open, where the supply stripes stand as pins. The
+# top routes across the module between the stripes, so a signal wire or via
+# of the module above max_signal_layer would go unseen there and stops the
+# view.
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set signal_level [[$tech findLayer $max_signal_layer] getRoutingLevel]
+    set top_level    [[$tech findLayer $max_routing_layer] getRoutingLevel]
+    set open_layers {}
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level > $signal_level && $level <= $top_level} {
+            lappend open_layers [$layer getName]
+        }
+    }
+
+    set high_nets {}
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            if {[$layer getRoutingLevel] > $signal_level} {
+                lappend high_nets [$net getName]
+                break
+            }
+        }
+    }
+    if {[llength $high_nets] > 0} {
+        error "views: [llength $high_nets] signal nets reach above $max_signal_layer, such as [lrange $high_nets 0 2]"
+    }
+
+    set lef_file $view_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    set source [open $lef_file]
+    set lines [split [read $source] "\n"]
+    close $source
+    set kept {}
+    set in_obstruction 0
+    set skip 0
+    set dropped 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+            set skip 0
+        } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set skip [expr {$layer in $open_layers}]
+            incr dropped $skip
+        }
+        if {!$skip} {
+            lappend kept $line
+        }
+    }
+    set target [open $lef_file w]
+    puts -nonewline $target [join $kept "\n"]
+    close $target
+    puts "views: abstract open on $open_layers, $dropped obstruction layers taken out"
+    if {$dropped != [llength $open_layers]} {
+        error "views: $dropped of the layers $open_layers had an obstruction to take out"
+    }
 }

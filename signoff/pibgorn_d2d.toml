@@ -8,9 +8,9 @@ design  = "designs/pibgorn_d2d.json"
 # The module's timing views, one for each corner; an early run can point
 # the typical and fast ones at the slow view with -D.
 [vars]
-module_lib_slow    = "build/flow/d2d_module/pnr/d2d_module.lib"
-module_lib_typical = "build/flow/d2d_module/pnr/d2d_module_tt.lib"
-module_lib_fast    = "build/flow/d2d_module/pnr/d2d_module_ff.lib"
+module_lib_slow    = "build/flow/d2d_module/pnr/views/d2d_module_ss.lib"
+module_lib_typical = "build/flow/d2d_module/pnr/views/d2d_module_tt.lib"
+module_lib_fast    = "build/flow/d2d_module/pnr/views/d2d_module_ff.lib"
 
 [files]
 synth = "build/flow/pibgorn_d2d/synth/pibgorn_d2d.v"
@@ -33,7 +33,7 @@ model = ["macros/fakeram7_128x64.v"]
 
 [[macro]]
 name = "d2d_module"
-lef  = "build/flow/d2d_module/pnr/d2d_module.lef"
+lef  = "build/flow/d2d_module/pnr/views/d2d_module.lef"
 gds  = "build/flow/d2d_module/pnr/d2d_module.gds"
 lib  = { slow = "$module_lib_slow", typical = "$module_lib_typical", fast = "$module_lib_fast" }
 
