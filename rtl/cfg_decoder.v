@@ -12,12 +12,14 @@ module cfg_decoder (
     input  [11:0]  lane_address,
     input  [11:0]  lane_data,
     input  [1:0]   link_state,
-    input  [7:0]   discard,
+    input          link_up,
+    input  [7:0]   data_lane,
 
     output         cmd_valid,
     output [1:0]   cmd_value,
     output         cfg_busy,
 
+    output         settings_load,
     output [7:0]   lock_threshold,
     output [11:0]  flit_timeout_limit,
     output [11:0]  busy_timeout_limit,
@@ -46,13 +48,19 @@ module cfg_decoder (
     // Capture, edge 0
     // ========================================================================
 
-    reg config_valid_q;
+    // The beat flags stay at the centre beside fab_in_valid. The capture
+    // registers stand with lane 0, whose pins carry the fields, and hold the
+    // decoded address, so only registers cross to the centre.
+    reg beat_q;
+    reg outside_beat_q;
 
     always @(posedge clk) begin
         if (rst) begin
-            config_valid_q <= 1'b0;
+            beat_q <= 1'b0;
+            outside_beat_q <= 1'b0;
         end else begin
-            config_valid_q <= beat_taken & (lane_type == TYPE_CONFIG);
+            beat_q <= beat_taken;
+            outside_beat_q <= beat_taken & ~link_up;
         end
     end
 
@@ -65,11 +73,20 @@ module cfg_decoder (
         .gclk    (capture_clk)
     );
 
-    reg [11:0] address_q;
+    reg        config_type_q;
+    reg [5:0]  select_q;
+    reg [4:0]  index_q;
     reg [11:0] data_q;
 
     always @(posedge capture_clk) begin
-        address_q <= lane_address;
+        config_type_q <= lane_type == TYPE_CONFIG;
+        select_q[0] <= lane_address == ADDR_LINK_CMD;
+        select_q[1] <= lane_address == ADDR_TRAIN;
+        select_q[2] <= lane_address == ADDR_FLIT_TIME;
+        select_q[3] <= lane_address == ADDR_BUSY_TIME;
+        select_q[4] <= lane_address == ADDR_REPLAY;
+        select_q[5] <= lane_address[11:5] == ADDR_GROUP;
+        index_q <= lane_address[4:0];
         data_q <= lane_data;
     end
 
@@ -77,20 +94,21 @@ module cfg_decoder (
     // Decode, edge 1
     // ========================================================================
 
-    wire address_link  = address_q == ADDR_LINK_CMD;
-    wire address_train = address_q == ADDR_TRAIN;
-    wire address_flit  = address_q == ADDR_FLIT_TIME;
-    wire address_busy  = address_q == ADDR_BUSY_TIME;
-    wire address_retry = address_q == ADDR_REPLAY;
-    wire address_group = address_q[11:5] == ADDR_GROUP;
+    wire config_valid  = beat_q & config_type_q;
+    wire address_link  = select_q[0];
+    wire address_train = select_q[1];
+    wire address_flit  = select_q[2];
+    wire address_busy  = select_q[3];
+    wire address_retry = select_q[4];
+    wire address_group = select_q[5];
 
     // The link state machine takes LINK_CMD straight from the capture
     // register, so the state changes at the first edge and lnk_state at
     // the second, together with the other registers.
-    assign cmd_valid = config_valid_q & address_link;
+    assign cmd_valid = config_valid & address_link;
     assign cmd_value = data_q[1:0];
 
-    wire setting_ok = config_valid_q & (link_state != STATE_ACTIVE);
+    wire setting_ok = config_valid & (link_state != STATE_ACTIVE);
 
     reg       link_write_q;
     reg       train_write_q;
@@ -108,7 +126,7 @@ module cfg_decoder (
             retry_write_q <= 1'b0;
             group_write_q <= 1'b0;
         end else begin
-            link_write_q <= config_valid_q & address_link;
+            link_write_q <= config_valid & address_link;
             train_write_q <= setting_ok & address_train;
             flit_write_q <= setting_ok & address_flit;
             busy_write_q <= setting_ok & address_busy;
@@ -121,7 +139,7 @@ module cfg_decoder (
 
     clock_gate u_decode_gate (
         .clk     (clk),
-        .en      (config_valid_q),
+        .en      (config_valid),
         .test_en (test_mode),
         .gclk    (decode_clk)
     );
@@ -130,7 +148,7 @@ module cfg_decoder (
     reg [11:0] write_data_q;
 
     always @(posedge decode_clk) begin
-        group_index_q <= address_q[4:0];
+        group_index_q <= index_q;
         write_data_q <= data_q;
     end
 
@@ -213,6 +231,19 @@ module cfg_decoder (
         end
     end
 
+    // Every lane keeps its own copy of these settings, loaded at the edge
+    // after a register changes, and in every reset cycle.
+    reg settings_load_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            settings_load_q <= 1'b1;
+        end else begin
+            settings_load_q <= train_write_q | flit_write_q | busy_write_q | retry_write_q;
+        end
+    end
+
+    assign settings_load = settings_load_q;
     assign lock_threshold = lock_threshold_q;
     assign flit_timeout_limit = flit_timeout_q;
     assign busy_timeout_limit = busy_timeout_q;
@@ -283,25 +314,40 @@ module cfg_decoder (
 
     assign ctl_fifo_start = fifo_start_q;
 
-    // Entry into active waits for every setting write and start pulse
-    assign cfg_busy = (config_valid_q & ~address_link) | train_write_q | flit_write_q | busy_write_q
+    // Entry into active waits for every setting write and start pulse. The
+    // lane copies load at the edge after the registers, which still comes
+    // before the earliest ctl_active rise, so they need no term here.
+    assign cfg_busy = (config_valid & ~address_link) | train_write_q | flit_write_q | busy_write_q
                     | retry_write_q | group_write_q | (|fifo_pending_q) | (|fifo_start_q);
 
     // ========================================================================
     // Discarded beats
     // ========================================================================
 
-    // A LINK_CMD write clears the count of its own beat and of every beat
-    // before it. The next beat is counted at the clearing edge and stays.
-    wire      discard_beat = |discard;
+    // A beat is counted at the second edge after it is taken. The clear of
+    // LINK_CMD waits for that edge too, so it still removes the count of
+    // its own beat and of every beat before it, and the next beat is
+    // counted at the clearing edge and stays.
+    reg       discard_beat_q;
+    reg       link_clear_q;
     reg [7:0] discards_q;
 
     always @(posedge clk) begin
         if (rst) begin
+            discard_beat_q <= 1'b0;
+            link_clear_q <= 1'b0;
+        end else begin
+            discard_beat_q <= outside_beat_q & (|data_lane);
+            link_clear_q <= link_write_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
             discards_q <= 8'd0;
-        end else if (link_write_q) begin
-            discards_q <= {7'd0, discard_beat};
-        end else if (discard_beat & (discards_q != 8'hFF)) begin
+        end else if (link_clear_q) begin
+            discards_q <= {7'd0, discard_beat_q};
+        end else if (discard_beat_q & (discards_q != 8'hFF)) begin
             discards_q <= discards_q + 8'd1;
         end
     end

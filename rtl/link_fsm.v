@@ -20,11 +20,11 @@ module link_fsm (
     input  [7:0]  retry_limit,
     input  [7:0]  flit_timeout,
     input  [7:0]  busy_timeout,
-    input  [7:0]  tx_flit_ready,
+    input  [7:0]  tx_ready,
 
     output [1:0]  link_state,
     output        marker_ready,
-    output        marker_ack,
+    output        marker_ack_next,
     output        fab_in_ready,
     output [1:0]  lnk_state,
     output        lnk_up,
@@ -163,24 +163,26 @@ module link_fsm (
     end
 
     reg marker_ready_q;
-    reg marker_ack_q;
 
     always @(posedge clk) begin
         if (rst) begin
             marker_ready_q <= 1'b0;
-            marker_ack_q <= 1'b0;
         end else begin
             marker_ready_q <= in_train & request_q & (&lock);
-            marker_ack_q <= in_train & request_q & (&ready_seen_q);
         end
     end
+
+    // The acknowledge register stands in every lane
+    assign marker_ack_next = in_train & request_q & (&ready_seen_q);
 
     // ========================================================================
     // Outputs
     // ========================================================================
 
     // The port registers and the lane copies load from state_q at the same
-    // edge, so lnk_up always matches the lane that takes the beat.
+    // edge, so lnk_up always matches the lane that takes the beat. The ready
+    // is the AND of the lanes' copies of tx_flit_ready, so four beats can
+    // follow the last ready, which the input buffer holds.
     reg [1:0] lnk_state_q;
     reg       lnk_up_q;
     reg [2:0] lnk_cause_q;
@@ -196,13 +198,12 @@ module link_fsm (
             lnk_state_q <= state_q;
             lnk_up_q <= in_active;
             lnk_cause_q <= cause_q;
-            fab_in_ready_q <= ~in_active | (&tx_flit_ready);
+            fab_in_ready_q <= ~in_active | (&tx_ready);
         end
     end
 
     assign link_state = state_q;
     assign marker_ready = marker_ready_q;
-    assign marker_ack = marker_ack_q;
     assign fab_in_ready = fab_in_ready_q;
     assign lnk_state = lnk_state_q;
     assign lnk_up = lnk_up_q;

@@ -9,18 +9,24 @@ module top_lane (
 
     input  [1:0]   link_state,
     input          marker_ready,
-    input          marker_ack,
+    input          marker_ack_next,
+    input          settings_load,
     input  [7:0]   lock_threshold,
     input  [11:0]  flit_timeout_limit,
     input  [11:0]  busy_timeout_limit,
+    input  [7:0]   replay_timeout,
+    input  [3:0]   retry_setting,
 
     input          beat_taken,
     input  [255:0] fab_in_lane,
-    output         discard,
+    output         data_lane,
 
     output         tx_flit_valid,
     output [255:0] tx_flit_data,
+    input          tx_flit_ready,
     output         ctl_active,
+    output [7:0]   ctl_replay_timeout,
+    output [3:0]   ctl_retry_limit,
     input  [255:0] rx_flit_data,
     input          sts_raw_valid,
     input          sts_good_flit,
@@ -31,6 +37,7 @@ module top_lane (
     input          sts_retry_limit,
     input          sts_replay,
 
+    output         tx_ready,
     output [3:0]   lock,
     output         ready_word,
     output         ready_ack_word,
@@ -72,6 +79,54 @@ module top_lane (
     assign ctl_active = active_q;
 
     // ========================================================================
+    // Settings copy
+    // ========================================================================
+
+    // The decoder holds settings_load high during reset, so the copies take
+    // the reset values without a reset of their own.
+    wire settings_clk;
+
+    clock_gate u_settings_gate (
+        .clk     (clk),
+        .en      (settings_load),
+        .test_en (test_mode),
+        .gclk    (settings_clk)
+    );
+
+    reg [7:0]  lock_threshold_q;
+    reg [11:0] flit_limit_q;
+    reg [11:0] busy_limit_q;
+    reg [7:0]  replay_timeout_q;
+    reg [3:0]  retry_setting_q;
+
+    always @(posedge settings_clk) begin
+        lock_threshold_q <= lock_threshold;
+        flit_limit_q <= flit_timeout_limit;
+        busy_limit_q <= busy_timeout_limit;
+        replay_timeout_q <= replay_timeout;
+        retry_setting_q <= retry_setting;
+    end
+
+    assign ctl_replay_timeout = replay_timeout_q;
+    assign ctl_retry_limit = retry_setting_q;
+
+    // ========================================================================
+    // Transmit ready copy
+    // ========================================================================
+
+    reg tx_ready_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tx_ready_q <= 1'b0;
+        end else begin
+            tx_ready_q <= tx_flit_ready;
+        end
+    end
+
+    assign tx_ready = tx_ready_q;
+
+    // ========================================================================
     // Training generator
     // ========================================================================
 
@@ -83,6 +138,24 @@ module top_lane (
         .test_en (test_mode),
         .gclk    (count_clk)
     );
+
+    // The ready marker enters the words one cycle after the link state
+    // machine changes it. That is harmless, because the partner keeps
+    // every marker it has seen until its next command. The acknowledge
+    // keeps its cycle, because the link can enter active at the edge after
+    // it rises, and only then does one acknowledged word still leave.
+    reg marker_ready_q;
+    reg marker_ack_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            marker_ready_q <= 1'b0;
+            marker_ack_q <= 1'b0;
+        end else begin
+            marker_ready_q <= marker_ready;
+            marker_ack_q <= marker_ack_next;
+        end
+    end
 
     reg [15:0] word_count_q;
 
@@ -99,7 +172,7 @@ module top_lane (
     generate
         for (group = 0; group < 4; group = group + 1) begin : g_train
             localparam [1:0] IDENTITY = group;
-            assign train_data[64*group+63:64*group] = {8'hA7, IDENTITY, marker_ready, marker_ack, 4'h0,
+            assign train_data[64*group+63:64*group] = {8'hA7, IDENTITY, marker_ready_q, marker_ack_q, 4'h0,
                                                        word_count_q, 8'hF3, 8'h5A, ~word_count_q};
         end
     endgenerate
@@ -133,23 +206,30 @@ module top_lane (
         end
     endgenerate
 
-    // Data beat sent or discarded
+    // Data beat sent
     wire data_type = fab_in_lane[223:220] == TYPE_DATA;
     reg  tx_valid_q;
-    reg  discard_q;
 
     always @(posedge clk) begin
         if (rst) begin
             tx_valid_q <= 1'b0;
-            discard_q <= 1'b0;
         end else begin
             tx_valid_q <= beat_taken & active_q & data_type;
-            discard_q <= beat_taken & ~active_q & data_type;
         end
     end
 
     assign tx_flit_valid = tx_valid_q;
-    assign discard = discard_q;
+
+    // Lane type of every offered beat. The decoder pairs it with its own
+    // registered beat to count discards, so fab_in_valid reaches no lane
+    // register on this path.
+    reg data_lane_q;
+
+    always @(posedge clk) begin
+        data_lane_q <= data_type;
+    end
+
+    assign data_lane = data_lane_q;
 
     // ========================================================================
     // Module status
@@ -222,8 +302,8 @@ module top_lane (
             flit_timeout_q <= 1'b0;
             busy_timeout_q <= 1'b0;
         end else begin
-            flit_timeout_q <= active_q & (flit_timeout_limit != 12'd0) & (idle_count_q[15:4] == flit_timeout_limit);
-            busy_timeout_q <= active_q & (busy_timeout_limit != 12'd0) & (busy_count_q[15:4] == busy_timeout_limit);
+            flit_timeout_q <= active_q & (flit_limit_q != 12'd0) & (idle_count_q[15:4] == flit_limit_q);
+            busy_timeout_q <= active_q & (busy_limit_q != 12'd0) & (busy_count_q[15:4] == busy_limit_q);
         end
     end
 
@@ -393,7 +473,7 @@ module top_lane (
                     locked_q <= 1'b0;
                 end else if (~locked_q) begin
                     run_q <= run_q + 8'd1;
-                    locked_q <= run_q >= lock_threshold;
+                    locked_q <= run_q >= lock_threshold_q;
                 end
             end
 
