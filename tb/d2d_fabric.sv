@@ -21,6 +21,7 @@ package d2d_fabric_pkg;
 
     // Traffic settings
     bit          traffic;
+    int          burst;
     int          lane_percent;
     int          idle_percent;
     bit          config_data_lanes;
@@ -38,6 +39,7 @@ package d2d_fabric_pkg;
       for (int k = 0; k < LANES; k++)
         lane_count[k] = 0;
       traffic           = 0;
+      burst             = 0;
       lane_percent      = 100;
       idle_percent      = 0;
       config_data_lanes = 1;
@@ -117,9 +119,11 @@ package d2d_fabric_pkg;
         is_config = 1;
         return 1;
       end
-      if (!traffic)
+      if (!traffic && burst == 0)
         return 0;
-      if (idle_percent > 0 && below(100) < idle_percent)
+      if (burst > 0)
+        burst--;
+      else if (idle_percent > 0 && below(100) < idle_percent)
         return 0;
       for (int k = 0; k < LANES; k++)
         beat[256*k +: 256] = lane_beat(k, lane_percent >= 100 || below(100) < lane_percent);

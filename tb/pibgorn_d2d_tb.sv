@@ -230,9 +230,12 @@ module pibgorn_d2d_tb;
   bit            ack_frozen [LANES];
   logic [7:0]    frozen_ack [LANES];
 
-  // Partner's training as sent
+  // Partner's training as sent, and as the design can hear it: a word sent
+  // in a lane's receive reset never reaches its checker
   int            partner_run [LANES];
   int            partner_run_at [LANES][64];
+  int            partner_heard [LANES];
+  int            partner_heard_at [LANES][64];
   longint        partner_both_edge [LANES];
   longint        partner_ready_edge;
   longint        partner_flit_edge;
@@ -264,6 +267,25 @@ module pibgorn_d2d_tb;
   int            hold_gaps       = 0;
   int            expected_replays [LANES];
   int            expected_naks [LANES];
+
+  // Busy and nak of the design's flits, judged where the partner takes them
+  logic [1:0]    state_ring [256];
+  bit            ready_ring [256];
+  int            stream_ring [LANES][256];
+  longint        from_design_edge [LANES];
+  int            genuine_acked [LANES];
+  bit            busy_known [LANES];
+  bit            prev_busy [LANES];
+  int            busy_flits_seen [LANES];
+  bit            naks_need_busy    = 0;
+
+  // Directed words toward the design
+  int            dup_left [LANES];
+  int            inject_pattern [LANES];
+
+  // First new flit after a replay
+  bit            expect_no_gap     = 0;
+  bit            port_last_replay [LANES];
 
   // ==========================================================================
   // Clocks
@@ -503,7 +525,7 @@ module pibgorn_d2d_tb;
       for (int k = 0; k < LANES; k++)
         for (int g = 0; g < GROUPS; g++)
           if (s_lock[4*k+g] === 1'b1 && p_lock[4*k+g] !== 1'b1 &&
-              partner_run_at[k][int'(source % 64)] < need)
+              partner_heard_at[k][int'(source % 64)] < need)
             d2d_report::fail($sformatf("lane %0d group %0d locked before %0d good training words could arrive",
                                        k, g, need));
     p_lock = s_lock;
@@ -609,11 +631,21 @@ module pibgorn_d2d_tb;
   function automatic void check_design_flit(int k, logic [255:0] w);
     int seq;
     int behind;
+    bit is_new;
     seq = int'(f_seq(w));
     if (!crc_good(w)) begin
       d2d_report::fail($sformatf("lane %0d: flit at phy_tx_data with a bad CRC", k));
       return;
     end
+
+    // A beat that has waited since before the replay leaves right after it
+    is_new = f_type(w) == TYPE_DATA && mod256(seq - port_newest[k]) == 1;
+    if (expect_no_gap && port_last_replay[k] && !is_new && taken_edge[k].size() > 0 &&
+        taken_edge[k][0] <= edge_now - 7)
+      d2d_report::fail($sformatf("lane %0d: no new flit right after the last replayed flit seq %0d, with a beat waiting since edge %0d (3.3)",
+                                 k, port_newest[k], taken_edge[k][0]));
+    port_last_replay[k] = 0;
+
     if (w[217:216] != 2'b00 || (f_type(w) != TYPE_IDLE && f_type(w) != TYPE_DATA))
       d2d_report::fail($sformatf("lane %0d: flit with type %0d, reserved %b", k, f_type(w), w[217:216]));
     if (f_nak(w))
@@ -644,7 +676,8 @@ module pibgorn_d2d_tb;
     end else if (behind < 128 && behind <= 64) begin
       if (!(port_prev_retx[k] && seq == mod256(port_prev_seq[k] + 1)))
         replay_starts[k]++;
-      port_prev_retx[k] = 1;
+      port_prev_retx[k]   = 1;
+      port_last_replay[k] = behind == 0;
       while (request_edge[k].size() > 0 && edge_now - 1 - request_edge[k][0] > 40) begin
         if (strict_replays)
           d2d_report::fail($sformatf("lane %0d: nak read at edge %0d brought no replay of seq %0d",
@@ -718,11 +751,14 @@ module pibgorn_d2d_tb;
           d2d_report::fail($sformatf("lane %0d: no training word at phy_tx_data in lnk_state %0d", k, s_state));
       end
 
-      // Injection toward the partner
-      if (inject_d2p[k] != 0 && !is_training(w) && f_type(w) == TYPE_DATA && crc_good(w)) begin
-        gap_seq[k].push_back(int'(f_seq(w)));
+      // Injection toward the partner: kinds 1 and 2 hit the next data flit,
+      // kind 3 the next idle flit
+      if (inject_d2p[k] != 0 && !is_training(w) && crc_good(w) &&
+          (f_type(w) == TYPE_DATA) == (inject_d2p[k] != 3)) begin
+        if (inject_d2p[k] != 3)
+          gap_seq[k].push_back(int'(f_seq(w)));
         d2p_injected[k]++;
-        if (inject_d2p[k] == 1) begin
+        if (inject_d2p[k] != 2) begin
           bit_index = fabric.below(256);
           w[bit_index] = ~w[bit_index];
         end else
@@ -730,7 +766,47 @@ module pibgorn_d2d_tb;
         inject_d2p[k] = 0;
       end
       channel[k].pass_design(w, bad, edge_now, to_partner[k], delayed_bad, delayed_edge);
+      from_design_edge[k] = delayed_edge;
     end
+  endfunction
+
+  // Busy and nak of a design flit, sent at design edge sent. Every lane
+  // moves with the link state, so only flits well inside one activation
+  // are judged.
+  function automatic void check_busy(int k, logic [255:0] w, longint sent);
+    int  low;
+    int  dropped;
+    bit  steady;
+    low = 0;
+    while (low < 200 && sent - low > 0 && ready_ring[int'((sent - low) % 256)] == 1'b0)
+      low++;
+    steady = sent > 220 && !is_training(w) && w != '0 && crc_good(w);
+    for (longint e = sent - low - 10; steady && e <= edge_now; e++)
+      if (state_ring[int'(e % 256)] != 2'd2)
+        steady = 0;
+    if (!steady) begin
+      busy_known[k] = 0;
+      return;
+    end
+    if (f_busy(w))
+      busy_flits_seen[k]++;
+    if (f_busy(w) && f_nak(w))
+      d2d_report::fail($sformatf("lane %0d: nak in a flit with busy, a gap nak while busy (3.3)", k));
+    if (busy_known[k] && prev_busy[k] && !f_busy(w) && !f_nak(w))
+      d2d_report::fail($sformatf("lane %0d: busy cleared without the nak for the expected flit (3.3)", k));
+    if (naks_need_busy && f_nak(w) && !(busy_known[k] && prev_busy[k]))
+      d2d_report::fail($sformatf("lane %0d: nak with no error toward the design and no busy flit before it (3.5, F1)", k));
+
+    // Once fab_out_ready has been low for 40 cycles the output buffer is
+    // full, and new flits that the partner sent since then were dropped
+    if (low >= 40) begin
+      dropped = stream_ring[k][int'((sent - 30) % 256)] - stream_ring[k][int'((sent - low - 5) % 256)];
+      if (dropped >= 8 && !f_busy(w))
+        d2d_report::fail($sformatf("lane %0d: flit without busy after %0d cycles of fab_out_ready low, with %0d new flits of the partner dropped (3.3)",
+                                   k, low, dropped));
+    end
+    prev_busy[k]  = f_busy(w);
+    busy_known[k] = 1;
   endfunction
 
   // Checks of the design's flits where the partner receives them
@@ -738,6 +814,7 @@ module pibgorn_d2d_tb;
     int distance;
     int ahead;
     ref_lane lane;
+    check_busy(k, w, from_design_edge[k]);
     lane = partner.lanes[k];
     if (partner.state != ST_ACTIVE || is_training(w) || !crc_good(w) || edge_now <= reset_quiet_until)
       return;
@@ -760,7 +837,8 @@ module pibgorn_d2d_tb;
   function automatic void partner_events();
     if (partner.left_active) begin
       for (int k = 0; k < LANES; k++) begin
-        board.rx_exit(k, partner.lanes[k].exit_stream_acked);
+        board.rx_exit(k, partner.lanes[k].exit_stream_acked < genuine_acked[k] ?
+                         partner.lanes[k].exit_stream_acked : genuine_acked[k]);
         gap_seq[k].delete();
         ack_frozen[k] = 0;
       end
@@ -784,11 +862,25 @@ module pibgorn_d2d_tb;
     int           flip;
     bit           lose;
     bit           clean;
+    bit           replaced;
     bit           all_ready;
+    bit           flushed [LANES];
     for (int k = 0; k < LANES; k++)
       check_at_partner(k, from_design[k]);
     partner_events();
+
+    // The idle flit that follows a deactivation carries the flushed ack
+    // 255. A partner still active applies it when 255 lies in its window
+    // and releases flits that the design never accepted, so such an ack
+    // is no evidence of delivery.
+    for (int k = 0; k < LANES; k++)
+      flushed[k] = from_design_edge[k] >= 0 && state_ring[int'(from_design_edge[k] % 256)] != 2'd2 &&
+                   !is_training(from_design[k]) && f_type(from_design[k]) == TYPE_IDLE &&
+                   f_ack(from_design[k]) == 8'd255;
     partner.step(from_design, to_design);
+    for (int k = 0; k < LANES; k++)
+      if (!flushed[k] && !is_training(from_design[k]) && crc_good(from_design[k]))
+        genuine_acked[k] = partner.left_active ? partner.lanes[k].exit_stream_acked : partner.lanes[k].stream_acked;
 
     // Scoreboard bookkeeping of the partner's step
     for (int k = 0; k < LANES; k++) begin
@@ -813,21 +905,38 @@ module pibgorn_d2d_tb;
     // Toward the design, with injections
     all_ready = 1;
     for (int k = 0; k < LANES; k++) begin
-      w     = to_design[k];
-      flip  = -1;
-      lose  = 0;
-      clean = 1;
+      w        = to_design[k];
+      flip     = -1;
+      lose     = 0;
+      clean    = 1;
+      replaced = 0;
       if (partner.state == ST_ACTIVE && ack_frozen[k] && !is_training(w)) begin
         w[231:224] = frozen_ack[k];
         w = crc_fill(w);
       end
+      // Idle flits of a new activation turn into duplicates, numbered
+      // 33 to 64 behind the expected 0
+      if (partner.state == ST_ACTIVE && dup_left[k] > 0 && !is_training(w) && f_type(w) == TYPE_IDLE) begin
+        w[239:232] = 8'hC0 + 8'(dup_left[k] % 32);
+        w[223:220] = TYPE_DATA;
+        w[215:208] = 8'(k);
+        w[207:176] = 32'hD0D0_0000 + 32'(dup_left[k]);
+        w = crc_fill(w);
+        dup_left[k]--;
+      end
+
+      // Kinds 1 and 3 hit a data flit, 2 a nak, 4 to 6 any flit; 5 sends a
+      // training word with one field broken, 6 a whole one
       if (partner.state == ST_ACTIVE && inject_p2d[k] != 0 && !is_training(w)) begin
         if ((inject_p2d[k] == 1 && f_type(w) == TYPE_DATA) || (inject_p2d[k] == 2 && f_nak(w)) ||
-            (inject_p2d[k] == 3 && f_type(w) == TYPE_DATA) || inject_p2d[k] == 4) begin
-          if (inject_p2d[k] == 3)
-            lose = 1;
-          else
-            flip = fabric.below(256);
+            (inject_p2d[k] == 3 && f_type(w) == TYPE_DATA) || inject_p2d[k] >= 4) begin
+          case (inject_p2d[k])
+            3:       lose = 1;
+            5:       w = broken_training(partner.lanes[k].gen_count, inject_pattern[k]);
+            6:       w = training_word(partner.lanes[k].gen_count, 0, 0);
+            default: flip = fabric.below(256);
+          endcase
+          replaced = inject_p2d[k] >= 5;
           p2d_injected[k]++;
           inject_p2d[k] = 0;
         end
@@ -848,28 +957,43 @@ module pibgorn_d2d_tb;
         end
         if (channel[k].silent)
           clean = 0;
-        partner_run[k] = clean ? partner_run[k] + 1 : 0;
+        partner_run[k]   = clean ? partner_run[k] + 1 : 0;
+        partner_heard[k] = clean && rx_rst_n[k] === 1'b1 ? partner_heard[k] + 1 : 0;
         if (w[53] && w[52] && clean && partner_both_edge[k] < 0)
           partner_both_edge[k] = edge_now;
         if (!(w[53] && clean))
           all_ready = 0;
       end else begin
-        partner_run[k] = 0;
-        all_ready      = 0;
+        partner_run[k]   = 0;
+        partner_heard[k] = 0;
+        all_ready        = 0;
       end
-      partner_run_at[k][int'(edge_now % 64)] = partner_run[k];
+      partner_run_at[k][int'(edge_now % 64)]   = partner_run[k];
+      partner_heard_at[k][int'(edge_now % 64)] = partner_heard[k];
       if (!channel[k].silent && flip < 0 && !lose && !is_training(w) && w != '0 && partner.state == ST_ACTIVE)
         silent_edge[k] = edge_now;
       if (partner.state == ST_ACTIVE && !is_training(w) && f_type(w) == TYPE_DATA &&
           partner.lanes[k].tx_stream_this_cycle >= 0 &&
           channel[k].read_edge_of_stream.exists(partner.lanes[k].tx_stream_this_cycle))
         channel[k].retransmitted[partner.lanes[k].tx_stream_this_cycle] = 1;
-      channel[k].push_partner(w, partner.state == ST_ACTIVE ? partner.lanes[k].tx_stream_this_cycle : -1,
-                              f_nak(w) && partner.state == ST_ACTIVE && !is_training(w), int'(f_ack(w)),
+      channel[k].push_partner(w, partner.state == ST_ACTIVE && !replaced ? partner.lanes[k].tx_stream_this_cycle : -1,
+                              f_nak(w) && partner.state == ST_ACTIVE && !is_training(w) && !replaced, int'(f_ack(w)),
                               flip, lose);
     end
     if (all_ready && partner_ready_edge < 0)
       partner_ready_edge = edge_now;
+  endfunction
+
+  // A training word with one signature or 8'hF3 byte broken; pattern 2g
+  // breaks the signature of group g, 2g + 1 its 8'hF3
+  function automatic logic [255:0] broken_training(logic [15:0] count, int pattern);
+    logic [255:0] w;
+    w = training_word(count, 0, 0);
+    if (pattern % 2 == 0)
+      w[64 * (pattern / 2) + 56] = ~w[64 * (pattern / 2) + 56];
+    else
+      w[64 * (pattern / 2) + 24] = ~w[64 * (pattern / 2) + 24];
+    return w;
   endfunction
 
   // A new handshake of the partner
@@ -932,6 +1056,8 @@ module pibgorn_d2d_tb;
     s_in_ready  = fab_in_ready;
     s_out_valid = fab_out_valid;
     s_out_data  = fab_out_data;
+    state_ring[int'(edge_now % 256)] = settled ? lnk_state : 2'd0;
+    ready_ring[int'(edge_now % 256)] = fab_out_ready;
 
     check_reset();
     check_lock();
@@ -948,6 +1074,8 @@ module pibgorn_d2d_tb;
     collect_requests();
     take_phy(from_design);
     step_partner(from_design);
+    for (int k = 0; k < LANES; k++)
+      stream_ring[k][int'(edge_now % 256)] = partner.lanes[k].stream_next;
     if (settled)
       for (int k = 0; k < LANES; k++)
         if (s_retry[k] === 1'b1)
@@ -1231,7 +1359,9 @@ module pibgorn_d2d_tb;
     int naks_before [LANES];
     int partner_replays_before [LANES];
     int starts_before [LANES];
-    watchdog_cycles = 9000;
+    int partner_naks_before [LANES];
+    int timer_before [LANES];
+    watchdog_cycles = 16000;
     random_lanes(15);
     start(5);
     configure_groups();
@@ -1303,6 +1433,107 @@ module pibgorn_d2d_tb;
     end
     d2d_report::note($sformatf("spaced errors: %0d toward the partner, %0d toward the design, %0d replay latencies",
                                sum(d2p_injected), sum(p2d_injected), replay_measured));
+
+    // Training words with one signature or 8'hF3 byte broken are flits with
+    // a bad CRC, each drawing one nak, and the link stays active
+    for (int k = 0; k < LANES; k++) begin
+      replays_before[k]         = retry_pulses[k];
+      naks_before[k]            = design_naks[k];
+      partner_replays_before[k] = partner.lanes[k].replays;
+    end
+    for (int round = 0; round < 8; round++) begin
+      for (int k = 0; k < LANES; k++) begin
+        inject_pattern[k] = (round + k) % 8;
+        inject_p2d[k]     = 5;
+      end
+      cycles(90);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (design_naks[k] - naks_before[k] != 8 || partner.lanes[k].replays - partner_replays_before[k] != 8)
+        d2d_report::fail($sformatf("lane %0d: 8 training words with one field broken drew %0d naks and %0d replays, expected 8 each (3.2)",
+                                   k, design_naks[k] - naks_before[k], partner.lanes[k].replays - partner_replays_before[k]));
+      if (retry_pulses[k] != replays_before[k])
+        d2d_report::fail($sformatf("lane %0d: %0d replays of the design for errors toward it", k,
+                                   retry_pulses[k] - replays_before[k]));
+    end
+
+    // A data flit ahead of the expected one right behind an accepted flit,
+    // with no bad word between them: one nak, no timer replay
+    for (int k = 0; k < LANES; k++) begin
+      naks_before[k]            = design_naks[k];
+      partner_replays_before[k] = partner.lanes[k].replays;
+      timer_before[k]           = partner.lanes[k].timer_replays;
+      partner.lanes[k].skip_next = 1;
+    end
+    cycles(60);
+    for (int k = 0; k < LANES; k++)
+      if (partner.lanes[k].skip_next || design_naks[k] - naks_before[k] != 1 ||
+          partner.lanes[k].replays - partner_replays_before[k] != 1 ||
+          partner.lanes[k].timer_replays != timer_before[k])
+        d2d_report::fail($sformatf("lane %0d: a flit ahead of the expected one drew %0d naks, %0d replays, %0d by the timer; expected one nak (3.3)",
+                                   k, design_naks[k] - naks_before[k], partner.lanes[k].replays - partner_replays_before[k],
+                                   partner.lanes[k].timer_replays - timer_before[k]));
+
+    // F2: a corrupted idle flit on an empty window draws a nak, and that
+    // nak starts no replay at either end
+    strict_replays = 0;
+    traffic(0);
+    cycles(100);
+    for (int k = 0; k < LANES; k++) begin
+      replays_before[k]         = retry_pulses[k];
+      naks_before[k]            = design_naks[k];
+      partner_replays_before[k] = partner.lanes[k].replays;
+      starts_before[k]          = replay_starts[k];
+      partner_naks_before[k]    = partner.lanes[k].naks_sent;
+    end
+    for (int i = 0; i < 6; i++) begin
+      fabric.burst = 1;
+      for (int k = 0; k < LANES; k++)
+        partner.lanes[k].burst = 1;
+      cycles(50);
+      for (int k = 0; k < LANES; k++) begin
+        inject_d2p[k] = 3;
+        inject_p2d[k] = 4;
+      end
+      cycles(50);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      if (partner.lanes[k].naks_sent - partner_naks_before[k] != 6 || design_naks[k] - naks_before[k] != 6)
+        d2d_report::fail($sformatf("lane %0d: 6 corrupted idle flits each way drew %0d naks from the partner and %0d from the design",
+                                   k, partner.lanes[k].naks_sent - partner_naks_before[k], design_naks[k] - naks_before[k]));
+      if (retry_pulses[k] != replays_before[k] || replay_starts[k] != starts_before[k] ||
+          partner.lanes[k].replays != partner_replays_before[k])
+        d2d_report::fail($sformatf("lane %0d: naks on an empty window started %0d replays on lnk_retry, %0d at phy_tx_data, %0d at the partner (3.5, F2)",
+                                   k, retry_pulses[k] - replays_before[k], replay_starts[k] - starts_before[k],
+                                   partner.lanes[k].replays - partner_replays_before[k]));
+    end
+
+    // F4: one flit outstanding and lost, fab_in valid in every cycle from a
+    // start swept across the arrival of its nak. A flit each way first ends
+    // the gap state that the last corrupted idle flits left at both ends.
+    fabric.burst = 1;
+    for (int k = 0; k < LANES; k++)
+      partner.lanes[k].burst = 1;
+    cycles(50);
+    expect_no_gap = 1;
+    for (int start = 14; start < 28; start++) begin
+      for (int k = 0; k < LANES; k++) begin
+        replays_before[k] = retry_pulses[k];
+        inject_d2p[k]     = 1;
+      end
+      fabric.burst = 1;
+      cycles(start);
+      fabric.traffic = 1;
+      cycles(20);
+      fabric.traffic = 0;
+      cycles(60);
+      for (int k = 0; k < LANES; k++)
+        if (retry_pulses[k] - replays_before[k] != 1)
+          d2d_report::fail($sformatf("lane %0d: %0d replays for one lost flit with fab_in starting %0d cycles after it",
+                                     k, retry_pulses[k] - replays_before[k], start));
+    end
+    expect_no_gap = 0;
+    traffic(1);
 
     // Dense errors in both directions, checked by the scoreboard alone
     strict_replays = 0;
@@ -1424,19 +1655,32 @@ module pibgorn_d2d_tb;
   task automatic run_stall();
     int lengths [13];
     longint busy_edge;
+    int counted_before [LANES];
+    int pulses_before [LANES];
+    int busy_before [LANES];
+    int burst_lanes [2];
+    bit ready_fell;
     lengths = '{1, 2, 3, 4, 5, 6, 8, 12, 20, 40, 80, 150, 300};
-    watchdog_cycles = 9000;
+    watchdog_cycles = 12000;
     random_lanes(15);
     start(5);
     configure_groups();
     write_reg(REG_BUSY_TIMEOUT, 32);
     partner.busy_timeout = 32;
     partner.apply_settings();
+
+    // A retry limit of 0 turns any counted replay into an exit at either
+    // end, and no stall may cause one. Both fabrics stay idle in every
+    // activation, since flits sent before the other end is active are lost
+    // and their nak counts.
+    set_replay(96, 0);
+    traffic(0);
     activate("stall activation");
     traffic(1);
     cycles(100);
 
     // Single stalls at full rate, and the rate after them
+    naks_need_busy = 1;
     foreach (lengths[i]) begin
       stall(lengths[i]);
       cycles(110);
@@ -1456,6 +1700,61 @@ module pibgorn_d2d_tb;
     stall_percent = 0;
     cycles(100);
 
+    // F1: one-cycle stalls of fab_out_ready, then of the partner's fabric.
+    // At full rate each stall leaves one flit more in the buffers, so the
+    // later ones find an output buffer full.
+    for (int k = 0; k < LANES; k++) begin
+      counted_before[k] = partner.lanes[k].counted_replays;
+      pulses_before[k]  = retry_pulses[k];
+      busy_before[k]    = busy_flits_seen[k];
+    end
+    for (int i = 0; i < 60; i++) begin
+      stall(1);
+      cycles(2 + i % 7);
+    end
+    cycles(60);
+    for (int k = 0; k < LANES; k++) begin
+      if (busy_flits_seen[k] == busy_before[k])
+        d2d_report::fail($sformatf("lane %0d: one-cycle stalls of fab_out_ready never filled the output buffer", k));
+      if (partner.lanes[k].counted_replays != counted_before[k] || retry_pulses[k] != pulses_before[k])
+        d2d_report::fail($sformatf("lane %0d: one-cycle stalls of fab_out_ready gave %0d counted replays at the partner and %0d on lnk_retry (3.5, F1)",
+                                   k, partner.lanes[k].counted_replays - counted_before[k], retry_pulses[k] - pulses_before[k]));
+      busy_before[k] = partner.lanes[k].busy_flits_sent;
+    end
+    for (int i = 0; i < 60; i++) begin
+      for (int k = 0; k < LANES; k++)
+        partner.lanes[k].fabric_ready = 0;
+      cycles(1);
+      for (int k = 0; k < LANES; k++)
+        partner.lanes[k].fabric_ready = 1;
+      cycles(2 + i % 7);
+    end
+    cycles(60);
+    for (int k = 0; k < LANES; k++)
+      if (partner.lanes[k].busy_flits_sent == busy_before[k])
+        d2d_report::fail($sformatf("lane %0d: one-cycle stalls of the partner's fabric never set its busy", k));
+
+    // F5: the partner's busy held through a full-rate burst, on lane 4 and
+    // then on every lane
+    burst_lanes = '{8'h10, 8'hFF};
+    foreach (burst_lanes[i]) begin
+      ready_fell = 0;
+      for (int k = 0; k < LANES; k++)
+        if ((burst_lanes[i] >> k) & 1)
+          partner.lanes[k].fabric_ready = 0;
+      for (int c = 0; c < 150; c++) begin
+        @(negedge core_clk);
+        if (s_in_ready === 1'b0)
+          ready_fell = 1;
+      end
+      for (int k = 0; k < LANES; k++)
+        partner.lanes[k].fabric_ready = 1;
+      cycles(100);
+      if (!ready_fell)
+        d2d_report::fail($sformatf("fab_in_ready stayed high while the partner held busy on lanes %h", burst_lanes[i]));
+    end
+    naks_need_busy = 0;
+
     // Retrain while fab_out_ready is low and the output buffers are full
     out_mode = 1;
     cycles(60);
@@ -1470,21 +1769,29 @@ module pibgorn_d2d_tb;
       @(negedge core_clk);
     if (s_lock !== 32'hFFFF_FFFF)
       d2d_report::fail($sformatf("lnk_lock %h after the stall ended", s_lock));
+    traffic(0);
     partner_command(2);
     wait_both_active(800, "retrain after the stall");
     traffic(1);
     cycles(200);
 
-    // A partner whose fabric never takes a flit: busy timeout
+    // A partner whose fabric never takes a flit: busy timeout. F3: LINK_CMD
+    // 2 follows in the next beat, so the partner's flits of the old
+    // activation still arrive while the design trains with a request.
     partner.lanes[4].fabric_ready = 0;
     busy_edge = edges;
     expect_exit(1 << 7, 900, "busy timeout");
     if (edges - busy_edge < 512 + 10 || edges - busy_edge > 512 + 30)
       d2d_report::fail($sformatf("busy timeout after %0d cycles with BUSY_TIMEOUT 32", edges - busy_edge));
-    cycles(2);
-    write_reg(REG_TRAIN_CFG, 16);
+    fabric.traffic = 0;
+    write_reg(REG_LINK_CMD, 2);
+    if (last_command_edge > exit_edge + 2)
+      d2d_report::fail($sformatf("LINK_CMD taken at edge %0d, %0d edges after the exit", last_command_edge,
+                                 last_command_edge - exit_edge));
     partner.lanes[4].fabric_ready = 1;
-    recover("after the busy timeout");
+    wait_partner_left("after the busy timeout");
+    traffic(0);
+    wait_both_active(1200, "LINK_CMD 2 right after the busy timeout");
     traffic(1);
     cycles(200);
     drain(600);
@@ -1543,13 +1850,22 @@ module pibgorn_d2d_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_handshake();
-    watchdog_cycles = 9000;
+    int naks_before [LANES];
+    watchdog_cycles = 14000;
     for (int k = 0; k < LANES; k++)
       channel[k].phase_ps = 300 + 50 * k;
 
     // Both ends at cycle 0, 15 cycles each way, lane 3 loses every word
-    // with both markers
+    // with both markers, so the design enters active on the partner's
+    // flits. Those flits are duplicates 33 to 64 behind the expected 0,
+    // and one of them is checked in the cycle that the receiver turns
+    // active; no duplicate may draw a nak.
     corrupt_markers[3] = 1;
+    for (int k = 0; k < LANES; k++) begin
+      partner.lanes[k].fabric_enable = 0;
+      dup_left[k] = 48;
+      naks_before[k] = design_naks[k];
+    end
     fabric.write(REG_LINK_CMD, 2);
     start(15, 4, 3);
     partner_command(2);
@@ -1557,6 +1873,11 @@ module pibgorn_d2d_tb;
     if (active_edge <= partner_flit_edge)
       d2d_report::fail("design entered active before the partner's first flit could arrive");
     corrupt_markers[3] = 0;
+    cycles(80);
+    for (int k = 0; k < LANES; k++)
+      if (dup_left[k] != 0 || design_naks[k] != naks_before[k])
+        d2d_report::fail($sformatf("lane %0d: %0d naks for duplicates around activation, %0d duplicates not sent (3.3)",
+                                   k, design_naks[k] - naks_before[k], dup_left[k]));
     traffic(1);
     cycles(400);
     drain(300);
@@ -1621,6 +1942,21 @@ module pibgorn_d2d_tb;
     write_reg(REG_LINK_CMD, 2);
     wait_both_active(300, "design commanded again");
     cycles(200);
+
+    // A training word on one lane alone, after that lane's first good
+    // flit, is a retrain
+    for (int k = 0; k < LANES; k++) begin
+      traffic(1);
+      cycles(40);
+      inject_p2d[k] = 6;
+      expect_exit(1 << 2, 100, $sformatf("training word on lane %0d alone", k));
+      if (exit_cause_seen != 2 || s_state != 2'd1)
+        d2d_report::fail($sformatf("training word on lane %0d alone: lnk_state %0d, lnk_cause %0d, expected train and 2",
+                                   k, s_state, exit_cause_seen));
+      wait_both_active(600, $sformatf("after the training word on lane %0d", k));
+    end
+    traffic(1);
+    cycles(100);
     drain(500);
   endtask
 
@@ -1936,19 +2272,25 @@ module pibgorn_d2d_tb;
 
   task automatic run_reset_rx();
     logic [31:0] others;
-    watchdog_cycles = 9000;
+    logic [3:0]  lane_lock;
+    int          exits_before;
+    watchdog_cycles = 12000;
     random_lanes(15);
     bring_up("receive reset activation");
     traffic(1);
     cycles(200);
 
-    // Lane 3 in traffic
+    // Each lane alone in traffic
     allowed_causes = 1 << 4;
-    rx_reset(8'b0000_1000, 20.3);
-    if (exits == 0 || s_state == 2'd2 || exit_cause_seen != 4)
-      d2d_report::fail($sformatf("receive reset in traffic: lnk_state %0d, cause %0d", s_state, exit_cause_seen));
-    recover("after the lane 3 receive reset");
-    cycles(200);
+    for (int k = 0; k < LANES; k++) begin
+      exits_before = exits;
+      rx_reset(8'(1 << k), 20.3 + 0.7 * k);
+      if (exits == exits_before || s_state == 2'd2 || exit_cause_seen != 4)
+        d2d_report::fail($sformatf("receive reset of lane %0d alone in traffic: %0d exits, lnk_state %0d, lnk_cause %0d, expected an exit with cause 4 (2.1)",
+                                   k, exits - exits_before, s_state, s_cause));
+      recover($sformatf("after the lane %0d receive reset", k));
+      cycles(60);
+    end
 
     // Every lane at once
     rx_reset(8'hFF, 15.6);
@@ -1965,6 +2307,28 @@ module pibgorn_d2d_tb;
     write_reg(REG_LINK_CMD, 1);
     wait_partner(ST_TRAIN, 100, "partner after LINK_CMD 1");
     partner_command(1);
+    for (int i = 0; i < 200 && s_lock !== 32'hFFFF_FFFF; i++)
+      @(negedge core_clk);
+
+    // Lane 4 counting toward a lock of 200 words when its receive reset
+    // starts: no word arrives while it lasts, so no group may lock
+    write_reg(REG_TRAIN_CFG, 200);
+    rx_rst_n[4] = 0;
+    cycles(12);
+    rx_rst_n[4] = 1;
+    cycles(80);
+    if (s_lock[19:16] !== 4'h0)
+      d2d_report::fail($sformatf("lane 4 lock %b 80 cycles after a receive reset with lock_words 200", s_lock[19:16]));
+    rx_rst_n[4] = 0;
+    lane_lock = 4'h0;
+    for (int i = 0; i < 250; i++) begin
+      @(negedge core_clk);
+      lane_lock = lane_lock | s_lock[19:16];
+    end
+    rx_rst_n[4] = 1;
+    if (lane_lock !== 4'h0)
+      d2d_report::fail($sformatf("lane 4 groups %b locked during its receive reset (5.4)", lane_lock));
+    write_reg(REG_TRAIN_CFG, 16);
     for (int i = 0; i < 200 && s_lock !== 32'hFFFF_FFFF; i++)
       @(negedge core_clk);
     others = 32'hFF0F_FFFF;
@@ -2033,13 +2397,30 @@ module pibgorn_d2d_tb;
       ack_frozen[k]        = 0;
       frozen_ack[k]        = 0;
       partner_run[k]       = 0;
+      partner_heard[k]     = 0;
       partner_both_edge[k] = -1;
       silent_edge[k]       = 0;
       corrupt_all[k]       = 0;
       expected_replays[k]  = 0;
       expected_naks[k]     = 0;
-      for (int i = 0; i < 64; i++)
-        partner_run_at[k][i] = 0;
+      from_design_edge[k]  = -1;
+      genuine_acked[k]     = -1;
+      busy_known[k]        = 0;
+      prev_busy[k]         = 0;
+      busy_flits_seen[k]   = 0;
+      dup_left[k]          = 0;
+      inject_pattern[k]    = 0;
+      port_last_replay[k]  = 0;
+      for (int i = 0; i < 64; i++) begin
+        partner_run_at[k][i]   = 0;
+        partner_heard_at[k][i] = 0;
+      end
+      for (int i = 0; i < 256; i++)
+        stream_ring[k][i] = 0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      state_ring[i] = 2'd0;
+      ready_ring[i] = 1'b1;
     end
     #(0.001);
     partner = new("partner", seed);

@@ -55,6 +55,7 @@ package ref_link_end_pkg;
     bit           busy_seen;
     bit           after_busy;
     bit           retry_limit_hit;
+    bit           sent_new;
     int           stream_acked;
     int           exit_stream_acked;
 
@@ -64,6 +65,7 @@ package ref_link_end_pkg;
     bit           nak_owed;
     bit           gap_nakked;
     bit           busy_state;
+    bit           busy_carried;
     logic [255:0] out_buffer [$];
     int           no_good_cycles;
     int           busy_cycles;
@@ -83,6 +85,8 @@ package ref_link_end_pkg;
     // Own fabric
     bit           fabric_enable;
     bit           fabric_ready;
+    int           burst;
+    bit           skip_next;
     int           stream_next;
     logic [31:0]  random_state;
 
@@ -103,6 +107,8 @@ package ref_link_end_pkg;
       gen_count     = 16'h0;
       fabric_enable = 1;
       fabric_ready  = 1;
+      burst         = 0;
+      skip_next     = 0;
       stream_next   = 0;
       random_state  = 32'h9E3779B9 ^ (seed * 32'h01000193) ^ (index * 32'h00010001);
       if (random_state == 0)
@@ -135,12 +141,14 @@ package ref_link_end_pkg;
       busy_seen       = 0;
       after_busy      = 0;
       retry_limit_hit = 0;
+      sent_new        = 0;
       stream_acked    = stream_next - 1;
       expected        = 8'd0;
       got_good        = 0;
       nak_owed        = 0;
       gap_nakked      = 0;
       busy_state      = 0;
+      busy_carried    = 0;
       no_good_cycles  = 0;
       busy_cycles     = 0;
       retrain_seen    = 0;
@@ -236,11 +244,13 @@ package ref_link_end_pkg;
           gap_nakked   = 0;
           dropped_busy = 0;
         end else begin
+          busy_carried = busy_carried && busy_state;
           busy_state   = 1;
           dropped_busy = 1;
         end
       end else if (distance < 128) begin
         if (out_buffer.size() >= 2) begin
+          busy_carried = busy_carried && busy_state;
           busy_state   = 1;
           dropped_busy = 1;
         end
@@ -290,11 +300,12 @@ package ref_link_end_pkg;
       return busy_timeout != 0 && busy_cycles >= 16 * busy_timeout;
     endfunction
 
-    // Own fabric drains the output buffer, and a free slot ends busy
+    // Own fabric drains the output buffer, and a free slot ends busy once
+    // a transmitted flit has carried it
     function void drain(bit active);
       if (fabric_ready && out_buffer.size() > 0)
         void'(out_buffer.pop_front());
-      if (busy_state && out_buffer.size() < 2) begin
+      if (busy_state && busy_carried && out_buffer.size() < 2) begin
         busy_state = 0;
         if (active && got_good) begin
           nak_owed   = 1;
@@ -367,26 +378,48 @@ package ref_link_end_pkg;
       return f;
     endfunction
 
+    // A new flit takes the next number and is stored for replay
+    function logic [255:0] new_flit();
+      logic [255:0] f;
+      f = payload_word();
+      f[239:232] = next_seq;
+      replay_buffer[next_seq[6:0]] = f;
+      replay_stream[next_seq[6:0]] = stream_next;
+      new_flits.push_back(f);
+      new_streams.push_back(stream_next);
+      tx_stream_this_cycle = stream_next;
+      stream_next++;
+      next_seq = next_seq + 8'd1;
+      return f;
+    endfunction
+
     function logic [255:0] transmit_active();
       logic [255:0] f;
+      bit           skip;
+      bit           take_new;
       f = '0;
       tx_stream_this_cycle = -1;
+      take_new = !busy_seen && !replaying && (fabric_enable || burst > 0) && outstanding() < 64;
+      skip     = take_new && skip_next && sent_new && outstanding() < 63;
+      sent_new = take_new;
       if (!busy_seen && replaying) begin
         f = replay_buffer[replay_seq[6:0]];
         tx_stream_this_cycle = replay_stream[replay_seq[6:0]];
         replay_seq = replay_seq + 8'd1;
         if (replay_seq == next_seq)
           replaying = 0;
-      end else if (!busy_seen && fabric_enable && outstanding() < 64) begin
-        f = payload_word();
-        f[239:232] = next_seq;
-        replay_buffer[next_seq[6:0]] = f;
-        replay_stream[next_seq[6:0]] = stream_next;
-        new_flits.push_back(f);
-        new_streams.push_back(stream_next);
-        tx_stream_this_cycle = stream_next;
-        stream_next++;
-        next_seq = next_seq + 8'd1;
+      end else if (take_new) begin
+        // A skipped flit is stored and logged but never sent, so the next
+        // one follows an accepted flit with no bad word between them. The
+        // fabric then stops, so no later flit draws the nak instead.
+        if (skip) begin
+          void'(new_flit());
+          skip_next     = 0;
+          fabric_enable = 0;
+        end
+        f = new_flit();
+        if (burst > 0)
+          burst--;
       end
       f[231:224] = expected - 8'd1;
       f[219]     = nak_owed;
@@ -394,8 +427,10 @@ package ref_link_end_pkg;
       tx_nak_this_cycle = nak_owed;
       if (nak_owed)
         naks_sent++;
-      if (busy_state)
+      if (busy_state) begin
         busy_flits_sent++;
+        busy_carried = 1;
+      end
       nak_owed = 0;
       return crc_fill(f);
     endfunction
