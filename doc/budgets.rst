@@ -86,8 +86,9 @@ Table 10 gives the worst path on each side. A repeated wire on M4 or M5 was
 taken at 1.0 ps/um (a BUFx4 every 55 um, 55 ps per stage with its wire). The
 configuration decoder, the link state machine, the egress stage's ready
 register and the register that drives core_rst serve all eight modules from
-the die centre, up to 350 um from module 0 and module 7, and fab_in_ready is
-the AND of the eight tx_flit_ready outputs there. Inside the module, every
+the die centre, up to 350 um from module 0 and module 7. Each module's
+tx_flit_ready ends at a register of its lane over the module, and
+fab_in_ready is the AND of those copies at the centre. Inside the module, every
 output leaves a register, while an input can pass several gates (the reset
 and the input buffer's valid) before it reaches a register up to 130 um from
 the north edge.
@@ -106,7 +107,8 @@ Share                          500 ps        600 ps        470 ps        370 ps
 =============================  ============  ============  ============  ============
 
 The top's logic into the module is the buffer that fans a shared register out
-to eight modules, and out of the module it is the AND of the eight readies.
+to eight modules, and out of the module it is rx_flit_valid into the egress
+control, which sits over the modules but serves every lane.
 The module's input logic is five gates of 50 ps. The shares leave 15 ps and
 100 ps at the top, and 60 ps and 135 ps in the module, so the module takes
 500 ps as the outside delay of its fabric-side inputs and 600 ps as that of

@@ -135,8 +135,9 @@ fab_in. It writes one register: payload bits 43:32 hold the address and bits
 31:0 the data. Other payload bits are ignored. The flit is consumed by the
 decoder, module 0 gets an empty lane in its place, and lanes 1 to 7 of the
 same beat go to their modules. A config flit is taken in every link state.
-A type 2 flit in lanes 1 to 7 is an empty lane. A write takes effect at the
-second core edge after its beat is taken.
+A type 2 flit in lanes 1 to 7 is an empty lane. A LINK_CMD write takes effect at
+the second core edge after its beat is taken. Other writes load their
+register at that edge, and the lanes' copies at the third.
 
 3.2 Register map
 ----------------
@@ -164,7 +165,9 @@ cycle after the setting reaches it. LINK_CMD 1 or 2 while the link is in
 error, disabled or train moves it to train, with an activation request for 2.
 LINK_CMD 1 while active leaves active for train without a request, and 0
 leaves any state for disabled. LINK_CMD 2 while active has no effect. A
-LINK_CMD write clears lnk_discards.
+LINK_CMD write clears lnk_discards. A discarded beat is counted at the
+second core edge after it is taken, and the clear applies at the third core
+edge after the LINK_CMD beat.
 
 Table 5 gives the lnk_cause codes. lnk_cause keeps its value until the link
 enters active again, when it returns to 0.

@@ -307,9 +307,10 @@ these rules. Table 4a gives each and where the design stands on it.
    * - F5
      - With the ready register loaded from the count before the edge, five
        beats arrive after tx_flit_ready falls and the fifth overflows.
-     - The ingress register captures at the taking edge, so three beats are
-       in flight after tx_flit_ready falls, against the four free entries
-       that it guarantees.
+     - The ingress register captures at the taking edge, and each lane
+       registers tx_flit_ready once before the AND for fab_in_ready, so four
+       beats are in flight after tx_flit_ready falls, against the four free
+       entries that it guarantees.
 
 The replay timer limit must exceed the round trip of section 4.7 (34 cycles
 at depth 6), or a timer replay starts while the acks are still in flight.
@@ -559,9 +560,12 @@ which leaves a full cycle after its 240 ps derated clock-to-output.
 ---------------------------
 
 The input buffer holds IN_DEPTH = 5 flits. tx_flit_ready is registered and
-falls while fewer than four entries are free, which covers the four beats in
-flight between the module's ready register, the top's fab_in_ready register,
-the fabric and the ingress register. The output buffer holds two flits.
+falls while fewer than four entries are free. The lane registers it once
+more before the AND at the centre. A beat taken at fab_in at edge e needs
+the module's ready high after edge e - 3 and enters the input buffer at
+edge e + 1, so at most four beats arrive after the last edge at which four
+entries were free, and the buffer of five entries can fill but never
+overflow. The output buffer holds two flits.
 
 The round trip from a flit's sequence fill to its ack taking effect at the
 sender, with a PHY and channel latency of 5 cycles each way and the largest
@@ -579,8 +583,8 @@ stops a lane at full rate, and leaves 30 cycles for longer channels.
 The ingress stage is one register per lane with a mux that selects the lane's
 training generator while the link trains or is in error, zeros while it is
 disabled, and fab_in otherwise. fab_in_ready is registered and low during
-reset. While the link is active it is the AND of the eight registered
-tx_flit_ready outputs. Outside the active state the top holds fab_in_ready
+reset. While the link is active it is the AND of the lanes' registered copies of
+the eight tx_flit_ready outputs. Outside the active state the top holds fab_in_ready
 high by itself, takes config flits and discards data beats, counting each in
 lnk_discards. A config flit in lane 0 is consumed by the decoder, module 0
 gets an empty lane in its place, and lanes 1 to 7 of that beat go to their
