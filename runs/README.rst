@@ -103,3 +103,30 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 21,884 cells, IR 0.458%
+   * - top_route_first
+     - pibgorn_d2d
+     - global route, stopped
+     - +10.6 ps (repair)
+     - 0
+     - +27.2 / +0.5 ps
+     - 20,559 tracks
+     - n/a
+     - 34,300 cells
+   * - top_route_m6_free (scratch module)
+     - pibgorn_d2d
+     - final, extracted
+     - -77.6 ps
+     - -1,266 ps
+     - +12.4 / -5.4 ps
+     - 0
+     - 0
+     - 35,624 cells
+   * - top_route_centre_gates
+     - pibgorn_d2d
+     - global route, stopped
+     - -507 ps
+     - n/a
+     - -197 / -181 ps
+     - 44,107
+     - n/a
+     - 26,455 cells placed
