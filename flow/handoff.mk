@@ -46,3 +46,6 @@ SCALE_PICTURE = convert $(1) -resize 400x -strip -colors 128 $(2)
 pictures: picture-module-route
 	mkdir -p runs/pictures
 	$(call SCALE_PICTURE,$(MODULE_PNR_DIR)/reports/13_final.png,runs/pictures/d2d_module_final.png)
+
+# The top's early run reads the routed module's views at every corner.
+early-top: $(MODULE_VIEW_DIR)/$(MODULE).lef $(MODULE_VIEW_LIBS)
