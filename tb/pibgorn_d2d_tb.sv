@@ -661,7 +661,10 @@ module pibgorn_d2d_tb;
       port_newest[k] = seq;
       new_at_port[k]++;
       tx_this_edge++;
-      port_prev_retx[k] = 0;
+
+      // A flit written as a replay starts leaves as its last flit
+      port_last_replay[k] = port_prev_retx[k];
+      port_prev_retx[k]   = 0;
       if (taken_edge[k].size() == 0)
         d2d_report::fail($sformatf("lane %0d: new flit seq %0d at the PHY that fab_in never took", k, seq));
       else begin
@@ -1685,6 +1688,14 @@ module pibgorn_d2d_tb;
       stall(lengths[i]);
       cycles(110);
     end
+
+    // A corrupted flit while busy draws no nak of its own, since the nak
+    // that ends busy covers it
+    stall(150);
+    for (int k = 0; k < LANES; k++)
+      inject_p2d[k] = 4;
+    stall(100);
+    cycles(110);
     open_window();
     cycles(300);
     window_open = 0;
@@ -2174,13 +2185,22 @@ module pibgorn_d2d_tb;
     if (s_state != 2'd2)
       d2d_report::fail("a configuration write while active changed the link");
 
-    // Flit timeout on one lane, then configuration in the error state
-    channel[2].silent = 1;
-    expect_exit(1 << 6, 200, "flit timeout");
-    if (edges - silent_edge[2] < 64 + 10 || edges - silent_edge[2] > 64 + 30)
-      d2d_report::fail($sformatf("flit timeout %0d cycles after the last good flit, FLIT_TIMEOUT 4",
-                                 edges - silent_edge[2]));
-    channel[2].silent = 0;
+    // Flit timeout on each lane alone, lane 2 last, then configuration in
+    // the error state
+    for (int i = 0; i < LANES; i++) begin
+      int k;
+      k = (i + 3) % LANES;
+      channel[k].silent = 1;
+      expect_exit(1 << 6, 200, $sformatf("flit timeout of lane %0d", k));
+      if (edges - silent_edge[k] < 64 + 10 || edges - silent_edge[k] > 64 + 30)
+        d2d_report::fail($sformatf("lane %0d: flit timeout %0d cycles after the last good flit, FLIT_TIMEOUT 4",
+                                   k, edges - silent_edge[k]));
+      channel[k].silent = 0;
+      if (k != 2) begin
+        recover($sformatf("after the flit timeout of lane %0d", k));
+        cycles(40);
+      end
+    end
     write_reg(REG_FLIT_TIMEOUT, 64);
     configure_groups();
     recover("from the error state");
