@@ -57,7 +57,7 @@ The RTL is not frozen. Each row names the run that gave it (records in
 | Cells, top's own logic | about 14,000 (limit 28,000) | 21,670 synthesized, 26,492 placed | top_place_lanes |
 | DRC and LVS, module | clean | 0 violations, LVS clean | signoff_module_full1 |
 | Coverage | 90% lines and branches | 100% lines, 99.2% branches (top) | signoff top function run |
-| Mutants | 85% of 30, 70% of 20 in control | module 90%, 85%; top 96.7%, 100% | signoff function runs, CI |
+| Mutants | 85% of 30, 70% of 20 in control | module 90%, 85%; top 100%, 100% | signoff function runs (tb2_mutants) |
 
 Open items stand in [signoff/pending](signoff/pending), each with its
 figure or reason.
