@@ -173,6 +173,7 @@ module pibgorn_d2d_tb;
   bit            p_rst_n          = 1;
   longint        release_edges    = 0;
   bit            reset_seen_low   = 0;
+  bit            reset_acted      = 0;
   bit            settled          = 0;
 
   // Expectations
@@ -329,6 +330,11 @@ module pibgorn_d2d_tb;
       if (p_rst_n == 0 && reset_seen_low && (s_in_ready !== 1'b0 || s_out_valid !== 1'b0))
         d2d_report::fail($sformatf("fab_in_ready %b, fab_out_valid %b during core reset (Table 3)",
                                    s_in_ready, s_out_valid));
+      // Outputs are judged only from the second edge in reset, because
+      // before that a netlist started in a random state has not yet
+      // received the synchronized reset.
+      if (p_rst_n == 0 && reset_seen_low)
+        reset_acted = 1;
       reset_seen_low = 1;
       release_edges  = 0;
       settled        = 0;
@@ -565,7 +571,7 @@ module pibgorn_d2d_tb;
           hold_gaps++;
       end
     end
-    if (s_out_valid === 1'b1 && fab_out_ready) begin
+    if (reset_acted && s_out_valid === 1'b1 && fab_out_ready) begin
       for (int k = 0; k < LANES; k++) begin
         lane = s_out_data[256*k +: 256];
         if (!lane_is_data(lane))
