@@ -9,9 +9,10 @@ Pibgorn-D2D Interface
 1 Top-Level Ports
 =================
 
-``pibgorn_d2d`` has the ports of Table 1. K runs from 0 to 7. Every output is
-driven by a register, and every input is captured by a register, apart from
-fab_in_valid and fab_out_ready, which reach clock-gate enables first.
+``pibgorn_d2d`` has the ports of Table 1. K runs from 0 to 7. Every input is
+captured by a register, through at most a few gates. Every output is driven
+by a register, apart from fab_out_data, which leaves one AND-OR gate that
+selects one of the two egress entries.
 
 ======================  =========  =====  ============  ======  ==========================================================
 Port                    Direction  Width  Clock         Edge    Function

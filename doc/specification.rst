@@ -588,22 +588,39 @@ the eight tx_flit_ready outputs. Outside the active state the top holds fab_in_r
 high by itself, takes config flits and discards data beats, counting each in
 lnk_discards. A config flit in lane 0 is consumed by the decoder, module 0
 gets an empty lane in its place, and lanes 1 to 7 of that beat go to their
-modules. fab_in_valid loads the ingress registers through clock-gate enables,
-one gate per 64 bits.
+modules.
+
+The ingress registers load through one clock gate per 64 bits in every cycle
+in which fab_in_ready is high, and in every cycle outside the active state.
+A cycle in which the fabric offers no beat loads data that is never marked
+valid. fab_in_valid, which arrives 500 ps into the cycle at the centre of
+the north edge, therefore drives no clock-gate enable. It reaches only one
+register in each lane, the lane's tx_flit_valid, and the decoder's beat
+flags at the centre.
 
 5.2 Egress
 ----------
 
-The egress stage is a two-entry skid buffer across all 2,048 bits with a
+The egress stage is a two-entry buffer across all 2,048 bits with a
 registered ready, rx_flit_accept, to every module. Each module pops the head
 of its output buffer in every cycle in which rx_flit_accept is high, so all
-lanes move together. fab_out_valid is set when any lane has a data flit.
-Lanes with no flit carry zeros (an idle flit), and fab_out_valid and
+lanes move together. rx_flit_accept is low exactly when both entries will
+hold a beat after the edge. fab_out_valid is set when any lane has a data
+flit. Lanes with no flit carry zeros (an idle flit), and fab_out_valid and
 fab_out_data hold while fab_out_ready is low. While fab_out_valid is low,
-fab_out_data carries no meaning, since the wide egress registers have no
-reset. A delivered lane carries the
-flit as received. fab_out_ready loads the egress registers through
-clock-gate enables, one gate per 64 bits.
+fab_out_data is zero. A delivered lane carries the flit as received.
+
+A beat is written into the entry under a write pointer and leaves from the
+entry under a read pointer, so no data moves between the entries. Each lane
+writes only the slices of its own flit, through one clock gate per 64 bits
+whose enable comes from registers, and keeps one flag per entry that says
+whether the beat held a flit of the lane. fab_out_data is the entry under
+the read pointer, selected by two registered selects per lane that are
+zero for an empty entry or an idle lane. fab_out_ready reaches no clock-gate
+enable: it only chooses between two next states, prepared for a transfer and
+for none, of the count, the read pointers and the selects. The output path
+is one AND-OR gate behind the entry register, and the stage count is that
+of a register at the port.
 
 The eight lanes are independent ordered streams. Each lane delivers its own
 flits in order, once, but a beat at fab_out can hold flits that entered

@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # ---- Regions ----------------------------------------------------------------
-# Lane K's ingress, egress slices 4K to 4K+3, training and status registers
+# Lane K's ingress, egress entries, training and status registers
 # are fenced into the north strip over module K, the boundaries falling in
 # the middle of the channels. The fences leave the lowest region_free_rows
 # rows of the strip open. The link state machine and the configuration
@@ -15,10 +15,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set lane_count        8
 set lane_members {
     {u_lane%K%.*}
-    {u_egress.g_slice\[%S0%\].*}
-    {u_egress.g_slice\[%S1%\].*}
-    {u_egress.g_slice\[%S2%\].*}
-    {u_egress.g_slice\[%S3%\].*}
+    {u_egress.g_lane\[%K%\].*}
 }
 set lane0_members {
     {u_cfg_decoder.select_q*}

@@ -8,6 +8,7 @@ module cfg_decoder (
     input          test_mode,
 
     input          beat_taken,
+    input          fab_in_ready,
     input  [3:0]   lane_type,
     input  [11:0]  lane_address,
     input  [11:0]  lane_data,
@@ -50,7 +51,10 @@ module cfg_decoder (
 
     // The beat flags stay at the centre beside fab_in_valid. The capture
     // registers stand with lane 0, whose pins carry the fields, and hold the
-    // decoded address, so only registers cross to the centre.
+    // decoded address, so only registers cross to the centre. They load in
+    // every cycle in which fab_in_ready is high, because fab_in_valid is too
+    // late for a clock-gate enable at lane 0, and beat_q marks the cycles in
+    // which they hold a beat.
     reg beat_q;
     reg outside_beat_q;
 
@@ -68,7 +72,7 @@ module cfg_decoder (
 
     clock_gate u_capture_gate (
         .clk     (clk),
-        .en      (beat_taken),
+        .en      (fab_in_ready),
         .test_en (test_mode),
         .gclk    (capture_clk)
     );

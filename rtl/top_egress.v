@@ -1,5 +1,5 @@
 // ============================================================================
-// top_egress.v  Two-entry receive skid buffer to fab_out
+// top_egress.v  Two-entry receive buffer to fab_out
 // ============================================================================
 
 module top_egress (
@@ -16,93 +16,117 @@ module top_egress (
     output [2047:0] fab_out_data
 );
 
+    genvar lane;
     genvar slice;
 
     // ========================================================================
-    // Entry control
+    // Entry count and accept
     // ========================================================================
 
-    // The head drives fab_out. The skid entry fills only while the head is
-    // held, and it is full only when the head is full.
-    reg       head_valid_q;
-    reg       skid_valid_q;
-    reg [7:0] skid_lanes_q;
+    // Beats are written to the entry under the write pointer and leave from
+    // the entry under the read pointer, so neither entry moves and
+    // fab_out_ready reaches no clock-gate enable. Every next state is
+    // formed twice, for a transfer and for none, and fab_out_ready only
+    // picks one, because the port arrives late at the far lanes.
+    reg [1:0] count_q;
+    reg       valid_q;
     reg [7:0] accept_q;
 
-    wire beat_in = |(accept_q & rx_flit_valid);
-    wire head_open = ~head_valid_q | fab_out_ready;
-    wire head_load = head_open & (skid_valid_q | beat_in);
-    wire skid_load = beat_in & head_valid_q & ~fab_out_ready;
-
-    wire head_valid_next = skid_valid_q | beat_in | (head_valid_q & ~fab_out_ready);
-    wire skid_valid_next = (skid_valid_q & ~fab_out_ready) | skid_load;
+    wire       beat_in = |(accept_q & rx_flit_valid);
+    wire [1:0] count_stay = count_q + {1'b0, beat_in};
+    wire [1:0] count_move = count_q + {1'b0, beat_in} - {1'b0, valid_q};
+    wire [1:0] count_next = fab_out_ready ? count_move : count_stay;
 
     // The accept seen by the modules is low exactly when both entries will
     // be full after this edge, so a beat popped under it always has room.
     always @(posedge clk) begin
         if (rst) begin
-            head_valid_q <= 1'b0;
-            skid_valid_q <= 1'b0;
+            count_q <= 2'd0;
+            valid_q <= 1'b0;
             accept_q <= 8'h00;
         end else begin
-            head_valid_q <= head_valid_next;
-            skid_valid_q <= skid_valid_next;
-            accept_q <= {8{~skid_valid_next}};
-        end
-    end
-
-    always @(posedge clk) begin
-        if (skid_load) begin
-            skid_lanes_q <= rx_flit_valid;
+            count_q <= count_next;
+            valid_q <= count_next != 2'd0;
+            accept_q <= {8{count_next != 2'd2}};
         end
     end
 
     assign rx_flit_accept = accept_q;
-    assign fab_out_valid = head_valid_q;
-
-    // Lane sources of the head. A lane with no flit is loaded with zeros.
-    wire [7:0] take_skid = {8{skid_valid_q}} & skid_lanes_q;
-    wire [7:0] take_input = {8{~skid_valid_q}} & rx_flit_valid;
+    assign fab_out_valid = valid_q;
 
     // ========================================================================
-    // Head and skid data
+    // Lane pointers and selects
     // ========================================================================
 
-    // The skid entry takes rx_flit_data as it is. The head holds the
-    // complement, because the library's flops have a QN output only, so
-    // fab_out_data leaves QN with no inverter.
     generate
-        for (slice = 0; slice < 32; slice = slice + 1) begin : g_slice
-            localparam LANE = slice / 4;
+        for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
+            reg  write_q;
+            reg  read_q;
+            reg  [1:0] full_q;
+            reg  [1:0] select_q;
 
-            wire       head_clk;
-            wire       skid_clk;
-            reg [63:0] head_n_q;
-            reg [63:0] skid_q;
+            // Entry E of this lane holds a flit of the beat it was written
+            // with. A lane with no flit in that beat leaves its data as it
+            // was and shows zeros.
+            wire [1:0] write_entry = {write_q, ~write_q} & {2{beat_in}};
+            wire [1:0] full_next = (full_q & ~write_entry) | (write_entry & {2{rx_flit_valid[lane]}});
 
-            clock_gate u_head_gate (
-                .clk     (clk),
-                .en      (head_load),
-                .test_en (test_mode),
-                .gclk    (head_clk)
-            );
+            // The head after this edge, with and without a transfer
+            wire       read_move = read_q ^ valid_q;
+            wire [1:0] select_stay = {read_q, ~read_q} & full_next & {2{count_stay != 2'd0}};
+            wire [1:0] select_move = {read_move, ~read_move} & full_next & {2{count_move != 2'd0}};
 
-            clock_gate u_skid_gate (
-                .clk     (clk),
-                .en      (skid_load),
-                .test_en (test_mode),
-                .gclk    (skid_clk)
-            );
-
-            always @(posedge head_clk) begin
-                head_n_q <= ~((skid_q & {64{take_skid[LANE]}}) | (rx_flit_data[64*slice+63:64*slice] & {64{take_input[LANE]}}));
+            always @(posedge clk) begin
+                if (rst) begin
+                    write_q <= 1'b0;
+                    read_q <= 1'b0;
+                    full_q <= 2'b00;
+                    select_q <= 2'b00;
+                end else begin
+                    write_q <= write_q ^ beat_in;
+                    read_q <= fab_out_ready ? read_move : read_q;
+                    full_q <= full_next;
+                    select_q <= fab_out_ready ? select_move : select_stay;
+                end
             end
 
-            always @(posedge skid_clk) begin
-                skid_q <= rx_flit_data[64*slice+63:64*slice];
-            end
+            wire load_lane = accept_q[lane] & rx_flit_valid[lane];
 
-            assign fab_out_data[64*slice+63:64*slice] = ~head_n_q;
+            // ================================================================
+            // Entry data
+            // ================================================================
+
+            for (slice = 4 * lane; slice < 4 * lane + 4; slice = slice + 1) begin : g_slice
+                wire       entry0_clk;
+                wire       entry1_clk;
+                reg [63:0] entry0_q;
+                reg [63:0] entry1_q;
+
+                clock_gate u_entry0_gate (
+                    .clk     (clk),
+                    .en      (load_lane & ~write_q),
+                    .test_en (test_mode),
+                    .gclk    (entry0_clk)
+                );
+
+                clock_gate u_entry1_gate (
+                    .clk     (clk),
+                    .en      (load_lane & write_q),
+                    .test_en (test_mode),
+                    .gclk    (entry1_clk)
+                );
+
+                always @(posedge entry0_clk) begin
+                    entry0_q <= rx_flit_data[64*slice+63:64*slice];
+                end
+
+                always @(posedge entry1_clk) begin
+                    entry1_q <= rx_flit_data[64*slice+63:64*slice];
+                end
+
+                assign fab_out_data[64*slice+63:64*slice] = (entry0_q & {64{select_q[0]}})
+                                                          | (entry1_q & {64{select_q[1]}});
+            end
         end
     endgenerate
 

@@ -17,7 +17,8 @@ module top_lane (
     input  [7:0]   replay_timeout,
     input  [3:0]   retry_setting,
 
-    input          beat_taken,
+    input          fab_in_valid,
+    input          fab_in_ready,
     input  [255:0] fab_in_lane,
     output         data_lane,
 
@@ -181,7 +182,12 @@ module top_lane (
     // Ingress register
     // ========================================================================
 
-    wire         ingress_load = ~active_q | beat_taken;
+    // The registers load in every cycle in which the fabric may hand over
+    // a beat, not only when it does. fab_in_valid arrives late from the
+    // centre of the north edge, so it drives only tx_valid_q below and no
+    // clock-gate enable. A beat that was not taken is loaded but never
+    // marked valid.
+    wire         ingress_load = ~active_q | fab_in_ready;
     wire [255:0] ingress_next = (fab_in_lane & {256{active_q}}) | (train_data & {256{train_q}});
 
     // The register holds the complement, because the library's flops have
@@ -214,7 +220,7 @@ module top_lane (
         if (rst) begin
             tx_valid_q <= 1'b0;
         end else begin
-            tx_valid_q <= beat_taken & active_q & data_type;
+            tx_valid_q <= fab_in_valid & fab_in_ready & active_q & data_type;
         end
     end
 
