@@ -76,6 +76,12 @@ proc open_corners {db_file corners {tree_built 1}} {
     set_routing_layers -signal $::min_routing_layer-$::max_signal_layer \
         -clock $::min_clock_layer-$::max_signal_layer
     set_wire_rc -clock -layer $::clock_estimate_layer
+
+    # Estimates then follow the extraction rules, which sign-off also
+    # uses, in place of the layer values alone. Without them the global
+    # routes of the top's clock tree read up to 250 ps later than they
+    # extract, and hold repair padded paths that met.
+    set_extraction_rules_file $::rc_rules
     if {$tree_built} {
         set_propagated_clock [all_clocks]
     }
