@@ -26,12 +26,57 @@ read_verilog $::env(FLOW_MODULE_NETLIST)
 read_verilog $::env(FLOW_TOP_NETLIST)
 link_design $design
 
+# ---- Parasitics for the port reference ---------------------------------------
+proc read_parasitics {} {
+    read_spef -corner $::corner $::env(FLOW_TOP_SPEF)
+    foreach instance $::top_blocks {
+        read_spef -corner $::corner -path $instance $::env(FLOW_MODULE_SPEF)
+    }
+}
+read_parasitics
+
 # ---- Constraints ------------------------------------------------------------
 # The top's functional constraints, read after the tree, with the module's
 # own crossing bounds applied inside each copy. Those name the module's
 # registers by get_cells, and are taken from the module's constraints with
 # the instance path put in front of each pattern.
 set ::clock_tree_built 1
+
+# ---- Port reference -----------------------------------------------------------
+# The top's sign-off takes each module as a block, so its port delays count
+# from the mean clock arrival at the top's own registers. Flat, the helper
+# would average over the module's registers too, which at FF are clocked
+# about 60 ps later than the egress and ingress registers. The SDC is
+# therefore read with a reference of the top's registers alone, and a clock
+# that has no register at the top (a receive clock) gets none, as at the
+# top's sign-off.
+source $::env(SIGNOFF_SDC_TCL)
+
+proc at_mean_arrival {clock} {
+    set top_pins {}
+    dict for {scene pins} [::clock_arrival::sinks $clock] {
+        dict for {pin time} $pins {
+            if {![string match {u_module*} [get_full_name $pin]]} {
+                dict set top_pins $pin $time
+            }
+        }
+    }
+    if {[dict size $top_pins] == 0} {
+        return [list -clock $clock]
+    }
+    set mean [::clock_arrival::mean $top_pins]
+    set nearest ""
+    dict for {pin time} $top_pins {
+        if {$nearest eq "" || abs($time - $mean) < $distance} {
+            set nearest $pin
+            set distance [expr {abs($time - $mean)}]
+        }
+    }
+    puts [format "flat_timing: %s reference %s, mean of %d top registers %.1f" \
+        $clock [get_full_name $nearest] [dict size $top_pins] $mean]
+    return [list -clock $clock -reference_pin $nearest]
+}
+
 read_sdc $::env(FLOW_SDC)
 
 proc module_exceptions {sdc_file} {
@@ -59,10 +104,9 @@ puts "flat_timing: [llength $exceptions] module exceptions in each of [llength $
 set_propagated_clock [all_clocks]
 
 # ---- Parasitics -------------------------------------------------------------
-read_spef -corner $corner $::env(FLOW_TOP_SPEF)
-foreach instance $top_blocks {
-    read_spef -corner $corner -path $instance $::env(FLOW_MODULE_SPEF)
-}
+# Read once more after the constraints, because loads set after the
+# parasitics are timed wrongly until they are read again.
+read_parasitics
 
 # ---- Reports ----------------------------------------------------------------
 # Ends with more than flat_slack_max ps of slack are not listed.

@@ -14,7 +14,7 @@ module_lib_fast    = "build/flow/d2d_module/pnr/views/d2d_module_ff.lib"
 
 [files]
 synth = "build/flow/pibgorn_d2d/synth/pibgorn_d2d.v"
-def   = "build/flow/pibgorn_d2d/pnr/4_place.def"
+def   = "build/flow/pibgorn_d2d/pnr/13_final.def"
 gds   = "build/flow/pibgorn_d2d/pnr/pibgorn_d2d.gds"
 
 # ---- Modes ------------------------------------------------------------------
