@@ -2096,6 +2096,65 @@ module pibgorn_d2d_tb;
       d2d_report::fail($sformatf("lnk_lock %h never reached %h", s_lock, mask));
   endtask
 
+  // Outputs are sampled before each edge, so the first sample of active
+  // comes two edges after the entry edge.
+  function automatic longint entry_edge();
+    return active_edge - 2;
+  endfunction
+
+  // Both ends commanded from disabled together. A write offered at a fixed
+  // distance from the command beat meets the entry edge in every repeat,
+  // because the handshake then runs the same way. Distance 0 offers none.
+  task automatic command_with_write(int address, logic [31:0] data, int distance,
+                                    output longint commanded, output longint taken);
+    int target;
+    write_reg(REG_LINK_CMD, 2);
+    commanded = last_config_edge;
+    partner_command(2);
+    taken = -1;
+    if (distance <= 0)
+      return;
+
+    while (edges < commanded + distance - 1)
+      @(negedge core_clk);
+    fabric.write(address, data);
+    target = fabric.writes_queued;
+    for (int i = 0; i < 50 && fabric.writes_taken < target; i++)
+      @(negedge core_clk);
+    if (fabric.writes_taken < target)
+      d2d_report::fail($sformatf("write to %h offered near the entry edge was never taken", address));
+    taken = last_config_edge;
+  endtask
+
+  // A FLIT_TIMEOUT write near the entry edge, judged by the flit timeout
+  // of one silent lane. It applies only when taken before the entry edge.
+  task automatic timeout_near_entry(int distance, int lane, int base, int written,
+                                    output longint commanded, output longint taken, output longint entered);
+    int     limit;
+    int     waited;
+    command_with_write(REG_FLIT_TIMEOUT, 32'(written), distance, commanded, taken);
+    wait_both_active(400, "activation with a FLIT_TIMEOUT write near entry");
+    entered = entry_edge();
+    limit   = (taken >= 0 && taken < entered) ? written : base;
+
+    cycles(10);
+    channel[lane].silent = 1;
+    expect_exit(1 << 6, 300, $sformatf("flit timeout of lane %0d after a write near entry", lane));
+    waited = int'(edges - silent_edge[lane]);
+    channel[lane].silent = 0;
+    d2d_report::note($sformatf("FLIT_TIMEOUT write taken at edge %0d, entry at edge %0d, lane %0d timed out after %0d cycles",
+                               taken, entered, lane, waited));
+    if (waited < 16 * limit + 10 || waited > 16 * limit + 30)
+      d2d_report::fail($sformatf("FLIT_TIMEOUT %0d taken at edge %0d, link entered active at edge %0d: lane %0d timed out %0d cycles after its last good flit, expected %0d to %0d",
+                                 written, taken, entered, lane, waited, 16 * limit + 10, 16 * limit + 30));
+
+    // Back to disabled with the base setting
+    write_reg(REG_LINK_CMD, 0);
+    partner_command(0);
+    write_reg(REG_FLIT_TIMEOUT, base);
+    cycles(30);
+  endtask
+
   task automatic run_config();
     int     zero;
     int     waited;
@@ -2104,6 +2163,11 @@ module pibgorn_d2d_tb;
     int     naks_before;
     int     pulses_before;
     int     unlisted [6];
+    int     distance;
+    int     exits_before;
+    longint commanded;
+    longint taken;
+    longint entered;
     logic [31:0] mask;
     watchdog_cycles = 9000;
     lock_settings   = '{1, 40, 2};
@@ -2224,6 +2288,47 @@ module pibgorn_d2d_tb;
                                  s_state, s_cause));
     partner_command(0);
     cycles(20);
+
+    // Reference activation with no write near entry
+    write_reg(REG_FLIT_TIMEOUT, 4);
+    cycles(10);
+    command_with_write(REG_FLIT_TIMEOUT, 0, 0, commanded, taken);
+    wait_both_active(400, "reference activation");
+    distance = int'(entry_edge() - commanded);
+    write_reg(REG_LINK_CMD, 0);
+    partner_command(0);
+    cycles(30);
+
+    // Settings write taken at the entry edge is ignored
+    timeout_near_entry(distance, 3, 4, 8, commanded, taken, entered);
+    if (taken != entered)
+      d2d_report::fail($sformatf("FLIT_TIMEOUT write meant for the entry edge taken at edge %0d, link entered active at edge %0d",
+                                 taken, entered));
+
+    // One edge earlier it applies
+    timeout_near_entry(distance - 1, 5, 4, 8, commanded, taken, entered);
+    if (taken >= entered)
+      d2d_report::fail($sformatf("FLIT_TIMEOUT write meant for the edge before entry taken at edge %0d, link entered active at edge %0d",
+                                 taken, entered));
+
+    // LINK_CMD 1 at the entry edge leaves the active link for train
+    exits_before = exits;
+    command_with_write(REG_LINK_CMD, 1, distance, commanded, taken);
+    cycles(6);
+    if (active_edge != taken + 2 || exits != exits_before + 1 || exit_edge != taken + 3 ||
+        exit_cause_seen != 1)
+      d2d_report::fail($sformatf("LINK_CMD 1 taken at edge %0d, the entry edge: lnk_state active from edge %0d, %0d exits, train at edge %0d with lnk_cause %0d, expected active from edge %0d only, one exit and lnk_cause 1",
+                                 taken, active_edge - 1, exits - exits_before, exit_edge - 1, exit_cause_seen,
+                                 taken + 1));
+    cycles(60);
+    if (s_state != 2'd1)
+      d2d_report::fail($sformatf("lnk_state %0d after LINK_CMD 1 at the entry edge, expected train without a request",
+                                 s_state));
+    write_reg(REG_LINK_CMD, 0);
+    partner_command(0);
+    write_reg(REG_FLIT_TIMEOUT, 64);
+    cycles(20);
+
     write_reg(REG_LINK_CMD, 2);
     partner_command(2);
     wait_both_active(400, "config reactivation");
