@@ -62,11 +62,14 @@ set_output_delay {*}$core_edge -max 600 $fabric_outputs
 set_output_delay {*}$core_edge -min 0   $fabric_outputs
 
 # ---- core_clk: PHY transmit -------------------------------------------------
-# The top adds no cell on the phy_tx_data wires to its south-edge pins, so
-# the module holds 10 ps more hold margin there, by a minimum output delay
-# of -10 ps.
+# The top adds no cell on the phy_tx_data wires to its south-edge pins, and
+# times them against its own registers. Its tree is balanced at SS, so at FF
+# the module's registers are clocked some 50 ps ahead of the top's, and the
+# module pins of one build came 17 ps earlier than those of the build before.
+# The module therefore holds 35 ps of hold margin there, by a minimum output
+# delay of -35 ps.
 set_output_delay {*}$core_edge -max 410 [get_ports phy_tx_data*]
-set_output_delay {*}$core_edge -min -10 [get_ports phy_tx_data*]
+set_output_delay {*}$core_edge -min -35 [get_ports phy_tx_data*]
 
 # ---- core_clk: scan ---------------------------------------------------------
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]

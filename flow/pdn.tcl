@@ -11,10 +11,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ---- Standard cell grid -----------------------------------------------------
+# The M5 straps stand 3.6 um apart, because the cell rails between them carry
+# most of the drop: at 5.4 um the module read 0.517% on VSS against its 0.5%
+# share, and 0.458% at 3.6 um.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 3.6 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
