@@ -11,7 +11,12 @@ Pibgorn-D2D Plan Review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, each working concrete cases through one class of
-failure. A second reading of the plan added the cases S1 to S5. Table 1 keeps
+failure. A second reading of the plan added the cases S1 to S5. The change
+of the top's ingress and egress that the first routing called for (R10) was
+reviewed in the same way: its cases were worked cycle by cycle, in unit
+benches of the egress and the decoder as well, and showed no fault in the
+change. That review added T1 and corrected three statements of the
+documents. Table 1 keeps
 each finding with its failing case, its severity, the fix taken into the
 specification and the test or run that covers it. The state column says
 what that test or run showed on the design of commit 0c90f75: the bench
@@ -34,8 +39,8 @@ runs under sign-off's bench check (all ten passed), the Murphi models under
        and were lost.
      - serious
      - Acceptance is decided inside the module against a free slot of its
-       two-flit output buffer. The top egress is a two-entry skid buffer with
-       a registered ready, and every lane pops together.
+       two-flit output buffer. The top egress is a two-entry buffer with a
+       registered ready, and every lane pops together.
      - bench run ``stall``
      - passes
    * - R2
@@ -107,12 +112,18 @@ runs under sign-off's bench check (all ten passed), the Murphi models under
      - passes
    * - R10
      - fab_out_ready must reach 4,096 egress loads, which does not close from
-       a pin at one end of the edge.
+       a pin at one end of the edge. With both ports at the centre driving
+       clock-gate enables, one gate per 64 bits, the routed top still missed
+       setup by 77.6 ps, because a clock gate is clocked ahead of its
+       registers.
      - moderate
      - fab_in_valid and fab_out_ready sit at the centre of the north edge and
-       drive clock-gate enables, one gate per 64 bits.
-     - placed timing of the top at SS
-     - passes at placement, +47.7 ps
+       reach no clock-gate enable. The ingress registers load in every
+       cycle, and fab_in_valid sets only each lane's tx_flit_valid. The egress keeps two fixed entries per lane, and
+       fab_out_ready only picks between next states prepared for a transfer
+       and for none.
+     - routed timing of the top at SS, sign-off slack check
+     - passes, see below
    * - S1
      - A partner that last sent busy and then fails, or whose fabric never
        takes flits, holds busy for good. The sender holds its timer, no
@@ -162,3 +173,14 @@ runs under sign-off's bench check (all ten passed), the Murphi models under
        payload.
      - bench run ``retry`` (one lane delayed, per-lane scoreboards)
      - passes
+   * - T1
+     - The link enters active at the edge that takes a settings write.
+       The decoder then sees the active state and drops the write, although
+       lnk_state still showed train when the beat was offered and in the
+       cycle after it was taken.
+     - moderate
+     - The outcome is stated in the interface's table of requests that
+       meet: such a write is ignored, and a LINK_CMD taken at that edge acts
+       on the active link.
+     - bench run ``config`` (writes offered around the activation edge)
+     - see below

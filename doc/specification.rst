@@ -590,13 +590,14 @@ lnk_discards. A config flit in lane 0 is consumed by the decoder, module 0
 gets an empty lane in its place, and lanes 1 to 7 of that beat go to their
 modules.
 
-The ingress registers load through one clock gate per 64 bits in every cycle
-in which fab_in_ready is high, and in every cycle outside the active state.
-A cycle in which the fabric offers no beat loads data that is never marked
-valid. fab_in_valid, which arrives 500 ps into the cycle at the centre of
-the north edge, therefore drives no clock-gate enable. It reaches only one
-register in each lane, the lane's tx_flit_valid, and the decoder's beat
-flags at the centre.
+The ingress registers load in every cycle and have no clock gate. A cycle
+in which no beat is taken loads data that is never marked valid, and the
+module takes tx_flit_data only with tx_flit_valid. fab_in_valid, which
+arrives 500 ps into the cycle at the centre of the north edge, reaches only
+one register in each lane, the lane's tx_flit_valid, and the decoder's beat
+flags at the centre. At full rate a beat is taken in nearly every cycle,
+so a clock gate on the ingress registers would save power only while the
+fabric is held off.
 
 5.2 Egress
 ----------
@@ -612,13 +613,14 @@ fab_out_data is zero. A delivered lane carries the flit as received.
 
 A beat is written into the entry under a write pointer and leaves from the
 entry under a read pointer, so no data moves between the entries. Each lane
-writes only the slices of its own flit, through one clock gate per 64 bits
-whose enable comes from registers, and keeps one flag per entry that says
+writes only the slices of its own flit, through one clock gate per entry and
+64 bits whose enable comes from registers, and keeps one flag per entry that says
 whether the beat held a flit of the lane. fab_out_data is the entry under
 the read pointer, selected by two registered selects per lane that are
 zero for an empty entry or an idle lane. fab_out_ready reaches no clock-gate
 enable: it only chooses between two next states, prepared for a transfer and
-for none, of the count, the read pointers and the selects. The output path
+for none, of the count, fab_out_valid, rx_flit_accept, the read pointers and
+the selects. The output path
 is one AND-OR gate behind the entry register, and the stage count is that
 of a register at the port.
 
@@ -678,8 +680,13 @@ phy_rx_clk chains on scan_in[5:0] and scan_out[5:0]. The top has eight
 core_clk chains of its own. Chains are stitched by location after the first
 global placement, and no chain ends on a synchronizer's first stage. Clock
 gates are ICGx1 cells behind a wrapper, with their test enable on test_mode.
-They gate the pipeline registers by valid, each FIFO entry by its write
-enable, the replay read register, the settings and the training logic.
+They gate the pipeline registers by valid, each FIFO entry and each egress
+entry by its write enable, the replay read register, the settings and the
+training logic. The top's ingress registers have no clock gate (section 5.1), and the
+decoder's capture registers are gated by fab_in_ready. Registers behind a clock gate whose enable
+includes the reset take a registered copy of it, one in each lane and one
+in the decoder, one cycle after the synchronizer's output, so the raw reset
+reaches no clock-gate enable.
 
 7 Floorplan
 ===========

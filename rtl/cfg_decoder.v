@@ -46,6 +46,20 @@ module cfg_decoder (
     genvar entry;
 
     // ========================================================================
+    // Reset of the gated registers
+    // ========================================================================
+
+    // Registers behind a clock gate whose enable includes the reset take a
+    // registered copy of it, so the reset synchronizer's output reaches no
+    // clock-gate enable. They leave reset one cycle after the rest of the
+    // decoder, while no beat can be taken yet.
+    reg gate_rst;
+
+    always @(posedge clk) begin
+        gate_rst <= rst;
+    end
+
+    // ========================================================================
     // Capture, edge 0
     // ========================================================================
 
@@ -167,28 +181,28 @@ module cfg_decoder (
 
     clock_gate u_train_gate (
         .clk     (clk),
-        .en      (train_write_q | rst),
+        .en      (train_write_q | gate_rst),
         .test_en (test_mode),
         .gclk    (train_clk)
     );
 
     clock_gate u_flit_gate (
         .clk     (clk),
-        .en      (flit_write_q | rst),
+        .en      (flit_write_q | gate_rst),
         .test_en (test_mode),
         .gclk    (flit_clk)
     );
 
     clock_gate u_busy_gate (
         .clk     (clk),
-        .en      (busy_write_q | rst),
+        .en      (busy_write_q | gate_rst),
         .test_en (test_mode),
         .gclk    (busy_clk)
     );
 
     clock_gate u_retry_gate (
         .clk     (clk),
-        .en      (retry_write_q | rst),
+        .en      (retry_write_q | gate_rst),
         .test_en (test_mode),
         .gclk    (retry_clk)
     );
@@ -202,7 +216,7 @@ module cfg_decoder (
     reg [3:0]  retry_limit_q;
 
     always @(posedge train_clk) begin
-        if (rst) begin
+        if (gate_rst) begin
             lock_threshold_q <= 8'd15;
         end else begin
             lock_threshold_q <= write_data_q[7:0] - {7'd0, |write_data_q[7:0]};
@@ -210,7 +224,7 @@ module cfg_decoder (
     end
 
     always @(posedge flit_clk) begin
-        if (rst) begin
+        if (gate_rst) begin
             flit_timeout_q <= 12'd64;
         end else begin
             flit_timeout_q <= write_data_q;
@@ -218,7 +232,7 @@ module cfg_decoder (
     end
 
     always @(posedge busy_clk) begin
-        if (rst) begin
+        if (gate_rst) begin
             busy_timeout_q <= 12'd4095;
         end else begin
             busy_timeout_q <= write_data_q;
@@ -226,7 +240,7 @@ module cfg_decoder (
     end
 
     always @(posedge retry_clk) begin
-        if (rst) begin
+        if (gate_rst) begin
             replay_timeout_q <= 8'd96;
             retry_limit_q <= 4'd8;
         end else begin
@@ -272,13 +286,13 @@ module cfg_decoder (
 
             clock_gate u_gate (
                 .clk     (clk),
-                .en      ((group_write_q & (group_index_q == INDEX)) | rst),
+                .en      ((group_write_q & (group_index_q == INDEX)) | gate_rst),
                 .test_en (test_mode),
                 .gclk    (gclk)
             );
 
             always @(posedge gclk) begin
-                if (rst) begin
+                if (gate_rst) begin
                     rotate_q <= 4'd0;
                     offset_q <= 3'd0;
                     map_q <= GROUP;

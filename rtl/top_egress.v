@@ -36,6 +36,8 @@ module top_egress (
     wire [1:0] count_stay = count_q + {1'b0, beat_in};
     wire [1:0] count_move = count_q + {1'b0, beat_in} - {1'b0, valid_q};
     wire [1:0] count_next = fab_out_ready ? count_move : count_stay;
+    wire       valid_next = fab_out_ready ? count_move != 2'd0 : count_stay != 2'd0;
+    wire       room_next = fab_out_ready ? count_move != 2'd2 : count_stay != 2'd2;
 
     // The accept seen by the modules is low exactly when both entries will
     // be full after this edge, so a beat popped under it always has room.
@@ -46,8 +48,8 @@ module top_egress (
             accept_q <= 8'h00;
         end else begin
             count_q <= count_next;
-            valid_q <= count_next != 2'd0;
-            accept_q <= {8{count_next != 2'd2}};
+            valid_q <= valid_next;
+            accept_q <= {8{room_next}};
         end
     end
 

@@ -56,7 +56,20 @@ module top_lane (
     localparam [3:0] TYPE_DATA    = 4'd1;
 
     genvar group;
-    genvar slice;
+
+    // ========================================================================
+    // Reset of the gated registers
+    // ========================================================================
+
+    // Registers behind a clock gate whose enable includes the reset take a
+    // registered copy of it, so the reset synchronizer's output reaches no
+    // clock-gate enable. They leave reset one cycle after the rest of the
+    // lane, while nothing can load them yet.
+    reg gate_rst;
+
+    always @(posedge clk) begin
+        gate_rst <= rst;
+    end
 
     // ========================================================================
     // Link mode
@@ -135,7 +148,7 @@ module top_lane (
 
     clock_gate u_count_gate (
         .clk     (clk),
-        .en      (~active_q | rst),
+        .en      (~active_q | gate_rst),
         .test_en (test_mode),
         .gclk    (count_clk)
     );
@@ -161,7 +174,7 @@ module top_lane (
     reg [15:0] word_count_q;
 
     always @(posedge count_clk) begin
-        if (rst) begin
+        if (gate_rst) begin
             word_count_q <= 16'd0;
         end else begin
             word_count_q <= word_count_q + 16'd1;
@@ -182,35 +195,20 @@ module top_lane (
     // Ingress register
     // ========================================================================
 
-    // The registers load in every cycle in which the fabric may hand over
-    // a beat, not only when it does. fab_in_valid arrives late from the
-    // centre of the north edge, so it drives only tx_valid_q below and no
-    // clock-gate enable. A beat that was not taken is loaded but never
-    // marked valid.
-    wire         ingress_load = ~active_q | fab_in_ready;
+    // The registers load in every cycle and have no clock gate. A cycle in
+    // which no beat is taken loads data that tx_flit_valid never marks, and
+    // the module takes tx_flit_data only with tx_flit_valid.
     wire [255:0] ingress_next = (fab_in_lane & {256{active_q}}) | (train_data & {256{train_q}});
 
     // The register holds the complement, because the library's flops have
     // a QN output only, so tx_flit_data leaves QN with no inverter.
-    generate
-        for (slice = 0; slice < 4; slice = slice + 1) begin : g_ingress
-            wire       gclk;
-            reg [63:0] data_n_q;
+    reg [255:0] ingress_n_q;
 
-            clock_gate u_gate (
-                .clk     (clk),
-                .en      (ingress_load),
-                .test_en (test_mode),
-                .gclk    (gclk)
-            );
+    always @(posedge clk) begin
+        ingress_n_q <= ~ingress_next;
+    end
 
-            always @(posedge gclk) begin
-                data_n_q <= ~ingress_next[64*slice+63:64*slice];
-            end
-
-            assign tx_flit_data[64*slice+63:64*slice] = ~data_n_q;
-        end
-    endgenerate
+    assign tx_flit_data = ~ingress_n_q;
 
     // Data beat sent
     wire data_type = fab_in_lane[223:220] == TYPE_DATA;
@@ -413,7 +411,7 @@ module top_lane (
 
     clock_gate u_expect_gate (
         .clk     (clk),
-        .en      (field_valid_q | active_q | rst),
+        .en      (field_valid_q | active_q | gate_rst),
         .test_en (test_mode),
         .gclk    (expect_clk)
     );
@@ -421,7 +419,7 @@ module top_lane (
     reg [3:0] group_good_q;
 
     always @(posedge expect_clk) begin
-        if (rst | active_q) begin
+        if (gate_rst | active_q) begin
             expected_valid_q <= 1'b0;
         end else begin
             expected_valid_q <= has_majority;
@@ -461,7 +459,7 @@ module top_lane (
 
     clock_gate u_lock_gate (
         .clk     (clk),
-        .en      (good_valid_q | active_q | rst),
+        .en      (good_valid_q | active_q | gate_rst),
         .test_en (test_mode),
         .gclk    (lock_clk)
     );
@@ -474,7 +472,7 @@ module top_lane (
             reg       locked_q;
 
             always @(posedge lock_clk) begin
-                if (rst | active_q | ~group_good_q[group]) begin
+                if (gate_rst | active_q | ~group_good_q[group]) begin
                     run_q <= 8'd0;
                     locked_q <= 1'b0;
                 end else if (~locked_q) begin
