@@ -11,6 +11,11 @@ PLATFORM_DIR := $(BUILD_DIR)/platform/asap7
 FLOW_DIR     := $(BUILD_DIR)/flow
 PYTHON       ?= python3
 
+# Layout runs repeat exactly only at a fixed thread count. The committed
+# figures come from the module built on 4 threads and the top on 7.
+$(FLOW_DIR)/$(MODULE)/%: THREADS = 4
+$(FLOW_DIR)/$(TOP)/%: THREADS = 7
+
 .DEFAULT_GOAL := place-module
 .DELETE_ON_ERROR:
 .PHONY: platform synth-module synth-top synth-depths place-module place-top \

@@ -101,7 +101,7 @@ TOP_BACKEND_TCL := flow/top_backend.tcl flow/backend.tcl
 TOP_MODULE_FINAL := $(MODULE_PNR_DIR)/13_final
 TOP_FINAL       := $(TOP_PNR_DIR)/13_final
 
-.PHONY: cts-top repair-top groute-top route-top final-top gds-top picture-top-route flat-timing
+.PHONY: cts-top repair-top groute-top route-top eco-top final-top gds-top picture-top-route flat-timing
 
 top_backend_env = $(top_env) FLOW_SCAN_FREE=1 FLOW_BLOCK_VIEW_DIR=$(TOP_BLOCK_VIEW_DIR)
 
@@ -114,12 +114,14 @@ $(eval $(call top_backend_stage,8_cts,4_place,top_cts))
 $(eval $(call top_backend_stage,9_repair,8_cts,top_repair))
 $(eval $(call top_backend_stage,10_groute,9_repair,top_global_route))
 $(eval $(call top_backend_stage,11_droute,10_groute,top_detail_route))
-$(eval $(call top_backend_stage,13_final,11_droute,top_final))
+$(eval $(call top_backend_stage,12_eco,11_droute,top_eco))
+$(eval $(call top_backend_stage,13_final,12_eco,top_final))
 
 cts-top:    $(TOP_PNR_DIR)/8_cts.odb
 repair-top: $(TOP_PNR_DIR)/9_repair.odb
 groute-top: $(TOP_PNR_DIR)/10_groute.odb
 route-top:  $(TOP_PNR_DIR)/11_droute.odb
+eco-top:    $(TOP_PNR_DIR)/12_eco.odb
 final-top:  $(TOP_FINAL).odb
 
 $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef: $(TOP_FINAL).odb

@@ -14,7 +14,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M9 straps carry the bump pads, which the sign-off feed points name: a
 # VDD strap every 25 um from x = 6.14 um and a VSS strap 1.6 um west of it.
 # The vias from M6 and from M8 upward are spread to -cut_pitch, because the
-# default via arrays there break the rule deck's cut spacing.
+# default via arrays there break the rule deck's cut spacing. M6 and M8 both
+# run east to west, so M7 straps join them. Without them only the VDD pair
+# of the north strip lay under an M8 strap, and its VSS read 27.5% of drop.
+# That VDD pair also got a via stack as long as the die, whose M7 landing
+# broke the deck's width rule for M7 (M7.W.2).
 set m8_width  0.8
 set m8_pitch  12.0
 set m8_offset 2.0
@@ -23,12 +27,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 0.416 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_width -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 0.8   -spacing 0.8   -pitch 25.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---- Macro columns ----------------------------------------------------------

@@ -1,0 +1,94 @@
+# -----------------------------------------------------------------------------
+# top_eco.tcl  Top timing ECO on the routed database
+# -----------------------------------------------------------------------------
+source [file join [file dirname [info script]] top_backend.tcl]
+open_top_corners $::env(FLOW_STAGE_IN) {ss ff}
+
+# ---- Extracted parasitics ---------------------------------------------------
+# Hold read about 12 ps worse after detailed routing than on the global
+# routes, which leaves a few scan and port ends short at FF. They are
+# repaired here on the extracted wires of the routed layout.
+set eco_spef $results_dir/12_eco_start.spef
+extract_parasitics -ext_model_file $rc_rules
+write_spef $eco_spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $eco_spef
+}
+report_corners 12_before {ss ff}
+
+# ---- Placement before the ECO -----------------------------------------------
+set block [ord::get_db_block]
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# ---- Repair -----------------------------------------------------------------
+set eco_hold_margin 4
+global_route -start_incremental
+repair_design
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
+repair_timing -setup -setup_margin 0
+buffer_top_inputs
+
+# ---- Legalize the new and resized cells -------------------------------------
+# Cells that the ECO left alone are locked, so only new and resized cells
+# move and the routed wires of the rest stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name]
+        && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+connect_supplies
+join_lane_regions
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ---- Touched nets -----------------------------------------------------------
+# A net with a new, resized or moved cell on it loses its wires and is routed
+# again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "top_eco: [dict size $touched] nets routed again, [expr {[$block getInsts] eq {} ? 0 : [llength [$block getInsts]] - [dict size $placed_before]}] cells added"
+global_route -end_incremental -congestion_report_file $reports_dir/12_congestion.rpt
+
+# ---- Routing ----------------------------------------------------------------
+detailed_route \
+    -output_drc $reports_dir/12_drc.rpt \
+    -bottom_routing_layer $top_min_routing_layer \
+    -top_routing_layer $top_max_routing_layer \
+    -verbose 1
+
+set antenna_nets [check_antennas -report_file $reports_dir/12_antennas.rpt]
+if {$antenna_nets > 0} {
+    error "top_eco: $antenna_nets nets break the antenna rules"
+}
+
+save_stage 12_eco
