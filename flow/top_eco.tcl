@@ -33,6 +33,34 @@ set_dont_use $hold_cells
 repair_timing -setup -setup_margin 0
 buffer_top_inputs
 
+# Repair leaves a few scan inputs short of hold at FF where the rows near
+# them are full (RSZ-0064). Each gets one small delay cell in front of its
+# SI pin, which only the shift path passes. Padding data pins as well put
+# the cells far from their ends in the full rows of lane 3 and cost up to
+# 140 ps of setup.
+set eco_pad_cell   HB1xp67_ASAP7_75t_R
+set eco_pad_margin 2
+for {set step 0} {$step < 3} {incr step} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -scenes ff -slack_max $eco_pad_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin lib_pin_name] eq "SI" && [lsearch -exact $pins $pin] < 0} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] == 0} {
+        break
+    }
+    unset_dont_use $eco_pad_cell
+    foreach pin $pins {
+        insert_buffer -load_pins [list $pin] -buffer_cell $eco_pad_cell \
+            -buffer_name hold_pad -net_name hold_pad_net
+    }
+    set_dont_use $eco_pad_cell
+    puts "top_eco: step $step, [llength $pins] scan inputs padded"
+}
+
 # ---- Legalize the new and resized cells -------------------------------------
 # Cells that the ECO left alone are locked, so only new and resized cells
 # move and the routed wires of the rest stay valid.

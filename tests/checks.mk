@@ -26,7 +26,7 @@ scan-shift: scan-shift-module scan-shift-top
 scan-shift-module: $(MODULE_PLACED).odb
 	$(scan_shift) --level $(MODULE) --out $(CHECKS_DIR)/scan_shift/$(MODULE)
 
-scan-shift-top: $(MODULE_PLACED).odb $(TOP_PLACED).odb
+scan-shift-top: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF)
 	$(scan_shift) --level $(TOP) --top-def $(CHECK_TOP_DEF) --block-lef $(MODULE_LEF) \
 	  --out $(CHECKS_DIR)/scan_shift/$(TOP)
 
@@ -77,7 +77,7 @@ TARGET_VIEWS = rtl macros $(MODULE_NETLIST) $(TOP_NETLIST) $(CHECK_MODULE_DEF) $
 TARGET_FIGURES = $(foreach report,$(wildcard $(BUILD_DIR)/signoff/$(TOP)/report.json),--report $(report)) \
                  $(foreach log,$(wildcard $(BUILD_DIR)/bench/*.log),--bench-log '$(log)')
 
-check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb
+check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF)
 	$(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef \
 	  --module-def $(MODULE_PLACED).def --module-vt-def $(CHECK_MODULE_DEF) --module-lef $(MODULE_LEF) \
 	  --top-def $(CHECK_TOP_DEF) $(foreach view,$(TARGET_VIEWS),--view $(view)) $(TARGET_FIGURES)

@@ -1,0 +1,43 @@
+name,figure,value
+d2d_module,bench_cycles,3417
+d2d_module,bench_fabric_to_phy_cycles,4
+d2d_module,bench_fifo_to_fabric_cycles,5
+d2d_module,bench_replay_cycles,5
+d2d_module,bench_rx_gbps,2048
+d2d_module,bench_stall_rx_gbps,2048
+d2d_module,bench_tx_gbps,2048
+d2d_module,bench_window_flits,64
+d2d_module,cell_area_um2,3885.54
+d2d_module,core_area_um2,9603.29
+d2d_module,die_area_um2,9821.35
+d2d_module,excepted_endpoints,1062
+d2d_module,exceptions,20
+d2d_module,hold_slack_ns,0.007642
+d2d_module,max_delays_ns,11
+d2d_module,period_ns,1
+d2d_module,power_mw,35.6238
+d2d_module,setup_slack_ns,0.027885
+d2d_module,synth_cells,17918
+d2d_module,timed_endpoints,27322
+d2d_module,wire_length_um,167217
+pibgorn_d2d,bench_cycles,3417
+pibgorn_d2d,bench_fabric_to_phy_cycles,4
+pibgorn_d2d,bench_fifo_to_fabric_cycles,5
+pibgorn_d2d,bench_replay_cycles,5
+pibgorn_d2d,bench_rx_gbps,2048
+pibgorn_d2d,bench_stall_rx_gbps,2048
+pibgorn_d2d,bench_tx_gbps,2048
+pibgorn_d2d,bench_window_flits,64
+pibgorn_d2d,cell_area_um2,5489.15
+pibgorn_d2d,core_area_um2,6693.79
+pibgorn_d2d,die_area_um2,94977.5
+pibgorn_d2d,excepted_endpoints,5470
+pibgorn_d2d,exceptions,8
+pibgorn_d2d,hold_slack_ns,-0.002435
+pibgorn_d2d,max_delays_ns,11
+pibgorn_d2d,period_ns,1
+pibgorn_d2d,power_mw,306.319
+pibgorn_d2d,setup_slack_ns,0.022002
+pibgorn_d2d,synth_cells,22174
+pibgorn_d2d,timed_endpoints,57803
+pibgorn_d2d,wire_length_um,397324
