@@ -11,7 +11,8 @@ its own registers, so the top's clock tree must give the module registers
 the same mean core_clk arrival as its own port registers. The receive clocks
 reach no register of the top, so the top times phyK_rx_data from the
 phyK_rx_clk port edge, and the module times phy_rx_data from the phy_rx_clk
-pin edge to match (section 8.2). Minimum delays are 0 ps throughout. The
+pin edge to match (section 8.2). Minimum delays are 0 ps, apart from the
+module's phy_tx_data (section 8.4). The
 figures below are taken at SS (0.63 V, 100 C) with RVT cells.
 
 8.1 Top ports
@@ -137,6 +138,13 @@ scan_out[3:0]                                          core_clk      600 ps    4
 scan_in[5:4]                                           phy_rx_clk    500 ps    4.0 ns
 scan_out[5:4]                                          phy_rx_clk    600 ps    4.0 ns
 =====================================================  ============  ========  ========
+
+The minimum output delay of phy_tx_data is -35 ps, which keeps 35 ps of
+hold margin inside the module. The top adds no cell on those wires, and its
+tree is balanced at SS, so at FF the module's registers are clocked some
+50 ps ahead of the top's, against which the top times the PHY pins. With
+10 ps of margin one build missed hold there by 16.5 ps (record
+top_route_r10).
 
 Inputs are driven by BUFx4_ASAP7_75t_R, and outputs carry 4 fF, which holds
 the 4 um of PHY wire and a few um of wire with one or two gate inputs on the

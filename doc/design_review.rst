@@ -16,12 +16,13 @@ of the top's ingress and egress that the first routing called for (R10) was
 reviewed in the same way: its cases were worked cycle by cycle, in unit
 benches of the egress and the decoder as well, and showed no fault in the
 change. That review added T1 and corrected three statements of the
-documents. Table 1 keeps
-each finding with its failing case, its severity, the fix taken into the
-specification and the test or run that covers it. The state column says
-what that test or run showed on the design of commit 0c90f75: the bench
-runs under sign-off's bench check (all ten passed), the Murphi models under
-``make model``, and the layout runs of the run records.
+documents. Table 1 keeps each finding with its failing case, its severity,
+the fix taken into the specification and the test or run that covers it.
+The state column says what that test or run showed on the frozen RTL of
+commit 400607e: the bench runs under sign-off's bench check (all ten
+passed), the Murphi models under ``make model`` (last run before the RTL
+was written, on model files that have not changed since), and the layout
+runs of the run records.
 
 .. list-table:: Table 1. Findings, fixes and coverage
    :header-rows: 1
@@ -93,7 +94,8 @@ runs under sign-off's bench check (all ten passed), the Murphi models under
      - 16 um bump pads on the M9 straps as feed points, extra straps over
        the macro columns, 2.5% top and 0.5% module.
      - signoff ir at both levels
-     - not run: needs the routed top and the workload
+     - passes: top 2.34% (VDD) and 2.44% (VSS), module 0.458% (record
+       signoff_full2)
    * - R8
      - 900 PHY pins at 0.18 um on one layer are off the M5 track grid and do
        not fit the module edge.
@@ -101,7 +103,7 @@ runs under sign-off's bench check (all ten passed), the Murphi models under
      - M3 pins on every fifth track (0.180 um) and M5 pins on every third
        (0.144 um), the same at the top.
      - floorplan check, signoff routing of the module
-     - passes at the module
+     - passes at both levels (signoff routing, record signoff_full2)
    * - R9
      - A config beat was consumed whole, so data in lanes 1 to 7 of that beat
        was never sent.
@@ -123,7 +125,7 @@ runs under sign-off's bench check (all ten passed), the Murphi models under
        fab_out_ready only picks between next states prepared for a transfer
        and for none.
      - routed timing of the top at SS, sign-off slack check
-     - passes, see below
+     - passes: routed top, setup +6.3 ps at SS (record signoff_full2)
    * - S1
      - A partner that last sent busy and then fails, or whose fabric never
        takes flits, holds busy for good. The sender holds its timer, no
@@ -183,4 +185,4 @@ runs under sign-off's bench check (all ten passed), the Murphi models under
        meet: such a write is ignored, and a LINK_CMD taken at that edge acts
        on the active link.
      - bench run ``config`` (writes offered around the activation edge)
-     - see below
+     - passes

@@ -43,7 +43,10 @@ Software brings the link up by configuration flits in lane 0 of fab_in:
 2. Write LINK_CMD = 1 (train) and wait until lnk_lock shows all 32 groups
    locked. A group that does not lock has a wrong rotation, offset or map.
 3. Write LINK_CMD = 2 (activate). The link enters active when the partner
-   has done the same, and lnk_up rises.
+   has done the same, and lnk_up rises. Settings written after this command
+   may be ignored, because a write taken as the link enters active is
+   dropped (interface, table of requests that meet), so finish the settings
+   first.
 4. Send data beats while lnk_up is high. Beats offered while it is low are
    discarded and counted in lnk_discards.
 
@@ -58,4 +61,6 @@ The chiplet's bump map is not given. Sign-off feeds VDD and VSS from bump
 pads 16 um wide on the M9 straps, on a 50 um grid per rail over the block.
 Integration must provide at least this density of feed points, or repeat the
 IR analysis with the real map. The 3% static IR limit is shared as 2.5% for
-the top grid and 0.5% inside a module.
+the top grid and 0.5% inside a module. With these feed points and the
+workload's power the top read 2.34% on VDD and 2.44% on VSS, and a module
+0.458%, so a sparser feed would break the top's share.

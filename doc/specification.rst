@@ -52,6 +52,10 @@ The first synthesis at SS gave 17,390 cells at depth 4, 18,180 at depth 5 and
 reaches 24,000, and depth 5 is nearest, so DESKEW_DEPTH is 5. It carries
 16 UI of skew between groups for any framing and 31 UI for a favourable one.
 
+The RTL is frozen from commit 400607e on, together with the outline of
+section 7. A later change needs a reason from a report, a review or a
+failing test.
+
 2 Clocks, Resets and Modes
 ==========================
 
@@ -700,8 +704,9 @@ order. The receive front end and the encoder sit along the south edge,
 rx_align and tx_flit in the middle, and the input buffer and output buffer
 along the north edge. The macros stand two at the west edge (slices 0 and 1)
 and two at the east edge (slices 2 and 3), flush with the core edge at
-mid-height, pins facing the centre. Modules route signals on M1 to M6 and
-carry their supply pins on M6.
+mid-height, pins facing the centre. Modules route signals on M2 to M5 and
+carry their supply stripes and pins on M6, so that the top can route over
+them on M6 between the stripes and on M7.
 
 The top is a 5:1 rectangle. The modules sit in a row 4 um above the south
 edge, with 6 um channels between them, 4 um at the west and east edges and a
@@ -709,7 +714,19 @@ edge, with 6 um channels between them, 4 um at the west and east edges and a
 (8w + 50) x (h + 14) um. Each lane's ingress, egress, training and status
 logic is placed in the north strip above its module, and the link state
 machine and configuration decoder at the centre. The top routes signals on
-M1 to M7 and uses M8 and M9 for power only.
+M2 to M7 and uses M8 and M9 for power only.
+
+The outline was fixed at RTL freeze from the synthesized module. Table 12
+gives it, as the layout that the frozen RTL produces.
+
+=========================  ==================================  ================
+Level                      Outline                             die_area_um2
+=========================  ==================================  ================
+d2d_module                 79.596 x 123.390 um, core 52.6%     9,821.4
+                           utilized at placement
+pibgorn_d2d                689.742 x 137.700 um, 5.009:1,      94,977
+                           6.372 um between modules
+=========================  ==================================  ================
 
 Power is fed from VDD and VSS bump pads, 16 um wide on the M9 straps, on a
 50 um grid per rail. The chiplet's bump map is not given, so this is an

@@ -34,7 +34,7 @@ signoff-module-full: $(MODULE_GDS) $(MODULE_VIEW_LIBS)
 signoff-top-full: signoff-module-full $(TOP_GDS)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)
 
-own-checks: scan-shift reset-x check-targets flat-timing check-floorplan check-floorplan-top
+own-checks: scan-shift reset-x check-targets flat-timing check-floorplan check-floorplan-top check-block-ports
 
 signoff: signoff-top-full own-checks handoff
 
@@ -43,9 +43,10 @@ signoff: signoff-top-full own-checks handoff
 SCALE_PICTURE = convert $(1) -resize 400x -strip -colors 128 $(2)
 
 .PHONY: pictures
-pictures: picture-module-route
+pictures: picture-module-route picture-top-route
 	mkdir -p runs/pictures
 	$(call SCALE_PICTURE,$(MODULE_PNR_DIR)/reports/13_final.png,runs/pictures/d2d_module_final.png)
+	convert $(TOP_PNR_DIR)/reports/13_final.png -resize 1000x -strip -colors 128 runs/pictures/pibgorn_d2d_final.png
 
 # The top's early run reads the routed module's views at every corner.
 early-top: $(MODULE_VIEW_DIR)/$(MODULE).lef $(MODULE_VIEW_LIBS)

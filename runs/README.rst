@@ -130,3 +130,48 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - 44,107
      - n/a
      - 26,455 cells placed
+   * - top_route_r10
+     - pibgorn_d2d
+     - final, extracted
+     - +3.8 ps
+     - 0
+     - +20.3 / -1.7 ps
+     - 13 tracks (global), 0 after routing
+     - 0
+     - first routed top
+   * - top_route_r10 (first whole top sign-off)
+     - pibgorn_d2d
+     - whole sign-off run
+     - +22.0 ps
+     - 0
+     - -2.4 ps (FF)
+     - 0
+     - 1 (M7.W.2)
+     - IR 27.5% VSS, 306 mW
+   * - top_route_r10 (port buffer trials)
+     - pibgorn_d2d
+     - global route or repair, stopped
+     - -340 to -153 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - legalization failed
+   * - signoff_full2
+     - d2d_module
+     - whole sign-off run, PASS
+     - +27.9 ps
+     - 0
+     - +34.2 / +7.6 ps
+     - 0
+     - 0
+     - 9,821 um2 die, 22,392 cells
+   * - signoff_full2
+     - pibgorn_d2d
+     - whole sign-off run, OPEN
+     - +6.3 ps
+     - 0
+     - +26.9 / +1.5 ps
+     - 27 tracks (global), 0 after routing
+     - 0
+     - 94,977 um2 die, 34,004 cells

@@ -9,9 +9,10 @@ per cycle each way over four groups of five wires with a balanced line code,
 protected by CRC-16 and go-back-N retry over a 64-flit window, so the block
 moves 2.048 Tb/s in each direction.
 
-![d2d_module after routing: replay macros at mid-height on the west and east edges, PHY pins along the south edge, fabric pins along the north edge](runs/pictures/d2d_module_final.png)
+![pibgorn_d2d after routing: eight modules in a row along the south edge, the top's logic in the north strip](runs/pictures/pibgorn_d2d_final.png)
 
-*d2d_module after routing (79.6 x 123.4 um), from `make pictures`.*
+*pibgorn_d2d after routing (689.7 x 137.7 um), from `make pictures`. The
+module alone is in [runs/pictures/d2d_module_final.png](runs/pictures/d2d_module_final.png).*
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -20,44 +21,51 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The design is **not signed off**. The module d2d_module passes every check
-of its whole sign-off run except gate simulation, which fails on a fault of
-the testbench before reset, and the record file. The top pibgorn_d2d is
-placed; its routing, GDS and sign-off are open: with the module's signals
-now on M2 to M5 the top's congestion is cured, but its repair after the
-clock tree did not converge (hold and the R10 enables), so no routed top
-exists. Module figures come from commit 4d06fbf (record
-signoff_module_full1); the module has since moved its signals to M2 to M5,
-which a partial sign-off run (slack, electrical, routing, drc, lvs) passed
-with setup +41.6 ps and hold +4.2 ps at FF (record top_route_centre_gates).
-The RTL is not frozen. Each row names the run that gave it (records in
+The design is **not signed off**. The RTL is frozen: its last change is
+commit 400607e, and later changes need a reason from a report, a review or
+a failing test. The outline was fixed with it (specification section 7):
+d2d_module 79.596 x 123.390 um (die_area_um2 9,821.4) and pibgorn_d2d
+689.742 x 137.700 um (die_area_um2 94,977, 5.009:1).
+
+d2d_module gave **SIGNOFF PASS** in a whole sign-off run (record
+signoff_full2). pibgorn_d2d is routed, with its GDS holding the module's,
+and its whole run is SIGNOFF OPEN. The one open sign-off item is the
+check that every port has a buffer: 1,863 fab_out_data and lnk_ outputs
+leave logic gates, and 7,221 PHY and scan ports wired straight to module
+pins are counted as logic although the module buffers them. The Murphi
+message model still checks session bits rather than the design's guard on
+good flits. The figures
+below come from commit 89b1cba (layouts and sign-off runs of record
+signoff_full2 unless a row says otherwise; records in
 [runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, module | 1.0 GHz, slack >= 0 | +36.9 ps (TT +181 ps, FF +255 ps) | signoff_module_full1 |
-| Hold at SS and FF, module | slack >= 0 | +30.6 ps, +8.2 ps | signoff_module_full1 |
-| Setup at SS, top (placed, ideal clocks) | within 50 ps of 1.0 ns | +47.7 ps (RTL before the lane registers) | top_place_lanes |
-| Setup at SS, top (routed) | slack >= 0 | not routed; -77.6 ps in a scratch trial | top_route_m6_free |
-| Scan shift, module | 100 MHz | +5.54 ns setup slack; 6 chains shift a pattern | signoff_module_full1, scan-shift |
+| Setup at SS, module | 1.0 GHz, slack >= 0 | +27.9 ps (TT +176 ps, FF +253 ps) | signoff_full2 |
+| Hold at SS and FF, module | slack >= 0 | +34.2 ps, +7.6 ps | signoff_full2 |
+| Setup at SS, top | 1.0 GHz, slack >= 0 | +6.3 ps (TT +117 ps, FF +168 ps) | signoff_full2 |
+| Hold at SS and FF, top | slack >= 0 | +26.9 ps, +1.5 ps | signoff_full2 |
+| Flat timing, both levels | slack >= 0 | setup +10.1 ps SS; hold +23.1 ps SS, +1.6 ps FF | make flat-timing, signoff_full2 |
+| Scan shift | 100 MHz | +5.5 ns setup slack (module); every chain shifts a pattern | signoff_full2, make scan-shift |
 | Fabric input to PHY output | <= 6 cycles | 4 | bench workload |
 | Deskew FIFO read to fabric output | <= 7 cycles | 5 | bench workload |
 | Retry request to first replayed flit | <= 6 cycles | 5 | bench retry |
 | Window | 64 flits | 64 | bench window |
 | Throughput each way | 2,048 Gb/s | 2,048 transmit, 2,048 receive | bench workload |
-| SLVT share | <= 25% of cells | 1.2% module, 1.8% top logic | check-targets |
-| Module utilization | 52% | 52.6% placed, 55.7% final | check-floorplan, signoff_module_full1 |
-| Top outline | 5:1 | 689.742 x 137.700 um, 5.009:1 | top_place_lanes |
+| SLVT share | <= 25% of cells | 1.2% module, 2.4% top's own cells, 1.4% whole block (213,140 cells) | check-targets |
+| Module utilization | 52% | 52.6% placed | check-targets |
+| Top outline | 5:1 | 689.742 x 137.700 um, 5.009:1 | check-floorplan-top |
 | Top channels | <= 10 um | 6.372 um between modules | check-floorplan-top |
-| Static IR drop, module share | <= 0.5% | 0.458% (3.2 mV at 35.5 mW) | signoff_module_full1 |
-| Static IR drop, top share | <= 2.5% | not run | open |
-| Layers | module M1-M6, top M1-M7 | module M2-M5 signal, M6 supply | top_route_centre_gates |
-| No fakeram7_64x256 | none at any level | none | check-no-64x256 |
-| Cells, module | about 24,000 (limit 48,000) | 17,918 synthesized, 21,884 placed | signoff_module_full1 |
-| Cells, top's own logic | about 14,000 (limit 28,000) | 21,670 synthesized, 26,492 placed | top_place_lanes |
-| DRC and LVS, module | clean | 0 violations, LVS clean | signoff_module_full1 |
-| Coverage | 90% lines and branches | 100% lines, 99.2% branches (top) | signoff top function run |
-| Mutants | 85% of 30, 70% of 20 in control | module 90%, 85%; top 100%, 100% | signoff function runs (tb2_mutants) |
+| Static IR drop, module share | <= 0.5% | 0.458% VDD, 0.449% VSS at 35.6 mW | signoff_full2 |
+| Static IR drop, top share | <= 2.5% | 2.34% VDD, 2.44% VSS at 307.6 mW | signoff_full2 |
+| Layers | module M1-M6, top M1-M7 | module M2-M5 signal, M6 supply; top M2-M7 signal, M8-M9 supply | signoff_full2 |
+| No fakeram7_64x256 | none at any level | none | check-targets |
+| Cells, module | about 24,000 (limit 48,000) | 17,918 synthesized | signoff_full2 |
+| Cells, top's own logic | about 14,000 (limit 28,000) | 21,447 synthesized | signoff_full2 |
+| DRC and LVS | clean | module and top clean | signoff_full2 |
+| Coverage | 90% lines and branches | module 100%, 98.7%; top 100%, 99.2% | signoff_full2 |
+| Mutants | 85% of 30, 70% of 20 in control | module 93.3%, 85%; top 96.7%, 100% | signoff_full2 |
+| Power, workload at TT | none | 35.6 mW a module, 307.6 mW in all | signoff_full2 |
 
 Open items stand in [signoff/pending](signoff/pending), each with its
 figure or reason.
