@@ -26,3 +26,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_128x64 = 2.5 }
+
+[[goal]]
+figure = "die_area_um2"           # outline fixed at RTL freeze: 79.596 x 123.390 um at 52% utilization
+min    = 9821
+max    = 9822

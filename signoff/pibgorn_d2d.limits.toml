@@ -69,3 +69,8 @@ max    = 6
 figure = "bench_window_flits"     # flits sent with no ack before the transmitter stops
 min    = 64
 max    = 64
+
+[[goal]]
+figure = "die_area_um2"           # 5:1 outline fixed at RTL freeze: 689.742 x 137.700 um
+min    = 94977
+max    = 94978
