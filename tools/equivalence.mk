@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# eqcheck.mk  Equivalence of the module netlist against its RTL
+# equivalence.mk  Equivalence of the module netlist against its RTL
 # -----------------------------------------------------------------------------
 
-.PHONY: eqcheck-module eqcheck-module-bad
+.PHONY: equivalence-module equivalence-module-bad
 
 EQCHECK_EXE     ?= eqcheck
 EQCHECK_THREADS ?= 4
@@ -45,7 +45,7 @@ endef
 
 # ---- Runs -------------------------------------------------------------------
 # Only exit 0 passes; 2 (no answer) fails like a difference.
-eqcheck-module: $(MODULE_CI_NETLIST) $(MODULE_NETLIST) $(MODULE_SOURCES) tools/netlist_remove_ports.py tools/eqcheck_job.yaml
+equivalence-module: $(MODULE_CI_NETLIST) $(MODULE_NETLIST) $(MODULE_SOURCES) tools/netlist_remove_ports.py tools/eqcheck_job.yaml
 	$(call eqcheck_inputs,$(EQCHECK_DIR),$(MODULE_CI_NETLIST))
 	@echo "eqcheck: $(MODULE) $(MODULE_CI_STAGE) against the RTL in $(EQCHECK_DIR)"
 	@cd $(EQCHECK_DIR) && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
@@ -53,9 +53,9 @@ eqcheck-module: $(MODULE_CI_NETLIST) $(MODULE_NETLIST) $(MODULE_SOURCES) tools/n
 	  exit $$status
 
 # The check must fail on a netlist with one gate changed.
-eqcheck-module-bad: $(MODULE_CI_NETLIST) $(MODULE_NETLIST) $(MODULE_SOURCES) tools/netlist_remove_ports.py tools/eqcheck_job.yaml
+equivalence-module-bad: $(MODULE_CI_NETLIST) $(MODULE_NETLIST) $(MODULE_SOURCES) tools/netlist_remove_ports.py tools/eqcheck_job.yaml
 	$(call eqcheck_inputs,$(EQCHECK_DIR)_bad,$(MODULE_CI_NETLIST))
 	@sed -i '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(EQCHECK_DIR)_bad/in/net.v
 	@cd $(EQCHECK_DIR)_bad && if $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; then \
-	  echo "eqcheck-module-bad: a changed gate passed"; exit 1; fi
-	@grep -m1 'Verdict' $(EQCHECK_DIR)_bad/run.log | sed 's/.*Verdict/eqcheck-module-bad: verdict/'
+	  echo "equivalence-module-bad: a changed gate passed"; exit 1; fi
+	@grep -m1 'Verdict' $(EQCHECK_DIR)_bad/run.log | sed 's/.*Verdict/equivalence-module-bad: verdict/'
