@@ -153,7 +153,7 @@ picture-module: $(MODULE_PNR_DIR)/7_detail_place.odb
 
 # ---- Top level and equivalence ---------------------------------------------
 include flow/top.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # ---- Stage checks -----------------------------------------------------------
 # The CI flow ends at the stitched global placement, which must have no
@@ -191,7 +191,7 @@ early-top: $(TOP_PNR_DIR)/4_place.odb $(MODULE_CORNER_LIBS)
 # Each step runs in its own make, so that one failure does not stop the
 # others, and its log stands in build/ci.
 CI_DIR   := $(BUILD_DIR)/ci
-CI_STEPS := signoff-top signoff-module check-stage-module eqcheck-module \
+CI_STEPS := signoff-top signoff-module check-stage-module equivalence-module \
             early-module early-top check-floorplan check-floorplan-top
 
 .PHONY: ci early early-module early-top signoff-top signoff-module check-stage-module check-stage-module-bad
