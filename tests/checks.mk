@@ -74,13 +74,28 @@ reset-x-bad:
 # ---- Targets ----------------------------------------------------------------
 TARGET_VIEWS = rtl macros $(MODULE_NETLIST) $(TOP_NETLIST) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF) \
                $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/lib $(PLATFORM_DIR)/verilog $(MODULE_LEF)
-TARGET_FIGURES = $(foreach report,$(wildcard $(BUILD_DIR)/signoff/$(TOP)/report.json),--report $(report)) \
-                 $(foreach log,$(wildcard $(BUILD_DIR)/bench/*.log),--bench-log '$(log)')
 
-check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF)
+# The latency figures come from a fresh run of the whole bench, every time:
+# the bench's own logs are passed by name, so a run that is missing or
+# prints no figure fails the check.
+BENCH_DIR   := $(BUILD_DIR)/bench
+BENCH_STAMP := $(BENCH_DIR)/bench.done
+BENCH_FILES := $(wildcard tb/*)
+
+.PHONY: bench
+bench: $(BENCH_STAMP)
+
+$(BENCH_STAMP): $(MODULE_SOURCES) $(TOP_SOURCES) $(BENCH_FILES)
+	rm -f $(BENCH_DIR)/*.log $@
+	@mkdir -p $(BENCH_DIR)
+	tb/run_bench.sh > $(BENCH_DIR)/summary.txt 2>&1; status=$$?; cat $(BENCH_DIR)/summary.txt; exit $$status
+	touch $@
+
+check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(BENCH_STAMP)
 	$(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef \
 	  --module-def $(MODULE_PLACED).def --module-vt-def $(CHECK_MODULE_DEF) --module-lef $(MODULE_LEF) \
-	  --top-def $(CHECK_TOP_DEF) $(foreach view,$(TARGET_VIEWS),--view $(view)) $(TARGET_FIGURES)
+	  --top-def $(CHECK_TOP_DEF) $(foreach view,$(TARGET_VIEWS),--view $(view)) \
+	  $$(for log in $(BENCH_DIR)/test=*.log; do printf -- "--bench-log %s " "$$log"; done)
 
 # Every target must fail on the kept faulty inputs, and on missing ones.
 TARGET_CASES := tests/cases/targets
