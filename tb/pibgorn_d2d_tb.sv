@@ -288,6 +288,12 @@ module pibgorn_d2d_tb;
   bit            expect_no_gap     = 0;
   bit            port_last_replay [LANES];
 
+  // Edges from the lnk_retry pulse to the first replayed flit, by cause
+  longint        retry_seen_edge [LANES];
+  bit            lag_watch         = 0;
+  int            nak_lags [$];
+  int            timer_lags [$];
+
   // ==========================================================================
   // Clocks
   // ==========================================================================
@@ -638,6 +644,8 @@ module pibgorn_d2d_tb;
     int seq;
     int behind;
     bit is_new;
+    bit starts;
+    bit by_nak;
     seq = int'(f_seq(w));
     if (!crc_good(w)) begin
       d2d_report::fail($sformatf("lane %0d: flit at phy_tx_data with a bad CRC", k));
@@ -683,7 +691,9 @@ module pibgorn_d2d_tb;
         void'(taken_payload[k].pop_front());
       end
     end else if (behind < 128 && behind <= 64) begin
-      if (!(port_prev_retx[k] && seq == mod256(port_prev_seq[k] + 1)))
+      starts = !(port_prev_retx[k] && seq == mod256(port_prev_seq[k] + 1));
+      by_nak = 0;
+      if (starts)
         replay_starts[k]++;
       port_prev_retx[k]   = 1;
       port_last_replay[k] = behind == 0;
@@ -699,8 +709,15 @@ module pibgorn_d2d_tb;
         if (measure_latency && edge_now - 1 - request_edge[k][0] > replay_max)
           replay_max = int'(edge_now - 1 - request_edge[k][0]);
         replay_measured++;
+        by_nak = 1;
         void'(request_edge[k].pop_front());
         void'(request_ack[k].pop_front());
+      end
+      if (lag_watch && starts) begin
+        if (by_nak)
+          nak_lags.push_back(int'(edge_now - retry_seen_edge[k]));
+        else
+          timer_lags.push_back(int'(edge_now - retry_seen_edge[k]));
       end
     end else
       d2d_report::fail($sformatf("lane %0d: data flit seq %0d at the PHY, newest before it %0d (sequence fill)",
@@ -1087,8 +1104,10 @@ module pibgorn_d2d_tb;
       stream_ring[k][int'(edge_now % 256)] = partner.lanes[k].stream_next;
     if (settled)
       for (int k = 0; k < LANES; k++)
-        if (s_retry[k] === 1'b1)
+        if (s_retry[k] === 1'b1) begin
           retry_pulses[k]++;
+          retry_seen_edge[k] = edge_now;
+        end
     if (window_open) begin
       if (tx_this_edge < tx_min)
         tx_min = tx_this_edge;
@@ -1609,10 +1628,15 @@ module pibgorn_d2d_tb;
     if (s_in_ready !== 1'b0)
       d2d_report::fail("fab_in_ready still high with every window full");
 
-    // A nak into the full window: the replay runs and no new flit leaves
+    // A nak into the full window: the replay runs and no new flit leaves.
+    // With the window full no write can delay a replay read, so every
+    // replay, by the timer or by a nak, reaches phy_tx_data the same number
+    // of edges after its lnk_retry pulse (Table 7).
+    lag_watch = 1;
     cycles(60);
     inject_d2p[2] = 1;
     cycles(180);
+    lag_watch = 0;
     for (int k = 0; k < LANES; k++)
       if (new_at_port[k] != new_before[k])
         d2d_report::fail($sformatf("lane %0d: %0d new flits left a full window", k, new_at_port[k] - new_before[k]));
@@ -1631,6 +1655,7 @@ module pibgorn_d2d_tb;
     first_pulse = -1;
     last_pulse  = -1;
     allowed_causes = 1 << 5;
+    lag_watch = 1;
     for (int i = 0; i < 1100 && s_state == 2'd2; i++) begin
       @(negedge core_clk);
       if (s_retry[0] === 1'b1) begin
@@ -1642,9 +1667,25 @@ module pibgorn_d2d_tb;
         last_pulse = edges - 1;
       end
     end
+    lag_watch = 0;
     if (s_state != 2'd3 || s_cause != 3'd5)
       d2d_report::fail($sformatf("acks stopped: lnk_state %0d, lnk_cause %0d, expected error for retry limit",
                                  s_state, s_cause));
+    d2d_report::note($sformatf("full window: %0d nak replays and %0d timer replays timed from lnk_retry",
+                               nak_lags.size(), timer_lags.size()));
+    if (nak_lags.size() == 0 || timer_lags.size() < 8 * 4)
+      d2d_report::fail($sformatf("full window: only %0d nak replays and %0d timer replays timed from lnk_retry",
+                                 nak_lags.size(), timer_lags.size()));
+    else begin
+      foreach (nak_lags[i])
+        if (nak_lags[i] != nak_lags[0])
+          d2d_report::fail($sformatf("nak replays at phy_tx_data %0d and %0d edges after lnk_retry in a full window",
+                                     nak_lags[0], nak_lags[i]));
+      foreach (timer_lags[i])
+        if (timer_lags[i] != nak_lags[0])
+          d2d_report::fail($sformatf("timer replay at phy_tx_data %0d edges after lnk_retry, a nak replay %0d, both in a full window (4.5)",
+                                     timer_lags[i], nak_lags[0]));
+    end
     for (int k = 0; k < LANES; k++)
       if (retry_pulses[k] - pulses_before[k] != 4)
         d2d_report::fail($sformatf("lane %0d: %0d replays before the retry limit of 3, expected 4",
@@ -1820,6 +1861,7 @@ module pibgorn_d2d_tb;
 
   task automatic run_silent();
     longint fail_edge;
+    longint busy_edge;
     watchdog_cycles = 9000;
     random_lanes(15);
     bring_up("silent activation");
@@ -1855,7 +1897,35 @@ module pibgorn_d2d_tb;
     write_reg(REG_TRAIN_CFG, 16);
     corrupt_all[6]                = 0;
     partner.lanes[6].fabric_ready = 1;
+    write_reg(REG_FLIT_TIMEOUT, 64);
+    write_reg(REG_BUSY_TIMEOUT, 8);
+    partner.flit_timeout = 64;
+    partner.busy_timeout = 8;
+    partner.apply_settings();
     recover("after busy then failure");
+    traffic(1);
+    cycles(100);
+
+    // The same with the busy timeout shorter than the flit timeout: busy of
+    // the last good flit stays seen through the bad flits, and its timeout
+    // ends active
+    partner.lanes[0].fabric_ready = 0;
+    for (int i = 0; i < 200 && !partner.lanes[0].busy_state; i++)
+      @(negedge core_clk);
+    busy_edge = edges;
+    cycles(20);
+    corrupt_all[0] = 1;
+    expect_exit(1 << 7, 300, "busy then bad flits");
+    d2d_report::note($sformatf("busy then bad flits: lnk_cause %0d after %0d cycles of busy", exit_cause_seen,
+                               edges - busy_edge));
+    if (exit_cause_seen != 7 || edges - busy_edge < 128 + 10 || edges - busy_edge > 128 + 30)
+      d2d_report::fail($sformatf("busy then bad flits: lnk_cause %0d after %0d cycles of busy, expected a busy timeout with BUSY_TIMEOUT 8",
+                                 exit_cause_seen, edges - busy_edge));
+    cycles(2);
+    write_reg(REG_TRAIN_CFG, 16);
+    corrupt_all[0]                = 0;
+    partner.lanes[0].fabric_ready = 1;
+    recover("after busy then bad flits");
     traffic(1);
     cycles(200);
     drain(600);
@@ -1868,6 +1938,8 @@ module pibgorn_d2d_tb;
 
   task automatic run_handshake();
     int naks_before [LANES];
+    int partner_replays_before [LANES];
+    int timer_before [LANES];
     watchdog_cycles = 14000;
     for (int k = 0; k < LANES; k++)
       channel[k].phase_ps = 300 + 50 * k;
@@ -1897,6 +1969,35 @@ module pibgorn_d2d_tb;
                                    k, design_naks[k] - naks_before[k], dup_left[k]));
     traffic(1);
     cycles(400);
+    drain(300);
+
+    // The same entry with the partner's fabric sending from its first
+    // active cycle. The design drops the partner's first data flits, so the
+    // flit it checks as its receiver turns active is ahead of the expected
+    // 0 and owes a nak while its first two slots still leave raw. That nak
+    // must go out in its first flit, and the partner must replay by it and
+    // not by its timer.
+    write_reg(REG_LINK_CMD, 0);
+    partner_command(0);
+    cycles(30);
+    corrupt_markers[3] = 1;
+    for (int k = 0; k < LANES; k++) begin
+      naks_before[k]            = design_naks[k];
+      partner_replays_before[k] = partner.lanes[k].replays;
+      timer_before[k]           = partner.lanes[k].timer_replays;
+      partner.lanes[k].fabric_enable = 1;
+    end
+    write_reg(REG_LINK_CMD, 2);
+    partner_command(2);
+    wait_both_active(600, "partner sending data first");
+    corrupt_markers[3] = 0;
+    cycles(80);
+    for (int k = 0; k < LANES; k++)
+      if (design_naks[k] - naks_before[k] != 1 || partner.lanes[k].replays - partner_replays_before[k] != 1 ||
+          partner.lanes[k].timer_replays != timer_before[k])
+        d2d_report::fail($sformatf("lane %0d: partner's data flits ahead of the design's entry drew %0d naks and %0d replays, %0d by the timer; expected one nak in the design's first flit (3.3)",
+                                   k, design_naks[k] - naks_before[k], partner.lanes[k].replays - partner_replays_before[k],
+                                   partner.lanes[k].timer_replays - timer_before[k]));
     drain(300);
 
     // Design commanded 400 cycles before the partner
@@ -2155,6 +2256,42 @@ module pibgorn_d2d_tb;
     cycles(30);
   endtask
 
+  // A REPLAY_CFG write near the entry edge, judged by the spacing of the
+  // timer replays of one lane whose acks stop. The module keeps its
+  // settings while active, so this also shows that the write reached the
+  // lane before the link entered active.
+  task automatic replay_near_entry(int distance, int lane, int base, int written,
+                                   output longint commanded, output longint taken, output longint entered);
+    int     limit;
+    longint pulses [$];
+    command_with_write(REG_REPLAY_CFG, 32'(written | (8 << 8)), distance, commanded, taken);
+    wait_both_active(400, "activation with a REPLAY_CFG write near entry");
+    entered = entry_edge();
+    limit   = (taken >= 0 && taken < entered) ? written : base;
+
+    frozen_ack[lane] = 8'd255;
+    ack_frozen[lane] = 1;
+    fabric.burst     = 4;
+    for (int i = 0; i < 3 * base + 100 && pulses.size() < 2; i++) begin
+      @(negedge core_clk);
+      if (s_retry[lane] === 1'b1)
+        pulses.push_back(edges - 1);
+    end
+    ack_frozen[lane] = 0;
+    while (pulses.size() < 2)
+      pulses.push_back(-1);
+    d2d_report::note($sformatf("REPLAY_CFG write taken at edge %0d, entry at edge %0d, lane %0d timer replays at edges %0d and %0d",
+                               taken, entered, lane, pulses[0], pulses[1]));
+    if (pulses[1] < 0 || pulses[1] - pulses[0] < limit || pulses[1] - pulses[0] > limit + 1)
+      d2d_report::fail($sformatf("REPLAY_CFG timeout %0d taken at edge %0d, link entered active at edge %0d: lane %0d timer replays at edges %0d and %0d, expected %0d or %0d apart",
+                                 written, taken, entered, lane, pulses[0], pulses[1], limit, limit + 1));
+
+    write_reg(REG_LINK_CMD, 0);
+    partner_command(0);
+    write_reg(REG_REPLAY_CFG, 32'(base | (8 << 8)));
+    cycles(30);
+  endtask
+
   task automatic run_config();
     int     zero;
     int     waited;
@@ -2309,6 +2446,13 @@ module pibgorn_d2d_tb;
     timeout_near_entry(distance - 1, 5, 4, 8, commanded, taken, entered);
     if (taken >= entered)
       d2d_report::fail($sformatf("FLIT_TIMEOUT write meant for the edge before entry taken at edge %0d, link entered active at edge %0d",
+                                 taken, entered));
+
+    // A REPLAY_CFG write one edge earlier must reach the module's replay
+    // timer too, although the module copies it last
+    replay_near_entry(distance - 1, 6, 96, 48, commanded, taken, entered);
+    if (taken >= entered)
+      d2d_report::fail($sformatf("REPLAY_CFG write meant for the edge before entry taken at edge %0d, link entered active at edge %0d",
                                  taken, entered));
 
     // LINK_CMD 1 at the entry edge leaves the active link for train
@@ -2542,6 +2686,7 @@ module pibgorn_d2d_tb;
       dup_left[k]          = 0;
       inject_pattern[k]    = 0;
       port_last_replay[k]  = 0;
+      retry_seen_edge[k]   = -1000;
       for (int i = 0; i < 64; i++) begin
         partner_run_at[k][i]   = 0;
         partner_heard_at[k][i] = 0;
