@@ -14,14 +14,13 @@ const
   CHANNEL     : 2;              -- words in flight per direction
   OUT_DEPTH   : 1;              -- receive output buffer, flits
   RETRY_LIMIT : 1;              -- replays without progress before error
-  SESSIONS    : 2;              -- sender activations told apart, modulo
+  SESSIONS    : 2;              -- sender activations told apart by the checks
   FAULTS      : 3;              -- channel faults in one run, at most
   SENDER      : 0;              -- data flows from this end
   RECEIVER    : 1;
 
 type
   end_t     : 0 .. 1;
-  bit_t     : 0 .. 1;
   seq_t     : 0 .. SEQ_SPACE - 1;
   num_t     : 0 .. NUM_SPACE - 1;
   offset_t  : 0 .. WINDOW;
@@ -31,14 +30,12 @@ type
   health_t  : enum { WORKING, DEAD, STALLED };
   kind_t    : enum { TRAINING, FLIT, CORRUPT };
 
-  -- Every word but a corrupted one carries the sender's epoch. A training
-  -- word adds ready and acknowledge, and with acknowledge the echo of the
-  -- partner's epoch. A flit adds the echo, ack, nak and busy, and a data flit
-  -- its number and session. Other fields stay undefined.
+  -- A training word carries ready and acknowledge. A flit carries ack, nak
+  -- and busy, and a data flit its number. Other fields stay undefined. The
+  -- session of a data flit is read by the checks only, as the design has no
+  -- such field.
   word_t : record
     kind        : kind_t;
-    epoch       : bit_t;
-    echo        : bit_t;
     ready       : boolean;
     acknowledge : boolean;
     data        : boolean;
@@ -58,11 +55,8 @@ type
     -- link state machine
     link           : link_t;
     request        : boolean;
-    epoch          : bit_t;
     locked         : boolean;
-    partner_ready  : boolean;
-    partner_epoch  : bit_t;
-    pair           : bit_t;
+    ready_seen     : boolean;
     seen_good      : boolean;
     health         : health_t;
 
@@ -73,7 +67,6 @@ type
     replay_next    : num_t;
     busy_seen      : boolean;
     retries        : 0 .. RETRY_LIMIT + 1;
-    session        : session_t;
 
     -- receiver
     expected       : num_t;
@@ -84,6 +77,7 @@ type
     held           : 0 .. OUT_DEPTH;
 
     -- checks only
+    session        : session_t;
     paired         : boolean;
     paired_session : session_t;
   end;
@@ -166,24 +160,20 @@ begin
   node[e].busy_sent := false;
 end;
 
+-- Every command and every retrain clears the ready-marker flag.
 procedure enter_train(e : end_t);
 begin
   node[e].link := TRAIN;
-  node[e].epoch := 1 - node[e].epoch;
   node[e].locked := false;
-  node[e].partner_ready := false;
-  undefine node[e].partner_epoch;
-  undefine node[e].pair;
+  node[e].ready_seen := false;
   undefine node[e].seen_good;
 end;
 
-procedure enter_active(e : end_t; pair : bit_t);
+procedure enter_active(e : end_t);
 begin
   node[e].link := ACTIVE;
-  node[e].pair := pair;
   undefine node[e].locked;
-  undefine node[e].partner_ready;
-  undefine node[e].partner_epoch;
+  undefine node[e].ready_seen;
   node[e].seen_good := false;
   if e = SENDER then
     node[e].session := (node[e].session + 1) % SESSIONS;
@@ -210,7 +200,6 @@ begin
   else
     node[e].link := FAILED;
     node[e].request := false;
-    undefine node[e].pair;
     undefine node[e].seen_good;
   end;
 end;
@@ -320,29 +309,32 @@ procedure receive(e : end_t; w : word_t);
 begin
   switch node[e].link
   case TRAIN:
-    switch w.kind
-    case TRAINING:
-      node[e].locked := true;
-      if w.ready then
-        node[e].partner_ready := true;
-        node[e].partner_epoch := w.epoch;
-      end;
-      if node[e].request & w.ready & w.acknowledge & w.echo = node[e].epoch then
-        enter_active(e, w.epoch);
-      end;
-    case CORRUPT:
-      node[e].locked := false;
-    case FLIT:
-      node[e].locked := false;
-      -- A flit that brings an end into active counts as its first good flit
-      -- and is not delivered, so a data flit is lost as on the channel.
-      if node[e].request & node[e].partner_ready &
-         w.epoch = node[e].partner_epoch & w.echo = node[e].epoch then
-        cover "activation by a flit" true;
-        enter_active(e, w.epoch);
-        node[e].seen_good := true;
-        if w.data then
-          count_fault();
+    -- Lock and the markers count only with an activation request.
+    if node[e].request then
+      switch w.kind
+      case TRAINING:
+        node[e].locked := true;
+        if w.ready then
+          node[e].ready_seen := true;
+        end;
+        if w.ready & w.acknowledge then
+          enter_active(e);
+        end;
+      case CORRUPT:
+        node[e].locked := false;
+      case FLIT:
+        node[e].locked := false;
+        -- A good flit counts only once the partner's ready marker has been
+        -- seen since the last command. The flit is not delivered, so a data
+        -- flit is lost as on the channel.
+        if node[e].ready_seen then
+          cover "activation by a flit" true;
+          enter_active(e);
+          if w.data then
+            count_fault();
+          end;
+        else
+          cover "flit before the partner's ready marker" true;
         end;
       end;
     end;
@@ -350,11 +342,12 @@ begin
   case ACTIVE:
     switch w.kind
     case TRAINING:
-      -- Words of the partner's last handshake can still arrive. A training
-      -- word of another epoch means the partner is training again.
-      cover "leftover training word after activation" w.epoch = node[e].pair;
-      if w.epoch != node[e].pair then
+      -- Words of the partner's last handshake can still arrive, so training
+      -- words count only after the first good flit.
+      if node[e].seen_good then
         leave_active(e, TRAIN);
+      else
+        cover "leftover training word after activation" true;
       end;
     case CORRUPT:
       -- only the receiving end tracks gaps, since data flows one way
@@ -363,14 +356,10 @@ begin
         node[e].gap := true;
       end;
     case FLIT:
-      if w.epoch != node[e].pair | w.echo != node[e].epoch then
-        leave_active(e, TRAIN);
-      else
-        node[e].seen_good := true;
-        transmitter_receive(e, w);
-        if node[e].link = ACTIVE & w.data then
-          receiver_data(e, w);
-        end;
+      node[e].seen_good := true;
+      transmitter_receive(e, w);
+      if node[e].link = ACTIVE & w.data then
+        receiver_data(e, w);
       end;
     end;
 
@@ -387,9 +376,6 @@ startstate "both ends training, neither commanded"
     undefine node[e];
     node[e].link := TRAIN;
     node[e].request := false;
-    node[e].epoch := 0;
-    node[e].locked := false;
-    node[e].partner_ready := false;
     node[e].health := WORKING;
     node[e].session := 0;
     node[e].held := 0;
@@ -424,17 +410,12 @@ ruleset e : end_t do
       w : word_t;
     begin
       undefine w;
-      w.epoch := node[e].epoch;
       if node[e].link != ACTIVE then
         w.kind := TRAINING;
         w.ready := node[e].link = TRAIN & node[e].request & node[e].locked;
-        w.acknowledge := w.ready & node[e].partner_ready;
-        if w.acknowledge then
-          w.echo := node[e].partner_epoch;
-        end;
+        w.acknowledge := w.ready & node[e].ready_seen;
       else
         w.kind := FLIT;
-        w.echo := node[e].pair;
         w.ack := seq_of((node[e].expected + NUM_SPACE - 1) % NUM_SPACE);
         w.nak := node[e].owe_nak;
         w.busy := node[e].busy;
@@ -539,6 +520,10 @@ ruleset e : end_t do
     ((node[e].link = TRAIN & !node[e].request) | node[e].link = FAILED)
   ==>
   begin
+    cover "command with a partner flit in flight"
+      exists i : 0 .. CHANNEL - 1 do
+        i < channel[other(e)].count & channel[other(e)].slot[i].kind = FLIT
+      end;
     node[e].request := true;
     enter_train(e);
   end;
