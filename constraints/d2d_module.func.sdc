@@ -62,13 +62,13 @@ set_output_delay {*}$core_edge -max 600 $fabric_outputs
 set_output_delay {*}$core_edge -min 0   $fabric_outputs
 
 # ---- core_clk: PHY transmit -------------------------------------------------
-# The top adds no cell on the phy_tx_data wires to its south-edge pins, and
-# times them against its own registers. Its tree is balanced at SS, so at FF
-# the module's registers are clocked some 50 ps ahead of the top's, and the
-# module pins of one build came 17 ps earlier than those of the build before.
-# The module therefore holds 35 ps of hold margin there, by a minimum output
-# delay of -35 ps.
-set_output_delay {*}$core_edge -max 410 [get_ports phy_tx_data*]
+# The top buffers each phy_tx_data wire once, in the strip under the module,
+# which costs up to 45 ps at SS, so the budget is the PHY's 400 ps and a
+# 50 ps allowance. The top times the pins against its own registers, whose
+# tree is balanced at SS, so at FF the module's registers are clocked some
+# 50 ps ahead of the top's. The module therefore keeps 35 ps of hold margin
+# there, by a minimum output delay of -35 ps, and the top's buffer adds to it.
+set_output_delay {*}$core_edge -max 450 [get_ports phy_tx_data*]
 set_output_delay {*}$core_edge -min -35 [get_ports phy_tx_data*]
 
 # ---- core_clk: scan ---------------------------------------------------------

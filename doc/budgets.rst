@@ -43,24 +43,32 @@ ports and 4 fF elsewhere.
 --------------------
 
 The top's PHY pins lie directly under the module's pins, on the same layer,
-and the module row sits 4 um above the die's south edge. The top therefore
-adds 4 um of straight wire and no cell to each PHY path. Table 9 gives its
-cost at SS with the platform's M3 figures, the worse of the two pin layers.
+and the module row sits 2.7 um above the die's south edge. The top puts one
+port buffer on each PHY wire, in the rows between the two pins, so a
+transmit path leaves the module through about 1.5 um of wire, a BUFx2 and
+1.2 um of wire into the port's 4 fF. A receive path takes the same buffer
+into the module's data pin, and the receive clock a BUFx6f into the
+module's clock pin. Table 9 gives the cost at SS, from the cells' tables
+with a 20 ps input slew and the platform's M3 wire figures.
 
-===================================  =========
-Item                                 Value
-===================================  =========
-Wire length                          4 um
-Resistance, 36.3 ohm/um              145 ohm
-Capacitance, 0.154 fF/um             0.62 fF
-Distributed RC delay                 0.05 ps
-Added delay of a BUFx4 driver        1.3 ps
-Allowance                            10 ps
-===================================  =========
+=============================================  =========
+Item                                           Value
+=============================================  =========
+BUFx2 into 4 fF and 1.2 um of wire             41 ps
+Wire, 2.7 um at 36.3 ohm/um and 0.154 fF/um    0.1 ps
+Late derate, 5% of the cell                    2 ps
+Transmit path, top's share                     43 ps
+Allowance, transmit                            50 ps
+BUFx2 into a 1.5 fF data pin                   33 ps
+BUFx6f into the 6.5 fF clock pin               33 ps
+Allowance, receive                             10 ps
+=============================================  =========
 
-The allowance rounds the 1.4 ps up to cover the pin's via stack and the
-difference between estimated and extracted wire, so the module's PHY
-budgets are 400 + 10 = 410 ps.
+The transmit allowance rounds the 43 ps up to cover the pin's via stack and
+the difference between estimated and extracted wire, so the module's
+phy_tx_data budget is 400 + 50 = 450 ps. On the receive side the buffer
+delays the clock by as much as the data, so the module keeps 400 + 10 =
+410 ps against its clock pin, the 10 ps covering the two buffers' spread.
 
 The PHY launches phyK_rx_data on the edge of the forwarded clock at the
 port, and its minimum delay of 0 ps means the data can change at that edge.
@@ -127,7 +135,7 @@ fabric-side budgets in func.
 Ports                                                  Clock         func      shift
 =====================================================  ============  ========  ========
 phy_rx_data, pin edge                                  phy_rx_clk    410 ps    4.0 ns
-phy_tx_data                                            core_clk      410 ps    4.0 ns
+phy_tx_data                                            core_clk      450 ps    4.0 ns
 core_rst, tx_flit_valid, tx_flit_data,                 core_clk      500 ps    4.0 ns
 rx_flit_accept, ctl_
 tx_flit_ready, rx_flit_valid, rx_flit_data, sts_       core_clk      600 ps    4.0 ns
@@ -140,11 +148,11 @@ scan_out[5:4]                                          phy_rx_clk    600 ps    4
 =====================================================  ============  ========  ========
 
 The minimum output delay of phy_tx_data is -35 ps, which keeps 35 ps of
-hold margin inside the module. The top adds no cell on those wires, and its
-tree is balanced at SS, so at FF the module's registers are clocked some
-50 ps ahead of the top's, against which the top times the PHY pins. With
-10 ps of margin one build missed hold there by 16.5 ps (record
-top_route_r10).
+hold margin inside the module. The top's tree is balanced at SS, so at FF
+the module's registers are clocked some 50 ps ahead of the top's, against
+which the top times the PHY pins. With 10 ps of margin and no port buffer
+one build missed hold there by 16.5 ps (record top_route_r10); the port
+buffer now adds its own delay to that margin.
 
 Inputs are driven by BUFx4_ASAP7_75t_R, and outputs carry 4 fF, which holds
 the 4 um of PHY wire and a few um of wire with one or two gate inputs on the

@@ -29,14 +29,32 @@ window and the replay latency of the withdrawn macro. No level instantiates
 fakeram7_64x256, and the platform set-up script removes it from the kit's
 lists at build time.
 
-Table 1 gives the planned sizes.
+Table 1 gives the size of each level. The first estimates were made before
+the RTL. The measured counts are those of the frozen RTL with DESKEW_DEPTH 5,
+after synthesis and in the final layout with taps and fill left out. The
+ceilings are those of the locked limits, twice the first estimates.
 
-========================  ======  ==============  =============  ===================
-Level                     Copies  Cells, planned  Cells, limit   Macros
-========================  ======  ==============  =============  ===================
-d2d_module                8       24,000 each     48,000         4 fakeram7_128x64
-pibgorn_d2d, own logic    1       14,000          28,000         none
-========================  ======  ==============  =============  ===================
+========================  ======  ==============  ===========  ======  =======  ==================
+Level                     Copies  First estimate  Synthesized  Final   Ceiling  Macros
+========================  ======  ==============  ===========  ======  =======  ==================
+d2d_module                8       24,000 each     17,918 each  22,392  48,000   4 fakeram7_128x64
+pibgorn_d2d, own logic    1       14,000          21,447       34,004  28,000   none
+========================  ======  ==============  ===========  ======  =======  ==================
+
+The module came out about a quarter below its estimate. At depth 5 its
+first synthesis gave 6,198 flip-flops, 73 clock gates and about 11,900 other
+cells besides the four macros. Deskew depth, which was expected to move the
+size most, changes it by less than 5% over the accepted depths (section
+1.1), so no depth comes near 24,000. The top's own logic came out half
+again above its estimate, because its registers are wider than the estimate
+allowed for. The 2,048-bit ingress register, the egress buffer of two
+entries across all 2,048 bits (section 5.2) and training generation and
+checking in every lane (section 5.4) take more than 8,000 flip-flops. At
+both levels the flip-flops that synthesis may use have an inverted output
+only, and synthesis keeps each register's polarity, so most flip-flops
+carry an inverter. From synthesis to the final layout the module gains
+about 4,500 repair, clock-tree and hold cells, and the top about 12,600,
+some 5,000 of them hold delay cells on the 2,048 fabric inputs.
 
 1.1 Deskew depth
 ----------------
@@ -300,9 +318,14 @@ these rules. Table 4a gives each and where the design stands on it.
        marker has been seen on every lane, and every LINK_CMD clears those
        flags. The channel keeps order, so every flit of the partner's old
        session arrives before its first new ready marker. The message
-       model passes with session bits in place of this guard. It has not
-       been run with the design's guard, so that proof is open, and the
-       bench covers the case by a directed run only.
+       model checks this guard on one lane, which is enough because the
+       lane that carries the flit must have its own flag set and keeps
+       order. It passes with 7,051,719 states in 104 s on two threads, and
+       a copy in which a good flit activates without the flag fails. The
+       model leaves out several lanes, commands taken during a handshake
+       and a flit timeout with flits still in flight, so only the data
+       sender meets a stale flit, after its busy timeout. The bench covers
+       the case by a directed run.
    * - F4
      - With one flit outstanding, a nak at edge 0 and new flits resuming at
        edge 2, a new flit and the replayed flit meet at the transmit mux.
@@ -708,13 +731,31 @@ mid-height, pins facing the centre. Modules route signals on M2 to M5 and
 carry their supply stripes and pins on M6, so that the top can route over
 them on M6 between the stripes and on M7.
 
-The top is a 5:1 rectangle. The modules sit in a row 4 um above the south
-edge, with 6 um channels between them, 4 um at the west and east edges and a
-10 um strip along the north edge, so that for a module of w x h the die is
-(8w + 50) x (h + 14) um. Each lane's ingress, egress, training and status
-logic is placed in the north strip above its module, and the link state
-machine and configuration decoder at the centre. The top routes signals on
-M2 to M7 and uses M8 and M9 for power only.
+The top is a 5:1 rectangle. The modules sit in a row with 6 um channels
+between them and 4 um at the west and east edges, so that for a module of
+w x h the die is (8w + 50) x (h + 14) um. The 14 um of height are shared
+between a strip of eight rows (2.16 um) under the modules and a strip of 41
+rows (11.35 um) along the north edge, the module row standing 2.7 um above
+the south edge. Both strips stop one row short of the modules, and neither
+the channels nor the side margins carry rows.
+
+Every switching port of the top meets a buffer of its own, as a block port
+must. The 7,184 PHY ports take a BUFx2 each, and a receive clock a BUFx6f,
+in the south strip at the x of their pins, neighbouring pins taking the rows
+in turn. The south strip is a fence of its own, closed to other logic. The
+north ports take theirs in the top six rows of the north strip, each beside
+its pin: a BUFx2 for an output, an HB4xp67 delay cell for a fabric data
+input, which needs some 40 ps of hold delay at FF after its buffer, and a
+BUFx16f for fab_in_valid and fab_out_ready, which load every lane. core_clk
+enters through the root buffer of its tree.
+
+Each lane's ingress, egress, training and status logic is fenced in the
+north strip above its module, above six rows left open for the logic that
+the lanes share and for repair buffers. The link state machine and
+configuration decoder are fenced in a 30 um region at the centre, and the
+lanes on each side of it share the rest of the strip in equal parts, so a
+lane lies up to 13 um beside its module.
+The top routes signals on M2 to M7 and uses M8 and M9 for power only.
 
 The outline was fixed at RTL freeze from the synthesized module. Table 12
 gives it, as the layout that the frozen RTL produces.

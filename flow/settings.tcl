@@ -108,20 +108,6 @@ set sync_first_stage_pattern {*sync*stage1*}
 # ---- Placement --------------------------------------------------------------
 set place_density 0.60
 
-# ---- Top --------------------------------------------------------------------
-# Modules sit in a row above the south edge. Their x step is snapped to
-# 0.432 um, a common multiple of the site and of the M3 and M5 pin pitches,
-# so the top's PHY pins fall on the same tracks as the module pins above them.
-set top_blocks           {u_module0 u_module1 u_module2 u_module3 u_module4 u_module5 u_module6 u_module7}
-set top_block_master     d2d_module
-set top_south_margin     4.0
-set top_side_margin      4.0
-set top_channel          6.0
-set top_north_strip      10.0
-set top_block_grid       0.432
-set top_max_routing_layer M7
-set top_supply_pin_layer  M9
-
 # ---- Common steps -----------------------------------------------------------
 proc open_stage {db_file} {
     foreach lib $::lib_files {

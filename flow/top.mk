@@ -160,3 +160,19 @@ $(FLAT_DIR)/%.rpt: $(TOP_FINAL).odb $(TOP_MODULE_FINAL).odb flow/flat_timing.tcl
 picture-top-route: $(TOP_FINAL).odb
 	$(call view_run,flow/picture.tcl,$(TOP_PNR_DIR)/picture_final.log,$(top_env) \
 	  FLOW_PICTURE_DEF=$(TOP_FINAL).def FLOW_PICTURE=$(TOP_PNR_DIR)/reports/13_final.png)
+
+# ---- Final timing -----------------------------------------------------------
+# The routed top timed as sign-off times it: the functional mode with scan_en
+# held, one corner a session with its own module view and port reference,
+# on the final extraction.
+TOP_TIMING_DIR  := $(TOP_PNR_DIR)/timing
+TOP_TIMING_RUNS := ss_setup ss_hold ff_hold
+
+.PHONY: final-timing-top
+final-timing-top: $(foreach run,$(TOP_TIMING_RUNS),$(TOP_TIMING_DIR)/$(run).summary)
+	@cat $^
+
+$(TOP_TIMING_DIR)/%.summary: $(TOP_FINAL).odb flow/top_timing.tcl $(TOP_BACKEND_TCL) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_BLOCK_LIBS)
+	@mkdir -p $(TOP_TIMING_DIR)
+	$(call pnr_run,flow/top_timing.tcl,$(TOP_TIMING_DIR)/$*.log,$(top_env) FLOW_BLOCK_VIEW_DIR=$(TOP_BLOCK_VIEW_DIR) \
+	  FLOW_STAGE_IN=$< FLOW_TIMING_RUN=$* FLOW_TIMING_DIR=$(TOP_TIMING_DIR) FLOW_TIMING_SPEF=$(TOP_FINAL).spef)

@@ -28,8 +28,12 @@ set top_tree_clock core_clk
 set hold_buffer_percent 40
 
 # ---- Common steps -----------------------------------------------------------
-# Each corner reads the module view written for it, in a session of its own.
-proc open_top_corners {db_file corners {tree_built 1}} {
+# Each corner reads the module view written for it. Once the tree is built,
+# the SDC takes its port reference from the registers' clock arrivals when
+# it is read, so the wires are estimated before it, or read from an
+# extraction as sign-off reads them: parasitics is placement, or spef and a
+# file, or extract and the file to write.
+proc open_top_corners {db_file corners {tree_built 1} {parasitics placement}} {
     define_corners {*}$corners
     foreach corner $corners {
         foreach lib [corner_libs $corner] {
@@ -39,14 +43,7 @@ proc open_top_corners {db_file corners {tree_built 1}} {
     }
     read_db $db_file
     set ::clock_tree_built $tree_built
-    read_stage_sdc
-    free_scan_enable
-
-    # Settings of the layout tool's own, such as leaving out its buffering
-    # against crosstalk on the wires over the modules, stand in its hook.
-    if {[info exists ::env(FLOW_PNR_HOOK)] && $::env(FLOW_PNR_HOOK) ne ""} {
-        source $::env(FLOW_PNR_HOOK)
-    }
+    source $::platform_dir/setRC.tcl
     set_routing_layers -signal $::top_min_routing_layer-$::top_max_routing_layer \
         -clock $::top_min_clock_layer-$::top_max_routing_layer
     set_wire_rc -clock -layer $::clock_estimate_layer
@@ -57,8 +54,54 @@ proc open_top_corners {db_file corners {tree_built 1}} {
     # extract, and hold repair padded paths that met.
     set_extraction_rules_file $::rc_rules
     if {$tree_built} {
+        lassign $parasitics kind spef
+        if {$kind eq "extract"} {
+            extract_parasitics -ext_model_file $::rc_rules
+            write_spef $spef
+        }
+        if {$kind in {extract spef}} {
+            foreach corner $corners {
+                read_spef -corner $corner $spef
+            }
+        } else {
+            estimate_parasitics -placement
+        }
+    }
+    read_stage_sdc
+    free_scan_enable
+
+    # Settings of the layout tool's own, such as leaving out its buffering
+    # against crosstalk on the wires over the modules, stand in its hook.
+    if {[info exists ::env(FLOW_PNR_HOOK)] && $::env(FLOW_PNR_HOOK) ne ""} {
+        source $::env(FLOW_PNR_HOOK)
+    }
+    set_wire_rc -clock -layer $::clock_estimate_layer
+    if {$tree_built} {
         set_propagated_clock [all_clocks]
     }
+}
+
+# The port buffers are kept from removal and resizing, but hold repair
+# leaves alone every path that passes a kept cell, and the fabric inputs
+# need their hold delay after the buffer. They are therefore released for
+# the hold repair alone, which adds cells and removes none.
+proc keep_port_buffers {keep} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match port_buffer_* [$inst getName]]} {
+            $inst setDoNotTouch $keep
+            incr count
+        }
+    }
+    return $count
+}
+
+proc repair_hold {margin} {
+    keep_port_buffers 0
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
+    set_dont_use $::hold_cells
+    keep_port_buffers 1
 }
 
 # Both sign-off modes hold scan_en by case analysis, so it is never timed
@@ -70,37 +113,6 @@ proc free_scan_enable {} {
     if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)} {
         set_false_path -from [get_ports $::scan_enable_port]
     }
-}
-
-# Nets that join a south-edge pin to module pins alone are the PHY wires of
-# the south margin, which has no rows. A buffer on one would be legalized
-# into the north strip, so repair leaves them alone.
-proc hold_module_wires {} {
-    set block [ord::get_db_block]
-    set strip_low [[[$block findInst [lindex $::top_blocks 0]] getBBox] yMax]
-    set count 0
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        lassign [$bterm getFirstPinLocation] found x y
-        if {!$found || $y >= $strip_low} {
-            continue
-        }
-        set blocks_only 1
-        foreach iterm [$net getITerms] {
-            if {![[[$iterm getInst] getMaster] isBlock]} {
-                set blocks_only 0
-                break
-            }
-        }
-        if {$blocks_only && [llength [$net getITerms]] > 0} {
-            set_dont_touch [get_nets [$net getName]]
-            incr count
-        }
-    }
-    puts "hold_module_wires: $count nets from south-edge pins to module pins kept as wires"
 }
 
 # A data input gets a buffer where it runs straight into the top's logic.
@@ -233,6 +245,9 @@ proc join_lane_regions {{passes 8}} {
         if {$joined == 0} {
             break
         }
+    }
+    dict for {lane left} $room {
+        puts [format "join_lane_regions: %s has %.1f um2 left" $lane [expr {$left / 1e6}]]
     }
 }
 

@@ -2,18 +2,13 @@
 # top_eco.tcl  Top timing ECO on the routed database
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] top_backend.tcl]
-open_top_corners $::env(FLOW_STAGE_IN) {ss ff}
 
 # ---- Extracted parasitics ---------------------------------------------------
 # Hold read about 12 ps worse after detailed routing than on the global
 # routes, which leaves a few scan and port ends short at FF. They are
-# repaired here on the extracted wires of the routed layout.
-set eco_spef $results_dir/12_eco_start.spef
-extract_parasitics -ext_model_file $rc_rules
-write_spef $eco_spef
-foreach corner {ss ff} {
-    read_spef -corner $corner $eco_spef
-}
+# repaired here on the extracted wires of the routed layout, which are read
+# before the constraints, as sign-off reads them.
+open_top_corners $::env(FLOW_STAGE_IN) {ss ff} 1 [list extract $results_dir/12_eco_start.spef]
 report_corners 12_before {ss ff}
 
 # ---- Placement before the ECO -----------------------------------------------
@@ -27,9 +22,7 @@ foreach inst [$block getInsts] {
 set eco_hold_margin 4
 global_route -start_incremental
 repair_design
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
+repair_hold $eco_hold_margin
 repair_timing -setup -setup_margin 0
 buffer_top_inputs
 

@@ -28,7 +28,8 @@ foreach corner {ss ff} {
     read_spef -corner $corner $results_dir/13_final.spef
 }
 
-report_corners 13_final {ss ff}
+# Slack is reported by flow/top_timing.tcl, one corner a session with the
+# extraction read ahead of the constraints, as sign-off times it.
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/13_electrical.rpt
 report_clock_skew > $reports_dir/13_clock_skew.rpt
 report_clock_skew -hold >> $reports_dir/13_clock_skew.rpt

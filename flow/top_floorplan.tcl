@@ -55,30 +55,34 @@ foreach name $top_blocks {
     incr index
 }
 
-# ---- North strip ------------------------------------------------------------
-# Rows are kept only in the strip over the modules, so the top's logic stands
-# there and its nets do not wander through the channels. The rows of the
-# channels and margins go, with no taps in them.
+# ---- Rows -------------------------------------------------------------------
+# Rows stand in the north strip, for the top's logic, and in the strip under
+# the modules, for the buffers of the PHY ports. The rows of the module row,
+# channels and side margins go, with no taps in them, so that the top's nets
+# do not wander through the channels.
 set row_dbu   [expr {round($row_height * $dbu)}]
+set site_dbu  [expr {round($site_width * $dbu)}]
 set core      [$block getCoreArea]
-set strip_low [[[$block findInst [lindex $top_blocks 0]] getBBox] yMax]
-set strip_low [expr {[$core yMin] + (($strip_low - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
+set band_box  [[$block findInst [lindex $top_blocks 0]] getBBox]
+set band_low  [$band_box yMin]
+set band_high [$band_box yMax]
+set strip_low [expr {[$core yMin] + (($band_high - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
 set removed 0
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] < $strip_low} {
+    set box [$row getBBox]
+    if {[$box yMax] > $band_low && [$box yMin] < $band_high} {
         odb::dbRow_destroy $row
         incr removed
     }
 }
-puts [format "top_floorplan: %d rows removed under y %.3f um, %d rows in the north strip" \
-    $removed [expr {double($strip_low) / $dbu}] [llength [$block getRows]]]
+puts [format "top_floorplan: %d rows removed beside the modules, %d rows in the strips" \
+    $removed [llength [$block getRows]]]
 
 # ---- Lane and centre regions ------------------------------------------------
 # Each region is a fence for the registers and clock gates that it names.
 # A fence is closed to every other cell, so the lowest rows of the strip stay
 # outside all fences, for the logic shared by the lanes and for the buffers
 # that repair adds to nets that span them.
-set site_dbu   [expr {round($site_width * $dbu)}]
 set fence_low  [expr {$strip_low + $region_free_rows * $row_dbu}]
 set fence_high [$core yMax]
 set centre_x   [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -86,10 +90,10 @@ set centre_half [expr {round($centre_width / 2.0 / $site_width) * $site_dbu}]
 set centre_low  [expr {$centre_x - $centre_half}]
 set centre_high [expr {$centre_x + $centre_half}]
 
-proc make_fence {fence low high patterns} {
+proc make_fence {fence low high bottom top patterns} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $fence]
-    odb::dbBox_create $region $low $::fence_low $high $::fence_high
+    odb::dbBox_create $region $low $bottom $high $top
     set group [odb::dbGroup_create $region $fence]
     set area 0.0
     set count 0
@@ -108,7 +112,7 @@ proc make_fence {fence low high patterns} {
             }
         }
     }
-    set box_area [expr {double($high - $low) * ($::fence_high - $::fence_low) / ($::dbu * $::dbu)}]
+    set box_area [expr {double($high - $low) * ($top - $bottom) / ($::dbu * $::dbu)}]
     puts [format "top_floorplan: region %s x %.3f to %.3f um, %d cells, %.1f of %.1f um2 (%.2f)" \
         $fence [expr {double($low) / $::dbu}] [expr {double($high) / $::dbu}] $count $area $box_area \
         [expr {$area / $box_area}]]
@@ -122,21 +126,15 @@ for {set lane 1} {$lane < $lane_count} {incr lane} {
 }
 foreach lane $fences {
     if {$lane eq "centre"} {
-        make_fence centre $centre_low $centre_high $centre_members
+        make_fence centre $centre_low $centre_high $fence_low $fence_high $centre_members
         continue
     }
     lassign [lane_span $lane] low high
-    if {$low < $centre_high && $high > $centre_high} {
-        set low $centre_high
-    }
-    if {$high > $centre_low && $low < $centre_low} {
-        set high $centre_low
-    }
     set patterns [lmap pattern $lane_members {lane_pattern $pattern $lane}]
     if {$lane == 0} {
         lappend patterns {*}$lane0_members
     }
-    make_fence lane$lane $low $high $patterns
+    make_fence lane$lane $low $high $fence_low $fence_high $patterns
 }
 
 # ---- Lane logic -------------------------------------------------------------
@@ -201,10 +199,13 @@ for {set pass 0} {$pass < $absorb_passes} {incr pass} {
 }
 
 # ---- Taps -------------------------------------------------------------------
+# The rows are cut 0.5 um clear of the modules' sides, and one row clear of
+# their south and north edges, so that the rails of the strips' outer rows
+# stay off the modules' outline.
 tapcell -distance $tap_distance \
     -tapcell_master $tap_master \
     -endcap_master  $tap_master \
     -halo_width_x   0.5 \
-    -halo_width_y   0.5
+    -halo_width_y   $row_height
 
 save_stage 1_floorplan

@@ -3,7 +3,6 @@
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] top_backend.tcl]
 open_top_corners $::env(FLOW_STAGE_IN) {ss ff}
-hold_module_wires
 
 # ---- Routes -----------------------------------------------------------------
 foreach {layer adjustment} $top_route_layer_adjustments {
@@ -18,9 +17,7 @@ report_corners 10_before {ss ff}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
+repair_hold $hold_margin
 buffer_top_inputs
 connect_supplies
 join_lane_regions

@@ -10,6 +10,8 @@ set die    [$block getDieArea]
 set width  [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 
+set band_low_io [[[$block findInst [lindex $top_blocks 0]] getBBox] yMin]
+
 # North slots in use, by layer, in database units
 set taken [dict create M3 {} M5 {}]
 set placed 0
@@ -133,5 +135,189 @@ set centre [concat $centre_first_pins [lsort -dictionary $centre]]
 place_near $centre [expr {$width / 2.0}]
 
 puts "top_io: $placed pins, [llength $centre] at the centre"
+
+# ---- Port buffers -----------------------------------------------------------
+# Every switching port meets a buffer of the top's own, as a block port must.
+# The buffer takes the port's net side: an input's buffer drives what the
+# port drove, and an output's buffer drives the port alone. Each stands in a
+# row next to its pin, at the pin's x, and neighbouring pins take the rows
+# in turn, so that a row holds a buffer every few um and the wires of the
+# pins beyond it pass between them.
+set port_count 0
+
+proc buffer_port {bterm cell} {
+    set block [ord::get_db_block]
+    set old [$bterm getNet]
+    set index $::port_count
+    incr ::port_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] port_buffer_$index]
+    set new [odb::dbNet_create $block port_net_$index]
+    $bterm disconnect
+    $bterm connect $new
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $new
+        [$buffer findITerm Y] connect $old
+    } else {
+        [$buffer findITerm A] connect $old
+        [$buffer findITerm Y] connect $new
+    }
+    if {[$old getSigType] eq "CLOCK"} {
+        $new setSigType CLOCK
+    }
+    $buffer setDoNotTouch 1
+    return $buffer
+}
+
+set occupied [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+set site_step [expr {round($site_width * $dbu)}]
+
+proc free_at {row_y low high} {
+    if {[dict exists $::occupied $row_y]} {
+        foreach span [dict get $::occupied $row_y] {
+            lassign $span other_low other_high
+            if {$low < $other_high && $high > $other_low} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# rows holds {y x_low x_high orientation} of each row in turn; the buffers
+# are {pin_x instance} pairs. Returns the largest distance from a pin.
+proc place_at_pins {buffers rows} {
+    set worst 0
+    set index 0
+    foreach entry [lsort -integer -index 0 $buffers] {
+        lassign $entry pin_x buffer
+        set width [[$buffer getMaster] getWidth]
+        set placed 0
+        for {set try 0} {$try < [llength $rows] && !$placed} {incr try} {
+            lassign [lindex $rows [expr {($index + $try) % [llength $rows]}]] row_y row_low row_high orient
+            set origin [expr {$row_low + (($pin_x - $width / 2 - $row_low) / $::site_step) * $::site_step}]
+            for {set step 0} {$step < 12 && !$placed} {incr step} {
+                foreach x [list [expr {$origin + $step * $::site_step}] [expr {$origin - $step * $::site_step}]] {
+                    if {$x >= $row_low && $x + $width <= $row_high && [free_at $row_y $x [expr {$x + $width}]]} {
+                        $buffer setOrient $orient
+                        $buffer setLocation $x $row_y
+                        $buffer setPlacementStatus FIRM
+                        dict lappend ::occupied $row_y [list $x [expr {$x + $width}]]
+                        set worst [expr {max($worst, abs($x + $width / 2 - $pin_x))}]
+                        set placed 1
+                        break
+                    }
+                }
+            }
+        }
+        if {!$placed} {
+            error "top_io: no room next to the pin for [$buffer getName]"
+        }
+        incr index
+    }
+    return [expr {double($worst) / $::dbu}]
+}
+
+proc rows_between {low high} {
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $low && [$box yMax] <= $high && [$box xMax] - [$box xMin] > [$::die xMax] / 2} {
+            lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+        }
+    }
+    if {[llength $rows] == 0} {
+        error "top_io: no rows between y $low and $high"
+    }
+    return [lsort -integer -index 0 $rows]
+}
+
+# The PHY ports' buffers fill the rows under the modules. A receive clock
+# takes a stronger buffer, so that its delay into the module's clock pin
+# matches that of the data buffers into the much lighter data pins.
+set buffers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^phy\d+_} $name] && [$bterm getNet] ne "NULL"} {
+        lassign [$bterm getFirstPinLocation] found x y
+        set cell [expr {[string match *_rx_clk $name] ? $top_clock_port_buffer : $top_port_buffer}]
+        lappend buffers [list $x [buffer_port $bterm $cell]]
+    }
+}
+set worst [place_at_pins $buffers [rows_between 0 $band_low_io]]
+
+# The rows under the modules are a fence of their own, closed to the rest of
+# the logic, which placement would otherwise spread there when the north
+# strip fills.
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block phy_ports]
+odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $band_low_io
+set group [odb::dbGroup_create $region phy_ports]
+foreach entry $buffers {
+    $group addInst [lindex $entry 1]
+}
+puts [format "top_io: %d PHY port buffers under the modules, at most %.3f um from their pins" \
+    [llength $buffers] $worst]
+
+# The north ports' buffers fill the top rows of the north strip. The fabric
+# data, scan and lane status buffers also join the region of their lane.
+# core_clk gets the root buffer of its tree. The scan swap hangs every scan
+# enable on scan_en, and the chain stitching joins the top's own chains to
+# their scan_in and scan_out ports, so those take their buffers there and in
+# repair. A fabric data input takes a delay cell, because each one needs
+# hold delay at FF after its buffer, and the two handshake inputs, which
+# load every lane, take a strong buffer.
+proc port_lane {name} {
+    if {[regexp {^fab_(in|out)_data\[(\d+)\]$} $name -> direction bit]} {
+        return [expr {$bit / 256}]
+    }
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]} {
+        return [expr {$chain / 6}]
+    }
+    if {[regexp {^lnk_(retry|lock)\[(\d+)\]$} $name -> kind bit]} {
+        return [expr {$kind eq "retry" ? $bit : $bit / 4}]
+    }
+    return ""
+}
+proc port_top_chain {name} {
+    expr {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] && $chain >= $::top_chain_first}
+}
+set unbuffered_ports [list core_clk $scan_enable_port]
+set buffers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [regexp {^phy\d+_} $name]
+        || $name in $unbuffered_ports || [port_top_chain $name]} {
+        continue
+    }
+    if {[string match fab_in_data* $name]} {
+        set cell $top_fabric_input_cell
+    } elseif {$name in $centre_first_pins && [$bterm getIoType] eq "INPUT"} {
+        set cell $top_handshake_buffer
+    } else {
+        set cell $top_port_buffer
+    }
+    set buffer [buffer_port $bterm $cell]
+    set lane [port_lane $name]
+    if {$lane ne ""} {
+        set group [$block findGroup lane$lane]
+        if {$group eq "NULL"} {
+            error "top_io: no region lane$lane"
+        }
+        $group addInst $buffer
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend buffers [list $x $buffer]
+}
+set north_low [expr {[$core yMax] - $top_port_rows * round($row_height * $dbu)}]
+set worst [place_at_pins $buffers [rows_between $north_low [$core yMax]]]
+puts [format "top_io: %d north port buffers in the top %d rows, at most %.3f um from their pins" \
+    [llength $buffers] $top_port_rows $worst]
 
 save_stage 2_io

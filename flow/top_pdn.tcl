@@ -93,7 +93,7 @@ set m7_width  0.416
 set m7_pitch  5.4
 set m7_offset 1.0
 define_pdn_grid -name block -voltage_domains CORE -macro -cells $top_block_master \
-    -halo {0.5 0.5 0.5 0.5}
+    -halo [list 0.5 $row_height 0.5 $row_height]
 add_pdn_stripe -grid block -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset
 foreach column $columns {
     lassign $column x_low y_low x_high y_high

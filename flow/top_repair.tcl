@@ -3,7 +3,6 @@
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] top_backend.tcl]
 open_top_corners $::env(FLOW_STAGE_IN) {ss ff}
-hold_module_wires
 
 estimate_parasitics -placement
 report_corners 9_before {ss ff}
@@ -17,9 +16,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
 # ---- Hold -------------------------------------------------------------------
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set_dont_use $hold_cells
+repair_hold $hold_margin
 pad_module_holds {ss ff}
 
 # Hold cells on the broadcast handshake paths cost those paths their setup,
