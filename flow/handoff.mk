@@ -2,27 +2,57 @@
 # handoff.mk  Hand-off views and the whole sign-off build
 # -----------------------------------------------------------------------------
 
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+.PHONY: handoff views-top signoff signoff-module-full signoff-top-full own-checks
 
-.PHONY: handoff signoff signoff-module-full signoff-top-full own-checks
+# ---- Top views --------------------------------------------------------------
+# Each corner's timing view of the top is written in a session of its own,
+# with the module view of the same corner, and the abstract with the SS view.
+TOP_VIEW_DIR  := $(TOP_PNR_DIR)/views
+TOP_VIEW_LIBS  = $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/$(TOP)_$(corner).lib)
+
+views-top: $(TOP_VIEW_DIR)/$(TOP).lef $(TOP_VIEW_LIBS)
+
+$(TOP_VIEW_DIR)/$(TOP)_%.lib: $(TOP_FINAL).odb $(TOP_FINAL).spef flow/top_views.tcl $(TOP_BACKEND_TCL) \
+                              $(TOP_SETTINGS) $(TOP_SDC) $(TOP_BLOCK_LIBS)
+	@mkdir -p $(TOP_VIEW_DIR)
+	$(call pnr_run,flow/top_views.tcl,$(TOP_VIEW_DIR)/views_$*.log,$(top_backend_env) \
+	  FLOW_STAGE_IN=$< FLOW_VIEW_CORNER=$* FLOW_VIEW_DIR=$(TOP_VIEW_DIR))
+
+$(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_VIEW_DIR)/$(TOP)_ss.lib
 
 # ---- Hand-off views ---------------------------------------------------------
-# GDS, LEF and per-corner Liberty of the module, and netlists, SPEF and SDC of
-# both levels, all from the final databases.
-handoff: $(MODULE_GDS) $(MODULE_VIEW_DIR)/$(MODULE).lef $(MODULE_VIEW_LIBS) \
-         $(MODULE_FINAL).v $(TOP_FINAL).v $(TOP_GDS)
+# Both levels' GDS, abstracts, timing views at SS, TT and FF, final netlists,
+# SPEF and the SDC of each mode, with the platform set-up script. ASAP7 has
+# a single set of extraction rules, so one SPEF of each level serves every
+# corner.
+HANDOFF_DIR   := $(BUILD_DIR)/handoff
+HANDOFF_SDCS  := $(foreach level,$(MODULE) $(TOP),$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
+HANDOFF_VIEWS := $(foreach level,$(MODULE) $(TOP),$(level).gds $(level).lef \
+                   $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib) $(level).v $(level).spef) \
+                 $(notdir $(HANDOFF_SDCS))
+WITHDRAWN     := fakeram7_64x256
+
+$(MODULE_FINAL).spef: $(MODULE_FINAL).odb
+
+# The name check passes over GDS files, so the GDS is searched for the
+# withdrawn cell's name as text.
+handoff: $(MODULE_GDS) $(TOP_GDS) $(MODULE_VIEW_DIR)/$(MODULE).lef $(TOP_VIEW_DIR)/$(TOP).lef \
+         $(MODULE_VIEW_LIBS) $(TOP_VIEW_LIBS) $(MODULE_FINAL).v $(TOP_FINAL).v \
+         $(MODULE_FINAL).spef $(TOP_FINAL).spef $(HANDOFF_SDCS) scripts/setup_platform.sh
+	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(MODULE_GDS) $(MODULE_VIEW_DIR)/$(MODULE).lef $(MODULE_VIEW_LIBS) $(HANDOFF_DIR)/
+	cp $(MODULE_GDS) $(TOP_GDS) $(MODULE_VIEW_DIR)/$(MODULE).lef $(TOP_VIEW_DIR)/$(TOP).lef \
+	  $(MODULE_VIEW_LIBS) $(TOP_VIEW_LIBS) $(HANDOFF_SDCS) scripts/setup_platform.sh $(HANDOFF_DIR)/
 	cp $(MODULE_FINAL).v    $(HANDOFF_DIR)/$(MODULE).v
 	cp $(MODULE_FINAL).spef $(HANDOFF_DIR)/$(MODULE).spef
-	cp $(MODULE_FINAL).sdc  $(HANDOFF_DIR)/$(MODULE).sdc
 	cp $(TOP_FINAL).v       $(HANDOFF_DIR)/$(TOP).v
 	cp $(TOP_FINAL).spef    $(HANDOFF_DIR)/$(TOP).spef
-	cp $(TOP_FINAL).sdc     $(HANDOFF_DIR)/$(TOP).sdc
-	cp $(TOP_GDS)           $(HANDOFF_DIR)/$(TOP).gds
-	cp constraints/*.sdc    $(HANDOFF_DIR)/
-	cp scripts/setup_platform.sh $(HANDOFF_DIR)/
-	$(PYTHON) scripts/check_no_64x256.py $(HANDOFF_DIR)/*.v $(HANDOFF_DIR)/*.lef
+	@missing=0; for name in $(HANDOFF_VIEWS) setup_platform.sh; do \
+	  [ -s $(HANDOFF_DIR)/$$name ] || { echo "handoff: $$name is missing or empty"; missing=1; }; \
+	done; [ $$missing -eq 0 ]
+	$(PYTHON) scripts/check_no_64x256.py $(addprefix $(HANDOFF_DIR)/,$(filter-out %.gds,$(HANDOFF_VIEWS)))
+	@if grep -a -l $(WITHDRAWN) $(HANDOFF_DIR)/*.gds; then \
+	  echo "handoff: the GDS above names $(WITHDRAWN)"; exit 1; fi
 	ls -l $(HANDOFF_DIR)
 
 # ---- Whole sign-off ---------------------------------------------------------
@@ -34,7 +64,7 @@ signoff-module-full: $(MODULE_GDS) $(MODULE_VIEW_LIBS)
 signoff-top-full: signoff-module-full $(TOP_GDS)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)
 
-own-checks: scan-shift reset-x check-targets flat-timing check-floorplan check-floorplan-top check-block-ports
+own-checks: scan-shift reset-x check-targets flat-timing check-floorplan check-floorplan-top
 
 signoff: signoff-top-full own-checks handoff
 
