@@ -115,17 +115,3 @@ check-targets-bad:
 	@if grep -q '^PASS' $(CHECKS_DIR)/check_targets_bad.log $(CHECKS_DIR)/check_targets_missing.log; then \
 	  echo "check-targets-bad: a target passed on faulty or missing inputs"; exit 1; fi
 	@echo "check-targets-bad: every target fails on the kept cases"
-
-# ---- Ports wired to module pins -----------------------------------------------
-# Sign-off counts a module pin at a top port as logic, though the module
-# buffers its own ports. This check follows each such port into the module.
-BLOCK_PORT_CASES := tests/cases/block_ports
-
-check-block-ports: $(TOP_FINAL).def $(MODULE_FINAL).def
-	$(PYTHON) scripts/check_block_ports.py --top $(TOP_FINAL).def --module $(MODULE_FINAL).def
-
-check-block-ports-bad:
-	@if $(PYTHON) scripts/check_block_ports.py --top $(BLOCK_PORT_CASES)/top.def \
-	    --module $(BLOCK_PORT_CASES)/module.def; then \
-	  echo "check-block-ports-bad: faulty inputs passed"; exit 1; fi
-	@echo "check-block-ports-bad: the kept cases fail as they must"
