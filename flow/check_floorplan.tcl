@@ -30,8 +30,9 @@ proc um {value} {
 }
 
 # ---- Top level --------------------------------------------------------------
-# The top has its own targets, and its part of the check ends the run.
-if {[$block findInst [lindex $top_blocks 0]] ne "NULL"} {
+# The top, which holds the hardened module, has its own targets, and its
+# part of the check ends the run.
+if {[[ord::get_db] findMaster d2d_module] ne "NULL"} {
     source [file join [file dirname [info script]] top_check_floorplan.tcl]
 }
 

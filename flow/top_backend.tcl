@@ -96,10 +96,11 @@ proc keep_port_buffers {keep} {
     return $count
 }
 
-proc repair_hold {margin} {
+proc repair_hold {margin {setup_margin 0}} {
     keep_port_buffers 0
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin \
+        -max_buffer_percent $::hold_buffer_percent
     set_dont_use $::hold_cells
     keep_port_buffers 1
 }

@@ -333,7 +333,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
         lappend chain_faults "${scan_in_port}\[$chain\] drives nothing"
         continue
     }
-    lassign [lindex $spans $lane] low high
+    lassign [chain_span $lane] low high
     set length 0
     set last NULL
     set ending ""

@@ -19,10 +19,16 @@ foreach inst [$block getInsts] {
 }
 
 # ---- Repair -----------------------------------------------------------------
-set eco_hold_margin 4
+# The flow's extraction reads up to 1 ps more hold at FF than sign-off's
+# (record flow_signoff_timing), which the 4 ps hold margin covers. A new
+# hold cell can be legalized up to 17 um from its place when the rows
+# around it are full, which has cost one fabric input 110 ps of setup, so
+# hold repair keeps 40 ps of setup in hand.
+set eco_hold_margin  4
+set eco_setup_margin 40
 global_route -start_incremental
 repair_design
-repair_hold $eco_hold_margin
+repair_hold $eco_hold_margin $eco_setup_margin
 repair_timing -setup -setup_margin 0
 buffer_top_inputs
 
@@ -111,5 +117,21 @@ set antenna_nets [check_antennas -report_file $reports_dir/12_antennas.rpt]
 if {$antenna_nets > 0} {
     error "top_eco: $antenna_nets nets break the antenna rules"
 }
+
+# ---- Threshold swaps on the routed wires -------------------------------------
+# A hold cell that legalizing put far from its path can leave a fabric input
+# short of setup once routed. The routed layout is extracted again and such
+# paths get faster cells of the same size, which keep every wire in place.
+set routed_spef $results_dir/12_eco_routed.spef
+extract_parasitics -ext_model_file $rc_rules
+write_spef $routed_spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $routed_spef
+}
+set swap_cells [lmap cell $hold_cells {string map {_R _SL} $cell}]
+unset_dont_use $swap_cells
+repair_timing -setup -sequence vt_swap -setup_margin 0
+set_dont_use $swap_cells
+report_corners 12_eco {ss ff}
 
 save_stage 12_eco

@@ -12,7 +12,7 @@ set dbu   [$block getDefUnits]
 # so the centre's flops go to the chains of lanes 3 and 4.
 set spans {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-    lappend spans [lane_span $lane]
+    lappend spans [chain_span $lane]
 }
 set members [dict create]
 foreach inst [$block getInsts] {

@@ -113,3 +113,19 @@ proc lane_span {lane} {
     set high [expr {$index == $side - 1 ? $high_edge : $low + $width}]
     return [list $low $high]
 }
+
+# The x range of lane K's scan chain: its lane's strip, the two lanes beside
+# the centre's region reaching into it up to its middle, so that the
+# centre's flops go to the chains of lanes 3 and 4.
+proc chain_span {lane} {
+    lassign [lane_span $lane] low high
+    set core [[ord::get_db_block] getCoreArea]
+    set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set side [expr {$::lane_count / 2}]
+    if {$lane == $side - 1} {
+        set high $centre_x
+    } elseif {$lane == $side} {
+        set low $centre_x
+    }
+    return [list $low $high]
+}
