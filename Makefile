@@ -120,6 +120,7 @@ $(MODULE_LEF): $(MODULE_PNR_DIR)/7_detail_place.odb flow/abstract.tcl $(FLOW_SET
 	$(call pnr_run,flow/abstract.tcl,$(MODULE_PNR_DIR)/abstract.log,$(module_env) FLOW_STAGE_IN=$<)
 
 $(MODULE_LIB): $(MODULE_LEF)
+	@test -f $@
 
 # ---- Checks -----------------------------------------------------------------
 check-floorplan: $(MODULE_PNR_DIR)/7_detail_place.odb

@@ -214,6 +214,8 @@ fab_out_ready low during a partner's replay        flits that find the output bu
 received training word and a full output buffer    the word is dropped after activation; before, it waits for the
                                                    buffer to drain
 several exit causes in one cycle                   lnk_cause takes the lowest code
+settings write taken one edge before the link      entry waits until the write has reached the modules, so the
+would enter active                                 setting applies to the session that follows
 settings write taken at the edge the link enters   the write is ignored, as every settings write while active;
 active, one edge before lnk_state shows active     a LINK_CMD taken at that edge acts on the active link
 =================================================  ==================================================================

@@ -19,6 +19,7 @@ $(TOP_VIEW_DIR)/$(TOP)_%.lib: $(TOP_FINAL).odb $(TOP_FINAL).spef flow/top_views.
 	  FLOW_STAGE_IN=$< FLOW_VIEW_CORNER=$* FLOW_VIEW_DIR=$(TOP_VIEW_DIR))
 
 $(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_VIEW_DIR)/$(TOP)_ss.lib
+	@test -f $@
 
 # ---- Hand-off views ---------------------------------------------------------
 # Both levels' GDS, abstracts, timing views at SS, TT and FF, final netlists,
@@ -33,6 +34,7 @@ HANDOFF_VIEWS := $(foreach level,$(MODULE) $(TOP),$(level).gds $(level).lef \
 WITHDRAWN     := fakeram7_64x256
 
 $(MODULE_FINAL).spef: $(MODULE_FINAL).odb
+	@test -f $@
 
 # The name check passes over GDS files, so the GDS is searched for the
 # withdrawn cell's name as text.

@@ -32,6 +32,7 @@ route-module:  $(MODULE_PNR_DIR)/11_droute.odb
 final-module:  $(MODULE_FINAL).odb
 
 $(MODULE_FINAL).def $(MODULE_FINAL).v: $(MODULE_FINAL).odb
+	@test -f $@
 
 # ---- GDS --------------------------------------------------------------------
 # The replay macro has no layout in the kit, so its cell stays empty.
@@ -63,6 +64,7 @@ $(MODULE_VIEW_DIR)/$(MODULE)_%.lib: $(MODULE_FINAL).odb flow/views.tcl $(BACKEND
 	  FLOW_STAGE_IN=$< FLOW_VIEW_CORNER=$* FLOW_VIEW_DIR=$(MODULE_VIEW_DIR))
 
 $(MODULE_VIEW_DIR)/$(MODULE).lef: $(MODULE_VIEW_DIR)/$(MODULE)_ss.lib
+	@test -f $@
 
 # ---- Pictures ---------------------------------------------------------------
 picture-module-route: $(MODULE_FINAL).odb

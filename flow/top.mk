@@ -72,6 +72,7 @@ $(eval $(call top_stage,4_3_scan_stitch,4_2_global_place,top_scan_stitch))
 $(eval $(call top_stage,4_place,4_3_scan_stitch,top_place))
 
 $(TOP_PNR_DIR)/4_place.def: $(TOP_PNR_DIR)/4_place.odb
+	@test -f $@
 
 # ---- Checks -----------------------------------------------------------------
 check-stage-top: $(TOP_PNR_DIR)/4_3_scan_stitch.odb flow/check_stage.tcl
@@ -125,6 +126,7 @@ eco-top:    $(TOP_PNR_DIR)/12_eco.odb
 final-top:  $(TOP_FINAL).odb
 
 $(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef: $(TOP_FINAL).odb
+	@test -f $@
 
 # ---- GDS --------------------------------------------------------------------
 # The top's GDS holds the routed module's own GDS in place of its abstract.

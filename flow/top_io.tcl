@@ -147,22 +147,28 @@ set port_count 0
 
 proc buffer_port {bterm cell} {
     set block [ord::get_db_block]
-    set old [$bterm getNet]
+    set outer [$bterm getNet]
     set index $::port_count
     incr ::port_count
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] port_buffer_$index]
-    set new [odb::dbNet_create $block port_net_$index]
-    $bterm disconnect
-    $bterm connect $new
-    if {[$bterm getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $new
-        [$buffer findITerm Y] connect $old
-    } else {
-        [$buffer findITerm A] connect $old
-        [$buffer findITerm Y] connect $new
+    set inner [odb::dbNet_create $block port_net_$index]
+    if {[$outer getSigType] eq "CLOCK"} {
+        $inner setSigType CLOCK
     }
-    if {[$old getSigType] eq "CLOCK"} {
-        $new setSigType CLOCK
+
+    # The port keeps its net, which carries the port's name, and the cells
+    # on it move to the inner net. A net that kept a port's name away from
+    # the port would stand for the port in a written netlist.
+    foreach iterm [$outer getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $outer
     }
     $buffer setDoNotTouch 1
     return $buffer
