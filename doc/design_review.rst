@@ -16,13 +16,16 @@ of the top's ingress and egress that the first routing called for (R10) was
 reviewed in the same way: its cases were worked cycle by cycle, in unit
 benches of the egress and the decoder as well, and showed no fault in the
 change. That review added T1 and corrected three statements of the
-documents. Table 1 keeps each finding with its failing case, its severity,
-the fix taken into the specification and the test or run that covers it.
-The state column says what that test or run showed on the frozen RTL of
-commit 400607e: the bench runs under sign-off's bench check (all ten
-passed), the Murphi models under ``make model`` (last run before the RTL
-was written, on model files that have not changed since), and the layout
-runs of the run records.
+documents. The floorplan change that a buffer at every top port called for
+(P1) was judged by the layout runs of record top_route_r11 and had no
+separate review. Table 1 keeps each finding with its failing case, its
+severity, the fix taken into the specification and the test or run that
+covers it. The state column says what that test or run showed on the frozen
+RTL of commit 400607e: the bench runs under sign-off's bench check (all ten
+passed, with the steps that catch the surviving mutants), the Murphi models
+under ``make model`` (the message model run with the design's own
+activation guard, 7,051,719 states in 97 s, and the pipeline model, 119,411
+states in 30 s), and the layout runs of the run records.
 
 .. list-table:: Table 1. Findings, fixes and coverage
    :header-rows: 1

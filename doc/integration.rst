@@ -61,8 +61,12 @@ control pins and bits 128 to 255 east of them. The centre pins are placed
 nearest the middle of the die in this order: fab_in_valid, fab_out_ready,
 core_clk, fab_in_ready, fab_out_valid, then the rest.
 
-The top may add one buffer between a PHY pin or an output pin and the logic
-behind it. Such a buffer is part of the layout that the views describe.
+Every switching pin meets one buffer of the top's own, placed beside the
+pin: a BUFx2 on each PHY data and receive reset pin and a BUFx6f on each
+receive clock, in the rows under the modules, and on the north edge a BUFx2
+on each output, an HB4xp67 delay cell on each fabric data input and a
+BUFx16f on fab_in_valid and fab_out_ready. core_clk enters through the root
+buffer of its tree, and scan_en through the buffers of its fanout.
 
 3 Clocks
 ========
@@ -72,14 +76,15 @@ each phyK_rx_clk from the forwarded clock of PHY K. Both run at 1.0 GHz in
 func, from one package reference, and the receive clocks have an arbitrary
 phase, so they are asynchronous to core_clk for timing. In shift every
 clock runs at 100 MHz from its own pin. The insertion delay is that of the
-timing views, from the clock pin to the earliest and the latest register.
+timing views, from the clock pin to the earliest and the latest register,
+over the input slews that the views' tables cover.
 
 =============  ========  ======================  ======================  ======================
 Clock          Pins      Insertion at SS         at TT                   at FF
                          (estimate)              (estimate)              (estimate)
 =============  ========  ======================  ======================  ======================
-core_clk       north     403 to 515 ps           304 to 396 ps           243 to 326 ps
-phyK_rx_clk    south     112 to 137 ps           83 to 102 ps            66 to 84 ps
+core_clk       north     379 to 594 ps           284 to 450 ps           228 to 358 ps
+phyK_rx_clk    south     158 to 255 ps           114 to 188 ps           89 to 145 ps
 =============  ========  ======================  ======================  ======================
 
 The fabric port budgets count from the mean arrival of core_clk at the
@@ -206,7 +211,7 @@ clock core_clk and every phyK_rx_clk at 100 MHz. Capture is timed by the
 func constraints. ASAP7's scan flip-flops have an inverted output only, so a
 chain with an odd number of flip-flops returns the complement of what was
 shifted in. Table 5 gives the chains of the layout of the whole sign-off run
-(record signoff_full2). The top's chains are stitched by location, so their
+(record signoff_full3). The top's chains are stitched by location, so their
 lengths can change with the layout, and ``make scan-shift`` reports them.
 
 ==================  ============  ============  =======
@@ -215,11 +220,11 @@ Chains              Clock         Flip-flops    Inverts
 6K, 6K+2            core_clk      1,163         yes
 6K+1, 6K+3          core_clk      1,164         no
 6K+4, 6K+5          phyK_rx_clk   771           yes
-48, 49, 51 to 55    core_clk      998 to 1,222  no
-50                  core_clk      999           yes
+48 to 51, 53 to 55  core_clk      998 to 1,236  no
+52                  core_clk      1,191         yes
 ==================  ============  ============  =======
 
-The longest chain, 51, takes 1,222 shift cycles (12.2 us at 100 MHz).
+The longest chain, 51, takes 1,236 shift cycles (12.4 us at 100 MHz).
 
 9 Views
 =======

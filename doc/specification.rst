@@ -37,8 +37,8 @@ ceilings are those of the locked limits, twice the first estimates.
 ========================  ======  ==============  ===========  ======  =======  ==================
 Level                     Copies  First estimate  Synthesized  Final   Ceiling  Macros
 ========================  ======  ==============  ===========  ======  =======  ==================
-d2d_module                8       24,000 each     17,918 each  22,392  48,000   4 fakeram7_128x64
-pibgorn_d2d, own logic    1       14,000          21,447       34,004  28,000   none
+d2d_module                8       24,000 each     17,958 each  22,477  48,000   4 fakeram7_128x64
+pibgorn_d2d, own logic    1       14,000          21,095       45,056  28,000   none
 ========================  ======  ==============  ===========  ======  =======  ==================
 
 The module came out about a quarter below its estimate. At depth 5 its
@@ -53,8 +53,10 @@ checking in every lane (section 5.4) take more than 8,000 flip-flops. At
 both levels the flip-flops that synthesis may use have an inverted output
 only, and synthesis keeps each register's polarity, so most flip-flops
 carry an inverter. From synthesis to the final layout the module gains
-about 4,500 repair, clock-tree and hold cells, and the top about 12,600,
-some 5,000 of them hold delay cells on the 2,048 fabric inputs.
+about 4,500 repair, clock-tree and hold cells, and the top about 24,000:
+11,436 port buffers (section 7), 9,110 hold delay cells and the cells of the
+clock tree and of timing repair. The ceiling applies to the synthesized
+logic, as the sign-off size check counts it.
 
 1.1 Deskew depth
 ----------------
@@ -320,7 +322,7 @@ these rules. Table 4a gives each and where the design stands on it.
        session arrives before its first new ready marker. The message
        model checks this guard on one lane, which is enough because the
        lane that carries the flit must have its own flag set and keeps
-       order. It passes with 7,051,719 states in 104 s on two threads, and
+       order. It passes with 7,051,719 states in 97 s on two threads, and
        a copy in which a good flit activates without the flag fails. The
        model leaves out several lanes, commands taken during a handshake
        and a flit timeout with flits still in flight, so only the data

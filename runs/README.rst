@@ -175,3 +175,30 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - 27 tracks (global), 0 after routing
      - 0
      - 94,977 um2 die, 34,004 cells
+   * - flow_signoff_timing
+     - pibgorn_d2d
+     - timing of the routed top of signoff_full2, one corner a session
+     - +10.1 ps (flow), +6.3 ps (sign-off)
+     - 0
+     - +25.5 / +2.3 ps (flow), +26.9 / +1.5 ps (sign-off)
+     - n/a
+     - n/a
+     - port reference read before the parasitics; extraction engines
+   * - top_route_r11 (port buffer trials)
+     - pibgorn_d2d
+     - repair, global route or clock tree, stopped
+     - -1,338 to -6.0 ps
+     - n/a
+     - n/a
+     - overflow up to 862 tracks, 370% at a channel
+     - n/a
+     - legalization failed or channels congested
+   * - top_route_r11 (closing layout)
+     - pibgorn_d2d
+     - routed, final timing
+     - +15.5 ps
+     - 0
+     - +25.7 / +8.5 ps
+     - 11 tracks (global), 0 after routing
+     - 0
+     - 45,056 cells, 6,333.0 um2

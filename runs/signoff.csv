@@ -7,19 +7,19 @@ d2d_module,bench_rx_gbps,2048
 d2d_module,bench_stall_rx_gbps,2048
 d2d_module,bench_tx_gbps,2048
 d2d_module,bench_window_flits,64
-d2d_module,cell_area_um2,3885.54
+d2d_module,cell_area_um2,3898.31
 d2d_module,core_area_um2,9603.29
 d2d_module,die_area_um2,9821.35
 d2d_module,excepted_endpoints,1062
 d2d_module,exceptions,20
-d2d_module,hold_slack_ns,0.007642
+d2d_module,hold_slack_ns,0.005716
 d2d_module,max_delays_ns,11
 d2d_module,period_ns,1
-d2d_module,power_mw,35.6238
-d2d_module,setup_slack_ns,0.027885
-d2d_module,synth_cells,17918
+d2d_module,power_mw,35.8331
+d2d_module,setup_slack_ns,0.039666
+d2d_module,synth_cells,17958
 d2d_module,timed_endpoints,27322
-d2d_module,wire_length_um,167217
+d2d_module,wire_length_um,170753
 pibgorn_d2d,bench_cycles,3417
 pibgorn_d2d,bench_fabric_to_phy_cycles,4
 pibgorn_d2d,bench_fifo_to_fabric_cycles,5
