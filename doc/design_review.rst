@@ -128,7 +128,26 @@ states in 30 s), and the layout runs of the run records.
        fab_out_ready only picks between next states prepared for a transfer
        and for none.
      - routed timing of the top at SS, sign-off slack check
-     - passes: routed top, setup +6.3 ps at SS (record signoff_full2)
+     - passes: routed top with a buffer at every port, setup +22.6 ps at
+       SS (record signoff_full3)
+   * - P1
+     - A buffer of the top's own at each of its 11,436 switching ports. The
+       plan's 10 um north strip, 83% full after hold repair, had no room for
+       the output buffers, and its 4 um south margin held no rows for the
+       PHY ports' buffers.
+     - moderate
+     - The module row stands 2.7 um above the south edge, over a fenced
+       strip of eight rows that holds a buffer at the x of each PHY pin,
+       and the north strip has 41 rows. The lanes share the strip in equal
+       parts beside the 30 um centre, and the north ports' buffers stand in
+       its top six rows beside their pins. The module's phy_tx_data budget
+       takes 50 ps for the buffer.
+     - sign-off electrical check (port buffers), placement and routing of
+       the top, flat timing
+     - passes: every port buffered, DRC and LVS clean, IR 2.45% of 2.5%
+       (record signoff_full3); sign-off's placement legality check gives
+       no verdict on the two strips of rows (a fault of the command, listed
+       as pending)
    * - S1
      - A partner that last sent busy and then fails, or whose fabric never
        takes flits, holds busy for good. The sender holds its timer, no

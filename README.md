@@ -21,54 +21,59 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen: its last change is
-commit 400607e, and later changes need a reason from a report, a review or
-a failing test. The outline was fixed with it (specification section 7):
-d2d_module 79.596 x 123.390 um (die_area_um2 9,821.4) and pibgorn_d2d
-689.742 x 137.700 um (die_area_um2 94,977, 5.009:1).
+The design is **not signed off**: d2d_module gives **SIGNOFF PASS**, and
+pibgorn_d2d gives SIGNOFF OPEN with one item open, which is a fault of the
+sign-off command, not of the design. Sign-off's placement legality check
+runs OpenROAD's check_placement, which stops with a vector range error and
+no verdict on the top, because the top's rows stand in two strips, under and
+over the module row. It stands in [signoff/pending](signoff/pending) as a
+`tool:` row. The smallest own check that stands in is the layout tool's
+check_placement, which the top's final stage runs on the final database
+(`make final-top`); the same OpenROAD check passes on the layout once rows
+fill the gap between the strips (record signoff_full3). Every other check
+passes at both levels, and so do the project's own checks.
 
-d2d_module gave **SIGNOFF PASS** in a whole sign-off run (record
-signoff_full2). pibgorn_d2d is routed, with its GDS holding the module's,
-and its whole run is SIGNOFF OPEN. The one open sign-off item is the
-check that every port has a buffer: 1,863 fab_out_data and lnk_ outputs
-leave logic gates, and 7,221 PHY and scan ports wired straight to module
-pins are counted as logic although the module buffers them. The Murphi
-message model still checks session bits rather than the design's guard on
-good flits. The figures
-below come from commit 89b1cba (layouts and sign-off runs of record
-signoff_full2 unless a row says otherwise; records in
+The RTL is frozen: its last change is commit 400607e. The outline was fixed
+with it (specification section 7): d2d_module 79.596 x 123.390 um
+(die_area_um2 9,821.4) and pibgorn_d2d 689.742 x 137.700 um (die_area_um2
+94,977, 5.009:1). The figures below come from commit 5a38c07, in the whole
+sign-off runs of record signoff_full3 unless a row says otherwise (records in
 [runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, module | 1.0 GHz, slack >= 0 | +27.9 ps (TT +176 ps, FF +253 ps) | signoff_full2 |
-| Hold at SS and FF, module | slack >= 0 | +34.2 ps, +7.6 ps | signoff_full2 |
-| Setup at SS, top | 1.0 GHz, slack >= 0 | +6.3 ps (TT +117 ps, FF +168 ps) | signoff_full2 |
-| Hold at SS and FF, top | slack >= 0 | +26.9 ps, +1.5 ps | signoff_full2 |
-| Flat timing, both levels | slack >= 0 | setup +10.1 ps SS; hold +23.1 ps SS, +1.6 ps FF | make flat-timing, signoff_full2 |
-| Scan shift | 100 MHz | +5.5 ns setup slack (module); every chain shifts a pattern | signoff_full2, make scan-shift |
+| Setup at SS, module | 1.0 GHz, slack >= 0 | +39.7 ps (TT +177 ps, FF +249 ps) | signoff_full3 |
+| Hold at SS and FF, module | slack >= 0 | +25.7 ps, +5.7 ps | signoff_full3 |
+| Setup at SS, top | 1.0 GHz, slack >= 0 | +22.6 ps (TT +151 ps, FF +208 ps) | signoff_full3 |
+| Hold at SS and FF, top | slack >= 0 | +25.0 ps, +7.5 ps | signoff_full3 |
+| Flat timing, both levels | slack >= 0 | setup +15.5 ps SS; hold +25.7 ps SS, +7.4 ps FF | make flat-timing |
+| Scan shift | 100 MHz | +6.5 ns setup slack (top); all 62 chains shift a pattern | signoff_full3, make scan-shift |
 | Fabric input to PHY output | <= 6 cycles | 4 | bench workload |
 | Deskew FIFO read to fabric output | <= 7 cycles | 5 | bench workload |
 | Retry request to first replayed flit | <= 6 cycles | 5 | bench retry |
 | Window | 64 flits | 64 | bench window |
 | Throughput each way | 2,048 Gb/s | 2,048 transmit, 2,048 receive | bench workload |
-| SLVT share | <= 25% of cells | 1.2% module, 2.4% top's own cells, 1.4% whole block (213,140 cells) | check-targets |
-| Module utilization | 52% | 52.6% placed | check-targets |
+| SLVT share | <= 25% of cells | 1.4% module, 3.3% top's own cells, 1.8% whole block (224,872 cells) | check-targets |
+| Module utilization | 52% | 52.7% placed | check-targets |
 | Top outline | 5:1 | 689.742 x 137.700 um, 5.009:1 | check-floorplan-top |
 | Top channels | <= 10 um | 6.372 um between modules | check-floorplan-top |
-| Static IR drop, module share | <= 0.5% | 0.458% VDD, 0.449% VSS at 35.6 mW | signoff_full2 |
-| Static IR drop, top share | <= 2.5% | 2.34% VDD, 2.44% VSS at 307.6 mW | signoff_full2 |
-| Layers | module M1-M6, top M1-M7 | module M2-M5 signal, M6 supply; top M2-M7 signal, M8-M9 supply | signoff_full2 |
-| No fakeram7_64x256 | none at any level | none | check-targets |
-| Cells, module | about 24,000 (limit 48,000) | 17,918 synthesized | signoff_full2 |
-| Cells, top's own logic | about 14,000 (limit 28,000) | 21,447 synthesized | signoff_full2 |
-| DRC and LVS | clean | module and top clean | signoff_full2 |
-| Coverage | 90% lines and branches | module 100%, 98.7%; top 100%, 99.2% | signoff_full2 |
-| Mutants | 85% of 30, 70% of 20 in control | module 93.3%, 85%; top 96.7%, 100% | signoff_full2 |
-| Power, workload at TT | none | 35.6 mW a module, 307.6 mW in all | signoff_full2 |
+| Static IR drop, module share | <= 0.5% | 0.458% VDD, 0.449% VSS at 35.8 mW | signoff_full3 |
+| Static IR drop, top share | <= 2.5% | 2.23% VDD, 2.45% VSS at 313.1 mW | signoff_full3 |
+| Layers | module M1-M6, top M1-M7 | module M2-M5 signal, M6 supply; top M2-M7 signal, M8-M9 supply | signoff_full3 |
+| Port buffers | one at every top port | every switching port | signoff_full3 |
+| No fakeram7_64x256 | none at any level | none | check-targets, make handoff |
+| Cells, module | about 24,000 (limit 48,000) | 17,958 synthesized, 22,477 final | signoff_full3 |
+| Cells, top's own logic | about 14,000 (limit 28,000) | 21,095 synthesized, 45,056 final | signoff_full3 |
+| DRC and LVS | clean | module and top clean | signoff_full3 |
+| Coverage | 90% lines and branches | module 100%, 98.7%; top 100%, 99.2% | signoff_full3 |
+| Mutants | 85% of 30, 70% of 20 in control | module 96.7%, 90%; top 100%, 100% | signoff_full3 |
+| Power, workload at TT | none | 35.8 mW a module, 313.1 mW in all | signoff_full3 |
 
-Open items stand in [signoff/pending](signoff/pending), each with its
-figure or reason.
+Weak points: the top's IR drop on VSS leaves 0.05% of its 2.5% share, and
+hold at FF leaves 5.7 ps in the module and 7.5 ps at the top. Three
+mutants of the module survive; each was worked through and changes no
+port's behaviour ([tb/README.rst](tb/README.rst), section 6). The bump map
+under the block is an assumption of the integration notes.
 
 ## Building
 
@@ -81,10 +86,26 @@ says which tool runs each step. Murphi models need Debian's `rumur`.
 | Command              | Result                                                        |
 |----------------------|---------------------------------------------------------------|
 | `make ci`            | the test command: what continuous integration runs            |
+| `make signoff`       | both levels to GDS, the whole sign-off run of each, the own checks and the hand-off views |
 | `make platform`      | run-time copy of the ASAP7 platform without fakeram7_64x256   |
 | `make synth-module`  | synthesized d2d_module                                        |
-| `make place-module`  | d2d_module through detailed placement                         |
-| `make place-top`     | pibgorn_d2d through detailed placement                        |
+| `make gds-module`    | d2d_module routed, with its GDS                               |
+| `make gds-top`       | pibgorn_d2d routed, with its GDS holding the module's         |
+| `make final-timing-top` | the top's final timing, one corner a session, as sign-off times it |
+| `make own-checks`    | scan shift, four-state reset, targets, flat timing, floorplan checks |
+| `make handoff`       | the hand-off views in build/handoff                           |
 | `make model`         | the Murphi models (outside CI)                                |
+
+The hand-off views, all written by `make handoff` from the final databases:
+
+| View | Files | Made by |
+|---|---|---|
+| GDS | pibgorn_d2d.gds (holding the module's), d2d_module.gds | `make gds-top`, `make gds-module` |
+| LEF abstract | pibgorn_d2d.lef, d2d_module.lef | `make views-top`, `make views-module` |
+| Liberty timing model | pibgorn_d2d_{ss,tt,ff}.lib, d2d_module_{ss,tt,ff}.lib | `make views-top`, `make views-module` |
+| Netlist | pibgorn_d2d.v, d2d_module.v | `make final-top`, `make final-module` |
+| Parasitics | pibgorn_d2d.spef, d2d_module.spef (one rule set serves every corner) | `make final-top`, `make final-module` |
+| Constraints | *.func.sdc, *.shift.sdc of both levels | constraints/ |
+| Memory release | setup_platform.sh, which removes fakeram7_64x256 from the kit's lists | scripts/ |
 
 Build results go to `build/`, which is not part of the repository.
