@@ -202,3 +202,30 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - 11 tracks (global), 0 after routing
      - 0
      - 45,056 cells, 6,333.0 um2
+   * - signoff_full3
+     - d2d_module
+     - whole sign-off run, PASS
+     - +39.7 ps
+     - 0
+     - +25.7 / +5.7 ps
+     - 0
+     - 0
+     - 9,821 um2 die, 22,477 cells
+   * - signoff_full3
+     - pibgorn_d2d
+     - whole sign-off run, OPEN (tool)
+     - +22.6 ps
+     - 0
+     - +25.0 / +7.5 ps
+     - 11 tracks (global), 0 after routing
+     - 0
+     - 94,977 um2 die, 45,056 cells
+   * - release_v1
+     - both levels
+     - make signoff from a clean checkout, release runs
+     - +39.7 / +22.6 ps
+     - 0
+     - +5.7 / +7.5 ps (FF)
+     - as signoff_full3
+     - 0
+     - layouts identical to signoff_full3

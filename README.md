@@ -33,12 +33,21 @@ check_placement, which the top's final stage runs on the final database
 fill the gap between the strips (record signoff_full3). Every other check
 passes at both levels, and so do the project's own checks.
 
+Release 1.0 is commit 8fa8af6, marked by the tag v1.0. A clean checkout of
+it ran `make signoff` (both levels to GDS, both whole sign-off runs, the own
+checks and every hand-off view) and then `signoff run --release` on each
+level (record release_v1). d2d_module passed its release run. The top's
+release run fails on the same placement item, because a release run honours
+no pending row, so release 1.0 is **not signed off at the top**. It is
+handed over from the routed databases of that build, which equal those of
+record signoff_full3.
+
 The RTL is frozen: its last change is commit 400607e. The outline was fixed
 with it (specification section 7): d2d_module 79.596 x 123.390 um
 (die_area_um2 9,821.4) and pibgorn_d2d 689.742 x 137.700 um (die_area_um2
-94,977, 5.009:1). The figures below come from commit 5a38c07, in the whole
-sign-off runs of record signoff_full3 unless a row says otherwise (records in
-[runs/](runs/README.rst)).
+94,977, 5.009:1). The figures below come from the release build of commit
+8fa8af6, whose sign-off runs gave the figures of record signoff_full3
+(records in [runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
