@@ -170,8 +170,9 @@ VSS     29.54 + 50n, n = 0 to 13           25, 75, 125            42
 
 The 3% static IR limit is shared as 2.5% for the top grid and 0.5% inside a
 module, and the drops add. With these feed points and the workload's power
-at TT (307.6 mW for the block, each macro counted at 2.5 mW), the top read
-2.34% on VDD and 2.44% on VSS, and a module 0.458% and 0.449%. These figures
+at TT (313.1 mW for the block, each macro counted at 2.5 mW), the top read
+2.23% on VDD and 2.45% on VSS, and a module 0.458% and 0.449% (record
+signoff_full3). These figures
 are estimates, because the top's analysis sees each module through its
 abstract and the macros' power is the assumed 2.5 mW. A sparser feed would
 break the top's share.
