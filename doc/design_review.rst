@@ -97,8 +97,8 @@ states in 30 s), and the layout runs of the run records.
      - 16 um bump pads on the M9 straps as feed points, extra straps over
        the macro columns, 2.5% top and 0.5% module.
      - signoff ir at both levels
-     - passes: top 2.34% (VDD) and 2.44% (VSS), module 0.458% (record
-       signoff_full2)
+     - passes: top 2.23% (VDD) and 2.45% (VSS), module 0.458% (record
+       signoff_full3)
    * - R8
      - 900 PHY pins at 0.18 um on one layer are off the M5 track grid and do
        not fit the module edge.
@@ -106,7 +106,7 @@ states in 30 s), and the layout runs of the run records.
      - M3 pins on every fifth track (0.180 um) and M5 pins on every third
        (0.144 um), the same at the top.
      - floorplan check, signoff routing of the module
-     - passes at both levels (signoff routing, record signoff_full2)
+     - passes at both levels (signoff routing, record signoff_full3)
    * - R9
      - A config beat was consumed whole, so data in lanes 1 to 7 of that beat
        was never sent.
