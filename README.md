@@ -78,6 +78,13 @@ with it (specification section 7): d2d_module 79.596 x 123.390 um
 | Mutants | 85% of 30, 70% of 20 in control | module 96.7%, 90%; top 100%, 100% | signoff_full3 |
 | Power, workload at TT | none | 35.8 mW a module, 313.1 mW in all | signoff_full3 |
 
+Figures that rest on an abstract or on the typical-only model of the replay
+macro are estimates: the top's timing, which sign-off reads through the
+module's timing views (flat timing of both netlists stands beside it), the
+top's power and IR drop, which count each module with its own run's power
+through its abstract, and every path through a replay macro, timed on the
+macro's typical view with a 10% derate.
+
 Weak points: the top's IR drop on VSS leaves 0.05% of its 2.5% share, and
 hold at FF leaves 5.7 ps in the module and 7.5 ps at the top. Three
 mutants of the module survive; each was worked through and changes no
