@@ -738,8 +738,13 @@ between them and 4 um at the west and east edges, so that for a module of
 w x h the die is (8w + 50) x (h + 14) um. The 14 um of height are shared
 between a strip of eight rows (2.16 um) under the modules and a strip of 41
 rows (11.35 um) along the north edge, the module row standing 2.7 um above
-the south edge. Both strips stop one row short of the modules, and neither
-the channels nor the side margins carry rows.
+the south edge. The row of each strip next to the modules stops at the
+modules' sides, so that its rails stay off their outline. The two side
+margins beside the module row carry a row at every row position, each with
+a tap at its outer end, so that the core has a row at each height. One
+hard placement blockage over the band of the module row, between those
+taps, keeps every other cell of the top out of the margins and channels.
+The channels between the modules carry no rows and serve routing alone.
 
 Every switching port of the top meets a buffer of its own, as a block port
 must. The 7,184 PHY ports take a BUFx2 each, and a receive clock a BUFx6f,
@@ -752,8 +757,9 @@ BUFx16f for fab_in_valid and fab_out_ready, which load every lane. core_clk
 enters through the root buffer of its tree.
 
 Each lane's ingress, egress, training and status logic is fenced in the
-north strip above its module, above six rows left open for the logic that
-the lanes share and for repair buffers. The link state machine and
+north strip above its module, above the strip's six lowest rows (the first
+of them cut at the modules), which are left open for the logic that the
+lanes share and for repair buffers. The link state machine and
 configuration decoder are fenced in a 30 um region at the centre, and the
 lanes on each side of it share the rest of the strip in equal parts, so a
 lane lies up to 13 um beside its module.

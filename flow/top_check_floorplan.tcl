@@ -77,6 +77,62 @@ verdict channels [expr {[llength $widths] > 0 && [llength $channel_faults] == 0}
     [format "widest %.3f um (limit %.1f um), %d faults %s" $widest $channel_limit \
         [llength $channel_faults] [lrange $channel_faults 0 4]]
 
+# ---- Keep-outs --------------------------------------------------------------
+# Every row position of the core holds a row, and a hard placement blockage
+# over the module row's band, across the core but for the taps at the ends
+# of the margin rows, keeps the top's cells out of the channels and side
+# margins. No other cell of the top may overlap that band.
+set core [$block getCoreArea]
+set row_dbu [expr {round($row_height * $dbu)}]
+set keep_faults {}
+set row_heights [dict create]
+foreach row [$block getRows] {
+    dict set row_heights [[$row getBBox] yMin] 1
+}
+set missing 0
+for {set y [$core yMin]} {$y + $row_dbu <= [$core yMax]} {incr y $row_dbu} {
+    if {![dict exists $row_heights $y]} {
+        incr missing
+    }
+}
+if {$missing > 0} {
+    lappend keep_faults "$missing row positions without a row"
+}
+set covered 0
+set tap_width [[[ord::get_db] findMaster $tap_master] getWidth]
+if {[llength $boxes] > 0} {
+    set band_low  [[lindex $boxes 0] yMin]
+    set band_high [[lindex $boxes 0] yMax]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMin] <= [$core xMin] + $tap_width && [$box xMax] >= [$core xMax] - $tap_width \
+                && [$box yMin] <= $band_low && [$box yMax] >= $band_high} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        lappend keep_faults "no hard placement blockage over the module row"
+    }
+    set intruders 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $tap_master} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMax] > $band_low && [$box yMin] < $band_high} {
+            if {$intruders == 0} {
+                lappend keep_faults [format "%s at (%.3f, %.3f) um" [$inst getName] [um [$box xMin]] [um [$box yMin]]]
+            }
+            incr intruders
+        }
+    }
+    if {$intruders > 0} {
+        lappend keep_faults "$intruders cells in the module row"
+    }
+}
+verdict keep_outs [expr {[llength $boxes] > 0 && [llength $keep_faults] == 0}] \
+    "[dict size $row_heights] row positions, $missing missing, blockage over the module row [expr {$covered ? {hard} : {absent}}], [llength $keep_faults] faults [lrange $keep_faults 0 4]"
+
 # ---- Pins -------------------------------------------------------------------
 # PHY pins stand on the south edge straight under the module pin that they
 # serve, on its layer. Fabric bits of lane K and module K's scan pins stand

@@ -56,10 +56,9 @@ foreach name $top_blocks {
 }
 
 # ---- Rows -------------------------------------------------------------------
-# Rows stand in the north strip, for the top's logic, and in the strip under
-# the modules, for the buffers of the PHY ports. The rows of the module row,
-# channels and side margins go, with no taps in them, so that the top's nets
-# do not wander through the channels.
+# Rows for cells stand in the north strip, for the top's logic, and in the
+# strip under the modules, for the buffers of the PHY ports. The rows of the
+# module row are set aside until the taps are in.
 set row_dbu   [expr {round($row_height * $dbu)}]
 set site_dbu  [expr {round($site_width * $dbu)}]
 set core      [$block getCoreArea]
@@ -67,16 +66,17 @@ set band_box  [[$block findInst [lindex $top_blocks 0]] getBBox]
 set band_low  [$band_box yMin]
 set band_high [$band_box yMax]
 set strip_low [expr {[$core yMin] + (($band_high - [$core yMin] + $row_dbu - 1) / $row_dbu) * $row_dbu}]
-set removed 0
+set site_master [[lindex [$block getRows] 0] getSite]
+set band_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] > $band_low && [$box yMin] < $band_high} {
+        lappend band_rows [list [$row getName] [$box yMin] [$row getOrient]]
         odb::dbRow_destroy $row
-        incr removed
     }
 }
-puts [format "top_floorplan: %d rows removed beside the modules, %d rows in the strips" \
-    $removed [llength [$block getRows]]]
+puts [format "top_floorplan: %d rows in the strips, %d rows of the module row set aside" \
+    [llength [$block getRows]] [llength $band_rows]]
 
 # ---- Lane and centre regions ------------------------------------------------
 # Each region is a fence for the registers and clock gates that it names.
@@ -207,5 +207,38 @@ tapcell -distance $tap_distance \
     -endcap_master  $tap_master \
     -halo_width_x   0.5 \
     -halo_width_y   $row_height
+
+# ---- Side margins -----------------------------------------------------------
+# The side margins beside the module row get a row at every row position of
+# the band, so that the core has a row at each height, each with a tap at
+# its outer end. One hard placement blockage over the band, between those
+# taps, keeps every other cell out of the margins and channels. The
+# channels between the modules stay free of rows: with rows there, the
+# repairs buffered the nets of the modules' pins, some 5,500 cells more than
+# the strips had room for (record top_floorplan_rows).
+set west_box   [[$block findInst [lindex $top_blocks 0]] getBBox]
+set east_box   [[$block findInst [lindex $top_blocks end]] getBBox]
+set halo_dbu   [expr {round(0.5 * $dbu)}]
+set west_sites [expr {([$west_box xMin] - $halo_dbu - [$core xMin]) / $site_dbu}]
+set east_x     [expr {[$core xMin] + (([$east_box xMax] + $halo_dbu - [$core xMin] + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+set east_sites [expr {([$core xMax] - $east_x) / $site_dbu}]
+set tap_cell   [[ord::get_db] findMaster $tap_master]
+set tap_width  [$tap_cell getWidth]
+set margin_rows 0
+foreach entry $band_rows {
+    lassign $entry name y orient
+    odb::dbRow_create $block ${name}_west $site_master [$core xMin] $y $orient HORIZONTAL $west_sites $site_dbu
+    odb::dbRow_create $block ${name}_east $site_master $east_x $y $orient HORIZONTAL $east_sites $site_dbu
+    foreach {side x} [list west [$core xMin] east [expr {$east_x + $east_sites * $site_dbu - $tap_width}]] {
+        set tap [odb::dbInst_create $block $tap_cell TAP_MARGIN_${name}_$side]
+        $tap setOrient $orient
+        $tap setLocation $x $y
+        $tap setPlacementStatus FIRM
+    }
+    incr margin_rows 2
+}
+odb::dbBlockage_create $block [expr {[$core xMin] + $tap_width}] $band_low [expr {[$core xMax] - $tap_width}] $band_high
+puts [format "top_floorplan: %d rows in the side margins (%d and %d sites) with a tap each, hard placement blockage y %.3f to %.3f um" \
+    $margin_rows $west_sites $east_sites [expr {double($band_low) / $dbu}] [expr {double($band_high) / $dbu}]]
 
 save_stage 1_floorplan

@@ -12,9 +12,13 @@ module_lib_slow    = "build/flow/d2d_module/pnr/views/d2d_module_ss.lib"
 module_lib_typical = "build/flow/d2d_module/pnr/views/d2d_module_tt.lib"
 module_lib_fast    = "build/flow/d2d_module/pnr/views/d2d_module_ff.lib"
 
+# The layout that placement and routing read; a run of the placement check
+# alone can point it at an earlier stage's DEF with -D.
+top_def = "build/flow/pibgorn_d2d/pnr/13_final.def"
+
 [files]
 synth = "build/flow/pibgorn_d2d/synth/pibgorn_d2d.v"
-def   = "build/flow/pibgorn_d2d/pnr/13_final.def"
+def   = "$top_def"
 gds   = "build/flow/pibgorn_d2d/pnr/pibgorn_d2d.gds"
 
 # ---- Modes ------------------------------------------------------------------

@@ -20,7 +20,9 @@ place_pin -pin_name fab_in_valid -layer M5 \
     -location [list 2.0 [expr {[$die yMax] / double($dbu) - 0.12}]] -pin_size {0.024 0.240}
 
 # ---- A lane 2 register moved over module 6 ---------------------------------
-set inst [$block findInst {u_lane2.active_q$_SDFF_PP0_}]
+set inst [lindex [lmap candidate [$block getInsts] {
+    expr {[string match {u_lane2.active_q*} [$candidate getName]] ? $candidate : [continue]}
+}] 0]
 lassign [$inst getLocation] x y
 $inst setLocation [expr {$x + round(344.0 * $dbu)}] $y
 
@@ -33,3 +35,12 @@ foreach iterm [[[$first findITerm QN] getNet] getITerms] {
         break
     }
 }
+
+# ---- Blockage over the module row made soft, a port buffer in a channel -----
+foreach blockage [$block getBlockages] {
+    $blockage setSoft
+}
+set inst [$block findInst port_buffer_100]
+set module [[$block findInst u_module3] getBBox]
+$inst setPlacementStatus PLACED
+$inst setLocation [expr {[$module xMax] + round(1.0 * $dbu)}] [expr {[$module yMin] + round(20.0 * $dbu)}]
