@@ -20,11 +20,12 @@ foreach inst [$block getInsts] {
 
 # ---- Repair -----------------------------------------------------------------
 # The flow's extraction reads up to 1 ps more hold at FF than sign-off's
-# (record flow_signoff_timing), which the 4 ps hold margin covers. A new
+# (record flow_signoff_timing). The 10 ps hold margin covers that and keeps
+# FF hold clear of the thin figure of release 1.0 (record top_floorplan_rows). A new
 # hold cell can be legalized up to 17 um from its place when the rows
 # around it are full, which has cost one fabric input 110 ps of setup, so
 # hold repair keeps 40 ps of setup in hand.
-set eco_hold_margin  4
+set eco_hold_margin  10
 set eco_setup_margin 40
 global_route -start_incremental
 repair_design
@@ -107,11 +108,28 @@ puts "top_eco: [dict size $touched] nets routed again, [expr {[$block getInsts] 
 global_route -end_incremental -congestion_report_file $reports_dir/12_congestion.rpt
 
 # ---- Routing ----------------------------------------------------------------
+# The detailed router reroutes nets around the new cells, clock nets among
+# them. One gated branch of lane 3 grew from 110 to 129 um that way and
+# lost 8 ps of hold at FF (record top_floorplan_rows), so the clock nets'
+# wires are marked fixed for this route.
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [$net getWireType] eq "ROUTED"} {
+        $net setWireType FIXED
+        lappend clock_nets $net
+    }
+}
+puts "top_eco: [llength $clock_nets] clock nets kept as routed"
+
 detailed_route \
     -output_drc $reports_dir/12_drc.rpt \
     -bottom_routing_layer $top_min_routing_layer \
     -top_routing_layer $top_max_routing_layer \
     -verbose 1
+
+foreach net $clock_nets {
+    $net setWireType ROUTED
+}
 
 set antenna_nets [check_antennas -report_file $reports_dir/12_antennas.rpt]
 if {$antenna_nets > 0} {
