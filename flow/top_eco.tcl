@@ -28,7 +28,14 @@ foreach inst [$block getInsts] {
 set eco_hold_margin  10
 set eco_setup_margin 40
 global_route -start_incremental
+
+# Pins under case analysis read no real slew in this timing, so the routed
+# test_mode net, 139 um from its port buffer to 34 loads, went unrepaired
+# and broke sign-off's slew limit at SS (0.397 ns for 0.32 ns, record
+# release_v1_1). The case is lifted for the design repair alone.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_hold $eco_hold_margin $eco_setup_margin
 repair_timing -setup -setup_margin 0
 buffer_top_inputs
