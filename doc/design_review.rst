@@ -17,8 +17,11 @@ reviewed in the same way: its cases were worked cycle by cycle, in unit
 benches of the egress and the decoder as well, and showed no fault in the
 change. That review added T1 and corrected three statements of the
 documents. The floorplan change that a buffer at every top port called for
-(P1) was judged by the layout runs of record top_route_r11 and had no
-separate review. Table 1 keeps each finding with its failing case, its
+(P1), and the rows of the module row that sign-off's placement check then
+called for, were reviewed once from the floorplan scripts, the placed and
+routed layouts and their pictures, for faults at the strips' edges, in the
+channels, at the pin rows and in the power grid. That review gave P2 and
+P3 and found the rest clean. Table 1 keeps each finding with its failing case, its
 severity, the fix taken into the specification and the test or run that
 covers it. The state column says what that test or run showed on the frozen
 RTL of commit 400607e: the bench runs under sign-off's bench check (all ten
@@ -144,10 +147,32 @@ states in 30 s), and the layout runs of the run records.
        takes 50 ps for the buffer.
      - sign-off electrical check (port buffers), placement and routing of
        the top, flat timing
-     - passes: every port buffered, DRC and LVS clean, IR 2.45% of 2.5%
-       (record signoff_full3); sign-off's placement legality check gives
-       no verdict on the two strips of rows (a fault of the command, listed
-       as pending)
+     - passes: every port buffered, DRC and LVS clean, placement legal,
+       IR 2.45% on VSS of 2.5% (record release_v1_1)
+   * - P2
+     - The first floorplan with a row at every row position gave the 914
+       rows of the side margins no tap, because the taps were placed before
+       those rows were made. 910 of them had no tap within 30 um on either
+       well, and the early sign-off run on the placed top, which CI runs,
+       failed its tap rule (8.97% of the rows beyond 30 um, at most 2%).
+     - serious
+     - Each margin row gets a tap at its outer end, and the hard placement
+       blockage over the module row stops one tap width short of the
+       core's sides.
+     - CI's early sign-off run on the placed top (tap rule), sign-off
+       placement check, floorplan check (keep-outs)
+     - passes (records top_floorplan_rows, release_v1_1)
+   * - P3
+     - After the floorplan change the pending list still held the
+       placement item, and the specification still said that neither the
+       channels nor the side margins carry rows. The ECO script cited a run
+       record that did not exist yet.
+     - moderate
+     - The pending row goes once a whole sign-off run passes the placement
+       item, the specification's floorplan section describes the rows,
+       blockage and taps, and record top_floorplan_rows is written.
+     - whole sign-off run of the top (no pending row left unused)
+     - passes (record release_v1_1)
    * - S1
      - A partner that last sent busy and then fails, or whose fabric never
        takes flits, holds busy for good. The sender holds its timer, no

@@ -229,3 +229,39 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - as signoff_full3
      - 0
      - layouts identical to signoff_full3
+   * - top_floorplan_rows (trials 1 and 2, rows across the module row)
+     - pibgorn_d2d
+     - detailed placement or clock tree, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - taps under the blockage; then 41,612 placed cells, 5,748 sites short
+   * - top_floorplan_rows (trial 3, side-margin rows without taps)
+     - pibgorn_d2d
+     - whole sign-off run, PASS; early run fails its tap rule
+     - +22.1 ps
+     - 0
+     - +32.2 / +9.2 ps
+     - 0 after routing
+     - 0
+     - 45,558 cells, 6,361.8 um2
+   * - release_v1_1 (first whole run of trial 4)
+     - pibgorn_d2d
+     - whole sign-off run, FAIL (slew on test_mode at SS)
+     - +30.9 ps
+     - 0
+     - +9.0 ps (FF)
+     - 0 after routing
+     - 0
+     - 46,696 cells, 6,391.9 um2
+   * - release_v1_1 (whole runs with the record)
+     - both levels
+     - whole sign-off runs, PASS at both levels
+     - +39.7 / +29.2 ps
+     - 0
+     - +5.7 / +9.0 ps (FF)
+     - 0 after routing
+     - 0
+     - 22,477 and 46,697 cells
