@@ -100,8 +100,8 @@ states in 30 s), and the layout runs of the run records.
      - 16 um bump pads on the M9 straps as feed points, extra straps over
        the macro columns, 2.5% top and 0.5% module.
      - signoff ir at both levels
-     - passes: top 2.23% (VDD) and 2.45% (VSS), module 0.458% (record
-       signoff_full3)
+     - passes: top 2.26% (VDD) and 2.45% (VSS), module 0.458% (record
+       release_v1_1)
    * - R8
      - 900 PHY pins at 0.18 um on one layer are off the M5 track grid and do
        not fit the module edge.
@@ -109,7 +109,7 @@ states in 30 s), and the layout runs of the run records.
      - M3 pins on every fifth track (0.180 um) and M5 pins on every third
        (0.144 um), the same at the top.
      - floorplan check, signoff routing of the module
-     - passes at both levels (signoff routing, record signoff_full3)
+     - passes at both levels (signoff routing, record release_v1_1)
    * - R9
      - A config beat was consumed whole, so data in lanes 1 to 7 of that beat
        was never sent.
@@ -131,8 +131,8 @@ states in 30 s), and the layout runs of the run records.
        fab_out_ready only picks between next states prepared for a transfer
        and for none.
      - routed timing of the top at SS, sign-off slack check
-     - passes: routed top with a buffer at every port, setup +22.6 ps at
-       SS (record signoff_full3)
+     - passes: routed top with a buffer at every port, setup +29.2 ps at
+       SS (record release_v1_1)
    * - P1
      - A buffer of the top's own at each of its 11,436 switching ports. The
        plan's 10 um north strip, 83% full after hold repair, had no room for

@@ -83,7 +83,7 @@ over the input slews that the views' tables cover.
 Clock          Pins      Insertion at SS         at TT                   at FF
                          (estimate)              (estimate)              (estimate)
 =============  ========  ======================  ======================  ======================
-core_clk       north     379 to 594 ps           284 to 450 ps           228 to 358 ps
+core_clk       north     384 to 577 ps           287 to 442 ps           230 to 359 ps
 phyK_rx_clk    south     158 to 255 ps           114 to 188 ps           89 to 145 ps
 =============  ========  ======================  ======================  ======================
 
@@ -170,9 +170,9 @@ VSS     29.54 + 50n, n = 0 to 13           25, 75, 125            42
 
 The 3% static IR limit is shared as 2.5% for the top grid and 0.5% inside a
 module, and the drops add. With these feed points and the workload's power
-at TT (313.1 mW for the block, each macro counted at 2.5 mW), the top read
-2.23% on VDD and 2.45% on VSS, and a module 0.458% and 0.449% (record
-signoff_full3). These figures
+at TT (313.2 mW for the block, each macro counted at 2.5 mW), the top read
+2.26% on VDD and 2.45% on VSS, and a module 0.458% and 0.449% (record
+release_v1_1). These figures
 are estimates, because the top's analysis sees each module through its
 abstract and the macros' power is the assumed 2.5 mW. A sparser feed would
 break the top's share.
@@ -212,7 +212,7 @@ clock core_clk and every phyK_rx_clk at 100 MHz. Capture is timed by the
 func constraints. ASAP7's scan flip-flops have an inverted output only, so a
 chain with an odd number of flip-flops returns the complement of what was
 shifted in. Table 5 gives the chains of the layout of the whole sign-off run
-(record signoff_full3). The top's chains are stitched by location, so their
+(record release_v1_1). The top's chains are stitched by location, so their
 lengths can change with the layout, and ``make scan-shift`` reports them.
 
 ==================  ============  ============  =======
@@ -221,11 +221,11 @@ Chains              Clock         Flip-flops    Inverts
 6K, 6K+2            core_clk      1,163         yes
 6K+1, 6K+3          core_clk      1,164         no
 6K+4, 6K+5          phyK_rx_clk   771           yes
-48 to 51, 53 to 55  core_clk      998 to 1,236  no
-52                  core_clk      1,191         yes
+48 to 52, 54, 55    core_clk      998 to 1,232  no
+53                  core_clk      999           yes
 ==================  ============  ============  =======
 
-The longest chain, 51, takes 1,236 shift cycles (12.4 us at 100 MHz).
+The longest chain, 51, takes 1,232 shift cycles (12.3 us at 100 MHz).
 
 9 Views
 =======

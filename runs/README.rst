@@ -265,3 +265,12 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - 0 after routing
      - 0
      - 22,477 and 46,697 cells
+   * - release_v1_1 (clean build and release runs)
+     - both levels
+     - make signoff from a clean checkout, release runs
+     - +39.7 / +29.2 ps
+     - 0
+     - +5.7 / +9.0 ps (FF)
+     - as the whole runs
+     - 0
+     - layouts identical to the whole runs

@@ -37,10 +37,16 @@ carries 18.5 fF). The second whole run of the top, in 26 min 51 s::
 
     SIGNOFF PASS pibgorn_d2d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Its placement item, which gave no verdict in release 1.0::
+Items of that run, the placement item being the one that gave no verdict
+in release 1.0::
 
-    PASS  placement    4 of 4 items passed, 27 s
-        pass legal: check_placement: clean
+    pass legal: check_placement: clean
+    pass taps: 12.42 um (at most 30), from _21137_ at (12.906, 135.54) to a tap; 0 cells are too far
+    pass setup/func/SS: 0.029193 ns (at least 0), fab_in_data[736] to u_lane2.ingress_n_q[224]$_DFF_P_/D
+    pass hold/func/FF: 0.008973 ns (at least 0), u_egress.g_lane[5].g_slice[22].entry1_q[57]$_DFF_P_/QN to u_egress.g_lane[5].g_slice[22].entry0_q[57]$_DFF_P_/SI
+    pass slew/func/SS: 0 pins over; worst rebuffer7596/A 0.2617 ns (at most 0.32)
+    pass drop/VDD: 2.2599 % (at most 2.5), 15.8 mV at clkbuf_leaf_106_core_clk (386.856, 127.71)
+    pass drop/VSS: 2.4457 % (at most 2.5), 17.1 mV at u_module3 (302.022, 63.153)
 
 2 Figures against release 1.0
 =============================
@@ -103,3 +109,59 @@ modules' supply pins, which the floorplan change does not touch (record
 top_floorplan_rows). The top has 1,641 cells more: 914 margin taps and
 some 1,600 hold cells more (the ECO's at its 10 ps margin, and 322 on PHY
 transmit outputs), against fewer repair buffers. The module is unchanged, so its FF hold stays at +5.7 ps.
+
+3 Clean build
+=============
+
+A clean clone of commit de15e1c, with build/ linked to an empty folder,
+ran ``make signoff`` in 47 min 22 s: both levels from RTL to GDS, the
+whole sign-off run of each, the project's own checks and ``make handoff``.
+The final DEF of each level has the checksum of the record runs' layout.
+The record check held every figure to runs/signoff.csv::
+
+    make signoff:        SIGNOFF PASS d2d_module: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff:        SIGNOFF PASS pibgorn_d2d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks of the same run::
+
+    scan-shift d2d_module: 6 of 6 chains shift in simulation
+    scan-shift pibgorn_d2d: 56 of 56 chains shift in simulation
+    reset-x d2d_module: PASS
+    reset-x pibgorn_d2d: PASS
+    check_targets: 9 passed, 0 failed
+    PASS slvt_share_top_own       0.025 of 46697 cells (LVT 872, RVT 44647, SLVT 1178; limit 0.25)
+    flat ss setup: worst 20.920898 ps; inside a module 34.890869, top 20.920898, across the boundary 36.551910
+    flat ss hold: worst 26.010589 ps; inside a module 26.010589, top 30.505523, across the boundary 43.244110
+    flat ff hold: worst 7.378723 ps; inside a module 7.378723, top 9.838623, across the boundary 12.893722
+    PASS keep_outs: 506 row positions, 0 missing, blockage over the module row hard, 0 faults
+    PASS scan_chains: 8 chains of {1022 1000 998 1232 1194 999 1000 998} flops, 0 faults
+    check_floorplan: 0 failure(s)    (module and top)
+
+``make handoff`` wrote the 19 views of the README's table. The top's clock
+insertion in its timing views is 384 to 577 ps at SS, 287 to 442 ps at TT
+and 230 to 359 ps at FF for core_clk (379 to 594, 284 to 450 and 228 to
+358 ps in release 1.0), and unchanged for the receive clocks.
+
+4 Release runs
+==============
+
+``signoff run --release`` then ran on each level from the same checkout,
+8 jobs each (10 min 35 s for the module, 32 min 21 s for the top, the top's
+run beside a CI run on another clean clone)::
+
+    signoff --release:   SIGNOFF PASS d2d_module: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff --release:   SIGNOFF PASS pibgorn_d2d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The CI command (.ci/run, with an empty HOME) passed on that other clean
+clone of commit de15e1c, 8 steps in 859 s. Release 1.1 is therefore
+signed off at both levels, and tag v1.1 marks commit de15e1c.
+
+5 Not run or not judged
+=======================
+
+DRC ran on the windows that sign-off draws (36 of 117 in the module, 194
+of 966 at the top), not on the whole die. The kit has no LVS deck, so LVS
+traced the GDS's metal and vias to the cells' pins and extracted no
+device. Power and IR drop count each module with its own run's power
+through its abstract and each replay macro at the assumed 2.5 mW, so they
+are estimates. The bump map is the integration notes' assumption.

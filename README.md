@@ -21,62 +21,57 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The design is **not signed off**: d2d_module gives **SIGNOFF PASS**, and
-pibgorn_d2d gives SIGNOFF OPEN with one item open, which is a fault of the
-sign-off command, not of the design. Sign-off's placement legality check
-runs OpenROAD's check_placement, which stops with a vector range error and
-no verdict on the top, because the top's rows stand in two strips, under and
-over the module row. It stands in [signoff/pending](signoff/pending) as a
-`tool:` row. The smallest own check that stands in is the layout tool's
-check_placement, which the top's final stage runs on the final database
-(`make final-top`); the same OpenROAD check passes on the layout once rows
-fill the gap between the strips (record signoff_full3). Every other check
-passes at both levels, and so do the project's own checks.
+The design is **signed off**: one `make signoff` from a clean checkout of
+release 1.1 gave **SIGNOFF PASS** at d2d_module and at pibgorn_d2d, the
+project's own checks passed, and `signoff run --release` then passed on
+both levels (record release_v1_1). Release 1.1 is commit de15e1c, marked
+by the tag v1.1. Its hand-off views and the integration notes come from
+that build.
 
-Release 1.0 is commit 8fa8af6, marked by the tag v1.0. A clean checkout of
-it ran `make signoff` (both levels to GDS, both whole sign-off runs, the own
-checks and every hand-off view) and then `signoff run --release` on each
-level (record release_v1). d2d_module passed its release run. The top's
-release run fails on the same placement item, because a release run honours
-no pending row, so release 1.0 is **not signed off at the top**. It is
-handed over from the routed databases of that build, which equal those of
-record signoff_full3.
+Release 1.0 (commit 8fa8af6, tag v1.0) was signed off at the module only.
+Sign-off's placement legality check gave no verdict on its top, whose rows
+stood in two strips with none beside the modules. Release 1.1 gives the
+top a row at every row position, with the side-margin rows each holding a
+tap and one hard placement blockage over the module row, and the check
+passes (record top_floorplan_rows). The RTL and the module are those of
+release 1.0.
 
 The RTL is frozen: its last change is commit 400607e. The outline was fixed
 with it (specification section 7): d2d_module 79.596 x 123.390 um
 (die_area_um2 9,821.4) and pibgorn_d2d 689.742 x 137.700 um (die_area_um2
-94,977, 5.009:1). The figures below come from the release build of commit
-8fa8af6, whose sign-off runs gave the figures of record signoff_full3
+94,977, 5.009:1). The figures below come from the whole sign-off runs of
+record release_v1_1, which the release build of commit de15e1c repeated
 (records in [runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, module | 1.0 GHz, slack >= 0 | +39.7 ps (TT +177 ps, FF +249 ps) | signoff_full3 |
-| Hold at SS and FF, module | slack >= 0 | +25.7 ps, +5.7 ps | signoff_full3 |
-| Setup at SS, top | 1.0 GHz, slack >= 0 | +22.6 ps (TT +151 ps, FF +208 ps) | signoff_full3 |
-| Hold at SS and FF, top | slack >= 0 | +25.0 ps, +7.5 ps | signoff_full3 |
-| Flat timing, both levels | slack >= 0 | setup +15.5 ps SS; hold +25.7 ps SS, +7.4 ps FF | make flat-timing |
-| Scan shift | 100 MHz | +6.5 ns setup slack (top); all 62 chains shift a pattern | signoff_full3, make scan-shift |
+| Setup at SS, module | 1.0 GHz, slack >= 0 | +39.7 ps (TT +177 ps, FF +249 ps) | release_v1_1 |
+| Hold at SS and FF, module | slack >= 0 | +25.7 ps, +5.7 ps | release_v1_1 |
+| Setup at SS, top | 1.0 GHz, slack >= 0 | +29.2 ps (TT +149 ps, FF +200 ps) | release_v1_1 |
+| Hold at SS and FF, top | slack >= 0 | +29.7 ps, +9.0 ps | release_v1_1 |
+| Flat timing, both levels | slack >= 0 | setup +20.9 ps SS; hold +26.0 ps SS, +7.4 ps FF | make flat-timing (release_v1_1) |
+| Scan shift | 100 MHz | +6.5 ns setup slack (top); all 62 chains shift a pattern | release_v1_1, make scan-shift |
 | Fabric input to PHY output | <= 6 cycles | 4 | bench workload |
 | Deskew FIFO read to fabric output | <= 7 cycles | 5 | bench workload |
 | Retry request to first replayed flit | <= 6 cycles | 5 | bench retry |
 | Window | 64 flits | 64 | bench window |
 | Throughput each way | 2,048 Gb/s | 2,048 transmit, 2,048 receive | bench workload |
-| SLVT share | <= 25% of cells | 1.4% module, 3.3% top's own cells, 1.8% whole block (224,872 cells) | check-targets |
+| SLVT share | <= 25% of cells | 1.4% module, 2.5% top's own cells, 1.6% whole block (226,513 cells) | check-targets (release_v1_1) |
 | Module utilization | 52% | 52.7% placed | check-targets |
 | Top outline | 5:1 | 689.742 x 137.700 um, 5.009:1 | check-floorplan-top |
 | Top channels | <= 10 um | 6.372 um between modules | check-floorplan-top |
-| Static IR drop, module share | <= 0.5% | 0.458% VDD, 0.449% VSS at 35.8 mW | signoff_full3 |
-| Static IR drop, top share | <= 2.5% | 2.23% VDD, 2.45% VSS at 313.1 mW | signoff_full3 |
-| Layers | module M1-M6, top M1-M7 | module M2-M5 signal, M6 supply; top M2-M7 signal, M8-M9 supply | signoff_full3 |
-| Port buffers | one at every top port | every switching port | signoff_full3 |
+| Placement legality, top | every row position has a row; sign-off placement check | 506 of 506 row positions; check_placement clean | release_v1_1 |
+| Static IR drop, module share | <= 0.5% | 0.458% VDD, 0.449% VSS at 35.8 mW | release_v1_1 |
+| Static IR drop, top share | <= 2.5% | 2.26% VDD, 2.45% VSS at 313.2 mW | release_v1_1 |
+| Layers | module M1-M6, top M1-M7 | module M2-M5 signal, M6 supply; top M2-M7 signal, M8-M9 supply | release_v1_1 |
+| Port buffers | one at every top port | every switching port | release_v1_1 |
 | No fakeram7_64x256 | none at any level | none | check-targets, make handoff |
-| Cells, module | about 24,000 (limit 48,000) | 17,958 synthesized, 22,477 final | signoff_full3 |
-| Cells, top's own logic | about 14,000 (limit 28,000) | 21,095 synthesized, 45,056 final | signoff_full3 |
-| DRC and LVS | clean | module and top clean | signoff_full3 |
-| Coverage | 90% lines and branches | module 100%, 98.7%; top 100%, 99.2% | signoff_full3 |
-| Mutants | 85% of 30, 70% of 20 in control | module 96.7%, 90%; top 100%, 100% | signoff_full3 |
-| Power, workload at TT | none | 35.8 mW a module, 313.1 mW in all | signoff_full3 |
+| Cells, module | about 24,000 (limit 48,000) | 17,958 synthesized, 22,477 final | release_v1_1 |
+| Cells, top's own logic | about 14,000 (limit 28,000) | 21,095 synthesized, 46,697 final | release_v1_1 |
+| DRC and LVS | clean | module and top clean; DRC on the windows that sign-off draws, 36 of 117 (module) and 194 of 966 (top); LVS traces the metal to the cells' pins, as the kit has no LVS deck | release_v1_1 |
+| Coverage | 90% lines and branches | module 100%, 98.7%; top 100%, 99.2% | release_v1_1 |
+| Mutants | 85% of 30, 70% of 20 in control | module 96.7%, 90%; top 100%, 100% | release_v1_1 |
+| Power, workload at TT | none | 35.8 mW a module, 313.2 mW in all | release_v1_1 |
 
 Figures that rest on an abstract or on the typical-only model of the replay
 macro are estimates: the top's timing, which sign-off reads through the
@@ -85,8 +80,12 @@ top's power and IR drop, which count each module with its own run's power
 through its abstract, and every path through a replay macro, timed on the
 macro's typical view with a 10% derate.
 
-Weak points: the top's IR drop on VSS leaves 0.05% of its 2.5% share, and
-hold at FF leaves 5.7 ps in the module and 7.5 ps at the top. Three
+Weak points: the top's IR drop on VSS leaves 0.05% of its 2.5% share (its
+worst node is at the modules' supply pins, whose nearest VSS pads stand 22
+to 27 um to the side), and hold at FF leaves 5.7 ps in the module and 9.0
+ps at the top. The top carries 10,900 hold cells, 322 of them on PHY
+transmit outputs in the strip under the modules. DRC runs on the windows
+that sign-off draws, not on the whole die. Three
 mutants of the module survive; each was worked through and changes no
 port's behaviour ([tb/README.rst](tb/README.rst), section 6). The bump map
 under the block is an assumption of the integration notes.
