@@ -19,7 +19,7 @@ figures below are taken at SS (0.63 V, 100 C) with RVT cells.
 -------------
 
 Table 8 gives the top's budgets. The PHY and fabric figures are the
-specification's. The lnk_ outputs leave at the north edge for the same
+specification's. The ``lnk_`` outputs leave at the north edge for the same
 fabric-side logic as fab_out and take the fabric budget, as do the scan
 ports. In shift, every port is given 30% of the 10 ns period on each side of
 the block.
@@ -36,7 +36,7 @@ lnk_retry, lnk_discards
 scan_in, scan_out                           chain clock   500 ps    3.0 ns
 ==========================================  ============  ========  ========
 
-Inputs are driven by BUFx4_ASAP7_75t_R. Outputs carry 8 fF on the fab_
+Inputs are driven by BUFx4_ASAP7_75t_R. Outputs carry 8 fF on the ``fab_``
 ports and 4 fF elsewhere.
 
 8.2 Module PHY ports
@@ -83,11 +83,11 @@ that hold requirement until the top is timed with the module's views.
 8.3 Module fabric-side ports
 ----------------------------
 
-Every fabric-side port (tx_flit_, rx_flit_, ctl_, sts_ and core_rst) runs
-from a register on one level to a register on the other, so the top's
-register and wire and the module's own path share one 1,000 ps cycle. Each
-level subtracts the 30 ps setup uncertainty in its own check, and a flat path
-carries it once. A top share of T ps as the module's port delay leaves the
+Every fabric-side port (``tx_flit_``, ``rx_flit_``, ``ctl_``, ``sts_`` and
+core_rst) runs from a register on one level to a register on the other, so
+the top's register and wire and the module's own path share one 1,000 ps
+cycle. Each level subtracts the 30 ps setup uncertainty in its own check,
+and a flat path carries it once. A top share of T ps as the module's port delay leaves the
 module 1,000 - T - 30 ps, and the top then meets its part if its own path
 takes no more than T.
 
@@ -137,8 +137,8 @@ Ports                                                  Clock         func      s
 phy_rx_data, pin edge                                  phy_rx_clk    410 ps    4.0 ns
 phy_tx_data                                            core_clk      450 ps    4.0 ns
 core_rst, tx_flit_valid, tx_flit_data,                 core_clk      500 ps    4.0 ns
-rx_flit_accept, ctl_
-tx_flit_ready, rx_flit_valid, rx_flit_data, sts_       core_clk      600 ps    4.0 ns
+rx_flit_accept, ``ctl_``
+tx_flit_ready, rx_flit_valid, rx_flit_data, ``sts_``   core_clk      600 ps    4.0 ns
 scan_en                                                core_clk,     500 ps    held
                                                        phy_rx_clk
 scan_in[3:0]                                           core_clk      500 ps    4.0 ns

@@ -56,7 +56,7 @@ Bits            Chain
 
 ``d2d_module`` has the ports of Table 3. Every data port between the levels
 is registered on both sides. tx_flit_ready and rx_flit_accept leave a
-register and drive only a few gates on the receiving side. The ctl_ settings
+register and drive only a few gates on the receiving side. The ``ctl_`` settings
 are static while the link is active.
 
 ======================  =========  =====  ===========  ======  ===============================================================
@@ -145,7 +145,7 @@ register at that edge, and the lanes' copies at the third.
 
 Table 4 gives the registers. Writes to registers other than LINK_CMD are
 ignored while the link is active. Writes to unlisted addresses are ignored.
-There is no read path: status leaves on the lnk_ outputs.
+There is no read path: status leaves on the ``lnk_`` outputs.
 
 =============  ==============  ========  ===============================================================  ===========
 Address        Register        Bits      Field                                                            Reset

@@ -542,8 +542,8 @@ each later edge is one core cycle.
 Path       Edges                                                                                 Stages   Limit
 =========  ====================================================================================  =======  =====
 Transmit   0 beat taken at fab_in into the top ingress register, 1 module input buffer,          4        6
-           2 sequence fill and replay write, 3 transmit mux, ack fill and CRC, 4 encoder and PHY
-           output register
+           2 sequence fill and replay write, 3 transmit mux, ack fill and CRC,
+           4 encoder and PHY output register
 Replay     0 retry request registered, 1 macro read, 2 read data registered, 3 transmit mux,     4, or 5  6
            ack fill and CRC, 4 encoder and PHY output register                                   behind
                                                                                                  a write
@@ -676,7 +676,7 @@ The state register runs one cycle ahead of what the ports show, and
 lnk_state, lnk_up, lnk_cause, fab_in_ready, every lane's ingress select and
 ctl_active load from it at the same edge, so lnk_up always matches the lane
 that takes the beat. An exit shows at the ports three to four cycles after
-the module's sts_ pulse. When several exits occur in one cycle, the lowest
+the module's ``sts_`` pulse. When several exits occur in one cycle, the lowest
 cause code sets both the cause and the next state, and a command applies
 after an event exit. The activation request is kept only on a retrain.
 Entry into active is held off while a settings write is in flight, up to

@@ -37,7 +37,7 @@ pins. Sign-off counts a module pin as logic there, although the module's
 own run passes the same check on those pins; ``make check-block-ports``
 follows each of them into the module's routed DEF and finds one buffer,
 delay buffer or inverter at every one. The other 1,863 are fab_out_data
-and lnk_ outputs driven by gates, a miss of the design (record
+and ``lnk_`` outputs driven by gates, a miss of the design (record
 top_route_r10).
 
 3 Figures

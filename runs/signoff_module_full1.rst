@@ -2,9 +2,9 @@
 .. signoff_module_full1.rst  First whole sign-off run of the module
 .. ============================================================================
 
-=====================================
+======================================
 First Whole Sign-off Run of d2d_module
-=====================================
+======================================
 
 1 Run
 =====

@@ -27,13 +27,13 @@ Table 1 gives the counts of the later state. Totals include the four
 fakeram7_128x64 macros, and areas are from the LEF outlines of the platform
 copy.
 
-=====  ======  =====  ===========  ===  ======  ===  ==========  =========  ==========
-Depth  Total   Flops  Clock gates  LVT  RVT     SLVT SLVT share  Cell area  Macro area
-=====  ======  =====  ===========  ===  ======  ===  ==========  =========  ==========
-4      17,390  5,935  69           755  15,928  703  4.0%        2,928 um2  1,445 um2
-5      18,180  6,198  73           998  16,378  800  4.4%        3,050 um2  1,445 um2
-6      18,005  6,457  77           702  16,774  525  2.9%        3,105 um2  1,445 um2
-=====  ======  =====  ===========  ===  ======  ===  ==========  =========  ==========
+=====  ======  =====  ===========  ===  ======  ====  ==========  =========  ==========
+Depth  Total   Flops  Clock gates  LVT  RVT     SLVT  SLVT share  Cell area  Macro area
+=====  ======  =====  ===========  ===  ======  ====  ==========  =========  ==========
+4      17,390  5,935  69           755  15,928  703   4.0%        2,928 um2  1,445 um2
+5      18,180  6,198  73           998  16,378  800   4.4%        3,050 um2  1,445 um2
+6      18,005  6,457  77           702  16,774  525   2.9%        3,105 um2  1,445 um2
+=====  ======  =====  ===========  ===  ======  ====  ==========  =========  ==========
 
 Synthesis met the clock at every depth, by 1 to 2 ps of its own estimate.
 Each entry adds 263 or 259 flip-flops (one 64-bit word in each of the four

@@ -90,7 +90,7 @@ Setup was +22.0 ps and power 306 mW. The causes and fixes:
   take a registered copy of the reset, in each lane and in the decoder.
 * Of the 9,129 ports, 7,224 are PHY and module scan ports wired straight
   to module pins, which sign-off counts as logic. The rest are fab_out_data
-  and lnk_ outputs driven by gates.
+  and ``lnk_`` outputs driven by gates.
 
 The module's whole run at the same time failed only on the pending rows
 for gate simulation and the record, which now pass, and on IR drop: VSS
@@ -106,5 +106,5 @@ at 81% after hold repair. Put in for every port at placement, into the lane
 fences, they left lane 3's lock counters 180 ps short at global routing, and
 the ECO's routing then ended with 10,361 violations. Put in for the outputs
 alone (1,960 ports), legalization after repair failed for want of sites
-(DPL-0036). Both were taken back, so fab_out_data and the lnk_ outputs
+(DPL-0036). Both were taken back, so fab_out_data and the ``lnk_`` outputs
 still leave logic gates.

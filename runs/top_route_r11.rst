@@ -12,7 +12,7 @@ Question
 signoff_full2 left one item open at the top: 9,084 ports met logic with no
 buffer of the top's own. 7,221 were PHY, receive clock, receive reset and
 module scan ports wired straight to module pins, and 1,863 were fab_out_data
-and lnk_ outputs driven by gates. The top is the level that chip
+and ``lnk_`` outputs driven by gates. The top is the level that chip
 integration receives, so each of its ports needs its own buffer. The north
 strip was 83% full after hold repair, which is why output buffers had not
 fitted. These runs looked for room inside the frozen outline, judged each
