@@ -86,8 +86,10 @@ Placement and global route
 ==========================
 
 Table 2 compares the chosen floorplan with release 1.0 at the stages where
-ideas are judged. Counts are cells whose outline lies in each strip; the
-band of the module row held only the 914 margin taps.
+ideas are judged. Counts are cells whose outline lies in each strip; after
+legalization the band of the module row held only the 914 margin taps.
+Congestion was compared by the global router's report (usage and overflow
+by layer, and its tightest area), not by a picture.
 
 .. list-table:: Table 2. Release 1.0 and the chosen floorplan before routing
    :header-rows: 1
@@ -98,6 +100,12 @@ band of the module row held only the 914 margin taps.
    * - Rows, row positions without a row
      - 65, 457
      - 979, 0
+   * - Global placement: timing-driven buffer area, HPWL
+     - 224.9 um2, 311,016 um
+     - 225.1 um2, 310,350 um
+   * - Global placement: cells over the band before legalization
+     - 80
+     - 91 (all moved out by legalization)
    * - Placed cells, area
      - 36,092, 5,602.7 um2
      - 36,924 with 914 margin taps, 5,622.7 um2
