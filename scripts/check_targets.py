@@ -15,6 +15,9 @@ MODULE_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 CHANNEL_LIMIT_UM = 10.0
 SLVT_LIMIT = 0.25
+# Release 1.2 recovers the top's hold delay cells and keeps its power.
+HOLD_CELL_LIMIT = 6500
+POWER_LIMIT_MW = 313.2172
 LATENCY_LIMITS = {
     "fabric_to_phy_cycles": 6,
     "fifo_to_fabric_cycles": 7,
@@ -24,6 +27,9 @@ LATENCY_LIMITS = {
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILLER = re.compile(r"^FILLER")
 VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+HOLD_NAME = re.compile(r"^hold(_pad)?\d*$")
+PORT_NAME = re.compile(r"^port_buffer_\d+$")
+DELAY_MASTER = re.compile(r"^HB\dxp67_")
 HERE = pathlib.Path(__file__).resolve().parent
 
 
@@ -177,6 +183,31 @@ def check_slvt(results, module_components, top_components, copies):
                        f"SLVT {counts['SL']}; limit {SLVT_LIMIT:.2f})")
 
 
+# Hold repair's cells and the port cells that are delay cells by master
+def check_hold_cells(results, top_components):
+    if top_components is None:
+        results.report("top_hold_cells", False, "needs the top layout")
+        return
+    repair = sum(1 for name, _, _ in top_components if HOLD_NAME.match(name))
+    ports = sum(1 for name, master, _ in top_components if PORT_NAME.match(name) and DELAY_MASTER.match(master))
+    total = repair + ports
+    results.report("top_hold_cells", 0 < total <= HOLD_CELL_LIMIT,
+                   f"{total} delay cells ({repair} from hold repair, {ports} port cells); limit {HOLD_CELL_LIMIT}")
+
+
+def check_power(results, report):
+    if report is None:
+        results.report("top_power", False, "no top sign-off report given")
+        return
+    try:
+        power = json.load(open(report))["figures"]["power_mw"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        results.report("top_power", False, f"{report}: no power_mw ({error})")
+        return
+    results.report("top_power", 0 < power <= POWER_LIMIT_MW,
+                   f"{power:.1f} mW at TT from the workload ({report}); limit {POWER_LIMIT_MW} mW")
+
+
 def check_no_64x256(results, paths):
     if not paths:
         results.report("no_64x256", False, "no view given")
@@ -251,6 +282,7 @@ def main():
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--view", action="append", default=[], help="file or folder for the 64x256 check")
     parser.add_argument("--report", action="append", default=[], help="sign-off report.json")
+    parser.add_argument("--top-report", help="the top's whole sign-off report.json, for power")
     parser.add_argument("--bench-log", action="append", default=[], help="bench log with FIGURE lines")
     arguments = parser.parse_args()
 
@@ -282,6 +314,13 @@ def main():
     check_slvt(results, module_components, top_components, arguments.copies)
     if module_components is None or top_components is None:
         results.report("slvt_share_design", False, "needs the placed module and top")
+
+    check_hold_cells(results, top_components)
+    top_report = arguments.top_report
+    if top_report is not None and not os.path.exists(top_report):
+        results.report("top_power", False, f"missing {top_report}")
+    else:
+        check_power(results, top_report)
 
     check_no_64x256(results, existing(arguments.view, results, "no_64x256"))
     check_latencies(results, existing(arguments.report, results, "latency_sources"),

@@ -91,10 +91,13 @@ $(BENCH_STAMP): $(MODULE_SOURCES) $(TOP_SOURCES) $(BENCH_FILES)
 	tb/run_bench.sh > $(BENCH_DIR)/summary.txt 2>&1; status=$$?; cat $(BENCH_DIR)/summary.txt; exit $$status
 	touch $@
 
+# Power is read from the top's whole sign-off run, which make signoff runs
+# first.
 check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(BENCH_STAMP)
 	$(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef \
 	  --module-def $(MODULE_PLACED).def --module-vt-def $(CHECK_MODULE_DEF) --module-lef $(MODULE_LEF) \
-	  --top-def $(CHECK_TOP_DEF) $(foreach view,$(TARGET_VIEWS),--view $(view)) \
+	  --top-def $(CHECK_TOP_DEF) --top-report $(SIGNOFF_OUT)/$(TOP)/report.json \
+	  $(foreach view,$(TARGET_VIEWS),--view $(view)) \
 	  $$(for log in $(BENCH_DIR)/test=*.log; do printf -- "--bench-log %s " "$$log"; done)
 
 # Every target must fail on the kept faulty inputs, and on missing ones.
@@ -102,9 +105,11 @@ TARGET_CASES := tests/cases/targets
 
 check-targets-bad:
 	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) $(TARGET_CASES)/many_hold_cells.py $(TARGET_CASES)/top_wide_channels.def $(CHECKS_DIR)/top_many_hold_cells.def
 	@if $(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef \
 	    --module-def $(TARGET_CASES)/module_crowded.def --module-lef $(MODULE_LEF) \
-	    --top-def $(TARGET_CASES)/top_wide_channels.def --view $(TARGET_CASES)/replay_64x256.v \
+	    --top-def $(CHECKS_DIR)/top_many_hold_cells.def --top-report $(TARGET_CASES)/top_report_high_power.json \
+	    --view $(TARGET_CASES)/replay_64x256.v \
 	    --bench-log $(TARGET_CASES)/bench_late.log > $(CHECKS_DIR)/check_targets_bad.log; \
 	  then echo "check-targets-bad: faulty inputs passed"; exit 1; fi
 	@cat $(CHECKS_DIR)/check_targets_bad.log
