@@ -16,15 +16,31 @@ set top_min_clock_layer   M4
 set top_route_layer_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 
 # ---- Clock tree -------------------------------------------------------------
-# The tree of core_clk is balanced against the clock tree inside each module,
-# which the module's timing views give as max_clock_tree_path at its
-# core_clk pin (about 200 ps at SS). The receive clocks have no register at
-# the top and run as plain wires from their south-edge pins to the modules.
-set top_tree_clock core_clk
+# core_clk runs from its north pin through a balanced trunk in the second
+# free row of the north strip to one tap per module pin, and from the pair
+# nodes to the lane roots, under which the tree builder balances each lane
+# (specification section 2.3). The lane's registers are brought to
+# top_module_lead after the module pin at SS, the fabric input registers to
+# top_ingress_advance before the lane, by up to top_lead_steps delay buffers
+# per root (one buffer moves a lane by some 23 ps and a module pin by some
+# 46). The receive clocks have no register at the top and run as plain
+# wires from their south-edge pins to the modules.
+set top_tree_clock      core_clk
+set top_trunk_row       1
+set top_trunk_buffer    BUFx16f_ASAP7_75t_R
+set top_tap_buffer      BUFx12_ASAP7_75t_R
+set top_delay_buffer    BUFx2_ASAP7_75t_R
+set top_gate_cell       ICGx5_ASAP7_75t_R
+set top_module_lead     150.0
+set top_ingress_pattern {u_lane%K%.ingress_*}
+set top_ingress_advance 40.0
+set top_lead_tolerance  12.0
+set top_pin_tolerance   25.0
+set top_lead_steps      12
 
 # ---- Repair -----------------------------------------------------------------
-# The 2,048 fabric inputs each need 40 to 60 ps of hold delay at FF, which
-# takes some 5,000 delay cells, past the repair's default share of buffers.
+# The 2,048 fabric inputs need hold delay at FF beyond their port cell, which
+# can take more delay cells than the repair's default share of buffers.
 set hold_buffer_percent 40
 
 # ---- Common steps -----------------------------------------------------------
