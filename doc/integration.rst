@@ -83,12 +83,15 @@ over the input slews that the views' tables cover.
 Clock          Pins      Insertion at SS         at TT                   at FF
                          (estimate)              (estimate)              (estimate)
 =============  ========  ======================  ======================  ======================
-core_clk       north     384 to 577 ps           287 to 442 ps           230 to 359 ps
-phyK_rx_clk    south     158 to 255 ps           114 to 188 ps           89 to 145 ps
+core_clk       north     367 to 621 ps           270 to 466 ps           213 to 370 ps
+phyK_rx_clk    south     158 to 254 ps           114 to 188 ps           89 to 145 ps
 =============  ========  ======================  ======================  ======================
 
-The fabric port budgets count from the mean arrival of core_clk at the
-block's registers. The chiplet's clock tree must therefore deliver core_clk
+Inside the block core_clk runs from its pin through a balanced trunk to the
+modules and the lanes (Pibgorn-D2D Design Specification, section 7.1). The
+fabric input registers are clocked some 25 to 40 ps before the other
+registers, which the views hold. The fabric port budgets count from the
+mean arrival of core_clk at the block's registers. The chiplet's clock tree must therefore deliver core_clk
 to the pin early enough that the fabric's own registers see the same edge
 as those inside the block. A chip-level timing run with propagated clocks
 takes this from the views.

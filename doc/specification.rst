@@ -783,4 +783,111 @@ assumption of the integration notes, used as the sign-off feed points. The
 3% static IR limit is shared as 2.5% for the top grid and 0.5% inside a
 module. For IR analysis each macro is counted at 2.5 mW.
 
+7.1 Clock distribution of the top
+---------------------------------
+
+core_clk enters at its pin in the middle of the north edge. Its sinks at the
+top are the eight module clock pins and the top's own registers and clock
+gates, 8,445 register clock pins in all. Every boundary between a module and
+its lane, and every port, is timed across the top's tree, so the tree is
+designed from these paths rather than balanced as one set of sinks.
+
+Each module's registers stand behind its own tree. The module's timing view
+gives 95 to 122 ps from the core_clk pin to its registers at FF (157 to 194
+ps at SS) and the clock-to-output and hold times of Table 13, read at the
+smallest slew and load.
+
+================================================  ========  ========
+Module arc, from the core_clk pin                 SS        FF
+================================================  ========  ========
+rx_flit_data clock to output                      273 ps    152 ps
+phy_tx_data clock to output                       341 ps    184 ps
+tx_flit_data hold                                 97 ps     76 ps
+================================================  ========  ========
+
+The distribution has three parts, all built in the free rows at the bottom
+of the north strip.
+
+* A trunk runs from a BUFx24 root at the pin to one BUFx12 tap above each
+  module's clock pin. Each side has a BUFx16f repeater halfway to the node
+  of its four lanes, that node, and one node for each pair of lanes. The
+  modules stand at one x step, so every path from the root to a tap has the
+  same five stages and about 300 um of wire, and the eight module pins are
+  reached within a few ps of each other by construction. A tap drives its
+  module's clock pin alone.
+* Each pair node also feeds two roots per lane, one for the lane's fabric
+  input registers and one for every other register and clock gate of the
+  lane strip, both in the middle of the strip. The centre (link state
+  machine, decoder and egress control) has a root of its own, behind a
+  chain of the same stages beside the root.
+* Under each of these 17 roots the tree builder builds a balanced tree, gated
+  branches included. Each clock gate is an ICGx5 so that one level of
+  buffers behind it is enough.
+
+Two offsets are then set by delay buffers (BUFx2) in front of the roots and
+the module pins, measured at SS as the mean of early and late arrival. All
+lanes and the centre are brought to the latest lane. The fabric input roots
+are brought to 40 ps before their lane. Each module pin is delayed until its
+lane's registers are clocked 150 ps after it, within 25 ps, which is half of
+one buffer at a module pin.
+
+The 150 ps lead places the module's boundary registers at the lane's
+arrival. Let D be the arrival of the lane's registers less that of the module
+pin. A flit from the module into the egress register needs a hold slack of
+a_rx - D - 10 - h - p, where a_rx is the module's clock to output, 10 ps the
+hold uncertainty, h the register's hold time (about 2 ps) and p the
+pessimism of 5% derate on the clock paths that the two do not share. A beat
+from the ingress register into the module needs D + c + w - a_hold - 10 - p,
+where c is the register's clock to output (41 ps at FF, 70 ps at SS), w the
+wire and a_hold the module's hold time. The module pin and the lane part at
+the pair node, so p is about 5% of 250 ps at FF and of 400 ps at SS, some 13
+and 20 ps. With w about 5 ps, both slacks are positive without delay cells
+for D from 53 to 127 ps at FF and from 52 to 241 ps at SS. D scales with the
+cells' delay, by about 1.65 from FF to SS, so 150 ps at SS (about 90 ps at
+FF) lies in the middle of the FF range, where hold binds, and inside the SS
+range.
+
+The fabric inputs are timed from the mean arrival of all the top's
+registers, and no common path is credited between that reference and the
+capturing register. A fabric input therefore needs hold delay of 10% of the
+register's arrival (about 25 ps at FF), plus 10 ps of uncertainty and 7 ps
+of hold time, plus however far its register stands after the mean. The port
+cell, an HB4xp67 with the gate before the register, gives about 48 ps at FF.
+With the fabric input registers 40 ps ahead of their lane at SS they stand
+about 25 ps ahead of the mean at FF, which leaves that cell enough alone. The
+clocks check allows 50 ps between a port register and the mean, and 6,144
+of the 6,287 port registers are the fabric input and egress registers, so
+the advance is kept at 40 ps.
+
+A PHY output launches at the module pin and is timed against the mean of the
+top's registers. Its hold slack is a_tx - D plus the port buffer, less
+uncertainty and pessimism, which is some 75 ps at FF, and its setup has
+hundreds of ps to spare at SS.
+
+Table 14 gives the distribution as measured in the trial build of record
+top_clock_trunk, from the sign-off extraction of the routed top. Arrivals are
+the mean of early and late, and the mean arrival is that of every top
+register, as the port budgets use it.
+
+================================================  ========  ========
+Figure                                            SS        FF
+================================================  ========  ========
+module clock pins                                 270 ps    161 ps
+mean arrival of the top's registers               431 ps    252 ps
+common path credit, module to egress              29.1 ps   17.4 ps
+largest distance of a port register from mean     40.8 ps   25.5 ps
+================================================  ========  ========
+
+The distribution is measured at three steps of the flow. After the tree
+(8_tree_balance.rpt) the arrivals at the module pins and the spread of the
+top's registers are read at SS. After global routing and after the final
+route, hold_census.py counts the hold delay cells of the layout by the class
+of the register, port or module pin that they serve. Sign-off's clocks check
+gives the mean arrival and the port register spread at each corner.
+
+The receive clocks reach no register of the top. Each runs as a plain wire
+with its port buffer from its south pin to its module's clock pin, as in
+section 8.2. Scan shift uses the same distribution with test_mode opening
+every clock gate, at 100 MHz.
+
 .. include:: budgets.rst

@@ -19,7 +19,7 @@ set top_route_layer_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.10 M7 0.10
 # core_clk runs from its north pin through a balanced trunk in the second
 # free row of the north strip to one tap per module pin, and from the pair
 # nodes to the lane roots, under which the tree builder balances each lane
-# (specification section 2.3). The lane's registers are brought to
+# (specification section 7.1). The lane's registers are brought to
 # top_module_lead after the module pin at SS, the fabric input registers to
 # top_ingress_advance before the lane, by up to top_lead_steps delay buffers
 # per root (one buffer moves a lane by some 23 ps and a module pin by some

@@ -274,3 +274,30 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - as the whole runs
      - 0
      - layouts identical to the whole runs
+   * - top_clock_trunk (trials 1 to 3, tree builder on the trunk's nets)
+     - pibgorn_d2d
+     - clock tree, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane skew up to 213 ps, or 270 ps register slew
+   * - top_clock_trunk (trials 4 and 5)
+     - pibgorn_d2d
+     - global route, final route
+     - -10.0 ps (global route)
+     - n/a
+     - at the repair margin
+     - 3 / 0 / 21 first pass
+     - n/a
+     - 9,624 and 6,584 delay cells
+   * - top_clock_trunk (trial 6, chosen)
+     - pibgorn_d2d
+     - sign-off of slack, clocks and electrical, PASS
+     - +35.2 ps
+     - 0
+     - +34.5 / +8.2 ps
+     - 3 / 0 / 21 first pass, 0 after routing
+     - 0 (detailed route)
+     - 4,781 delay cells
