@@ -28,16 +28,16 @@ pibgorn_d2d,bench_rx_gbps,2048
 pibgorn_d2d,bench_stall_rx_gbps,2048
 pibgorn_d2d,bench_tx_gbps,2048
 pibgorn_d2d,bench_window_flits,64
-pibgorn_d2d,cell_area_um2,6391.96
+pibgorn_d2d,cell_area_um2,5903.6
 pibgorn_d2d,core_area_um2,94085
 pibgorn_d2d,die_area_um2,94977.5
 pibgorn_d2d,excepted_endpoints,1142
 pibgorn_d2d,exceptions,8
-pibgorn_d2d,hold_slack_ns,0.008973
+pibgorn_d2d,hold_slack_ns,0.008223
 pibgorn_d2d,max_delays_ns,11
 pibgorn_d2d,period_ns,1
-pibgorn_d2d,power_mw,313.217
-pibgorn_d2d,setup_slack_ns,0.029193
+pibgorn_d2d,power_mw,313.092
+pibgorn_d2d,setup_slack_ns,0.03516
 pibgorn_d2d,synth_cells,21095
 pibgorn_d2d,timed_endpoints,57775
-pibgorn_d2d,wire_length_um,383976
+pibgorn_d2d,wire_length_um,376229
