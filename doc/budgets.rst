@@ -148,11 +148,15 @@ scan_out[5:4]                                          phy_rx_clk    600 ps    4
 =====================================================  ============  ========  ========
 
 The minimum output delay of phy_tx_data is -35 ps, which keeps 35 ps of
-hold margin inside the module. The top's tree is balanced at SS, so at FF
-the module's registers are clocked some 50 ps ahead of the top's, against
-which the top times the PHY pins. With 10 ps of margin and no port buffer
-one build missed hold there by 16.5 ps (record top_route_r10); the port
-buffer now adds its own delay to that margin.
+hold margin inside the module. The top times the PHY pins against the mean
+arrival of its own registers, which its clock distribution places about
+150 ps at SS after each module pin (section 7.1), so that the module's
+registers stand near that mean rather than at the module's own mean. The
+two levels' budgets therefore compose only through that lead, and flat
+timing of both netlists checks the composed paths. With 10 ps of margin and
+no port buffer one build of an earlier tree missed hold there by 16.5 ps
+(record top_route_r10); the port buffer now adds its own delay to that
+margin.
 
 Inputs are driven by BUFx4_ASAP7_75t_R, and outputs carry 4 fF, which holds
 the 4 um of PHY wire and a few um of wire with one or two gate inputs on the

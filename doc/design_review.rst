@@ -21,7 +21,13 @@ documents. The floorplan change that a buffer at every top port called for
 called for, were reviewed once from the floorplan scripts, the placed and
 routed layouts and their pictures, for faults at the strips' edges, in the
 channels, at the pin rows and in the power grid. That review gave P2 and
-P3 and found the rest clean. Table 1 keeps each finding with its failing case, its
+P3 and found the rest clean. The top's clock distribution of release 1.2
+(specification, section 7.1) was reviewed from the requirements and the
+specification alone, working module to egress and fabric input hold at SS
+and FF, PHY outputs, scan shift, the clock gates and the clocks check's
+bound through the plan. That review gave C1 to C9. It found module to
+egress hold, fabric input hold, PHY output timing, shift at 100 MHz apart
+from C9, the gate enables and the trunk's geometry sound. Table 1 keeps each finding with its failing case, its
 severity, the fix taken into the specification and the test or run that
 covers it. The state column says what that test or run showed on the frozen
 RTL of commit 400607e: the bench runs under sign-off's bench check (all ten
@@ -173,6 +179,99 @@ states in 30 s), and the layout runs of the run records.
        blockage and taps, and record top_floorplan_rows is written.
      - whole sign-off run of the top (no pending row left unused)
      - passes (record release_v1_1)
+   * - C1
+     - The beat into the module leaves the fabric input register, 40 ps
+       ahead of its lane at SS, and the window of the module lead left that
+       advance out. At the low edge of the lead's tolerance (125 ps at SS,
+       about 75 ps at FF) the beat misses hold at FF by a few ps, so every
+       such path takes delay cells.
+     - serious
+     - The specification derives the window with the advance (78 to 127 ps
+       at FF, 92 to 241 ps at SS) and states that the lower part of the
+       tolerance leaves these paths to repair. Setting the lead at FF with a
+       finer last step is open.
+     - hold_census.py on the final layout (module pin class), sign-off hold
+       at FF
+     - passes, with 321 delay cells on module pins (records top_clock_trunk,
+       release_v1_2)
+   * - C2
+     - The PHY outputs launch from the modules, whose pins stand 161 ps (SS)
+       and 91 ps (FF) from the top's mean. Read as port registers they would
+       break the clocks check's 50 ps bound, and the plan did not say what
+       that check counts.
+     - serious
+     - The specification states that the mean and the bound count the top's
+       own registers, the modules being read through their timing views,
+       and that the lead holds the module's boundary registers at the
+       lanes' arrival, which flat timing checks.
+     - sign-off clocks check at SS, TT and FF; flat timing
+     - passes: 40.8 ps at SS of 6,287 port registers; flat setup +25.9 ps
+       SS, hold +7.4 ps FF (record release_v1_2)
+   * - C3
+     - The module's port budgets count from its own mean, the top's from
+       its own, and the text still said that the module's registers stand
+       50 ps ahead of the top's at FF, which the new tree no longer does.
+     - moderate
+     - The budgets section states that the levels compose through the lead
+       of section 7.1 and that flat timing checks the composed paths.
+     - flat timing across the hierarchy
+     - passes (record release_v1_2)
+   * - C4
+     - With equal 500 ps func budgets on the scan ports of both levels, a 1
+       GHz run that times scan_in, scan_out or scan_en across the top would
+       miss by hundreds of ps.
+     - moderate
+     - No change. Sign-off holds scan_en low in func and times shift at 100
+       MHz with 3.0 ns budgets, and the flow takes scan_en out of timing.
+     - sign-off slack in func and shift
+     - passes, shift setup +6.5 ns (record release_v1_2)
+   * - C5
+     - The clock gates take their test enable from test_mode, which stays
+       high in capture, so a stuck-at-1 fault on a gate's enable changes no
+       capture result and no scan pattern can find it.
+     - moderate
+     - None in this release: the test enable is fixed by the architecture
+       and the RTL is frozen. Listed as a weakness.
+     - none
+     - open
+   * - C6
+     - Section 6 named ICGx1 gates and section 7.1 ICGx5, and the depth of
+       a gated branch depends on which is built.
+     - minor
+     - Section 7.1 states that the top's gates are sized from ICGx1 to ICGx5
+       before their trees are built, that repair may resize them after, and
+       that the module's are left.
+     - count of gate cells by type in the routed top
+     - passes: of the top's 142 gates, 107 are ICGx5, and timing repair
+       later resized 33 to ICGx4 and 2 to ICGx3 (record release_v1_2)
+   * - C7
+     - Figures of the plan that its own numbers did not support: the FF to
+       SS scaling (1.76 by the reviewer against 1.65), and the 40 ps of
+       fabric input hold delay in the floorplan section.
+     - minor
+     - The scaling is given as 1.65 to 1.75 and the floorplan section
+       refers to section 7.1.
+     - sign-off clocks check (fabric input registers 25.5 ps ahead of the
+       mean at FF, 40.8 ps at SS)
+     - passes (record release_v1_2)
+   * - C8
+     - The common path credit of Table 14 (17.4 ps at FF) exceeds 10% of
+       the module pin's arrival (161 ps), the most that a path parting
+       before the pin could earn.
+     - minor
+     - None yet. The figures are those that the timer reported on the
+       routed layout, and the cause of the difference was not found.
+     - timing session on the routed top with sign-off's extraction
+     - open
+   * - C9
+     - Scan paths from a fabric input register to a lane register cross
+       from a root 25 ps early at FF and miss hold by some 12 ps unless
+       repaired.
+     - minor
+     - No change. The flow leaves scan_en free, so hold repair pads these
+       paths with the functional ones.
+     - sign-off hold in shift at SS and FF
+     - passes, shift hold +8.2 ps at FF (record release_v1_2)
    * - S1
      - A partner that last sent busy and then fails, or whose fabric never
        takes flits, holds busy for good. The sender holds its timer, no

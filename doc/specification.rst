@@ -38,7 +38,7 @@ ceilings are those of the locked limits, twice the first estimates.
 Level                     Copies  First estimate  Synthesized  Final   Ceiling  Macros
 ========================  ======  ==============  ===========  ======  =======  ==================
 d2d_module                8       24,000 each     17,958 each  22,477  48,000   4 fakeram7_128x64
-pibgorn_d2d, own logic    1       14,000          21,095       45,056  28,000   none
+pibgorn_d2d, own logic    1       14,000          21,095       38,753  28,000   none
 ========================  ======  ==============  ===========  ======  =======  ==================
 
 The module came out about a quarter below its estimate. At depth 5 its
@@ -53,9 +53,9 @@ checking in every lane (section 5.4) take more than 8,000 flip-flops. At
 both levels the flip-flops that synthesis may use have an inverted output
 only, and synthesis keeps each register's polarity, so most flip-flops
 carry an inverter. From synthesis to the final layout the module gains
-about 4,500 repair, clock-tree and hold cells, and the top about 24,000:
-11,436 port buffers (section 7), 9,110 hold delay cells and the cells of the
-clock tree and of timing repair. The ceiling applies to the synthesized
+about 4,500 repair, clock-tree and hold cells, and the top about 17,700:
+11,437 port buffers (section 7), 2,733 hold delay cells and the cells of the
+clock tree and of timing repair (release 1.2). The ceiling applies to the synthesized
 logic, as the sign-off size check counts it.
 
 1.1 Deskew depth
@@ -752,7 +752,8 @@ in the south strip at the x of their pins, neighbouring pins taking the rows
 in turn. The south strip is a fence of its own, closed to other logic. The
 north ports take theirs in the top six rows of the north strip, each beside
 its pin: a BUFx2 for an output, an HB4xp67 delay cell for a fabric data
-input, which needs some 40 ps of hold delay at FF after its buffer, and a
+input, which gives the hold delay that the input needs at FF (section 7.1),
+and a
 BUFx16f for fab_in_valid and fab_out_ready, which load every lane. core_clk
 enters through the root buffer of its tree.
 
@@ -821,8 +822,10 @@ of the north strip.
   machine, decoder and egress control) has a root of its own, behind a
   chain of the same stages beside the root.
 * Under each of these 17 roots the tree builder builds a balanced tree, gated
-  branches included. Each clock gate is an ICGx5 so that one level of
-  buffers behind it is enough.
+  branches included. Each clock gate of the top, an ICGx1 from synthesis,
+  is sized to ICGx5 before its tree is built, so that one level of buffers
+  behind it is enough. Timing repair may resize a gate afterwards. The
+  module's gates are left as they are.
 
 Two offsets are then set by delay buffers (BUFx2) in front of the roots and
 the module pins, measured at SS as the mean of early and late arrival. All
@@ -839,13 +842,17 @@ hold uncertainty, h the register's hold time (about 2 ps) and p the
 pessimism of 5% derate on the clock paths that the two do not share. A beat
 from the ingress register into the module needs D + c + w - a_hold - 10 - p,
 where c is the register's clock to output (41 ps at FF, 70 ps at SS), w the
-wire and a_hold the module's hold time. The module pin and the lane part at
-the pair node, so p is about 5% of 250 ps at FF and of 400 ps at SS, some 13
-and 20 ps. With w about 5 ps, both slacks are positive without delay cells
-for D from 53 to 127 ps at FF and from 52 to 241 ps at SS. D scales with the
-cells' delay, by about 1.65 from FF to SS, so 150 ps at SS (about 90 ps at
-FF) lies in the middle of the FF range, where hold binds, and inside the SS
-range.
+wire and a_hold the module's hold time. The beat into the module leaves a
+fabric input register, which stands A ahead of its lane (below), so that
+slack is D - A + c + w - a_hold - 10 - p. The module pin and the lane part
+at the pair node, so p is about 5% of 250 ps at FF and of 400 ps at SS, some
+13 and 20 ps. With w about 5 ps and A about 25 ps at FF and 40 ps at SS,
+both slacks are positive without delay cells for D from 78 to 127 ps at FF
+and from 92 to 241 ps at SS. D scales with the cells' delay, by 1.65 to 1.75
+from FF to SS, so the aim of 150 ps at SS, met within 25 ps (about 85 to
+100 ps at FF), lies in the FF range, where hold binds, and inside the SS
+range. Its lower part leaves the beat into the module short at FF, where
+repair adds delay cells (the module pin class of the census below).
 
 The fabric inputs are timed from the mean arrival of all the top's
 registers, and no common path is credited between that reference and the
@@ -855,9 +862,13 @@ of hold time, plus however far its register stands after the mean. The port
 cell, an HB4xp67 with the gate before the register, gives about 48 ps at FF.
 With the fabric input registers 40 ps ahead of their lane at SS they stand
 about 25 ps ahead of the mean at FF, which leaves that cell enough alone. The
-clocks check allows 50 ps between a port register and the mean, and 6,144
-of the 6,287 port registers are the fabric input and egress registers, so
-the advance is kept at 40 ps.
+clocks check allows 50 ps between a port register and the mean, and the
+fabric input registers pull the mean toward themselves, so they stand about
+40 ps from it at SS and the advance is kept at 40 ps. The mean and that
+bound count the top's own registers alone. The modules are read through
+their timing views, whose clock pins are no registers of the mean, and the
+module's boundary registers are held at the lanes' arrival by the lead
+above, which flat timing of both netlists checks.
 
 A PHY output launches at the module pin and is timed against the mean of the
 top's registers. Its hold slack is a_tx - D plus the port buffer, less
