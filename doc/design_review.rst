@@ -186,9 +186,10 @@ states in 30 s), and the layout runs of the run records.
        about 75 ps at FF) the beat misses hold at FF by a few ps, so every
        such path takes delay cells.
      - serious
-     - The specification derives the window with the advance (78 to 127 ps
-       at FF, 92 to 241 ps at SS) and states that the lower part of the
-       tolerance leaves these paths to repair. Setting the lead at FF with a
+     - The specification derives the window with the advance (83 to 122 ps
+       at FF, 99 to 234 ps at SS, with the capacitance spread of C8) and
+       states that the lower part of the tolerance leaves these paths to
+       repair. Setting the lead at FF with a
        finer last step is open.
      - hold_census.py on the final layout (module pin class), sign-off hold
        at FF
@@ -259,10 +260,16 @@ states in 30 s), and the layout runs of the run records.
        the module pin's arrival (161 ps), the most that a path parting
        before the pin could earn.
      - minor
-     - None yet. The figures are those that the timer reported on the
-       routed layout, and the cause of the difference was not found.
-     - timing session on the routed top with sign-off's extraction
-     - open
+     - None to the distribution. The paths part at the pair node, not at
+       the pin, and 10% of its arrival (127 ps at FF) gives 12.7 ps. The
+       other 4.7 ps (7.7 ps at SS) come from the libraries' input
+       capacitance ranges, whose low end the early side reads, so early
+       and late delays differ by about 3.7% without derates. The
+       specification's lead window now counts that spread.
+     - make common-path-top on the routed top, one corner a session
+       (record top_common_path)
+     - closed: the credit splits into 12.5 to 12.7 ps of derate and 4.6 to
+       4.8 ps of capacitance range at FF in every lane
    * - C9
      - Scan paths from a fabric input register to a lane register cross
        from a root 25 ps early at FF and miss hold by some 12 ps unless

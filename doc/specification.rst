@@ -846,11 +846,15 @@ wire and a_hold the module's hold time. The beat into the module leaves a
 fabric input register, which stands A ahead of its lane (below), so that
 slack is D - A + c + w - a_hold - 10 - p. The module pin and the lane part
 at the pair node, so p is about 5% of 250 ps at FF and of 400 ps at SS, some
-13 and 20 ps. With w about 5 ps and A about 25 ps at FF and 40 ps at SS,
-both slacks are positive without delay cells for D from 78 to 127 ps at FF
-and from 92 to 241 ps at SS. D scales with the cells' delay, by 1.65 to 1.75
-from FF to SS, so the aim of 150 ps at SS, met within 25 ps (about 85 to
-100 ps at FF), lies in the FF range, where hold binds, and inside the SS
+13 and 20 ps. The libraries give each clock buffer input a capacitance
+range, and the early side reads its low end, so early and late delays also
+differ by about 3.7% without derates (record top_common_path). That adds
+some 5 ps at FF and 7 ps at SS to p, and about 3.7% of the shared path to
+the common path credit. With w about 5 ps and A about 25 ps at FF and 40 ps
+at SS, both slacks are positive without delay cells for D from 83 to 122 ps
+at FF and from 99 to 234 ps at SS. D scales with the cells' delay, by 1.65
+to 1.75 from FF to SS, so the aim of 150 ps at SS, met within 25 ps (about
+85 to 100 ps at FF), lies in the FF range, where hold binds, and inside the SS
 range. Its lower part leaves the beat into the module short at FF, where
 repair adds delay cells (the module pin class of the census below).
 

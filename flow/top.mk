@@ -178,3 +178,15 @@ $(TOP_TIMING_DIR)/%.summary: $(TOP_FINAL).odb flow/top_timing.tcl $(TOP_BACKEND_
 	@mkdir -p $(TOP_TIMING_DIR)
 	$(call pnr_run,flow/top_timing.tcl,$(TOP_TIMING_DIR)/$*.log,$(top_env) FLOW_BLOCK_VIEW_DIR=$(TOP_BLOCK_VIEW_DIR) \
 	  FLOW_STAGE_IN=$< FLOW_TIMING_RUN=$* FLOW_TIMING_DIR=$(TOP_TIMING_DIR) FLOW_TIMING_SPEF=$(TOP_FINAL).spef)
+
+# ---- Common path credit -----------------------------------------------------
+# Module-to-egress hold paths of each lane, split into the derates' share and
+# that of the libraries' input capacitance ranges.
+.PHONY: common-path-top
+common-path-top: $(foreach corner,ss ff,$(TOP_TIMING_DIR)/common_path_$(corner).summary)
+	@cat $^
+
+$(TOP_TIMING_DIR)/common_path_%.summary: $(TOP_FINAL).odb flow/top_common_path.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) $(TOP_BLOCK_LIBS)
+	@mkdir -p $(TOP_TIMING_DIR)
+	$(call pnr_run,flow/top_common_path.tcl,$(TOP_TIMING_DIR)/common_path_$*.log,$(top_env) FLOW_BLOCK_VIEW_DIR=$(TOP_BLOCK_VIEW_DIR) \
+	  FLOW_STAGE_IN=$< FLOW_TIMING_CORNER=$* FLOW_TIMING_DIR=$(TOP_TIMING_DIR) FLOW_TIMING_SPEF=$(TOP_FINAL).spef)

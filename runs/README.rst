@@ -301,3 +301,21 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - 3 / 0 / 21 first pass, 0 after routing
      - 0 (detailed route)
      - 4,781 delay cells
+   * - release_v1_2 (whole runs with the record)
+     - both levels
+     - whole sign-off runs, PASS at both levels
+     - +39.7 / +35.2 ps
+     - 0
+     - +5.7 / +8.2 ps (FF)
+     - 0 after routing
+     - 0
+     - 22,477 and 38,753 cells
+   * - top_common_path
+     - pibgorn_d2d
+     - timing of the routed top of release 1.2, hold at SS and FF
+     - n/a
+     - n/a
+     - credit 17.2 to 17.4 ps (FF), 28.8 to 29.1 ps (SS)
+     - n/a
+     - n/a
+     - no change of the layout

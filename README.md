@@ -99,8 +99,7 @@ register the lane balance, made at SS alone, leaves closer to the mean at
 FF. The top's port registers stand up to 40.8 ps from the mean at SS, of
 the 50 ps that the clocks check allows. The clock gates take their test
 enable from test_mode, so a stuck-at-1 enable is not found by scan (review
-finding C5), and one common path credit of the clock plan is not explained
-(C8). DRC runs on the windows that sign-off draws, not on the whole die. Three
+finding C5). DRC runs on the windows that sign-off draws, not on the whole die. Three
 mutants of the module survive; each was worked through and changes no
 port's behaviour ([tb/README.rst](tb/README.rst), section 6). The bump map
 under the block is an assumption of the integration notes.
