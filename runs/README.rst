@@ -319,3 +319,12 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - n/a
      - n/a
      - no change of the layout
+   * - release_v1_2 (clean build and release runs)
+     - both levels
+     - make signoff from a clean checkout, release runs
+     - +39.7 / +35.2 ps
+     - 0
+     - +5.7 / +8.2 ps (FF)
+     - as the whole runs
+     - 0
+     - layouts identical to the whole runs

@@ -96,3 +96,63 @@ now a fabric input with its port cell alone, whose register the lane
 balance, made at SS, leaves some 25 ps ahead of the mean at FF instead of
 40 (record top_clock_trunk). The top's own slack at FF in flat timing
 (+9.6 ps) is above the module's, which sets the flat figure as before.
+
+3 Clean build
+=============
+
+A clean clone of commit d483bfa, with build/ linked to an empty folder,
+ran ``make signoff`` in 45 min 12 s: both levels from RTL to GDS, the
+whole sign-off run of each, the project's own checks and ``make handoff``.
+The record check held 23 figures of each level to runs/signoff.csv::
+
+    make signoff:        SIGNOFF PASS d2d_module: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make signoff:        SIGNOFF PASS pibgorn_d2d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS  record       23 of 23 items passed, 0 s
+
+The own checks of the same run::
+
+    scan-shift d2d_module: 6 of 6 chains shift in simulation
+    scan-shift pibgorn_d2d: 56 of 56 chains shift in simulation
+    reset-x d2d_module: PASS
+    reset-x pibgorn_d2d: PASS
+    PASS top_hold_cells           4781 delay cells (2733 from hold repair, 2048 port cells); limit 6500
+    PASS top_power                313.1 mW at TT from the workload (build/signoff/pibgorn_d2d/report.json); limit 313.2172 mW
+    check_targets: 11 passed, 0 failed
+    flat ss setup: worst 25.880065 ps; inside a module 34.885986, top 25.880065, across the boundary 37.249847
+    flat ss hold: worst 26.007141 ps; inside a module 26.007141, top 35.593475, across the boundary 62.287490
+    flat ff hold: worst 7.3815 ps; inside a module 7.381500, top 9.632598, across the boundary 13.041000
+    check_floorplan: 0 failure(s)    (module and top)
+
+The final DEF of each level has the SHA-256 checksum of the record build's
+layout (8d23255d... for the module, 27cb2f3b... for the top). ``make
+handoff`` wrote the 19 files of the README's table, and each of them
+equals the record build's file byte for byte, so the integration notes'
+clock table, taken from the record build, holds for this build.
+
+4 Release runs
+==============
+
+``signoff run --release`` then ran on each level from the same checkout,
+8 jobs each, one after the other (8 min 49 s for the module, 25 min 47 s
+for the top, the module's run beside a CI run on another clean clone)::
+
+    signoff --release:   SIGNOFF PASS d2d_module: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff --release:   SIGNOFF PASS pibgorn_d2d: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The CI command (.ci/run, with an empty HOME) passed on a clean clone of
+commit 2d56a28, 8 steps in 710 s. That commit differs from d483bfa in
+documents, the layout picture and one timing report target only. Release
+1.2 is therefore signed off at both levels, and tag v1.2 marks commit
+d483bfa.
+
+5 Not run or not judged
+=======================
+
+DRC ran on the windows that sign-off draws (36 of 117 in the module, 194
+of 966 at the top), not on the whole die. The kit has no LVS deck, so LVS
+traced the GDS's metal and vias to the cells' pins and extracted no
+device. Power and IR drop count each module with its own run's power
+through its abstract and each replay macro at the assumed 2.5 mW, so they
+are estimates. The bump map is the integration notes' assumption. The
+lead of the module pins is set at SS alone (review finding C1), and the
+gate test enable on test_mode (C5) stays as the frozen RTL has it.

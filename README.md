@@ -21,25 +21,26 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The design is **signed off** at release 1.1: one `make signoff` from a
-clean checkout gave **SIGNOFF PASS** at d2d_module and at pibgorn_d2d, the
+The design is **signed off** at release 1.2: one `make signoff` from a
+clean checkout of commit d483bfa gave **SIGNOFF PASS** at d2d_module and at
+pibgorn_d2d, with every recorded figure held to runs/signoff.csv, the
 project's own checks passed, and `signoff run --release` then passed on
-both levels (record release_v1_1). Release 1.1 is commit de15e1c, marked
-by the tag v1.1.
+both levels (record release_v1_2). Release 1.2 is commit d483bfa, marked
+by the tag v1.2. The hand-off views and the integration notes' clock table
+come from that build.
 
 Release 1.2 gives the top a clock distribution designed from the data flow
 (specification section 7.1, record top_clock_trunk): a balanced trunk to
 the modules' clock pins, lane trees set 150 ps after their module at SS,
 and the fabric input registers 40 ps ahead of their lane. It cuts the top's
-hold delay cells from 12,993 to 4,781 and keeps every other figure of
-release 1.1. Its whole sign-off runs with the record gave **SIGNOFF PASS**
-at both levels, and the own checks passed, on commit d483bfa (record
-release_v1_2). The build from a clean checkout and the release runs of
-release 1.2 are not done yet, so release 1.2 carries no tag. The hand-off
-views and the integration notes' clock table come from the record build.
+hold delay cells from 12,993 to 4,781 and the top's cells from 46,697 to
+38,753. Every other figure of release 1.1 is kept, but for the top's hold
+at FF, 0.8 ps lower (+8.2 ps against +9.0 ps) for the reason that record
+release_v1_2 gives. The RTL and the module are those of release 1.1.
 
-Release 1.0 (commit 8fa8af6, tag v1.0) was signed off at the module only.
-Sign-off's placement legality check gave no verdict on its top, whose rows
+Release 1.1 (commit de15e1c, tag v1.1) was signed off at both levels
+(record release_v1_1). Release 1.0 (commit 8fa8af6, tag v1.0) was signed
+off at the module only. Sign-off's placement legality check gave no verdict on its top, whose rows
 stood in two strips with none beside the modules. Release 1.1 gives the
 top a row at every row position, with the side-margin rows each holding a
 tap and one hard placement blockage over the module row, and the check
@@ -50,7 +51,8 @@ The RTL is frozen: its last change is commit 400607e. The outline was fixed
 with it (specification section 7): d2d_module 79.596 x 123.390 um
 (die_area_um2 9,821.4) and pibgorn_d2d 689.742 x 137.700 um (die_area_um2
 94,977, 5.009:1). The figures below come from the whole sign-off runs of
-record release_v1_2 on commit d483bfa (records in [runs/](runs/README.rst)).
+record release_v1_2 on commit d483bfa, which the clean build repeated with
+the same layouts and recorded figures (records in [runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
