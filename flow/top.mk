@@ -190,3 +190,26 @@ $(TOP_TIMING_DIR)/common_path_%.summary: $(TOP_FINAL).odb flow/top_common_path.t
 	@mkdir -p $(TOP_TIMING_DIR)
 	$(call pnr_run,flow/top_common_path.tcl,$(TOP_TIMING_DIR)/common_path_$*.log,$(top_env) FLOW_BLOCK_VIEW_DIR=$(TOP_BLOCK_VIEW_DIR) \
 	  FLOW_STAGE_IN=$< FLOW_TIMING_CORNER=$* FLOW_TIMING_DIR=$(TOP_TIMING_DIR) FLOW_TIMING_SPEF=$(TOP_FINAL).spef)
+
+# ---- Clock tree loops -------------------------------------------------------
+# The balancing loops of the clock tree stage must stop the flow and name
+# what is left short when they run out of steps: the lane loop with one step
+# allowed (release 1.2 took seven), the module pin loop with none (it took
+# one).
+.PHONY: top-cts-steps-bad
+STEPS_BAD_DIR := $(TOP_PNR_DIR)/steps_bad
+
+top-cts-steps-bad: $(TOP_PNR_DIR)/4_place.odb
+	@mkdir -p $(STEPS_BAD_DIR)/lane $(STEPS_BAD_DIR)/pin
+	@if $(call pnr_cmd,flow/top_cts.tcl,$(STEPS_BAD_DIR)/lane/8_cts.log,$(top_backend_env) \
+	  FLOW_STAGE_IN=$< FLOW_RESULTS_DIR=$(STEPS_BAD_DIR)/lane FLOW_LANE_STEPS=1); then \
+	  echo "top-cts-steps-bad: the lane loop passed with one step"; exit 1; fi
+	@if $(call pnr_cmd,flow/top_cts.tcl,$(STEPS_BAD_DIR)/pin/8_cts.log,$(top_backend_env) \
+	  FLOW_STAGE_IN=$< FLOW_RESULTS_DIR=$(STEPS_BAD_DIR)/pin FLOW_PIN_STEPS=0); then \
+	  echo "top-cts-steps-bad: the module pin loop passed with no step"; exit 1; fi
+	grep -h -E 'top_cts: (step|lane|after)' $(STEPS_BAD_DIR)/lane/8_cts.log $(STEPS_BAD_DIR)/pin/8_cts.log
+	@grep -q 'top_cts: after 1 steps the branches' $(STEPS_BAD_DIR)/lane/8_cts.log \
+	  || { echo "top-cts-steps-bad: the lane loop failed for another reason"; exit 1; }
+	@grep -q 'top_cts: after 0 steps the module pins' $(STEPS_BAD_DIR)/pin/8_cts.log \
+	  || { echo "top-cts-steps-bad: the module pin loop failed for another reason"; exit 1; }
+	@echo "top-cts-steps-bad: both loops stop the flow as they must"

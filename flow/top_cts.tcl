@@ -291,9 +291,22 @@ proc delay_before {pin_name} {
     [[[$::block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
 }
 
+# A run may allow each loop fewer steps, to see it stop the flow.
+set lane_steps $top_lead_steps
+set pin_steps  $top_lead_steps
+if {[info exists ::env(FLOW_LANE_STEPS)]} {
+    set lane_steps $::env(FLOW_LANE_STEPS)
+}
+if {[info exists ::env(FLOW_PIN_STEPS)]} {
+    set pin_steps $::env(FLOW_PIN_STEPS)
+}
+
+# Each loop measures once more after its last step, and a branch still
+# short of its goal then stops the flow, because it would show only later
+# as hold cells.
 estimate_parasitics -placement
 set target ""
-for {set step 0} {$step < $top_lead_steps} {incr step} {
+for {set step 0} {1} {incr step} {
     set times [dict create]
     foreach branch $branches {
         dict set times $branch [lane_arrival $branch]
@@ -320,13 +333,16 @@ for {set step 0} {$step < $top_lead_steps} {incr step} {
     if {[llength $short] == 0} {
         break
     }
+    if {$step == $lane_steps} {
+        error "top_cts: after $lane_steps steps the branches $short are short of their goal"
+    }
     foreach branch $short {
         delay_before [[dict get $lane_roots $branch] getName]/A
     }
     estimate_parasitics -placement
 }
 
-for {set step 0} {$step < $top_lead_steps} {incr step} {
+for {set step 0} {1} {incr step} {
     set early {}
     foreach lane $lanes {
         set module_pin [get_pins [[[dict get $module_pins $lane] getInst] getName]/$top_tree_clock]
@@ -338,6 +354,9 @@ for {set step 0} {$step < $top_lead_steps} {incr step} {
     }
     if {[llength $early] == 0} {
         break
+    }
+    if {$step == $pin_steps} {
+        error "top_cts: after $pin_steps steps the module pins [lmap pin $early {get_full_name $pin}] are early"
     }
     foreach pin $early {
         delay_before [get_full_name $pin]
