@@ -180,11 +180,11 @@ SIGNOFF_OUT  := $(BUILD_DIR)/signoff
 
 early: early-module early-top
 
-early-module: $(MODULE_PNR_DIR)/7_detail_place.odb
+early-module: $(MODULE_PNR_DIR)/7_detail_place.odb eco-sources
 	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE).early \
 	  --early $(MODULE_PNR_DIR)/7_detail_place.def
 
-early-top: $(TOP_PNR_DIR)/4_place.odb $(MODULE_CORNER_LIBS)
+early-top: $(TOP_PNR_DIR)/4_place.odb $(MODULE_CORNER_LIBS) eco-sources
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).early \
 	  --early $(TOP_PNR_DIR)/4_place.def
 
@@ -197,10 +197,12 @@ CI_STEPS := signoff-top signoff-module check-stage-module equivalence-module \
 
 .PHONY: ci early early-module early-top signoff-top signoff-module check-stage-module check-stage-module-bad
 
-signoff-top:
+# The sign-off descriptions name the release 1.3 RTL, which make patches
+# into the build folder.
+signoff-top: eco-sources
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).ci --only lock,design,bench,coverage,mutants
 
-signoff-module:
+signoff-module: eco-sources
 	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE).ci --only lock,design,bench,coverage,mutants
 
 ci:
@@ -223,6 +225,7 @@ clean:
 	rm -rf $(FLOW_DIR)/$(MODULE) $(FLOW_DIR)/$(TOP)
 
 include flow/module_backend.mk
+include flow/eco.mk
 include tests/checks.mk
 
 # ---- Protocol models --------------------------------------------------------

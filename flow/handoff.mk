@@ -25,7 +25,7 @@ $(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_VIEW_DIR)/$(TOP)_ss.lib
 # Both levels' GDS, abstracts, timing views at SS, TT and FF, final netlists,
 # SPEF and the SDC of each mode, with the platform set-up script. ASAP7 has
 # a single set of extraction rules, so one SPEF of each level serves every
-# corner.
+# corner. Release 1.3 hands off the ECO stage's layouts and views.
 HANDOFF_DIR   := $(BUILD_DIR)/handoff
 HANDOFF_SDCS  := $(foreach level,$(MODULE) $(TOP),$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
 HANDOFF_VIEWS := $(foreach level,$(MODULE) $(TOP),$(level).gds $(level).lef \
@@ -36,19 +36,28 @@ WITHDRAWN     := fakeram7_64x256
 $(MODULE_FINAL).spef: $(MODULE_FINAL).odb
 	@test -f $@
 
+RELEASE_MODULE_GDS  := $(ECO_MODULE_GDS)
+RELEASE_TOP_GDS     := $(ECO_TOP_GDS)
+RELEASE_MODULE_LEF  := $(ECO_MODULE_LEF)
+RELEASE_TOP_LEF     := $(ECO_TOP_VIEW_DIR)/$(TOP).lef
+RELEASE_MODULE_LIBS  = $(ECO_MODULE_LIBS)
+RELEASE_TOP_LIBS     = $(ECO_TOP_LIBS)
+RELEASE_MODULE      := $(ECO_MODULE_FINAL)
+RELEASE_TOP         := $(ECO_TOP_FINAL)
+
 # The name check passes over GDS files, so the GDS is searched for the
 # withdrawn cell's name as text.
-handoff: $(MODULE_GDS) $(TOP_GDS) $(MODULE_VIEW_DIR)/$(MODULE).lef $(TOP_VIEW_DIR)/$(TOP).lef \
-         $(MODULE_VIEW_LIBS) $(TOP_VIEW_LIBS) $(MODULE_FINAL).v $(TOP_FINAL).v \
-         $(MODULE_FINAL).spef $(TOP_FINAL).spef $(HANDOFF_SDCS) scripts/setup_platform.sh
+handoff: $(RELEASE_MODULE_GDS) $(RELEASE_TOP_GDS) $(RELEASE_MODULE_LEF) $(RELEASE_TOP_LEF) \
+         $(RELEASE_MODULE_LIBS) $(RELEASE_TOP_LIBS) $(RELEASE_MODULE).v $(RELEASE_TOP).v \
+         $(RELEASE_MODULE).spef $(RELEASE_TOP).spef $(HANDOFF_SDCS) scripts/setup_platform.sh
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(MODULE_GDS) $(TOP_GDS) $(MODULE_VIEW_DIR)/$(MODULE).lef $(TOP_VIEW_DIR)/$(TOP).lef \
-	  $(MODULE_VIEW_LIBS) $(TOP_VIEW_LIBS) $(HANDOFF_SDCS) scripts/setup_platform.sh $(HANDOFF_DIR)/
-	cp $(MODULE_FINAL).v    $(HANDOFF_DIR)/$(MODULE).v
-	cp $(MODULE_FINAL).spef $(HANDOFF_DIR)/$(MODULE).spef
-	cp $(TOP_FINAL).v       $(HANDOFF_DIR)/$(TOP).v
-	cp $(TOP_FINAL).spef    $(HANDOFF_DIR)/$(TOP).spef
+	cp $(RELEASE_MODULE_GDS) $(RELEASE_TOP_GDS) $(RELEASE_MODULE_LEF) $(RELEASE_TOP_LEF) \
+	  $(RELEASE_MODULE_LIBS) $(RELEASE_TOP_LIBS) $(HANDOFF_SDCS) scripts/setup_platform.sh $(HANDOFF_DIR)/
+	cp $(RELEASE_MODULE).v    $(HANDOFF_DIR)/$(MODULE).v
+	cp $(RELEASE_MODULE).spef $(HANDOFF_DIR)/$(MODULE).spef
+	cp $(RELEASE_TOP).v       $(HANDOFF_DIR)/$(TOP).v
+	cp $(RELEASE_TOP).spef    $(HANDOFF_DIR)/$(TOP).spef
 	@missing=0; for name in $(HANDOFF_VIEWS) setup_platform.sh; do \
 	  [ -s $(HANDOFF_DIR)/$$name ] || { echo "handoff: $$name is missing or empty"; missing=1; }; \
 	done; [ $$missing -eq 0 ]
@@ -58,15 +67,17 @@ handoff: $(MODULE_GDS) $(TOP_GDS) $(MODULE_VIEW_DIR)/$(MODULE).lef $(TOP_VIEW_DI
 	ls -l $(HANDOFF_DIR)
 
 # ---- Whole sign-off ---------------------------------------------------------
-# Rebuilds both levels to GDS, runs the sign-off command on the module and
-# then on the top, one whole run at a time, and the project's own checks.
-signoff-module-full: $(MODULE_GDS) $(MODULE_VIEW_LIBS)
+# Rebuilds release 1.2's databases, checks them against its DEFs, applies the
+# release 1.3 ECO, runs the sign-off command on the module and then on the
+# top, one whole run at a time, and the project's own checks.
+signoff-module-full: check-eco-base $(ECO_MODULE_GDS) $(ECO_MODULE_LIBS) $(ECO_MODULE_NETLIST) $(ECO_BENCH_STAMP)
 	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE)
 
-signoff-top-full: signoff-module-full $(TOP_GDS)
+signoff-top-full: signoff-module-full $(ECO_TOP_GDS) $(ECO_TOP_NETLIST)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)
 
-own-checks: scan-shift reset-x check-targets flat-timing check-floorplan check-floorplan-top
+own-checks: scan-shift reset-x check-targets eco-flat-timing check-floorplan check-floorplan-top \
+            scan-capture scan-capture-bad scan-enable-timing check-eco-base-bad top-cts-steps-bad
 
 signoff: signoff-top-full own-checks handoff
 
@@ -74,11 +85,19 @@ signoff: signoff-top-full own-checks handoff
 # The committed pictures under runs/pictures are made here, scaled down.
 SCALE_PICTURE = convert $(1) -resize 400x -strip -colors 128 $(2)
 
-.PHONY: pictures
-pictures: picture-module-route picture-top-route
+.PHONY: pictures picture-eco-module picture-eco-top
+pictures: picture-eco-module picture-eco-top
 	mkdir -p runs/pictures
-	$(call SCALE_PICTURE,$(MODULE_PNR_DIR)/reports/13_final.png,runs/pictures/d2d_module_final.png)
-	convert $(TOP_PNR_DIR)/reports/13_final.png -resize 1000x -strip -colors 128 runs/pictures/pibgorn_d2d_final.png
+	$(call SCALE_PICTURE,$(ECO_MODULE_DIR)/reports/14_eco.png,runs/pictures/d2d_module_final.png)
+	convert $(ECO_TOP_DIR)/reports/14_eco.png -resize 1000x -strip -colors 128 runs/pictures/pibgorn_d2d_final.png
 
-# The top's early run reads the routed module's views at every corner.
-early-top: $(MODULE_VIEW_DIR)/$(MODULE).lef $(MODULE_VIEW_LIBS)
+picture-eco-module: $(ECO_MODULE_FINAL).odb
+	$(call view_run,flow/picture.tcl,$(ECO_MODULE_DIR)/picture.log,$(eco_module_env) \
+	  FLOW_PICTURE_DEF=$(ECO_MODULE_FINAL).def FLOW_PICTURE=$(ECO_MODULE_DIR)/reports/14_eco.png)
+
+picture-eco-top: $(ECO_TOP_FINAL).odb
+	$(call view_run,flow/picture.tcl,$(ECO_TOP_DIR)/picture.log,$(eco_top_env) \
+	  FLOW_PICTURE_DEF=$(ECO_TOP_FINAL).def FLOW_PICTURE=$(ECO_TOP_DIR)/reports/14_eco.png)
+
+# The top's early run reads the module's release 1.3 views at every corner.
+early-top: $(ECO_MODULE_LEF) $(ECO_MODULE_LIBS)

@@ -35,7 +35,7 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $results_dir/13_final.spef
+read_spef [file rootname $::env(FLOW_STAGE_IN)].spef
 
 # ---- Timing view ------------------------------------------------------------
 write_timing_model -library_name ${design}_$corner -corner $corner $view_dir/${design}_$corner.lib

@@ -3,12 +3,29 @@
 # -----------------------------------------------------------------------------
 
 include = "signoff/d2d_module.limits.toml"
-design  = "designs/d2d_module.json"
+
+# Release 1.3 is a metal-only ECO of release 1.2: the RTL is the copy that
+# make patches from eco/, and the layout the ECO stage's output.
+design  = "build/eco/d2d_module.json"
+
+# The layout judged; a run can point it at release 1.2's final DEF with -D,
+# which the equivalence check must then refuse.
+[vars]
+module_def = "build/flow/d2d_module/eco/14_eco.def"
 
 [files]
-synth = "build/flow/d2d_module/synth/d2d_module.v"
-def   = "build/flow/d2d_module/pnr/13_final.def"
-gds   = "build/flow/d2d_module/pnr/d2d_module.gds"
+synth = "build/eco/synth/d2d_module/d2d_module.v"
+def   = "$module_def"
+gds   = "build/flow/d2d_module/eco/d2d_module.gds"
+
+# ---- Frozen base ------------------------------------------------------------
+# Wires and vias of the signal layers (M1 to M5) may change. The supply
+# layer M6 and its vias stay as they were.
+[frozen]
+start  = "build/flow/d2d_module/pnr/13_final.def"
+keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V5", "M6"]
+reason = "the clock gates' test enable moves from test_mode to scan_en by rewiring the routed release 1.2 layout"
 
 # ---- Modes ------------------------------------------------------------------
 [[mode]]
@@ -84,8 +101,10 @@ modes  = ["shift"]
 reason = "in test mode the reset synchronizer passes the pin straight to the receive resets, which stay static while shifting"
 
 # ---- Inserted logic ---------------------------------------------------------
+# test_mode is left free, so that the comparison also covers the clock
+# gates' test enable, which no longer follows it.
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"

@@ -3,23 +3,35 @@
 # -----------------------------------------------------------------------------
 
 include = "signoff/pibgorn_d2d.limits.toml"
-design  = "designs/pibgorn_d2d.json"
+
+# Release 1.3 is a metal-only ECO of release 1.2: the RTL is the copy that
+# make patches from eco/, and the layout the ECO stage's output.
+design  = "build/eco/pibgorn_d2d.json"
 
 # The module's timing views, one for each corner; an early run can point
 # the typical and fast ones at the slow view with -D.
 [vars]
-module_lib_slow    = "build/flow/d2d_module/pnr/views/d2d_module_ss.lib"
-module_lib_typical = "build/flow/d2d_module/pnr/views/d2d_module_tt.lib"
-module_lib_fast    = "build/flow/d2d_module/pnr/views/d2d_module_ff.lib"
+module_lib_slow    = "build/flow/d2d_module/eco/views/d2d_module_ss.lib"
+module_lib_typical = "build/flow/d2d_module/eco/views/d2d_module_tt.lib"
+module_lib_fast    = "build/flow/d2d_module/eco/views/d2d_module_ff.lib"
 
 # The layout that placement and routing read; a run of the placement check
 # alone can point it at an earlier stage's DEF with -D.
-top_def = "build/flow/pibgorn_d2d/pnr/13_final.def"
+top_def = "build/flow/pibgorn_d2d/eco/14_eco.def"
 
 [files]
-synth = "build/flow/pibgorn_d2d/synth/pibgorn_d2d.v"
+synth = "build/eco/synth/pibgorn_d2d/pibgorn_d2d.v"
 def   = "$top_def"
-gds   = "build/flow/pibgorn_d2d/pnr/pibgorn_d2d.gds"
+gds   = "build/flow/pibgorn_d2d/eco/pibgorn_d2d.gds"
+
+# ---- Frozen base ------------------------------------------------------------
+# Wires and vias of the signal layers (M1 to M7) may change. The supply
+# layers M8 and M9 and their vias stay as they were.
+[frozen]
+start  = "build/flow/pibgorn_d2d/pnr/13_final.def"
+keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the clock gates' test enable moves from test_mode to scan_en by rewiring the routed release 1.2 layout"
 
 # ---- Modes ------------------------------------------------------------------
 [[mode]]
@@ -37,8 +49,8 @@ model = ["macros/fakeram7_128x64.v"]
 
 [[macro]]
 name = "d2d_module"
-lef  = "build/flow/d2d_module/pnr/views/d2d_module.lef"
-gds  = "build/flow/d2d_module/pnr/d2d_module.gds"
+lef  = "build/flow/d2d_module/eco/views/d2d_module.lef"
+gds  = "build/flow/d2d_module/eco/d2d_module.gds"
 lib  = { slow = "$module_lib_slow", typical = "$module_lib_typical", fast = "$module_lib_fast" }
 
 # ---- Port budgets -----------------------------------------------------------
@@ -75,8 +87,10 @@ from   = ["phy*_rx_rst_n"]
 reason = "each receive reset goes straight to its module, which synchronizes it to the receive clock"
 
 # ---- Inserted logic ---------------------------------------------------------
+# test_mode is left free, so that the comparison also covers the clock
+# gates' test enable, which no longer follows it.
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the top's chains are stitched after global placement"

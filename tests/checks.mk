@@ -23,10 +23,10 @@ scan_shift = $(CHECK_ENV) tests/scan_shift/run_scan_shift.sh --lef-dir $(PLATFOR
 
 scan-shift: scan-shift-module scan-shift-top
 
-scan-shift-module: $(MODULE_PLACED).odb
+scan-shift-module: $(MODULE_PLACED).odb $(CHECK_MODULE_DEF)
 	$(scan_shift) --level $(MODULE) --out $(CHECKS_DIR)/scan_shift/$(MODULE)
 
-scan-shift-top: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF)
+scan-shift-top: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF)
 	$(scan_shift) --level $(TOP) --top-def $(CHECK_TOP_DEF) --block-lef $(MODULE_LEF) \
 	  --out $(CHECKS_DIR)/scan_shift/$(TOP)
 
@@ -46,11 +46,15 @@ scan-shift-bad: $(MODULE_PLACED).odb
 # ---- Reset from unknown state -----------------------------------------------
 reset-x: reset-x-module reset-x-top
 
-reset-x-module:
-	$(CHECK_ENV) tests/reset_x/run_reset_x.sh --level $(MODULE) --out $(CHECKS_DIR)/reset_x/$(MODULE)
+# The released RTL is checked: the ECO's patched copy where one is set.
+RESET_X_RTL ?=
+reset_x_rtl = $(if $(RESET_X_RTL),--rtl-dir $(RESET_X_RTL))
 
-reset-x-top:
-	$(CHECK_ENV) tests/reset_x/run_reset_x.sh --level $(TOP) --out $(CHECKS_DIR)/reset_x/$(TOP)
+reset-x-module: $(RESET_X_DEPENDS)
+	$(CHECK_ENV) tests/reset_x/run_reset_x.sh --level $(MODULE) $(reset_x_rtl) --out $(CHECKS_DIR)/reset_x/$(MODULE)
+
+reset-x-top: $(RESET_X_DEPENDS)
+	$(CHECK_ENV) tests/reset_x/run_reset_x.sh --level $(TOP) $(reset_x_rtl) --out $(CHECKS_DIR)/reset_x/$(TOP)
 
 # Each kept case removes one reset from a copy of an RTL file. The check must
 # fail at every level whose sources hold that file.
@@ -72,7 +76,7 @@ reset-x-bad:
 	done
 
 # ---- Targets ----------------------------------------------------------------
-TARGET_VIEWS = rtl macros $(MODULE_NETLIST) $(TOP_NETLIST) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF) \
+TARGET_VIEWS = rtl macros $(MODULE_NETLIST) $(TOP_NETLIST) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF) $(TARGET_EXTRA_VIEWS) \
                $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/lib $(PLATFORM_DIR)/verilog $(MODULE_LEF)
 
 # The latency figures come from a fresh run of the whole bench, every time:
@@ -93,12 +97,17 @@ $(BENCH_STAMP): $(MODULE_SOURCES) $(TOP_SOURCES) $(BENCH_FILES)
 
 # Power is read from the top's whole sign-off run, which make signoff runs
 # first.
-check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(BENCH_STAMP)
+# The released RTL's bench gives the latencies: the ECO's copy where one is
+# set.
+TARGET_BENCH_DIR   ?= $(BENCH_DIR)
+TARGET_BENCH_STAMP ?= $(BENCH_STAMP)
+
+check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(TARGET_BENCH_STAMP) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF)
 	$(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef \
 	  --module-def $(MODULE_PLACED).def --module-vt-def $(CHECK_MODULE_DEF) --module-lef $(MODULE_LEF) \
 	  --top-def $(CHECK_TOP_DEF) --top-report $(SIGNOFF_OUT)/$(TOP)/report.json \
 	  $(foreach view,$(TARGET_VIEWS),--view $(view)) \
-	  $$(for log in $(BENCH_DIR)/test=*.log; do printf -- "--bench-log %s " "$$log"; done)
+	  $$(for log in $(TARGET_BENCH_DIR)/test=*.log; do printf -- "--bench-log %s " "$$log"; done)
 
 # Every target must fail on the kept faulty inputs, and on missing ones.
 TARGET_CASES := tests/cases/targets

@@ -9,11 +9,13 @@ cd "$(dirname "$0")/../.."
 level=""
 out=""
 patch_file=""
+rtl_dir=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --level) level=$2 ;;
     --out)   out=$2 ;;
     --patch) patch_file=$2 ;;
+    --rtl-dir) rtl_dir=$2 ;;
     *) echo "run_reset_x: unknown argument $1"; exit 2 ;;
   esac
   shift 2
@@ -34,6 +36,20 @@ case "$level" in
 esac
 [ -f "$cells" ] || fail "missing $cells"
 sources=$("$PYTHON" scripts/design_sources.py "$level") || fail "no source list"
+
+# A patched copy of the RTL, such as an ECO's, takes the place of rtl/.
+if [ -n "$rtl_dir" ]; then
+  [ -n "$patch_file" ] && fail "--patch and --rtl-dir exclude each other"
+  copied=""
+  for source in $sources; do
+    case "$source" in
+      rtl/*) source=$rtl_dir/${source#rtl/} ;;
+    esac
+    [ -f "$source" ] || fail "missing $source"
+    copied="$copied $source"
+  done
+  sources=$copied
+fi
 mkdir -p "$out"
 
 # ---- Faulty copy ------------------------------------------------------------
