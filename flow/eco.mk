@@ -227,3 +227,8 @@ eco-views-compare-bad: $(MODULE_VIEW_LIBS)
 	@if $(compare_views) $(MODULE_VIEW_DIR)/$(MODULE)_ss.lib $(MODULE_VIEW_DIR)/$(MODULE)_ff.lib; then \
 	  echo "eco-views-compare-bad: the SS and FF views passed"; exit 1; fi
 	@echo "eco-views-compare-bad: different views fail as they must"
+
+# ---- Capture test inputs ------------------------------------------------------
+scan-capture-module: $(ECO_MODULE_FINAL).def
+scan-capture-top: $(ECO_MODULE_FINAL).def $(ECO_TOP_FINAL).def $(ECO_MODULE_LEF)
+scan-capture-bad: $(MODULE_FINAL).def $(TOP_FINAL).def $(MODULE_VIEW_DIR)/$(MODULE).lef

@@ -48,7 +48,7 @@ proc net_driver {net} {
     return NULL
 }
 
-# Total load and worst slew of a net at one corner, from the parasitics read
+# Total load of a net at one corner, from the parasitics read
 proc net_load {net corner} {
     with_output_to_variable text [list report_net -corner $corner -digits 4 [$net getName]]
     if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
@@ -57,7 +57,8 @@ proc net_load {net corner} {
     return [expr {$high eq "" ? $low : $high}]
 }
 
-proc net_slew {net corner} {
+# The worst slew of a net's pins over the corners loaded
+proc net_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
         set slew [get_property [get_pins [$iterm getName]] slew_max]
@@ -127,7 +128,7 @@ set eco_slew_limit       160.0
 set headroom [dict create]
 foreach branch $branches {
     set net [lindex $branch 0]
-    set slew [net_slew $net ss]
+    set slew [net_slew $net]
     dict set headroom [$net getName] [expr {$slew < $eco_slew_budget ? $eco_gates_per_branch : 0}]
 }
 
@@ -187,10 +188,7 @@ foreach gate $gates {
 
     set driver [net_driver $best]
     set driver_cell [expr {$driver eq "NULL" ? "port" : [[[$driver getInst] getMaster] getName]}]
-    set before {}
-    foreach corner {ss ff} {
-        lappend before [net_load $best $corner] [net_slew $best $corner]
-    }
+    set before [list [net_load $best ss] [net_load $best ff] [net_slew $best]]
     lappend choices [list [$gate getName] [$old_net getName] [$best getName] $driver_cell \
                          [expr {double($best_distance) / $dbu}] $before]
 
@@ -278,26 +276,27 @@ foreach corner {ss ff} {
 
 # ---- Rewiring record --------------------------------------------------------
 # One line per gate: its branch, the distance from its SE pin to the
-# branch's nearest scan flop, and the branch's load (fF) and worst slew (ps)
-# at SS and FF before and after the change.
+# branch's nearest scan flop, and the branch's load (fF) at SS and FF and
+# its worst slew over both corners (ps, the SS one), before and after the
+# change. The figures before are read when the gate is placed on the branch,
+# with earlier gates of the branch already on it.
 set loaded {}
 set record [open $reports_dir/14_rewire.rpt w]
-puts $record [format "%-56s %-22s %-22s %-22s %7s %17s %17s %17s %17s" \
-    gate from_net to_net driver dist_um ss_load_ff ss_slew_ps ff_load_ff ff_slew_ps]
+puts $record [format "%-56s %-22s %-22s %-22s %7s %17s %17s %17s" \
+    gate from_net to_net driver dist_um ss_load_ff ff_load_ff slew_ps]
 foreach choice $choices {
     lassign $choice gate old_net new_net driver_cell distance before
     set net [$block findNet $new_net]
-    lassign $before ss_load ss_slew ff_load ff_slew
+    lassign $before ss_load ff_load slew
     set ss_load_after [net_load $net ss]
     set ff_load_after [net_load $net ff]
-    set ss_slew_after [net_slew $net ss]
-    set ff_slew_after [net_slew $net ff]
-    if {max($ss_slew_after, $ff_slew_after) > $eco_slew_limit} {
+    set slew_after [net_slew $net]
+    if {$slew_after > $eco_slew_limit} {
         lappend loaded $new_net
     }
-    puts $record [format "%-56s %-22s %-22s %-22s %7.2f %8.2f->%-8.2f %8.1f->%-8.1f %8.2f->%-8.2f %8.1f->%-8.1f" \
+    puts $record [format "%-56s %-22s %-22s %-22s %7.2f %8.2f->%-8.2f %8.2f->%-8.2f %8.1f->%-8.1f" \
         $gate $old_net $new_net $driver_cell $distance \
-        $ss_load $ss_load_after $ss_slew $ss_slew_after $ff_load $ff_load_after $ff_slew $ff_slew_after]
+        $ss_load $ss_load_after $ff_load $ff_load_after $slew $slew_after]
 }
 close $record
 if {[llength $loaded] > 0} {

@@ -208,6 +208,29 @@ def check_power(results, report):
                    f"{power:.1f} mW at TT from the workload ({report}); limit {POWER_LIMIT_MW} mW")
 
 
+def check_unchanged_cells(results, reports):
+    """Release 1.3 is a metal-only ECO: the frozen check of each level's
+    whole sign-off run must pass and count no changed cell."""
+    if not reports:
+        results.report("eco_cells_unchanged", False, "no whole sign-off report given")
+        return
+    for path in reports:
+        try:
+            with open(path) as handle:
+                report = json.load(handle)
+            level = report["name"]
+            frozen = report["checks"]["frozen"]
+            counts = {name: frozen["figures"][name]["value"]
+                      for name in ("cells_added", "cells_removed", "cells_resized", "cells_moved")}
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            results.report("eco_cells_unchanged", False, f"{path}: no frozen figures ({error})")
+            continue
+        changed = sum(counts.values())
+        text = ", ".join(f"{name} {value}" for name, value in counts.items())
+        results.report(f"eco_cells_unchanged_{level}", frozen.get("status") == "pass" and changed == 0,
+                       f"frozen {frozen.get('status')}: {text}")
+
+
 def check_no_64x256(results, paths):
     if not paths:
         results.report("no_64x256", False, "no view given")
@@ -284,6 +307,8 @@ def main():
     parser.add_argument("--report", action="append", default=[], help="sign-off report.json")
     parser.add_argument("--top-report", help="the top's whole sign-off report.json, for power")
     parser.add_argument("--bench-log", action="append", default=[], help="bench log with FIGURE lines")
+    parser.add_argument("--frozen-report", action="append", default=[],
+                        help="a level's whole sign-off report.json with its frozen check")
     arguments = parser.parse_args()
 
     results = Results()
@@ -322,6 +347,7 @@ def main():
     else:
         check_power(results, top_report)
 
+    check_unchanged_cells(results, existing(arguments.frozen_report, results, "eco_cells_unchanged"))
     check_no_64x256(results, existing(arguments.view, results, "no_64x256"))
     check_latencies(results, existing(arguments.report, results, "latency_sources"),
                     existing(arguments.bench_log, results, "latency_sources"))

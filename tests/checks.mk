@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 include tools/sim.mk
+include tests/scan_capture.mk
 
 .PHONY: scan-shift scan-shift-module scan-shift-top scan-shift-bad \
         reset-x reset-x-module reset-x-top reset-x-bad check-targets check-targets-bad
@@ -106,6 +107,7 @@ check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(TARGET_BEN
 	$(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef \
 	  --module-def $(MODULE_PLACED).def --module-vt-def $(CHECK_MODULE_DEF) --module-lef $(MODULE_LEF) \
 	  --top-def $(CHECK_TOP_DEF) --top-report $(SIGNOFF_OUT)/$(TOP)/report.json \
+	  $(foreach level,$(MODULE) $(TOP),--frozen-report $(SIGNOFF_OUT)/$(level)/report.json) \
 	  $(foreach view,$(TARGET_VIEWS),--view $(view)) \
 	  $$(for log in $(TARGET_BENCH_DIR)/test=*.log; do printf -- "--bench-log %s " "$$log"; done)
 
@@ -118,6 +120,7 @@ check-targets-bad:
 	@if $(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef \
 	    --module-def $(TARGET_CASES)/module_crowded.def --module-lef $(MODULE_LEF) \
 	    --top-def $(CHECKS_DIR)/top_many_hold_cells.def --top-report $(TARGET_CASES)/top_report_high_power.json \
+	    --frozen-report $(TARGET_CASES)/module_report_cells_moved.json \
 	    --view $(TARGET_CASES)/replay_64x256.v \
 	    --bench-log $(TARGET_CASES)/bench_late.log > $(CHECKS_DIR)/check_targets_bad.log; \
 	  then echo "check-targets-bad: faulty inputs passed"; exit 1; fi
