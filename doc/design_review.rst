@@ -27,14 +27,24 @@ specification alone, working module to egress and fabric input hold at SS
 and FF, PHY outputs, scan shift, the clock gates and the clocks check's
 bound through the plan. That review gave C1 to C9. It found module to
 egress hold, fabric input hold, PHY output timing, shift at 100 MHz apart
-from C9, the gate enables and the trunk's geometry sound. Table 1 keeps each finding with its failing case, its
+from C9, the gate enables and the trunk's geometry sound. The change of
+release 1.3 (specification, sections 2.2 and 6 to 6.2), which moves the
+clock gates' test enable to scan_en by a metal-only ECO, was reviewed once
+from the requirements and the specification alone, working a gate without
+branch headroom, a far branch at the top, shift and capture timing of SE,
+both changes of scan_en, capture with the reset synchronizers bypassed,
+func, equivalence and the top's ECO timed with the module's new views.
+That review gave E1 to E11 and found shift, the capture-to-shift change at
+the gates' latches, func and the polarity rule sound. Table 1 keeps each finding with its failing case, its
 severity, the fix taken into the specification and the test or run that
 covers it. The state column says what that test or run showed on the frozen
 RTL of commit 400607e: the bench runs under sign-off's bench check (all ten
 passed, with the steps that catch the surviving mutants), the Murphi models
 under ``make model`` (the message model run with the design's own
 activation guard, 7,051,719 states in 97 s, and the pipeline model, 119,411
-states in 30 s), and the layout runs of the run records.
+states in 30 s), and the layout runs of the run records. The rows C5 and
+E1 to E11 give what the runs of release 1.3, on its patched RTL, showed
+(record release_v1_3).
 
 .. list-table:: Table 1. Findings, fixes and coverage
    :header-rows: 1
@@ -231,10 +241,12 @@ states in 30 s), and the layout runs of the run records.
        high in capture, so a stuck-at-1 fault on a gate's enable changes no
        capture result and no scan pattern can find it.
      - moderate
-     - None in this release: the test enable is fixed by the architecture
-       and the RTL is frozen. Listed as a weakness.
-     - none
-     - open
+     - Release 1.3 takes the test enable from scan_en, as a metal-only ECO
+       of release 1.2 at both levels (specification, section 6.2).
+     - capture test ``make scan-capture`` on both final netlists, and
+       ``make scan-capture-bad`` on release 1.2's; whole sign-off runs with
+       the frozen check (record release_v1_3)
+     - closed: 146 of 146 enable faults detected in the module and 284 of 284 at the top, none on release 1.2; frozen check passed at both levels with no cell changed (record release_v1_3)
    * - C6
      - Section 6 named ICGx1 gates and section 7.1 ICGx5, and the depth of
        a gated branch depends on which is built.
@@ -339,3 +351,109 @@ states in 30 s), and the layout runs of the run records.
        on the active link.
      - bench run ``config`` (writes offered around the activation edge)
      - passes
+   * - E1
+     - A gate whose nearest scan_en branch has no headroom: the plan gave
+       no next choice, order or distance bound, and judged a branch's slew
+       only before the gate was added, so a far fallback could load a
+       branch past sign-off's limits with no cell allowed to repair it.
+     - serious
+     - The gates are taken in the database's order, each within 25 um of
+       its branch. After the route a branch above 160 ps stops the stage,
+       as does a gate with no branch.
+     - ECO stage record of each gate (branch, distance, load and slew
+       before and after); sign-off electrical at every corner
+     - passes: every gate served, at most 3.3 um (module) and 19.1 um (top) from its branch, worst branch slew 105 and 138 ps; electrical passed at both levels (record release_v1_3)
+   * - E2
+     - Equivalence held scan_en and test_mode low, where every gate's SE is
+       0 in both releases, so release 1.2's netlist, or one with a gate
+       left on test_mode, passed against the release 1.3 RTL.
+     - serious
+     - Equivalence and the RTL check hold scan_en low alone and leave
+       test_mode free.
+     - sign-off equiv and rtl; the same equiv on release 1.2's module DEF
+       must fail
+     - passes on release 1.3 at both levels; release 1.2's module DEF fails with 4,896 registers different (record release_v1_3)
+   * - E3
+     - No run showed that a gate closes in capture: scan shift passes with
+       either connection and the bench runs in func.
+     - serious
+     - A gate-level capture test on each final netlist: a stuck-at-0 and a
+       stuck-at-1 on every gate's enable, each judged by scan patterns
+       against the fault-free netlist. It must detect none on release 1.2.
+     - ``make scan-capture``, ``make scan-capture-bad``
+     - passes: every enable fault detected at both levels; release 1.2 detects none (record release_v1_3)
+   * - E4
+     - The new SE wires end beside each gate's clock pins, and their
+       coupling moves the module's clock latency and boundary arcs, on
+       which the top's FF hold rests (76 ps tx_flit_data hold time, a few
+       ps of margin); the plan set no bound on that change.
+     - serious
+     - The top's ECO is timed and signed off with the module's release 1.3
+       views, and each boundary arc of those views is held within 5 ps,
+       and each pin capacitance within 1 fF, of release 1.2's.
+     - ``make eco-views-compare`` (and its bad case); sign-off slack of the
+       top
+     - passes: largest change 4.3 ps at SS, 1.9 ps at FF, 0.56 fF; top setup +35.1 ps SS, hold +8.1 ps FF (record release_v1_3)
+   * - E5
+     - Capture pulsed core_clk and the receive clocks together. The
+       receive registers are clocked some hundreds of ps before the core
+       registers, and func does not time the receive-to-core crossings for
+       hold, so a crossing could capture the new value.
+     - serious
+     - The receive clocks capture a quarter period after core_clk, before
+       scan_en rises, so every core register has captured before a receive
+       register changes.
+     - capture test, which applies that order
+     - passes: the capture test applies the order and detects every fault (record release_v1_3)
+   * - E6
+     - The plan put the change of scan_en at the middle of the low phase,
+       which leaves 2.5 ns, not 5 ns, and left out the top's tree to the
+       module's scan_en pins.
+     - moderate
+     - scan_en changes at the falling edge, 5 ns from either capture edge.
+       The timing run gives the top's delay to each module pin.
+     - ``make scan-enable-timing`` at SS and FF
+     - passes: worst +3.80 ns setup and +4.56 ns hold at the top at SS, 0.65 to 1.09 ns to the module pins (record release_v1_3)
+   * - E7
+     - The plan did not say where release 1.2's SHA-256 is kept or what
+       compares it, so a base that drifted would pass the frozen check.
+     - moderate
+     - The sums stand in the eco folder, and each ECO stage and the whole
+       sign-off build check the rebuilt DEFs against them first.
+     - ``make check-eco-base`` (and its bad case)
+     - passes; a DEF with one line added fails (record release_v1_3)
+   * - E8
+     - A chosen branch loses all its wires and is routed again, which can
+       change the slew that chose it, or fail to route.
+     - moderate
+     - No change: the router cannot extend a routed net in part. The
+       stage stops on a routing violation and records each branch's load
+       and slew after the route.
+     - ECO stage record
+     - no routing violation; branch slews after the route are recorded (record release_v1_3)
+   * - E9
+     - The plan said that scan controls every reset, while the reset pins
+       are held inactive in capture, and it did not say that the block
+       must be reset after test.
+     - minor
+     - Sections 2.1 and the integration notes state what the resets do in
+       test and that every reset must be asserted with test_mode low after
+       it.
+     - documents
+     - closed
+   * - E10
+     - Section 7.1 still said that test_mode opens every gate in shift, and
+       the 0.4 fF per gate was thought not to hold for the top's ICGx5.
+     - minor
+     - Section 7.1 corrected. The SE pin of every ICG size used is 0.40
+       fF in the libraries, so the figure stands.
+     - documents
+     - closed
+   * - E11
+     - test_mode drivers left with no load serve no function and could be
+       flagged as unloaded.
+     - minor
+     - No change: a metal-only change keeps every cell. Sign-off's
+       structure check takes a driver without load.
+     - sign-off structure
+     - passes at both levels (record release_v1_3)

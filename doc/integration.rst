@@ -77,7 +77,8 @@ func, from one package reference, and the receive clocks have an arbitrary
 phase, so they are asynchronous to core_clk for timing. In shift every
 clock runs at 100 MHz from its own pin. The insertion delay is that of the
 timing views, from the clock pin to the earliest and the latest register,
-over the input slews that the views' tables cover.
+over the input slews that the views' tables cover, read from the release
+1.3 views (record release_v1_3). They round to release 1.2's figures.
 
 =============  ========  ======================  ======================  ======================
 Clock          Pins      Insertion at SS         at TT                   at FF
@@ -173,9 +174,9 @@ VSS     29.54 + 50n, n = 0 to 13           25, 75, 125            42
 
 The 3% static IR limit is shared as 2.5% for the top grid and 0.5% inside a
 module, and the drops add. With these feed points and the workload's power
-at TT (313.2 mW for the block, each macro counted at 2.5 mW), the top read
+at TT (313.1 mW for the block, each macro counted at 2.5 mW), the top read
 2.26% on VDD and 2.45% on VSS, and a module 0.458% and 0.449% (record
-release_v1_1). These figures
+release_v1_3). These figures
 are estimates, because the top's analysis sees each module through its
 abstract and the macros' power is the assumed 2.5 mW. A sparser feed would
 break the top's share.
@@ -209,13 +210,22 @@ fabric that needs whole beats must number them in its payload.
 ======
 
 Every functional flip-flop is on one of 56 scan chains, each with one clock
-and no lockup latch. To shift, hold test_mode high, which opens every clock
-gate and passes each reset pin straight to its registers, raise scan_en, and
-clock core_clk and every phyK_rx_clk at 100 MHz. Capture is timed by the
-func constraints. ASAP7's scan flip-flops have an inverted output only, so a
+and no lockup latch. Hold test_mode high for the whole test, which passes
+each reset pin straight to its registers, and hold core_rst_n and every
+phyK_rx_rst_n high. To shift, raise scan_en, which opens every clock gate,
+and clock core_clk and every phyK_rx_clk at 100 MHz. To capture, lower
+scan_en at a falling clock edge, apply one rising edge on core_clk and,
+a quarter period later, one on every phyK_rx_clk, and raise scan_en again at
+the next falling edge. In capture each clock gate follows its functional
+enable (specification, section 6.1). Capture is timed by the func
+constraints. scan_en reaches its last gate or flip-flop up to 1.51 ns
+after the port at SS (0.76 ns at FF), so a tester that moves it at a clock
+edge must keep that delay away from the edge. After test, assert
+core_rst_n and every phyK_rx_rst_n with test_mode low before the link is
+used. ASAP7's scan flip-flops have an inverted output only, so a
 chain with an odd number of flip-flops returns the complement of what was
 shifted in. Table 5 gives the chains of the layout of the whole sign-off run
-(record release_v1_1). The top's chains are stitched by location, so their
+(record release_v1_3), which are those of release 1.1. The top's chains are stitched by location, so their
 lengths can change with the layout, and ``make scan-shift`` reports them.
 
 ==================  ============  ============  =======

@@ -35,8 +35,8 @@ lnk_lock                out        32     core_clk      north   bit 4K+G: logica
 lnk_cause               out        3      core_clk      north   why the link last left active (Table 4)
 lnk_retry               out        8      core_clk      north   bit K: lane K started a replay in the previous cycle
 lnk_discards            out        8      core_clk      north   data beats discarded outside active, saturating
-scan_en                 in         1      shift clocks  north   scan shift enable
-test_mode               in         1      static        north   test mode: clock-gate test enables, reset bypass
+scan_en                 in         1      shift clocks  north   scan shift enable and clock-gate test enable
+test_mode               in         1      static        north   test mode: reset bypass
 scan_in                 in         56     shift clocks  north   chain inputs, Table 2
 scan_out                out        56     shift clocks  north   chain outputs, Table 2
 ======================  =========  =====  ============  ======  ==========================================================
@@ -89,8 +89,8 @@ phy_tx_data             out        640    core_clk     south   wire levels
 phy_rx_data             in         256    phy_rx_clk   south   comparator outputs
 phy_rx_clk              in         1                   south   forwarded receive clock
 phy_rx_rst_n            in         1      async        south   receive-domain reset, active low
-scan_en                 in         1      shift        north   scan shift enable
-test_mode               in         1      static       north   clock-gate test enable and reset bypass
+scan_en                 in         1      shift        north   scan shift enable and clock-gate test enable
+test_mode               in         1      static       north   reset bypass
 scan_in                 in         6      shift        north   chains 0 to 3 on core_clk, 4 and 5 on phy_rx_clk
 scan_out                out        6      shift        north   chain outputs
 ======================  =========  =====  ===========  ======  ===============================================================

@@ -126,15 +126,30 @@ phyK_rx_rst_n    Resets the receive domain of module K alone, through a reset sy
 Functional flip-flops use a synchronous reset or none, because ASAP7 scan
 flip-flops have no asynchronous reset. Only the reset synchronizers use an
 asynchronous reset, and they are kept out of the scan chains. In test_mode the
-synchronizers pass their reset input straight through, so scan controls every
-reset.
+synchronizers pass their reset input straight through, so the reset pins
+control every reset during test. A pattern holds them inactive, so the
+registers reset straight from a synchronizer's output are not reset in
+capture, and the registered copies of the reset take their scan values.
+After test, core_rst_n and every phyK_rx_rst_n must be asserted with
+test_mode low before the link is used, because the registers hold scan data.
 
 2.2 Modes
 ---------
 
-In func every clock runs at 1.0 GHz, with scan_en and test_mode low. In shift,
-scan_en and test_mode are high and every clock runs at 100 MHz from its own
-port. Capture is timed by the func constraints.
+In func every clock runs at 1.0 GHz, with scan_en and test_mode low. Each
+clock gate then follows its functional enable.
+
+In test, test_mode is held high from the first shift to the last unload.
+It bypasses the reset synchronizers, so core_rst_n and phyK_rx_rst_n reach
+the resets directly and are held inactive through a pattern. scan_en
+selects the phase. In shift, scan_en is high, every clock runs at 100 MHz
+from its own port, and every clock gate is open through its test enable,
+which is on scan_en. In capture, scan_en is low and one clock edge is
+applied. Each clock gate then follows its functional enable, so the gated
+registers capture only where their enable is asserted, as in func. Shift is
+timed by the shift constraints and capture by the func constraints, which
+hold the same paths at ten times the frequency. Section 6.1 states how
+scan_en must change between the two phases.
 
 3 Flit and Link Protocol
 ========================
@@ -708,7 +723,7 @@ no lockup latch is needed. A module has four core_clk chains and two
 phy_rx_clk chains on scan_in[5:0] and scan_out[5:0]. The top has eight
 core_clk chains of its own. Chains are stitched by location after the first
 global placement, and no chain ends on a synchronizer's first stage. Clock
-gates are ICGx1 cells behind a wrapper, with their test enable on test_mode.
+gates are ICGx1 cells behind a wrapper, with their test enable on scan_en.
 They gate the pipeline registers by valid, each FIFO entry and each egress
 entry by its write enable, the replay read register, the settings and the
 training logic. The top's ingress registers have no clock gate (section 5.1), and the
@@ -716,6 +731,125 @@ decoder's capture registers are gated by fab_in_ready. Registers behind a clock 
 includes the reset take a registered copy of it, one in each lane and one
 in the decoder, one cycle after the synchronizer's output, so the raw reset
 reaches no clock-gate enable.
+
+Release 1.2 and earlier took the gates' test enable from test_mode, which
+stays high in capture. Every gate was then open in capture whatever its
+enable, and a stuck-at fault on an enable, or on the logic that makes it,
+changed no captured value (review finding C5). Release 1.3 moves the test
+enable to scan_en by the change of section 6.2.
+
+6.1 Shift and capture
+---------------------
+
+A pattern is applied in four steps, with test_mode high throughout and
+every clock at 100 MHz.
+
+1. Shift. scan_en is high. Each gate's latch passes ENA or SE while its
+   clock is low, so every gated clock follows its source and the chains
+   shift on every edge.
+2. Shift to capture. scan_en falls at the falling clock edge after the last
+   shift edge, when the inputs change, half a period (5 ns) before the
+   capture edge. At a scan flip-flop it must settle before the capture
+   edge, less the flip-flop's setup. At a clock gate it must settle before
+   the rising edge of the gate's own clock pin, less the latch's setup,
+   and that edge comes earlier than the registers' edge by the delay of
+   the gated branch. At SS the tree takes 0.14 to 0.31 ns from the module's
+   pin to its gates and scan flip-flops, 0.65 to 1.09 ns from the top's
+   port to the module pins, and 0.06 to 1.51 ns to the top's own gates and
+   scan flip-flops, whose tree runs the length of the north strip.
+3. Capture. One rising edge on core_clk, and a quarter period (2.5 ns)
+   later one rising edge on every receive clock, which falls with
+   core_clk. A gated register is clocked only
+   where its enable was asserted when the gate's latch closed. The receive
+   domain captures after the core domain, so the receive-to-core crossings,
+   which func does not time for hold, cannot race: the core registers have
+   taken their values before any receive register changes, and the next
+   core edge shifts.
+4. Capture to shift. scan_en rises at the falling edge after the capture
+   edge, 2.5 ns after the receive clocks' capture edge. The gates' latches are closed while the clock is high, so a
+   change of SE then cannot cut or stretch a gated pulse, and each gate
+   opens for the next rising edge. At the scan flip-flops, the change is
+   5 ns after the capture edge, far beyond their hold time.
+
+Sign-off does not time these changes, because it holds scan_en high in
+shift and low in func. The project's scan_en timing run takes the shift
+constraints with scan_en changing at the falling edge of every clock, and
+checks setup and hold at every gate's and scan flip-flop's SE pin at SS
+and FF, at each level from its own scan_en pin. The top gives the delay to
+each module's pin, which adds to the module's own. A tester that moves
+scan_en at the clock edge instead must keep the tree's delay away from
+that edge.
+
+6.2 Release 1.3 change
+----------------------
+
+Release 1.3 is release 1.2 with one change, made as a metal-only ECO of
+release 1.2's routed databases at both levels. Each clock gate's SE pin
+leaves its test_mode net and joins a scan_en net. No cell is added,
+removed, moved or resized, and only wires and vias change.
+
+The ECO stage runs after release 1.2's final stage at each level. It finds
+every clock gate by its cell type (ICG) and SE pin, and checks that the SE
+pin traces back to test_mode through buffers and an even number of
+inverters. The scan_en net for each gate is chosen from the branches of
+scan_en's buffer tree that drive scan flip-flops and reach the port through
+an even number of inverters, so that every gate joins a branch of scan
+flip-flops near it. The gates are taken in the database's order, and each
+takes the branch whose nearest scan flip-flop is closest to its SE pin,
+within 25 um. A branch takes at most two gates, and none whose worst slew,
+with the case analysis on scan_en and test_mode lifted, already passes 120
+ps at SS. One gate adds 0.40 fF of SE pin, whatever its size, and a few um
+of wire to a branch of 10 to 60 fF. After the route, a branch whose worst
+slew passes 160 ps (half the libraries' 320 ps) stops the stage, as does a
+gate with no branch. The stage records each gate's branch, distance, and
+the branch's load at SS and FF and worst slew before and after, and
+sign-off's electrical check judges slew, capacitance and fanout at every
+corner.
+
+After the change, the scan_en tree has its buffers and inverters as
+before, with one or two more loads on some of its branches. The test_mode
+tree also keeps its cells. Its nets that fed only clock gates keep their
+drivers with fewer loads or none, as in any metal-only change, and
+test_mode still drives the reset synchronizers' bypass and each module's
+test_mode pin.
+
+The changed nets lose their wires, the chosen scan_en branches whole, and
+are routed again by the router in its incremental mode, on M2 to M5 in the module and M2 to M7 at the top,
+with M1 for pin access. Every other net's wires are marked fixed for that
+route. The stage stops if any cell differs from the start in master,
+place or orientation, if a gate cannot be served, or if the route leaves a
+violation or an antenna. It then writes the database, DEF, netlist and
+SDC, extracts the parasitics and reports timing, and make streams the GDS
+and writes the timing views and abstract as for release 1.2. The new wires
+couple to the clock and data nets beside them, so the module's boundary
+arcs move by a few ps. The top's ECO is therefore timed with the module's
+release 1.3 views, and every boundary arc of those views is held within 5
+ps, and every pin capacitance within 1 fF, of release 1.2's at each corner
+(scan_en aside, whose constraints now count the gates' SE pins).
+
+Sign-off judges the change against release 1.2's final layout at each
+level. Its frozen check keeps the base layers (every cell in its place,
+fill included), the clock tree, the pins, their order and the outline, and
+the supply layers that no signal uses (M6 and its vias in the module, M8
+and M9 and their vias at the top). Wires and vias on the signal layers may
+change. Its equivalence check compares the final netlist
+with the synthesis of the release 1.3 RTL, and its RTL check with that
+RTL. Both hold scan_en low and leave test_mode free, so that a gate whose
+test enable still follows test_mode differs. The project's capture test
+shows on each final netlist that every gate closes in capture when its
+enable is low and opens when it is high: it detects a stuck-at fault of
+either value on every gate's enable pin with scan patterns, and detects
+none on release 1.2's netlists.
+
+Release 1.2's RTL and scripts stay as they were, so that make rebuilds its
+databases, and their final DEFs must keep release 1.2's SHA-256. The eco
+folder holds those two sums, and each ECO stage and the whole sign-off
+build check the rebuilt DEFs against them before they go on. The
+release 1.3 RTL is a copy of release 1.2's with the patch of the eco
+folder applied, which the testbench, synthesis and sign-off read. The
+top's base is built against the module's release 1.2 views, and the top's
+ECO is timed against the module's release 1.3 views. The top's GDS holds
+the module's release 1.3 GDS.
 
 7 Floorplan
 ===========
@@ -902,7 +1036,7 @@ gives the mean arrival and the port register spread at each corner.
 
 The receive clocks reach no register of the top. Each runs as a plain wire
 with its port buffer from its south pin to its module's clock pin, as in
-section 8.2. Scan shift uses the same distribution with test_mode opening
-every clock gate, at 100 MHz.
+section 8.2. Scan shift uses the same distribution at 100 MHz, with scan_en
+opening every clock gate.
 
 .. include:: budgets.rst

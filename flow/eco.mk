@@ -167,7 +167,8 @@ $(ECO_TOP_DIR)/timing/scan_enable_%.summary: $(ECO_TOP_FINAL).odb $(ECO_TOP_FINA
 	  FLOW_TIMING_DIR=$(dir $@) FLOW_SHIFT_SDC=constraints/$(TOP).shift.sdc)
 
 # ---- Flat timing ------------------------------------------------------------
-# Both levels' release 1.3 netlists and extractions, as for release 1.2.
+# Both levels' release 1.3 netlists and extractions, as for release 1.2, with
+# scan_en held as sign-off holds it.
 ECO_FLAT_DIR := $(ECO_TOP_DIR)/flat
 
 .PHONY: eco-flat-timing
@@ -177,7 +178,8 @@ eco-flat-timing: $(foreach run,$(FLAT_CORNERS),$(ECO_FLAT_DIR)/$(run).rpt)
 $(ECO_FLAT_DIR)/%.rpt: $(ECO_TOP_FINAL).odb $(ECO_MODULE_FINAL).odb $(ECO_MODULE_LIBS) flow/flat_timing.tcl \
                        $(TOP_SDC) $(MODULE_SDC) $(TOP_BACKEND_TCL)
 	@mkdir -p $(ECO_FLAT_DIR)
-	$(call pnr_run,flow/flat_timing.tcl,$(ECO_FLAT_DIR)/$*.log,$(eco_top_env) \
+	$(call pnr_run,flow/flat_timing.tcl,$(ECO_FLAT_DIR)/$*.log,$(top_env) FLOW_RESULTS_DIR=$(ECO_TOP_DIR) \
+	  FLOW_BLOCK_VIEW_DIR=$(ECO_MODULE_VIEW_DIR) FLOW_BLOCK_LEF=$(ECO_MODULE_LEF) \
 	  FLOW_FLAT_RUN=$* FLOW_FLAT_DIR=$(ECO_FLAT_DIR) FLOW_MODULE_SDC=$(MODULE_SDC) \
 	  FLOW_TOP_NETLIST=$(ECO_TOP_FINAL).v FLOW_TOP_SPEF=$(ECO_TOP_FINAL).spef \
 	  FLOW_MODULE_NETLIST=$(ECO_MODULE_FINAL).v FLOW_MODULE_SPEF=$(ECO_MODULE_FINAL).spef)

@@ -328,3 +328,30 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - as the whole runs
      - 0
      - layouts identical to the whole runs
+   * - release_v1_3 (ECO stage)
+     - both levels
+     - clock gates' SE moved to scan_en on release 1.2's final databases
+     - +32.9 / +25.4 ps (flow's reading)
+     - 0
+     - +6.5 / +9.1 ps (FF, flow's reading)
+     - 0 (60 and 96 nets routed again)
+     - 0
+     - no cell added, removed, moved or resized
+   * - release_v1_3 (flat timing, first run)
+     - both levels
+     - flat timing with scan_en left free, failed
+     - -1,304 ps
+     - n/a
+     - -237 ps (FF)
+     - n/a
+     - n/a
+     - make rule corrected, no layout change
+   * - release_v1_3 (whole runs with the record)
+     - both levels
+     - whole sign-off runs, PASS at both levels, frozen check passed
+     - +38.7 / +35.1 ps
+     - 0
+     - +5.9 / +8.1 ps (FF)
+     - 0
+     - 0
+     - 22,477 and 38,753 cells, as release 1.2

@@ -21,70 +21,75 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-The design is **signed off** at release 1.2: one `make signoff` from a
-clean checkout of commit d483bfa gave **SIGNOFF PASS** at d2d_module and at
-pibgorn_d2d, with every recorded figure held to runs/signoff.csv, the
-project's own checks passed, and `signoff run --release` then passed on
-both levels (record release_v1_2). Release 1.2 is commit d483bfa, marked
-by the tag v1.2. The hand-off views and the integration notes' clock table
-come from that build.
+Release 1.3 gave **SIGNOFF PASS** at d2d_module and at pibgorn_d2d in the
+whole sign-off runs of record release_v1_3, with the frozen check passed
+against release 1.2's layouts, and the project's own checks passed on the
+same build. The clean build of this commit and the release runs are still
+to come, so release 1.3 is not yet signed off. Release 1.2 (commit
+d483bfa) is the last release signed off from a clean build.
 
-Release 1.2 gives the top a clock distribution designed from the data flow
-(specification section 7.1, record top_clock_trunk): a balanced trunk to
-the modules' clock pins, lane trees set 150 ps after their module at SS,
-and the fabric input registers 40 ps ahead of their lane. It cuts the top's
-hold delay cells from 12,993 to 4,781 and the top's cells from 46,697 to
-38,753. Every other figure of release 1.1 is kept, but for the top's hold
-at FF, 0.8 ps lower (+8.2 ps against +9.0 ps) for the reason that record
-release_v1_2 gives. The RTL and the module are those of release 1.1.
+Release 1.3 moves every clock gate's test enable from test_mode to scan_en,
+so that in capture each gate follows its functional enable and scan tests
+it (review finding C5). It is a metal-only ECO of release 1.2's routed
+layouts at both levels (specification, section 6.2): 73 gates and 60 nets
+in the module, 142 gates and 96 nets at the top. Only wires and vias on
+the signal layers changed (module M1 to M5, top M1 to M7). The base layers,
+every cell and its place, the clock tree, the pins, the outline and the
+supply layers are release 1.2's, which sign-off's frozen check shows
+(cells added, removed, resized and moved: 0 at both levels). make rebuilds
+release 1.2's databases from rtl/ and flow/ and checks their final DEFs
+against release 1.2's SHA-256 before the ECO. The release 1.3 RTL is that
+RTL with the patch in eco/, which make applies to a copy. The capture test
+detects a stuck-at fault of either value on every gate's enable, 146 of
+146 in the module and 284 of 284 at the top, where release 1.2 detects
+none.
 
-Release 1.1 (commit de15e1c, tag v1.1) was signed off at both levels
-(record release_v1_1). Release 1.0 (commit 8fa8af6, tag v1.0) was signed
-off at the module only. Sign-off's placement legality check gave no verdict on its top, whose rows
-stood in two strips with none beside the modules. Release 1.1 gives the
-top a row at every row position, with the side-margin rows each holding a
-tap and one hard placement blockage over the module row, and the check
-passes (record top_floorplan_rows). The RTL and the module are those of
-release 1.0.
+Release 1.2 (commit d483bfa, record release_v1_2) gave the top its clock
+distribution designed from the data flow (specification, section 7.1).
+Release 1.1 (commit de15e1c, record release_v1_1) was signed off at both
+levels, and release 1.0 (commit 8fa8af6, record release_v1) at the module
+only.
 
-The RTL is frozen: its last change is commit 400607e. The outline was fixed
-with it (specification section 7): d2d_module 79.596 x 123.390 um
-(die_area_um2 9,821.4) and pibgorn_d2d 689.742 x 137.700 um (die_area_um2
-94,977, 5.009:1). The figures below come from the whole sign-off runs of
-record release_v1_2 on commit d483bfa, which the clean build repeated with
-the same layouts and recorded figures (records in [runs/](runs/README.rst)).
+The outline was fixed at RTL freeze (specification section 7): d2d_module
+79.596 x 123.390 um (die_area_um2 9,821.4) and pibgorn_d2d 689.742 x
+137.700 um (die_area_um2 94,977, 5.009:1). The figures below come from the
+whole sign-off runs of record release_v1_3 (records in
+[runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, module | 1.0 GHz, slack >= 0 | +39.7 ps (TT +177 ps, FF +249 ps) | release_v1_2 |
-| Hold at SS and FF, module | slack >= 0 | +25.7 ps, +5.7 ps | release_v1_2 |
-| Setup at SS, top | 1.0 GHz, slack >= 0 | +35.2 ps (TT +138 ps, FF +194 ps) | release_v1_2 |
-| Hold at SS and FF, top | slack >= 0 | +34.5 ps, +8.2 ps | release_v1_2 |
-| Flat timing, both levels | slack >= 0 | setup +25.9 ps SS; hold +26.0 ps SS, +7.4 ps FF | make flat-timing (release_v1_2) |
-| Hold delay cells, top | at most 6,500 (release 1.1: 12,993) | 4,781 (2,733 from hold repair, 2,048 port cells) | check-targets (release_v1_2) |
-| Port registers against the mean clock arrival, top | within 50 ps | 40.8 ps SS, 25.5 ps FF | release_v1_2 |
-| Scan shift | 100 MHz | +6.5 ns setup slack (top); all 62 chains shift a pattern | release_v1_2, make scan-shift |
+| Setup at SS, module | 1.0 GHz, slack >= 0 | +38.7 ps (TT +177 ps, FF +251 ps) | release_v1_3 |
+| Hold at SS and FF, module | slack >= 0 | +25.7 ps, +5.9 ps | release_v1_3 |
+| Setup at SS, top | 1.0 GHz, slack >= 0 | +35.1 ps (TT +138 ps, FF +192 ps) | release_v1_3 |
+| Hold at SS and FF, top | slack >= 0 | +35.4 ps, +8.1 ps | release_v1_3 |
+| Flat timing, both levels | slack >= 0 | setup +28.3 ps SS; hold +26.0 ps SS, +7.3 ps FF | make eco-flat-timing (release_v1_3) |
+| Hold delay cells, top | at most 6,500 (release 1.1: 12,993) | 4,781 (2,733 from hold repair, 2,048 port cells) | check-targets (release_v1_3) |
+| Port registers against the mean clock arrival, top | within 50 ps | 41.1 ps SS | release_v1_3 |
+| Scan shift | 100 MHz | +6.5 ns setup slack (top); all 62 chains shift a pattern | release_v1_3, make scan-shift |
+| Clock-gate enables tested by scan capture | every stuck-at fault on every gate's enable detected | module 146 of 146, top 284 of 284 (release 1.2: 0) | make scan-capture (release_v1_3) |
+| scan_en change between shift and capture | setup and hold at every SE pin | worst +3.80 ns setup, +4.56 ns hold (top, SS) | make scan-enable-timing (release_v1_3) |
+| Metal-only change of release 1.2 | no cell added, removed, resized or moved | 0, 0, 0, 0 at both levels; 60 and 96 nets routed again | sign-off frozen, check-targets (release_v1_3) |
 | Fabric input to PHY output | <= 6 cycles | 4 | bench workload |
 | Deskew FIFO read to fabric output | <= 7 cycles | 5 | bench workload |
 | Retry request to first replayed flit | <= 6 cycles | 5 | bench retry |
 | Window | 64 flits | 64 | bench window |
 | Throughput each way | 2,048 Gb/s | 2,048 transmit, 2,048 receive | bench workload |
-| SLVT share | <= 25% of cells | 1.4% module, 2.4% top's own cells, 1.6% whole block (218,569 cells) | check-targets (release_v1_2) |
+| SLVT share | <= 25% of cells | 1.4% module, 2.4% top's own cells, 1.6% whole block (218,569 cells) | check-targets (release_v1_3) |
 | Module utilization | 52% | 52.7% placed | check-targets |
 | Top outline | 5:1 | 689.742 x 137.700 um, 5.009:1 | check-floorplan-top |
 | Top channels | <= 10 um | 6.372 um between modules | check-floorplan-top |
-| Placement legality, top | every row position has a row; sign-off placement check | 506 of 506 row positions; check_placement clean | release_v1_2 |
-| Static IR drop, module share | <= 0.5% | 0.458% VDD, 0.449% VSS at 35.8 mW | release_v1_2 |
-| Static IR drop, top share | <= 2.5% | 2.26% VDD, 2.45% VSS at 313.1 mW | release_v1_2 |
-| Layers | module M1-M6, top M1-M7 | module M2-M5 signal, M6 supply; top M2-M7 signal, M8-M9 supply | release_v1_2 |
-| Port buffers | one at every top port | every switching port | release_v1_2 |
+| Placement legality, top | every row position has a row; sign-off placement check | 506 of 506 row positions; check_placement clean | release_v1_3 |
+| Static IR drop, module share | <= 0.5% | 0.458% VDD, 0.449% VSS at 35.8 mW | release_v1_3 |
+| Static IR drop, top share | <= 2.5% | 2.26% VDD, 2.45% VSS at 313.1 mW | release_v1_3 |
+| Layers | module M1-M6, top M1-M7 | module M2-M5 signal, M6 supply; top M2-M7 signal, M8-M9 supply | release_v1_3 |
+| Port buffers | one at every top port | every switching port | release_v1_3 |
 | No fakeram7_64x256 | none at any level | none | check-targets, make handoff |
-| Cells, module | about 24,000 (limit 48,000) | 17,958 synthesized, 22,477 final | release_v1_2 |
-| Cells, top's own logic | about 14,000 (limit 28,000) | 21,095 synthesized, 38,753 final | release_v1_2 |
-| DRC and LVS | clean | module and top clean; DRC on the windows that sign-off draws, 36 of 117 (module) and 194 of 966 (top); LVS traces the metal to the cells' pins, as the kit has no LVS deck | release_v1_2 |
-| Coverage | 90% lines and branches | module 100%, 98.7%; top 100%, 99.2% | release_v1_2 |
-| Mutants | 85% of 30, 70% of 20 in control | module 96.7%, 90%; top 100%, 100% | release_v1_2 |
-| Power, workload at TT | not above release 1.1's 313.2 mW | 35.8 mW a module, 313.1 mW in all | check-targets (release_v1_2) |
+| Cells, module | about 24,000 (limit 48,000) | 17,891 synthesized (release 1.3 RTL), 22,477 final | release_v1_3 |
+| Cells, top's own logic | about 14,000 (limit 28,000) | 22,238 synthesized (release 1.3 RTL), 38,753 final | release_v1_3 |
+| DRC and LVS | clean | module and top clean; DRC on the windows that sign-off draws; LVS traces the metal to the cells' pins, as the kit has no LVS deck | release_v1_3 |
+| Coverage | 90% lines and branches | module 100%, 98.7%; top 100%, 99.2% | release_v1_3 |
+| Mutants | 85% of 30, 70% of 20 in control | module 93.3%, 90%; top 100%, 100% | release_v1_3 |
+| Power, workload at TT | not above release 1.1's 313.2 mW | 35.8 mW a module, 313.1 mW in all | check-targets (release_v1_3) |
 
 Figures that rest on an abstract or on the typical-only model of the replay
 macro are estimates: the top's timing, which sign-off reads through the
@@ -95,16 +100,18 @@ macro's typical view with a 10% derate.
 
 Weak points: the top's IR drop on VSS leaves 0.05% of its 2.5% share (its
 worst node is at the modules' supply pins, whose nearest VSS pads stand 22
-to 27 um to the side), and hold at FF leaves 5.7 ps in the module and 8.2
-ps at the top, 0.8 ps less than release 1.1, on a fabric input whose
-register the lane balance, made at SS alone, leaves closer to the mean at
-FF. The top's port registers stand up to 40.8 ps from the mean at SS, of
-the 50 ps that the clocks check allows. The clock gates take their test
-enable from test_mode, so a stuck-at-1 enable is not found by scan (review
-finding C5). DRC runs on the windows that sign-off draws, not on the whole die. Three
-mutants of the module survive; each was worked through and changes no
-port's behaviour ([tb/README.rst](tb/README.rst), section 6). The bump map
-under the block is an assumption of the integration notes.
+to 27 um to the side), and hold at FF leaves 5.9 ps in the module and 8.1
+ps at the top, on a fabric input whose register the lane balance, made at
+SS alone, leaves closer to the mean at FF. The top's port registers stand
+up to 41.1 ps from the mean at SS, of the 50 ps that the clocks check
+allows. The ECO's new wires couple to the clock and data nets beside the
+clock gates, which cost the module 1.0 ps of setup at SS and moved its
+boundary arcs by up to 4.3 ps (record release_v1_3). The capture test is a
+zero-delay simulation, and its last fault at the top is first detected at
+pattern 25 of 32. DRC runs on the windows that sign-off draws, not on the
+whole die. Surviving mutants are listed in [tb/README.rst](tb/README.rst),
+section 6. The bump map under the block is an assumption of the
+integration notes.
 
 ## Building
 
@@ -120,22 +127,24 @@ says which tool runs each step. Murphi models need Debian's `rumur`.
 | `make signoff`       | both levels to GDS, the whole sign-off run of each, the own checks and the hand-off views |
 | `make platform`      | run-time copy of the ASAP7 platform without fakeram7_64x256   |
 | `make synth-module`  | synthesized d2d_module                                        |
-| `make gds-module`    | d2d_module routed, with its GDS                               |
-| `make gds-top`       | pibgorn_d2d routed, with its GDS holding the module's         |
+| `make gds-module`    | d2d_module routed (release 1.2), with its GDS                 |
+| `make gds-top`       | pibgorn_d2d routed (release 1.2), with its GDS                |
+| `make eco-gds`       | both levels' release 1.3 GDS, the top's holding the module's  |
 | `make final-timing-top` | the top's final timing, one corner a session, as sign-off times it |
-| `make own-checks`    | scan shift, four-state reset, targets, flat timing, floorplan checks |
+| `make own-checks`    | scan shift and capture, scan_en timing, four-state reset, targets, flat timing, floorplan checks, the release 1.2 base, the module views against release 1.2, and the cases that must fail |
+| `make eco-module`, `make eco-top` | the release 1.3 ECO stage of each level on release 1.2's final database |
 | `make handoff`       | the hand-off views in build/handoff                           |
 | `make model`         | the Murphi models (outside CI)                                |
 
-The hand-off views, all written by `make handoff` from the final databases:
+The hand-off views, all written by `make handoff` from the release 1.3 databases of the ECO stage:
 
 | View | Files | Made by |
 |---|---|---|
-| GDS | pibgorn_d2d.gds (holding the module's), d2d_module.gds | `make gds-top`, `make gds-module` |
-| LEF abstract | pibgorn_d2d.lef, d2d_module.lef | `make views-top`, `make views-module` |
-| Liberty timing model | pibgorn_d2d_{ss,tt,ff}.lib, d2d_module_{ss,tt,ff}.lib | `make views-top`, `make views-module` |
-| Netlist | pibgorn_d2d.v, d2d_module.v | `make final-top`, `make final-module` |
-| Parasitics | pibgorn_d2d.spef, d2d_module.spef (one rule set serves every corner) | `make final-top`, `make final-module` |
+| GDS | pibgorn_d2d.gds (holding the module's), d2d_module.gds | `make eco-gds` |
+| LEF abstract | pibgorn_d2d.lef, d2d_module.lef | `make eco-views-top`, `make eco-views-module` |
+| Liberty timing model | pibgorn_d2d_{ss,tt,ff}.lib, d2d_module_{ss,tt,ff}.lib | `make eco-views-top`, `make eco-views-module` |
+| Netlist | pibgorn_d2d.v, d2d_module.v | `make eco-top`, `make eco-module` |
+| Parasitics | pibgorn_d2d.spef, d2d_module.spef (one rule set serves every corner) | `make eco-top`, `make eco-module` |
 | Constraints | *.func.sdc, *.shift.sdc of both levels | constraints/ |
 | Memory release | setup_platform.sh, which removes fakeram7_64x256 from the kit's lists | scripts/ |
 
