@@ -355,3 +355,12 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 22,477 and 38,753 cells, as release 1.2
+   * - release_v1_3 (clean build and release runs)
+     - both levels
+     - make signoff from a clean checkout, release runs
+     - +38.7 / +35.1 ps
+     - 0
+     - +5.9 / +8.1 ps (FF)
+     - as the whole runs
+     - 0
+     - layouts identical to the whole runs

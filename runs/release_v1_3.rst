@@ -328,7 +328,32 @@ with the new script gave release 1.2's final DEF byte for byte.
 8 Clean build and release runs
 ==============================
 
-Not run yet at this commit.
+A fresh clone of commit 7f09ee8, with build/ linked to an empty folder, ran
+``make signoff`` in 1 h 8 min 35 s with exit status 0. It rebuilt release
+1.2's databases, whose final DEFs matched release 1.2's sums, applied the
+ECO at both levels and ran both whole sign-off runs with the record
+compared::
+
+    SIGNOFF PASS d2d_module: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS pibgorn_d2d: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS  record       23 of 23 items passed (both levels)
+
+Both ECO DEFs have the SHA-256 of the record build (module cc71c21d...,
+top 01735f7e...), and all 19 hand-off files equal the record build's byte
+for byte. The own checks passed in the same run: scan shift on 6 and 56
+chains, the four-state reset check at both levels, check-targets 13 of 13,
+flat timing as in section 6, the capture test (146 of 146 and 284 of 284
+detected) and its bad case (0 of 146 and 0 of 284 on release 1.2), the
+scan_en timing run, the view comparison, the base sums' bad case and the
+clock tree loops' bad case.
+
+From the same checkout, ``signoff run --release -j 8`` gave::
+
+    SIGNOFF PASS d2d_module: 30 passed; not applicable: antenna, rebuilt, levels, faults      (9 min 46 s)
+    SIGNOFF PASS pibgorn_d2d: 31 passed; not applicable: antenna, rebuilt, faults             (30 min 53 s)
+
+Continuous integration (``.ci/run`` from a clean clone of 7f09ee8 with an
+empty HOME) passed its 8 steps in 867 s.
 
 9 Not run or open
 =================

@@ -21,12 +21,14 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-Release 1.3 gave **SIGNOFF PASS** at d2d_module and at pibgorn_d2d in the
-whole sign-off runs of record release_v1_3, with the frozen check passed
-against release 1.2's layouts, and the project's own checks passed on the
-same build. The clean build of this commit and the release runs are still
-to come, so release 1.3 is not yet signed off. Release 1.2 (commit
-d483bfa) is the last release signed off from a clean build.
+The design is **signed off** at release 1.3: one `make signoff` from a
+clean checkout of commit 7f09ee8 gave **SIGNOFF PASS** at d2d_module and
+at pibgorn_d2d, with every recorded figure held to runs/signoff.csv and
+the frozen check passed against release 1.2's layouts, the project's own
+checks passed, and `signoff run --release` then passed on both levels
+(record release_v1_3). Release 1.3 is commit 7f09ee8. The hand-off views
+and the integration notes come from that build, whose layouts and views
+equal those of the record runs.
 
 Release 1.3 moves every clock gate's test enable from test_mode to scan_en,
 so that in capture each gate follows its functional enable and scan tests
@@ -53,8 +55,8 @@ only.
 The outline was fixed at RTL freeze (specification section 7): d2d_module
 79.596 x 123.390 um (die_area_um2 9,821.4) and pibgorn_d2d 689.742 x
 137.700 um (die_area_um2 94,977, 5.009:1). The figures below come from the
-whole sign-off runs of record release_v1_3 (records in
-[runs/](runs/README.rst)).
+whole sign-off runs of record release_v1_3, which the clean build of
+commit 7f09ee8 repeated (records in [runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -130,7 +132,7 @@ says which tool runs each step. Murphi models need Debian's `rumur`.
 | `make gds-module`    | d2d_module routed (release 1.2), with its GDS                 |
 | `make gds-top`       | pibgorn_d2d routed (release 1.2), with its GDS                |
 | `make eco-gds`       | both levels' release 1.3 GDS, the top's holding the module's  |
-| `make final-timing-top` | the top's final timing, one corner a session, as sign-off times it |
+| `make final-timing-top` | the final timing of release 1.2's top, one corner a session, as sign-off times it |
 | `make own-checks`    | scan shift and capture, scan_en timing, four-state reset, targets, flat timing, floorplan checks, the release 1.2 base, the module views against release 1.2, and the cases that must fail |
 | `make eco-module`, `make eco-top` | the release 1.3 ECO stage of each level on release 1.2's final database |
 | `make handoff`       | the hand-off views in build/handoff                           |
