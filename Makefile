@@ -109,6 +109,7 @@ $(eval $(call module_stage,4_scan_swap,3_pdn,scan_swap))
 $(eval $(call module_stage,5_global_place,4_scan_swap,global_place))
 $(eval $(call module_stage,6_scan_stitch,5_global_place,scan_stitch))
 $(eval $(call module_stage,7_detail_place,6_scan_stitch,detail_place))
+$(MODULE_PNR_DIR)/7_detail_place.odb: flow/spare_cells.tcl
 
 # ---- Module views -----------------------------------------------------------
 MODULE_LEF := $(MODULE_PNR_DIR)/$(MODULE).lef
@@ -180,11 +181,11 @@ SIGNOFF_OUT  := $(BUILD_DIR)/signoff
 
 early: early-module early-top
 
-early-module: $(MODULE_PNR_DIR)/7_detail_place.odb eco-sources
+early-module: $(MODULE_PNR_DIR)/7_detail_place.odb
 	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE).early \
 	  --early $(MODULE_PNR_DIR)/7_detail_place.def
 
-early-top: $(TOP_PNR_DIR)/4_place.odb $(MODULE_CORNER_LIBS) eco-sources
+early-top: $(TOP_PNR_DIR)/4_place.odb $(MODULE_CORNER_LIBS)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).early \
 	  --early $(TOP_PNR_DIR)/4_place.def
 
@@ -197,12 +198,10 @@ CI_STEPS := signoff-top signoff-module check-stage-module equivalence-module \
 
 .PHONY: ci early early-module early-top signoff-top signoff-module check-stage-module check-stage-module-bad
 
-# The sign-off descriptions name the release 1.3 RTL, which make patches
-# into the build folder.
-signoff-top: eco-sources
+signoff-top:
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).ci --only lock,design,bench,coverage,mutants
 
-signoff-module: eco-sources
+signoff-module:
 	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE).ci --only lock,design,bench,coverage,mutants
 
 ci:
@@ -226,6 +225,7 @@ clean:
 
 include flow/module_backend.mk
 include flow/eco.mk
+include flow/spares.mk
 include tests/checks.mk
 
 # ---- Protocol models --------------------------------------------------------

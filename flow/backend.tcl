@@ -45,6 +45,10 @@ set clock_max_slew       45
 set setup_margin 5
 set hold_margin  10
 
+# The module's functional paths are lifted to core_setup_margin at global
+# route, where detailed routing and extraction still take a few ps.
+set core_setup_margin 40
+
 # The HB delay cells are barred with the other small cells of the platform
 # and are freed for hold repair alone. One stands for about 70 ps at SS,
 # where a buffer gives 20.

@@ -15,6 +15,12 @@ report_corners 10_before {ss ff}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# scan_en is constant in func and timed at 10 ns in shift, so its paths are
+# left out of the second pass, which lifts the functional paths alone.
+set_false_path -setup -from [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin $core_setup_margin
+unset_path_exceptions -setup -from [get_ports $scan_enable_port]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

@@ -25,39 +25,34 @@ $(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_VIEW_DIR)/$(TOP)_ss.lib
 # Both levels' GDS, abstracts, timing views at SS, TT and FF, final netlists,
 # SPEF and the SDC of each mode, with the platform set-up script. ASAP7 has
 # a single set of extraction rules, so one SPEF of each level serves every
-# corner. Release 1.3 hands off the ECO stage's layouts and views.
+# corner. Each level's spare map gives every spare cell, its place and the
+# tie nets of its inputs.
 HANDOFF_DIR   := $(BUILD_DIR)/handoff
 HANDOFF_SDCS  := $(foreach level,$(MODULE) $(TOP),$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
 HANDOFF_VIEWS := $(foreach level,$(MODULE) $(TOP),$(level).gds $(level).lef \
                    $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib) $(level).v $(level).spef) \
-                 $(notdir $(HANDOFF_SDCS))
+                 $(notdir $(HANDOFF_SDCS)) $(foreach level,$(MODULE) $(TOP),$(level).spares.csv)
 WITHDRAWN     := fakeram7_64x256
 
 $(MODULE_FINAL).spef: $(MODULE_FINAL).odb
 	@test -f $@
 
-RELEASE_MODULE_GDS  := $(ECO_MODULE_GDS)
-RELEASE_TOP_GDS     := $(ECO_TOP_GDS)
-RELEASE_MODULE_LEF  := $(ECO_MODULE_LEF)
-RELEASE_TOP_LEF     := $(ECO_TOP_VIEW_DIR)/$(TOP).lef
-RELEASE_MODULE_LIBS  = $(ECO_MODULE_LIBS)
-RELEASE_TOP_LIBS     = $(ECO_TOP_LIBS)
-RELEASE_MODULE      := $(ECO_MODULE_FINAL)
-RELEASE_TOP         := $(ECO_TOP_FINAL)
-
 # The name check passes over GDS files, so the GDS is searched for the
 # withdrawn cell's name as text.
-handoff: $(RELEASE_MODULE_GDS) $(RELEASE_TOP_GDS) $(RELEASE_MODULE_LEF) $(RELEASE_TOP_LEF) \
-         $(RELEASE_MODULE_LIBS) $(RELEASE_TOP_LIBS) $(RELEASE_MODULE).v $(RELEASE_TOP).v \
-         $(RELEASE_MODULE).spef $(RELEASE_TOP).spef $(HANDOFF_SDCS) scripts/setup_platform.sh
+handoff: $(MODULE_GDS) $(TOP_GDS) $(MODULE_VIEW_DIR)/$(MODULE).lef $(TOP_VIEW_DIR)/$(TOP).lef \
+         $(MODULE_VIEW_LIBS) $(TOP_VIEW_LIBS) $(MODULE_FINAL).v $(TOP_FINAL).v \
+         $(MODULE_FINAL).spef $(TOP_FINAL).spef $(HANDOFF_SDCS) scripts/setup_platform.sh \
+         $(MODULE_SPARE_MAP) $(TOP_SPARE_MAP)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(RELEASE_MODULE_GDS) $(RELEASE_TOP_GDS) $(RELEASE_MODULE_LEF) $(RELEASE_TOP_LEF) \
-	  $(RELEASE_MODULE_LIBS) $(RELEASE_TOP_LIBS) $(HANDOFF_SDCS) scripts/setup_platform.sh $(HANDOFF_DIR)/
-	cp $(RELEASE_MODULE).v    $(HANDOFF_DIR)/$(MODULE).v
-	cp $(RELEASE_MODULE).spef $(HANDOFF_DIR)/$(MODULE).spef
-	cp $(RELEASE_TOP).v       $(HANDOFF_DIR)/$(TOP).v
-	cp $(RELEASE_TOP).spef    $(HANDOFF_DIR)/$(TOP).spef
+	cp $(MODULE_GDS) $(TOP_GDS) $(MODULE_VIEW_DIR)/$(MODULE).lef $(TOP_VIEW_DIR)/$(TOP).lef \
+	  $(MODULE_VIEW_LIBS) $(TOP_VIEW_LIBS) $(HANDOFF_SDCS) scripts/setup_platform.sh $(HANDOFF_DIR)/
+	cp $(MODULE_FINAL).v    $(HANDOFF_DIR)/$(MODULE).v
+	cp $(MODULE_FINAL).spef $(HANDOFF_DIR)/$(MODULE).spef
+	cp $(TOP_FINAL).v       $(HANDOFF_DIR)/$(TOP).v
+	cp $(TOP_FINAL).spef    $(HANDOFF_DIR)/$(TOP).spef
+	cp $(MODULE_SPARE_MAP)  $(HANDOFF_DIR)/$(MODULE).spares.csv
+	cp $(TOP_SPARE_MAP)     $(HANDOFF_DIR)/$(TOP).spares.csv
 	@missing=0; for name in $(HANDOFF_VIEWS) setup_platform.sh; do \
 	  [ -s $(HANDOFF_DIR)/$$name ] || { echo "handoff: $$name is missing or empty"; missing=1; }; \
 	done; [ $$missing -eq 0 ]
@@ -67,17 +62,16 @@ handoff: $(RELEASE_MODULE_GDS) $(RELEASE_TOP_GDS) $(RELEASE_MODULE_LEF) $(RELEAS
 	ls -l $(HANDOFF_DIR)
 
 # ---- Whole sign-off ---------------------------------------------------------
-# Rebuilds release 1.2's databases, checks them against its DEFs, applies the
-# release 1.3 ECO, runs the sign-off command on the module and then on the
-# top, one whole run at a time, and the project's own checks.
-signoff-module-full: check-eco-base $(ECO_MODULE_GDS) $(ECO_MODULE_LIBS) $(ECO_MODULE_NETLIST) $(ECO_BENCH_STAMP)
+# Rebuilds both levels to GDS, runs the sign-off command on the module and
+# then on the top, one whole run at a time, and the project's own checks.
+signoff-module-full: $(MODULE_GDS) $(MODULE_VIEW_LIBS) $(MODULE_NETLIST) $(BENCH_STAMP)
 	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE)
 
-signoff-top-full: signoff-module-full $(ECO_TOP_GDS) $(ECO_TOP_NETLIST)
+signoff-top-full: signoff-module-full $(TOP_GDS) $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)
 
-own-checks: scan-shift reset-x check-targets eco-flat-timing check-floorplan check-floorplan-top \
-            scan-capture scan-capture-bad scan-enable-timing check-eco-base-bad top-cts-steps-bad
+own-checks: scan-shift reset-x reset-test-mode check-targets flat-timing check-floorplan check-floorplan-top \
+            scan-capture scan-capture-bad scan-enable-timing top-cts-steps-bad spare-map
 
 signoff: signoff-top-full own-checks handoff
 
@@ -85,19 +79,49 @@ signoff: signoff-top-full own-checks handoff
 # The committed pictures under runs/pictures are made here, scaled down.
 SCALE_PICTURE = convert $(1) -resize 400x -strip -colors 128 $(2)
 
-.PHONY: pictures picture-eco-module picture-eco-top
-pictures: picture-eco-module picture-eco-top
+.PHONY: pictures
+pictures: picture-module-route picture-top-route
 	mkdir -p runs/pictures
-	$(call SCALE_PICTURE,$(ECO_MODULE_DIR)/reports/14_eco.png,runs/pictures/d2d_module_final.png)
-	convert $(ECO_TOP_DIR)/reports/14_eco.png -resize 1000x -strip -colors 128 runs/pictures/pibgorn_d2d_final.png
+	$(call SCALE_PICTURE,$(MODULE_PNR_DIR)/reports/13_final.png,runs/pictures/d2d_module_final.png)
+	convert $(TOP_PNR_DIR)/reports/13_final.png -resize 1000x -strip -colors 128 runs/pictures/pibgorn_d2d_final.png
 
-picture-eco-module: $(ECO_MODULE_FINAL).odb
-	$(call view_run,flow/picture.tcl,$(ECO_MODULE_DIR)/picture.log,$(eco_module_env) \
-	  FLOW_PICTURE_DEF=$(ECO_MODULE_FINAL).def FLOW_PICTURE=$(ECO_MODULE_DIR)/reports/14_eco.png)
+# The top's early run reads the routed module's views at every corner.
+early-top: $(MODULE_VIEW_DIR)/$(MODULE).lef $(MODULE_VIEW_LIBS)
 
-picture-eco-top: $(ECO_TOP_FINAL).odb
-	$(call view_run,flow/picture.tcl,$(ECO_TOP_DIR)/picture.log,$(eco_top_env) \
-	  FLOW_PICTURE_DEF=$(ECO_TOP_FINAL).def FLOW_PICTURE=$(ECO_TOP_DIR)/reports/14_eco.png)
+# ---- scan_en changes --------------------------------------------------------
+# The fall of scan_en before capture and its rise after it, at every clock
+# gate and scan flop of each level, one corner a session.
+.PHONY: scan-enable-timing
+SCAN_ENABLE_CORNERS := ss ff
 
-# The top's early run reads the module's release 1.3 views at every corner.
-early-top: $(ECO_MODULE_LEF) $(ECO_MODULE_LIBS)
+scan-enable-timing: $(foreach corner,$(SCAN_ENABLE_CORNERS),$(MODULE_PNR_DIR)/timing/scan_enable_$(corner).summary \
+                      $(TOP_PNR_DIR)/timing/scan_enable_$(corner).summary)
+	@cat $^
+
+$(MODULE_PNR_DIR)/timing/scan_enable_%.summary: $(MODULE_FINAL).odb $(MODULE_FINAL).spef \
+                                               flow/scan_enable_timing.tcl constraints/$(MODULE).shift.sdc
+	@mkdir -p $(dir $@)
+	$(call pnr_run,flow/scan_enable_timing.tcl,$(dir $@)scan_enable_$*.log,$(backend_env) \
+	  FLOW_STAGE_IN=$< FLOW_TIMING_SPEF=$(MODULE_FINAL).spef FLOW_TIMING_CORNER=$* \
+	  FLOW_TIMING_DIR=$(dir $@) FLOW_SHIFT_SDC=constraints/$(MODULE).shift.sdc)
+
+$(TOP_PNR_DIR)/timing/scan_enable_%.summary: $(TOP_FINAL).odb $(TOP_FINAL).spef $(TOP_BLOCK_LIBS) \
+                                            flow/scan_enable_timing.tcl constraints/$(TOP).shift.sdc
+	@mkdir -p $(dir $@)
+	$(call pnr_run,flow/scan_enable_timing.tcl,$(dir $@)scan_enable_$*.log,$(top_backend_env) \
+	  FLOW_STAGE_IN=$< FLOW_TIMING_SPEF=$(TOP_FINAL).spef FLOW_TIMING_CORNER=$* \
+	  FLOW_TIMING_DIR=$(dir $@) FLOW_SHIFT_SDC=constraints/$(TOP).shift.sdc)
+
+# ---- Views against an earlier release ---------------------------------------
+# Largest change of every boundary arc and pin capacitance of the module's
+# views against those of an earlier release's build, for the integration
+# notes. COMPARE_VIEW_DIR names that build's view folder.
+.PHONY: views-compare
+COMPARE_VIEW_DIR ?=
+
+views-compare: $(MODULE_VIEW_LIBS)
+	@test -n "$(COMPARE_VIEW_DIR)" || { echo "views-compare: COMPARE_VIEW_DIR is not set"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	  $(PYTHON) scripts/compare_views.py --limit-ps 1000 --limit-ff 1000 --skip scan_en \
+	    $(COMPARE_VIEW_DIR)/$(MODULE)_$$corner.lib $(MODULE_VIEW_DIR)/$(MODULE)_$$corner.lib || exit 1; \
+	done

@@ -108,6 +108,13 @@ set sync_first_stage_pattern {*sync*stage1*}
 # ---- Placement --------------------------------------------------------------
 set place_density 0.60
 
+# ---- Spare cells ------------------------------------------------------------
+# Grid pitch at most 17.6 um, so that no cell lies over 20 um (Manhattan)
+# from a group's centre after legalization. A group moved off a macro keeps
+# spare_clearance between its centre and the macro's halo.
+set spare_pitch     17.6
+set spare_clearance 1.0
+
 # ---- Common steps -----------------------------------------------------------
 proc open_stage {db_file} {
     foreach lib $::lib_files {

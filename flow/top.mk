@@ -26,7 +26,9 @@ synth-top: $(TOP_NETLIST)
 # the module's own RTL is left out of the top's sources.
 TOP_BLOCK_SOURCES = $(filter-out rtl/$(MODULE).v,$(TOP_SOURCES))
 
-$(TOP_NETLIST): SYNTH_LIBS += $(TOP_BLOCK_LIB)
+# private, so that the module's synthesis, a prerequisite, reads no view of
+# itself when make builds the top first.
+$(TOP_NETLIST): private SYNTH_LIBS += $(TOP_BLOCK_LIB)
 $(TOP_NETLIST): $(PLATFORM_STAMP) $(TOP_SOURCES) $(TOP_SDC) $(SYNTH_TCL) tools/tools.mk $(TOP_BLOCK_LIB)
 	$(call synth_run,$(TOP),$(TOP_BLOCK_SOURCES),,$(TOP_SDC),$(TOP_SYNTH_DIR))
 	$(PYTHON) scripts/netlist_stats.py $@ $(TOP) $(PLATFORM_DIR) | tee $(TOP_SYNTH_DIR)/reports/stats.rpt
@@ -70,6 +72,7 @@ $(eval $(call top_stage,4_1_scan_swap,3_pdn,top_scan_swap))
 $(eval $(call top_stage,4_2_global_place,4_1_scan_swap,top_global_place))
 $(eval $(call top_stage,4_3_scan_stitch,4_2_global_place,top_scan_stitch))
 $(eval $(call top_stage,4_place,4_3_scan_stitch,top_place))
+$(TOP_PNR_DIR)/2_io.odb $(TOP_PNR_DIR)/4_place.odb: flow/spare_cells.tcl
 
 $(TOP_PNR_DIR)/4_place.def: $(TOP_PNR_DIR)/4_place.odb
 	@test -f $@

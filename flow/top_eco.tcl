@@ -29,6 +29,37 @@ set eco_hold_margin  10
 set eco_setup_margin 40
 global_route -start_incremental
 
+# ---- Useful skew at the far lanes -------------------------------------------
+# The handshake inputs reach the far lanes' egress and ingress control
+# registers last, 300 um from their pins, while the paths that those
+# registers launch, to the fabric outputs and their own lane, keep over
+# 60 ps in hand. Such a register whose setup from an input port is under
+# eco_skew_below gets a buffer in front of its clock pin, which moves its
+# capture edge about 20 ps later at SS. Hold repair below sees the change.
+set eco_skew_below  40
+set eco_skew_launch 60
+set eco_skew_cell   BUFx2_ASAP7_75t_R
+set skewed {}
+foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_skew_below \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
+    if {[get_property $end lib_pin_name] ne "D" || [llength [get_ports -quiet [get_full_name $start]]] == 0} {
+        continue
+    }
+    set register [get_cells -of_objects $end]
+    set launched [find_timing_paths -path_delay max -scenes ss -from $register]
+    if {[llength $launched] > 0 && [get_property [lindex $launched 0] slack] < $eco_skew_launch} {
+        puts "top_eco: [get_full_name $register] keeps its clock, launch slack [get_property [lindex $launched 0] slack] ps"
+        continue
+    }
+    set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+    lappend skewed [get_full_name $register]
+    insert_buffer -load_pins [list $clock_pin] -buffer_cell $eco_skew_cell \
+        -buffer_name clock_skew -net_name clock_skew_net
+}
+puts "top_eco: [llength $skewed] registers take a later clock: $skewed"
+
 # Pins under case analysis read no real slew in this timing, so the routed
 # test_mode net, 139 um from its port buffer to 34 loads, went unrepaired
 # and broke sign-off's slew limit at SS (0.397 ns for 0.32 ns, record
@@ -38,6 +69,12 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_hold $eco_hold_margin $eco_setup_margin
 repair_timing -setup -setup_margin 0
+
+# A second setup pass lifts the functional paths, the handshake inputs'
+# fan-out to the far lanes among them, to eco_core_setup_margin on the
+# routed wires. scan_en's paths are out of timing here (free_scan_enable).
+set eco_core_setup_margin 40
+repair_timing -setup -setup_margin $eco_core_setup_margin
 buffer_top_inputs
 
 # Repair leaves a few scan inputs short of hold at FF where the rows near
@@ -66,6 +103,39 @@ for {set step 0} {$step < 3} {incr step} {
     }
     set_dont_use $eco_pad_cell
     puts "top_eco: step $step, [llength $pins] scan inputs padded"
+}
+
+# Hold at SS is held to eco_ss_hold_floor. Ends below it get one delay cell
+# in front of their pin, where setup at SS leaves eco_pad_setup in hand.
+# These are the centre's handshake registers, whose clock comes up to 75 ps
+# after the port reference register's, and scan inputs.
+set eco_ss_hold_floor 36
+set eco_pad_setup     120
+for {set step 0} {$step < 3} {incr step} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -scenes ss -slack_max $eco_ss_hold_floor \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin lib_pin_name] ni {D SI} || [lsearch -exact $pins $pin] >= 0} {
+            continue
+        }
+        set setup [find_timing_paths -path_delay max -scenes ss -to $pin]
+        if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] < $eco_pad_setup} {
+            puts "top_eco: [get_full_name $pin] left short of the SS hold floor, setup [get_property [lindex $setup 0] slack] ps"
+            continue
+        }
+        lappend pins $pin
+    }
+    if {[llength $pins] == 0} {
+        break
+    }
+    unset_dont_use $eco_pad_cell
+    foreach pin $pins {
+        insert_buffer -load_pins [list $pin] -buffer_cell $eco_pad_cell \
+            -buffer_name hold_pad -net_name hold_pad_net
+    }
+    set_dont_use $eco_pad_cell
+    puts "top_eco: SS step $step, [llength $pins] ends padded: [lmap pin $pins {get_full_name $pin}]"
 }
 
 # ---- Legalize the new and resized cells -------------------------------------

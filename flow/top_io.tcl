@@ -246,6 +246,19 @@ proc rows_between {low high} {
 # The PHY ports' buffers fill the rows under the modules. A receive clock
 # takes a stronger buffer, so that its delay into the module's clock pin
 # matches that of the data buffers into the much lighter data pins.
+# The spare groups of the strip, which placement adds later, keep their
+# places free of port buffers: the buffers stand every few um in each row,
+# and no gap between them would take a group.
+source [file join [file dirname [info script]] spare_cells.tcl]
+set core [$block getCoreArea]
+set strip_y [expr {double([$core yMin] + $band_low_io) / 2.0 / $dbu}]
+foreach x [spare_line [expr {double([$core xMin]) / $dbu}] [expr {double([$core xMax]) / $dbu}] $top_spare_pitch_south] {
+    foreach footprint [spare_footprint $x $strip_y] {
+        lassign $footprint row_y left right
+        dict lappend occupied $row_y [list $left $right]
+    }
+}
+
 set buffers {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]

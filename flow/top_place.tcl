@@ -7,6 +7,40 @@ open_stage $::env(FLOW_STAGE_IN)
 set_routing_layers -signal $min_routing_layer-$top_max_routing_layer \
     -clock $min_clock_layer-$top_max_routing_layer
 
+# ---- Spare groups -----------------------------------------------------------
+# Groups stand in a line through the middle of each fence: the lanes' and the
+# centre's in the north strip, and the PHY port strip in the south, where
+# the I/O stage kept their places free of port buffers. Each joins its
+# fence's group, so that the legalizer keeps it inside.
+source [file join [file dirname [info script]] spare_cells.tcl]
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set points {}
+foreach region [$block getRegions] {
+    set name [$region getName]
+    set pitch [expr {$name eq "phy_ports" ? $top_spare_pitch_south : $top_spare_pitch_north}]
+    foreach box [$region getBoundaries] {
+        set y [expr {double([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        foreach x [spare_line [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] $pitch] {
+            lappend points [list [expr {$name eq "phy_ports" ? 0 : 1}] $x $y $name]
+        }
+    }
+}
+
+set groups 0
+set spare_count 0
+foreach line {0 1} {
+    set index 0
+    foreach point [lsort -real -index 1 [lsearch -all -inline -index 0 $points $line]] {
+        lassign $point line x y region
+        incr spare_count [make_spare_group spare_top_x${index}_y$line $x $y $region]
+        incr index
+        incr groups
+    }
+}
+global_connect
+puts [format "spare_cells: %d groups, %d cells" $groups $spare_count]
+
 # ---- Repair -----------------------------------------------------------------
 # scan_en and test_mode are held by case analysis in func mode, and repair
 # would leave their nets unbuffered. -case_ports gives them buffer trees.

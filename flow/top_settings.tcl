@@ -43,6 +43,13 @@ set centre_members    {{u_link_fsm.*} {u_cfg_decoder.*}}
 set centre_width      30.0
 set region_free_rows  6
 
+# ---- Spare cells ------------------------------------------------------------
+# Group pitch along the north fences and along the PHY port strip. A cell in
+# the strips lies at most 6.2 um (north) or 1.1 um (south) above or below
+# the groups' line, so these keep it within 20 um (Manhattan) of a group.
+set top_spare_pitch_north 21.0
+set top_spare_pitch_south 30.0
+
 # ---- Pins -------------------------------------------------------------------
 # Pins nearest the centre of the north edge, in this order, so that the two
 # handshake inputs, which load every lane, stand at the middle.

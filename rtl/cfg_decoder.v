@@ -5,7 +5,7 @@
 module cfg_decoder (
     input          clk,
     input          rst,
-    input          test_mode,
+    input          scan_en,
 
     input          beat_taken,
     input          fab_in_ready,
@@ -87,7 +87,7 @@ module cfg_decoder (
     clock_gate u_capture_gate (
         .clk     (clk),
         .en      (fab_in_ready),
-        .test_en (test_mode),
+        .test_en (scan_en),
         .gclk    (capture_clk)
     );
 
@@ -158,7 +158,7 @@ module cfg_decoder (
     clock_gate u_decode_gate (
         .clk     (clk),
         .en      (config_valid),
-        .test_en (test_mode),
+        .test_en (scan_en),
         .gclk    (decode_clk)
     );
 
@@ -182,28 +182,28 @@ module cfg_decoder (
     clock_gate u_train_gate (
         .clk     (clk),
         .en      (train_write_q | gate_rst),
-        .test_en (test_mode),
+        .test_en (scan_en),
         .gclk    (train_clk)
     );
 
     clock_gate u_flit_gate (
         .clk     (clk),
         .en      (flit_write_q | gate_rst),
-        .test_en (test_mode),
+        .test_en (scan_en),
         .gclk    (flit_clk)
     );
 
     clock_gate u_busy_gate (
         .clk     (clk),
         .en      (busy_write_q | gate_rst),
-        .test_en (test_mode),
+        .test_en (scan_en),
         .gclk    (busy_clk)
     );
 
     clock_gate u_retry_gate (
         .clk     (clk),
         .en      (retry_write_q | gate_rst),
-        .test_en (test_mode),
+        .test_en (scan_en),
         .gclk    (retry_clk)
     );
 
@@ -287,7 +287,7 @@ module cfg_decoder (
             clock_gate u_gate (
                 .clk     (clk),
                 .en      ((group_write_q & (group_index_q == INDEX)) | gate_rst),
-                .test_en (test_mode),
+                .test_en (scan_en),
                 .gclk    (gclk)
             );
 

@@ -37,11 +37,9 @@ module d2d_module #(
     input          phy_rx_clk,
     input          phy_rx_rst_n,
 
-    // Scan chains are stitched after placement, so scan_en and scan_in have
-    // no load in the RTL.
-    /* verilator lint_off UNUSEDSIGNAL */
+    // Scan chains are stitched after placement, so scan_in has no load in
+    // the RTL. scan_en holds the clock gates open while shifting.
     input          scan_en,
-    /* verilator lint_on UNUSEDSIGNAL */
     input          test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
     input  [5:0]   scan_in,
@@ -72,7 +70,7 @@ module d2d_module #(
     clock_gate u_settings_gate (
         .clk     (core_clk),
         .en      (~ctl_active),
-        .test_en (test_mode),
+        .test_en (scan_en),
         .gclk    (settings_clk)
     );
 
@@ -114,7 +112,7 @@ module d2d_module #(
     tx_flit u_tx_flit (
         .core_clk      (core_clk),
         .core_rst      (core_rst),
-        .test_mode     (test_mode),
+        .scan_en       (scan_en),
         .active        (active_q),
         .tx_flit_valid (tx_flit_valid),
         .tx_flit_data  (tx_flit_data),
@@ -135,7 +133,7 @@ module d2d_module #(
     replay_ctl u_replay_ctl (
         .core_clk       (core_clk),
         .core_rst       (core_rst),
-        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .active         (active_q),
         .replay_timeout (replay_timeout_q),
         .retry_limit    (retry_limit_q),
@@ -176,6 +174,7 @@ module d2d_module #(
         .core_clk     (core_clk),
         .core_rst     (core_rst),
         .test_mode    (test_mode),
+        .scan_en      (scan_en),
         .fifo_start   (fifo_start_q),
         .offset       (offset_q),
         .fifo_word    (fifo_word),
@@ -187,7 +186,7 @@ module d2d_module #(
     rx_align u_rx_align (
         .core_clk       (core_clk),
         .core_rst       (core_rst),
-        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .active         (active_q),
         .fifo_word      (fifo_word),
         .fifo_valid     (fifo_valid),

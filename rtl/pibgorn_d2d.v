@@ -174,7 +174,7 @@ module pibgorn_d2d (
     cfg_decoder u_cfg_decoder (
         .clk                (core_clk),
         .rst                (rst),
-        .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .beat_taken         (beat_taken),
         .fab_in_ready       (fab_in_ready),
         .lane_type          (fab_in_data[223:220]),
@@ -206,7 +206,7 @@ module pibgorn_d2d (
     top_egress u_egress (
         .clk            (core_clk),
         .rst            (rst),
-        .test_mode      (test_mode),
+        .scan_en        (scan_en),
         .rx_flit_valid  (rx_flit_valid),
         .rx_flit_data   (rx_flit_data),
         .rx_flit_accept (rx_flit_accept),
@@ -222,7 +222,7 @@ module pibgorn_d2d (
     top_lane u_lane0 (
         .clk                (core_clk),
         .rst                (rst),
-        .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .link_state         (link_state),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
@@ -268,7 +268,7 @@ module pibgorn_d2d (
     top_lane u_lane1 (
         .clk                (core_clk),
         .rst                (rst),
-        .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .link_state         (link_state),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
@@ -314,7 +314,7 @@ module pibgorn_d2d (
     top_lane u_lane2 (
         .clk                (core_clk),
         .rst                (rst),
-        .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .link_state         (link_state),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
@@ -360,7 +360,7 @@ module pibgorn_d2d (
     top_lane u_lane3 (
         .clk                (core_clk),
         .rst                (rst),
-        .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .link_state         (link_state),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
@@ -406,7 +406,7 @@ module pibgorn_d2d (
     top_lane u_lane4 (
         .clk                (core_clk),
         .rst                (rst),
-        .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .link_state         (link_state),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
@@ -452,7 +452,7 @@ module pibgorn_d2d (
     top_lane u_lane5 (
         .clk                (core_clk),
         .rst                (rst),
-        .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .link_state         (link_state),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
@@ -498,7 +498,7 @@ module pibgorn_d2d (
     top_lane u_lane6 (
         .clk                (core_clk),
         .rst                (rst),
-        .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .link_state         (link_state),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
@@ -544,7 +544,7 @@ module pibgorn_d2d (
     top_lane u_lane7 (
         .clk                (core_clk),
         .rst                (rst),
-        .test_mode          (test_mode),
+        .scan_en            (scan_en),
         .link_state         (link_state),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),

@@ -5,7 +5,7 @@
 module replay_ctl (
     input          core_clk,
     input          core_rst,
-    input          test_mode,
+    input          scan_en,
     input          active,
     input  [7:0]   replay_timeout,
     input  [3:0]   retry_limit,
@@ -202,7 +202,7 @@ module replay_ctl (
             clock_gate u_gate (
                 .clk     (core_clk),
                 .en      (read_issued_q),
-                .test_en (test_mode),
+                .test_en (scan_en),
                 .gclk    (read_clk)
             );
 

@@ -5,7 +5,7 @@
 module rx_align (
     input          core_clk,
     input          core_rst,
-    input          test_mode,
+    input          scan_en,
     input          active,
     input  [255:0] fifo_word,
     input          fifo_valid,
@@ -90,7 +90,7 @@ module rx_align (
             clock_gate u_gate (
                 .clk     (core_clk),
                 .en      (fifo_valid),
-                .test_en (test_mode),
+                .test_en (scan_en),
                 .gclk    (group_clk)
             );
 
@@ -139,7 +139,7 @@ module rx_align (
             clock_gate u_gate (
                 .clk     (core_clk),
                 .en      (align_valid),
-                .test_en (test_mode),
+                .test_en (scan_en),
                 .gclk    (group_clk)
             );
 
@@ -211,7 +211,7 @@ module rx_align (
             clock_gate u_gate (
                 .clk     (core_clk),
                 .en      (decode_valid),
-                .test_en (test_mode),
+                .test_en (scan_en),
                 .gclk    (group_clk)
             );
 
@@ -299,14 +299,14 @@ module rx_align (
             clock_gate u_head_gate (
                 .clk     (core_clk),
                 .en      (head_enable),
-                .test_en (test_mode),
+                .test_en (scan_en),
                 .gclk    (head_clk)
             );
 
             clock_gate u_tail_gate (
                 .clk     (core_clk),
                 .en      (tail_enable),
-                .test_en (test_mode),
+                .test_en (scan_en),
                 .gclk    (tail_clk)
             );
 

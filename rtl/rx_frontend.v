@@ -11,6 +11,7 @@ module rx_frontend #(
     input          core_clk,
     input          core_rst,
     input          test_mode,
+    input          scan_en,
     input          fifo_start,
     input  [11:0]  offset,
     output [255:0] fifo_word,
@@ -152,7 +153,7 @@ module rx_frontend #(
                 clock_gate u_gate (
                     .clk     (phy_rx_clk),
                     .en      (write_enable[e]),
-                    .test_en (test_mode),
+                    .test_en (scan_en),
                     .gclk    (entry_clk)
                 );
 
@@ -266,7 +267,7 @@ module rx_frontend #(
             clock_gate u_gate (
                 .clk     (core_clk),
                 .en      (reading),
-                .test_en (test_mode),
+                .test_en (scan_en),
                 .gclk    (read_clk)
             );
 

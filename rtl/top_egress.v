@@ -5,7 +5,7 @@
 module top_egress (
     input           clk,
     input           rst,
-    input           test_mode,
+    input           scan_en,
 
     input  [7:0]    rx_flit_valid,
     input  [2047:0] rx_flit_data,
@@ -107,14 +107,14 @@ module top_egress (
                 clock_gate u_entry0_gate (
                     .clk     (clk),
                     .en      (load_lane & ~write_q),
-                    .test_en (test_mode),
+                    .test_en (scan_en),
                     .gclk    (entry0_clk)
                 );
 
                 clock_gate u_entry1_gate (
                     .clk     (clk),
                     .en      (load_lane & write_q),
-                    .test_en (test_mode),
+                    .test_en (scan_en),
                     .gclk    (entry1_clk)
                 );
 

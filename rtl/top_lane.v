@@ -5,7 +5,7 @@
 module top_lane (
     input          clk,
     input          rst,
-    input          test_mode,
+    input          scan_en,
 
     input  [1:0]   link_state,
     input          marker_ready,
@@ -103,7 +103,7 @@ module top_lane (
     clock_gate u_settings_gate (
         .clk     (clk),
         .en      (settings_load),
-        .test_en (test_mode),
+        .test_en (scan_en),
         .gclk    (settings_clk)
     );
 
@@ -149,7 +149,7 @@ module top_lane (
     clock_gate u_count_gate (
         .clk     (clk),
         .en      (~active_q | gate_rst),
-        .test_en (test_mode),
+        .test_en (scan_en),
         .gclk    (count_clk)
     );
 
@@ -353,7 +353,7 @@ module top_lane (
     clock_gate u_check_gate (
         .clk     (clk),
         .en      (sts_raw_valid),
-        .test_en (test_mode),
+        .test_en (scan_en),
         .gclk    (check_clk)
     );
 
@@ -412,7 +412,7 @@ module top_lane (
     clock_gate u_expect_gate (
         .clk     (clk),
         .en      (field_valid_q | active_q | gate_rst),
-        .test_en (test_mode),
+        .test_en (scan_en),
         .gclk    (expect_clk)
     );
 
@@ -460,7 +460,7 @@ module top_lane (
     clock_gate u_lock_gate (
         .clk     (clk),
         .en      (good_valid_q | active_q | gate_rst),
-        .test_en (test_mode),
+        .test_en (scan_en),
         .gclk    (lock_clk)
     );
 

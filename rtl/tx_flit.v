@@ -5,7 +5,7 @@
 module tx_flit (
     input          core_clk,
     input          core_rst,
-    input          test_mode,
+    input          scan_en,
     input          active,
 
     input          tx_flit_valid,
@@ -64,7 +64,7 @@ module tx_flit (
                 clock_gate u_gate (
                     .clk     (core_clk),
                     .en      (entry_load[e]),
-                    .test_en (test_mode),
+                    .test_en (scan_en),
                     .gclk    (entry_clk)
                 );
 
@@ -159,7 +159,7 @@ module tx_flit (
             clock_gate u_gate (
                 .clk     (core_clk),
                 .en      (fill_load),
-                .test_en (test_mode),
+                .test_en (scan_en),
                 .gclk    (fill_clk)
             );
 

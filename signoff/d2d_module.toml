@@ -2,109 +2,19 @@
 # d2d_module.toml  Sign-off configuration of the module partition
 # -----------------------------------------------------------------------------
 
-include = "signoff/d2d_module.limits.toml"
-
-# Release 1.3 is a metal-only ECO of release 1.2: the RTL is the copy that
-# make patches from eco/, and the layout the ECO stage's output.
-design  = "build/eco/d2d_module.json"
-
-# The layout judged; a run can point it at release 1.2's final DEF with -D,
-# which the equivalence check must then refuse.
-[vars]
-module_def = "build/flow/d2d_module/eco/14_eco.def"
+include = ["signoff/d2d_module.limits.toml", "signoff/common/d2d_module.toml"]
+design  = "designs/d2d_module.json"
 
 [files]
-synth = "build/eco/synth/d2d_module/d2d_module.v"
-def   = "$module_def"
-gds   = "build/flow/d2d_module/eco/d2d_module.gds"
+synth = "build/flow/d2d_module/synth/d2d_module.v"
+def   = "build/flow/d2d_module/pnr/13_final.def"
+gds   = "build/flow/d2d_module/pnr/d2d_module.gds"
 
-# ---- Frozen base ------------------------------------------------------------
-# Wires and vias of the signal layers (M1 to M5) may change. The supply
-# layer M6 and its vias stay as they were.
+# ---- Interface of release 1.3 -----------------------------------------------
+# Release 1.4 is laid out again from the same RTL with spare cells. The
+# outline, the rows, the macros and the pins must stay those of release 1.3,
+# whose final layout the committed extract holds.
 [frozen]
-start  = "build/flow/d2d_module/pnr/13_final.def"
-keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["V5", "M6"]
-reason = "the clock gates' test enable moves from test_mode to scan_en by rewiring the routed release 1.2 layout"
-
-# ---- Modes ------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/d2d_module.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/d2d_module.shift.sdc"]
-
-# ---- Macros -----------------------------------------------------------------
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["macros/fakeram7_128x64.v"]
-
-# ---- Port budgets -----------------------------------------------------------
-# Derived in the specification's port budget section; the module's budgets
-# are not locked.
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# The PHY launches phy_rx_data on the receive clock edge at the pin
-[[timing.port]]
-name    = "phy_rx_data"
-against = "pin"
-
-[[timing.port]]
-name      = ["phy_rx_data", "phy_tx_data"]
-modes     = ["func"]
-input_ns  = [0.0, 0.41]
-output_ns = [0.0, 0.41]
-
-[[timing.port]]
-name      = ["core_rst", "tx_flit_*", "rx_flit_*", "ctl_*", "sts_*", "scan_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.6]
-
-[[timing.port]]
-name      = "*"
-modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-
-# ---- Crossings --------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_rx_frontend.write_pointer"]
-reason = "Johnson write pointer of the deskew FIFO, one bit changes per step, two-stage synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_rx_frontend.rx_in_reset"]
-reason = "receive reset state, a registered level, two-stage synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_rx_frontend.fifo*.word"]
-reason = "deskew FIFO words, read only at entries that the synchronized write pointer shows written"
-
-[[crossing]]
-scheme = "reset"
-from   = ["phy_rx_rst_n"]
-modes  = ["func"]
-reason = "asynchronous receive reset, asserted at once and released through the reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["phy_rx_rst_n"]
-modes  = ["shift"]
-reason = "in test mode the reset synchronizer passes the pin straight to the receive resets, which stay static while shifting"
-
-# ---- Inserted logic ---------------------------------------------------------
-# test_mode is left free, so that the comparison also covers the clock
-# gates' test enable, which no longer follows it.
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+start  = "interface/d2d_module.def"
+keep   = ["pins", "pin_order", "outline"]
+reason = "a new base layout that chip integration takes in place of release 1.3 without change"
