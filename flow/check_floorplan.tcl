@@ -29,6 +29,34 @@ proc um {value} {
     return [expr {double($value) / $::dbu}]
 }
 
+# Spare flops stay off the chains, with their scan inputs on their group's
+# tie-low cell. Gives the number of spare flops and the pins not so held.
+proc spare_flop_faults {} {
+    set count 0
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]] || ![string match spare_* [$inst getName]]} {
+            continue
+        }
+        incr count
+        foreach pin {SE SI} {
+            set net [[$inst findITerm $pin] getNet]
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {!$tied} {
+                lappend faults "[$inst getName]/$pin"
+            }
+        }
+    }
+    return [list $count $faults]
+}
+
 # ---- Top level --------------------------------------------------------------
 # The top, which holds the hardened module, has its own targets, and its
 # part of the check ends the run.
@@ -246,12 +274,15 @@ verdict routing_layers [expr {$max_routing_layer eq "M6" && $high_shapes == 0 &&
 # ---- Scan chains ------------------------------------------------------------
 # Each chain is walked from its scan input through SI and QN to its scan
 # output. Every scan flop lies on exactly one chain, all of one clock, and no
-# chain ends on a synchronizer first stage.
+# chain ends on a synchronizer first stage. Spare flops stay off the chains,
+# with their scan inputs on their group's tie-low cell.
 set scan_flops [dict create]
 set plain_flops {}
 foreach inst $cells {
     set master [$inst getMaster]
-    if {[string match SDF* [$master getName]]} {
+    if {[string match SDF* [$master getName]] && [string match spare_* [$inst getName]]} {
+        continue
+    } elseif {[string match SDF* [$master getName]]} {
         dict set scan_flops [$inst getName] 0
     } elseif {[$master isSequential] && ![string match DFFASR* [$master getName]] && ![string match ICG* [$master getName]]} {
         lappend plain_flops [$inst getName]
@@ -349,6 +380,9 @@ if {[llength $orphans] > 0} {
 }
 verdict scan_chains [expr {[llength $chain_faults] == 0}] \
     "$chain_count chains, [llength $chain_faults] faults [lrange $chain_faults 0 4]"
+lassign [spare_flop_faults] spare_count spare_faults
+verdict spare_flops [expr {[llength $spare_faults] == 0}] \
+    "$spare_count spare flops off the chains, scan inputs not tied low: [lrange $spare_faults 0 4]"
 
 # ---- Result -----------------------------------------------------------------
 puts "check_floorplan: $failures failure(s)"

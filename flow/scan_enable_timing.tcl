@@ -39,17 +39,35 @@ foreach clock [all_clocks] {
 }
 
 # ---- Ends -------------------------------------------------------------------
+# Spare flops that still hold SE on their group's tie cell take no part.
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set block [ord::get_db_block]
 set gate_pins {}
 set flop_pins {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
         lappend gate_pins [$inst getName]/SE
+    } elseif {[string match SDF* $master] && [string match spare_* [$inst getName]] && [tied_low [$inst findITerm SE]]} {
+        incr spare_flops
     } elseif {[string match SDF* $master]} {
         lappend flop_pins [$inst getName]/SE
     }
 }
+puts "scan_enable_timing: $spare_flops spare flops left out"
 if {[llength $gate_pins] == 0 || [llength $flop_pins] == 0} {
     error "scan_enable_timing: [llength $gate_pins] gate and [llength $flop_pins] flop SE pins"
 }

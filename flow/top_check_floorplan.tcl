@@ -341,7 +341,9 @@ set scan_flops [dict create]
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match SDF* [$master getName]]} {
+    if {[string match SDF* [$master getName]] && [string match spare_* [$inst getName]]} {
+        continue
+    } elseif {[string match SDF* [$master getName]]} {
         dict set scan_flops [$inst getName] 0
     } elseif {[$master isSequential] && ![$master isBlock] && ![string match DFFASR* [$master getName]] && ![string match ICG* [$master getName]]} {
         lappend plain_flops [$inst getName]
@@ -442,6 +444,9 @@ if {[llength $orphans] > 0} {
 }
 verdict scan_chains [expr {[llength $chain_faults] == 0 && [llength $lengths] == $lane_count}] \
     "[llength $lengths] chains of {$lengths} flops, [llength $chain_faults] faults [lrange $chain_faults 0 4]"
+lassign [spare_flop_faults] spare_count spare_faults
+verdict spare_flops [expr {[llength $spare_faults] == 0}] \
+    "$spare_count spare flops off the chains, scan inputs not tied low: [lrange $spare_faults 0 4]"
 
 # ---- Result -----------------------------------------------------------------
 puts "check_floorplan: $failures failure(s)"

@@ -11,13 +11,33 @@ import re
 import subprocess
 import sys
 
+import spare_map
+
 MODULE_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 CHANNEL_LIMIT_UM = 10.0
 SLVT_LIMIT = 0.25
-# Release 1.2 recovers the top's hold delay cells and keeps its power.
-HOLD_CELL_LIMIT = 6500
-POWER_LIMIT_MW = 313.2172
+
+# Release 1.4 adds spare cells and keeps release 1.3's figures (record
+# release_v1_3, sections 5 and 6): no slack falls by more than 2 ps, no
+# rail's IR drop rises by more than 0.01 percentage point, and power rises
+# by no more than the spares draw.
+HOLD_CELL_LIMIT = 5000
+POWER_LIMIT_MW = 313.2
+PORT_SKEW_LIMIT_PS = 43.0
+SLACK_LOSS_PS = 2.0
+HOLD_FF_FLOOR_PS = 5.0
+IR_RISE_PCT = 0.01
+RELEASE_1_3_SLACK_PS = {
+    "module": {("setup", "SS"): 38.7, ("hold", "SS"): 25.7, ("hold", "FF"): 5.9},
+    "top":    {("setup", "SS"): 35.1, ("hold", "SS"): 35.4, ("hold", "FF"): 8.1},
+    "flat":   {("setup", "SS"): 28.3, ("hold", "SS"): 26.0, ("hold", "FF"): 7.3},
+}
+RELEASE_1_3_IR_PCT = {
+    "module": {"VDD": 0.458, "VSS": 0.449},
+    "top":    {"VDD": 2.263, "VSS": 2.445},
+}
+TIMING_MODE = "func"
 LATENCY_LIMITS = {
     "fabric_to_phy_cycles": 6,
     "fifo_to_fabric_cycles": 7,
@@ -109,22 +129,28 @@ def check_utilization(results, module_def, sizes, sites):
     if missing or not rows:
         results.report("module_utilization", False, f"{module_def}: no size for {', '.join(missing[:5]) or 'rows'}")
         return components
-    # Fill cells of a finished layout take no part in utilization.
-    cell_area = macro_area = 0.0
-    for _, master, _ in components:
+    # Fill cells of a finished layout take no part in utilization. The
+    # outline was sized from the logic alone, so the spare cells, which came
+    # with the fixed outline of release 1.3, are counted apart.
+    cell_area = macro_area = spare_area = 0.0
+    for name, master, _ in components:
         if FILLER.match(master):
             continue
         width, height = sizes[master]
-        if VT.search(master):
+        if name.startswith("spare_"):
+            spare_area += width * height
+        elif VT.search(master):
             cell_area += width * height
         else:
             macro_area += width * height
     left, bottom, right, top = core_box(rows, sites)
     core_area = (right - left) * (top - bottom)
     utilization = (cell_area + macro_area) / core_area
+    with_spares = (cell_area + macro_area + spare_area) / core_area
     results.report("module_utilization", abs(utilization - MODULE_UTILIZATION) <= UTILIZATION_TOLERANCE,
                    f"{utilization:.3f} (cells {cell_area:.1f} + macros {macro_area:.1f} over core "
-                   f"{core_area:.1f} um2; target {MODULE_UTILIZATION:.2f} +- {UTILIZATION_TOLERANCE:.2f})")
+                   f"{core_area:.1f} um2; target {MODULE_UTILIZATION:.2f} +- {UTILIZATION_TOLERANCE:.2f}); "
+                   f"{with_spares:.3f} with the spares' {spare_area:.1f} um2")
     return components
 
 
@@ -195,40 +221,179 @@ def check_hold_cells(results, top_components):
                    f"{total} delay cells ({repair} from hold repair, {ports} port cells); limit {HOLD_CELL_LIMIT}")
 
 
-def check_power(results, report):
-    if report is None:
-        results.report("top_power", False, "no top sign-off report given")
+# ---- Sign-off figures -------------------------------------------------------
+def load_report(path, results, items):
+    """A level's whole sign-off report, or None with each item failed."""
+    if path is None or not os.path.exists(path):
+        for name in items:
+            results.report(name, False, f"cannot read {path or 'the sign-off report'}: not given or missing")
+        return None
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+        if not isinstance(report.get("figures"), dict) or not isinstance(report.get("checks"), dict):
+            raise ValueError("no figures or checks")
+        return report
+    except (OSError, ValueError, AttributeError) as error:
+        for name in items:
+            results.report(name, False, f"cannot read {path}: {error}")
+        return None
+
+
+def slack_floor(level, check, corner):
+    floor = RELEASE_1_3_SLACK_PS[level][(check, corner)] - SLACK_LOSS_PS
+    if check == "hold" and corner == "FF" and level != "flat":
+        floor = max(floor, HOLD_FF_FLOOR_PS)
+    return floor
+
+
+def judge_slack(results, level, check, corner, slack_ps, where):
+    name = f"{check}_{corner.lower()}_{level}"
+    before = RELEASE_1_3_SLACK_PS[level][(check, corner)]
+    floor = slack_floor(level, check, corner)
+    results.report(name, slack_ps >= floor,
+                   f"{slack_ps:+.1f} ps ({where}); release 1.3 {before:+.1f} ps, at least {floor:+.1f} ps")
+
+
+def slack_items(level):
+    return [f"{check}_{corner.lower()}_{level}" for check, corner in RELEASE_1_3_SLACK_PS[level]]
+
+
+def check_level_slack(results, level, report, path):
+    for check, corner in RELEASE_1_3_SLACK_PS[level]:
+        key = f"{check}_slack_{TIMING_MODE}_{corner}_ns"
+        value = report["figures"].get(key)
+        if not isinstance(value, (int, float)):
+            results.report(f"{check}_{corner.lower()}_{level}", False, f"cannot read {key} in {path}")
+            continue
+        judge_slack(results, level, check, corner, 1000 * value, f"{key} of {os.path.basename(os.path.dirname(path)) or path}")
+
+
+def check_flat_slack(results, summaries):
+    """Worst slack of each flat timing run, from the line its summary holds."""
+    found = {}
+    for path in summaries:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            results.report("flat_timing", False, f"cannot read {path}: {error}")
+            continue
+        match = re.search(r"^flat (ss|ff) (setup|hold): worst (\S+) ps", text, re.M)
+        if match:
+            found[(match.group(2), match.group(1).upper())] = (match.group(3), path)
+    for check, corner in RELEASE_1_3_SLACK_PS["flat"]:
+        name = f"{check}_{corner.lower()}_flat"
+        if (check, corner) not in found:
+            results.report(name, False, f"cannot read flat {corner.lower()} {check}: no summary among {len(summaries)} given")
+            continue
+        worst, path = found[(check, corner)]
+        # A run that lists no end within its report's bound prints 'none'.
+        try:
+            slack_ps = float(worst)
+        except ValueError:
+            results.report(name, False, f"cannot read the worst slack in {path} (gives '{worst}')")
+            continue
+        judge_slack(results, "flat", check, corner, slack_ps, os.path.basename(path))
+
+
+def check_port_skew(results, report, path):
+    value = report["figures"].get("port_skew_ns")
+    if not isinstance(value, (int, float)):
+        results.report("port_skew_top", False, f"cannot read port_skew_ns in {path}")
+        return
+    results.report("port_skew_top", 1000 * value <= PORT_SKEW_LIMIT_PS,
+                   f"{1000 * value:.1f} ps, largest of every mode, corner and clock; limit {PORT_SKEW_LIMIT_PS:.1f} ps")
+
+
+def ir_items(level):
+    return [f"ir_{rail.lower()}_{level}" for rail in RELEASE_1_3_IR_PCT[level]]
+
+
+def check_ir(results, level, report, path):
+    items = {item.get("name"): item for item in report["checks"].get("ir", {}).get("items", [])}
+    for rail, before in RELEASE_1_3_IR_PCT[level].items():
+        name = f"ir_{rail.lower()}_{level}"
+        item = items.get(f"drop/{rail}")
+        match = re.match(r"\s*(-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)\s*%", item.get("text", "")) if item else None
+        if not match:
+            results.report(name, False, f"cannot read the ir item drop/{rail} in {path}")
+            continue
+        drop = float(match.group(1))
+        limit = before + IR_RISE_PCT
+        results.report(name, drop <= limit + 1e-9,
+                       f"{drop:.4f}% ({item.get('status')} in sign-off); release 1.3 {before:.3f}%, at most {limit:.3f}%")
+
+
+def spare_power_mw(report_path, prefix):
+    """Power of the spares in the power check's table of each instance,
+    which stands beside the report."""
+    table = os.path.join(os.path.dirname(report_path), "power", "instances.tsv")
+    with open(table) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        column = header.index("total_w")
+        total = 0.0
+        count = 0
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0].startswith(prefix):
+                total += float(fields[column])
+                count += 1
+    return 1000 * total, count
+
+
+def power_corner(report):
+    for item in report["checks"].get("power", {}).get("items", []):
+        match = re.search(r"corner (\S+)", item.get("text", "")) if item.get("name") == "total" else None
+        if match:
+            return match.group(1)
+    return "the power check's corner"
+
+
+# The spares' own power comes from sign-off's table of each instance, at the
+# workload and corner of the power check. A module copy counts with its own
+# run's power, so each copy adds the module's spares.
+def check_power(results, top_report, top_path, module_path, copies):
+    power = top_report["figures"].get("power_mw")
+    if not isinstance(power, (int, float)):
+        results.report("top_power", False, f"cannot read power_mw in {top_path}")
         return
     try:
-        power = json.load(open(report))["figures"]["power_mw"]
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        results.report("top_power", False, f"{report}: no power_mw ({error})")
+        top_spares, top_count = spare_power_mw(top_path, "spare_top_")
+        if module_path is None:
+            raise OSError("no module sign-off report given")
+        module_spares, module_count = spare_power_mw(module_path, "spare_module_")
+    except (OSError, ValueError, IndexError) as error:
+        results.report("top_power", False, f"{power:.2f} mW; cannot read the spares' power: {error}")
         return
-    results.report("top_power", 0 < power <= POWER_LIMIT_MW,
-                   f"{power:.1f} mW at TT from the workload ({report}); limit {POWER_LIMIT_MW} mW")
+    spares = top_spares + copies * module_spares
+    limit = POWER_LIMIT_MW + spares
+    results.report("top_power", 0 < power <= limit,
+                   f"{power:.3f} mW at {power_corner(top_report)} from the workload; limit {POWER_LIMIT_MW} mW "
+                   f"+ {spares:.6f} mW of spares ({top_count} at the top, {copies} x {module_count} in the module, "
+                   f"from each level's power table)")
 
 
-def check_unchanged_cells(results, reports):
-    """Release 1.3 is a metal-only ECO: the frozen check of each level's
-    whole sign-off run must pass and count no changed cell."""
-    if not reports:
-        results.report("eco_cells_unchanged", False, "no whole sign-off report given")
+# ---- Spares -----------------------------------------------------------------
+def check_spares(results, level, def_path, masters, planned):
+    count_name, coverage_name = f"spare_count_{level}", f"spare_coverage_{level}"
+    try:
+        if def_path is None or not os.path.exists(def_path):
+            raise spare_map.LayoutError(f"missing {def_path}")
+        survey = spare_map.survey(def_path, masters, level)
+    except (spare_map.LayoutError, ValueError) as error:
+        results.report(count_name, False, f"cannot read: {error}")
+        results.report(coverage_name, False, f"cannot read: {error}")
         return
-    for path in reports:
-        try:
-            with open(path) as handle:
-                report = json.load(handle)
-            level = report["name"]
-            frozen = report["checks"]["frozen"]
-            counts = {name: frozen["figures"][name]["value"]
-                      for name in ("cells_added", "cells_removed", "cells_resized", "cells_moved")}
-        except (OSError, ValueError, KeyError, TypeError) as error:
-            results.report("eco_cells_unchanged", False, f"{path}: no frozen figures ({error})")
-            continue
-        changed = sum(counts.values())
-        text = ", ".join(f"{name} {value}" for name, value in counts.items())
-        results.report(f"eco_cells_unchanged_{level}", frozen.get("status") == "pass" and changed == 0,
-                       f"frozen {frozen.get('status')}: {text}")
+    complete, groups = len(survey.complete_groups), len(survey.groups)
+    text = f"{complete} of {groups} groups complete, {len(survey.spares)} spare cells; "
+    text += f"planned {planned}" if planned is not None else "no planned count given"
+    broken = survey.incomplete_groups
+    if broken:
+        text += "; " + "; ".join(f"{group.name}: {', '.join(group.faults[:2])}" for group in broken[:3])
+    results.report(count_name, planned is not None and planned > 0 and complete >= planned, text)
+    for name, passed, text in spare_map.verdicts(survey):
+        if name == "spare_coverage":
+            results.report(coverage_name, passed, text)
 
 
 def check_no_64x256(results, paths):
@@ -305,10 +470,14 @@ def main():
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--view", action="append", default=[], help="file or folder for the 64x256 check")
     parser.add_argument("--report", action="append", default=[], help="sign-off report.json")
-    parser.add_argument("--top-report", help="the top's whole sign-off report.json, for power")
+    parser.add_argument("--module-report", help="the module's whole sign-off report.json")
+    parser.add_argument("--top-report", help="the top's whole sign-off report.json")
+    parser.add_argument("--flat-summary", action="append", default=[], help="summary of a flat timing run")
     parser.add_argument("--bench-log", action="append", default=[], help="bench log with FIGURE lines")
-    parser.add_argument("--frozen-report", action="append", default=[],
-                        help="a level's whole sign-off report.json with its frozen check")
+    parser.add_argument("--module-spare-def", help="module layout for the spares; default the threshold mix's")
+    parser.add_argument("--top-spare-def", help="top layout for the spares; default --top-def")
+    parser.add_argument("--module-spare-groups", type=int, help="planned spare groups of the module")
+    parser.add_argument("--top-spare-groups", type=int, help="planned spare groups of the top")
     arguments = parser.parse_args()
 
     results = Results()
@@ -341,13 +510,26 @@ def main():
         results.report("slvt_share_design", False, "needs the placed module and top")
 
     check_hold_cells(results, top_components)
-    top_report = arguments.top_report
-    if top_report is not None and not os.path.exists(top_report):
-        results.report("top_power", False, f"missing {top_report}")
-    else:
-        check_power(results, top_report)
 
-    check_unchanged_cells(results, existing(arguments.frozen_report, results, "eco_cells_unchanged"))
+    # Spares
+    masters = spare_map.read_lefs(lefs)
+    check_spares(results, "module", arguments.module_spare_def or vt_def, masters, arguments.module_spare_groups)
+    check_spares(results, "top", arguments.top_spare_def or arguments.top_def, masters, arguments.top_spare_groups)
+
+    # Sign-off figures against release 1.3
+    module_report = load_report(arguments.module_report, results, slack_items("module") + ir_items("module"))
+    if module_report is not None:
+        check_level_slack(results, "module", module_report, arguments.module_report)
+        check_ir(results, "module", module_report, arguments.module_report)
+    top_report = load_report(arguments.top_report, results,
+                             slack_items("top") + ["port_skew_top"] + ir_items("top") + ["top_power"])
+    if top_report is not None:
+        check_level_slack(results, "top", top_report, arguments.top_report)
+        check_port_skew(results, top_report, arguments.top_report)
+        check_ir(results, "top", top_report, arguments.top_report)
+        check_power(results, top_report, arguments.top_report, arguments.module_report, arguments.copies)
+    check_flat_slack(results, arguments.flat_summary)
+
     check_no_64x256(results, existing(arguments.view, results, "no_64x256"))
     check_latencies(results, existing(arguments.report, results, "latency_sources"),
                     existing(arguments.bench_log, results, "latency_sources"))

@@ -4,6 +4,7 @@
 
 include tools/sim.mk
 include tests/scan_capture.mk
+include tests/reset_test_mode.mk
 
 .PHONY: scan-shift scan-shift-module scan-shift-top scan-shift-bad \
         reset-x reset-x-module reset-x-top reset-x-bad check-targets check-targets-bad
@@ -47,14 +48,14 @@ scan-shift-bad: $(MODULE_PLACED).odb
 # ---- Reset from unknown state -----------------------------------------------
 reset-x: reset-x-module reset-x-top
 
-# The released RTL is checked: the ECO's patched copy where one is set.
+# A patched copy of the RTL can stand in for rtl/ with RESET_X_RTL.
 RESET_X_RTL ?=
 reset_x_rtl = $(if $(RESET_X_RTL),--rtl-dir $(RESET_X_RTL))
 
-reset-x-module: $(RESET_X_DEPENDS)
+reset-x-module:
 	$(CHECK_ENV) tests/reset_x/run_reset_x.sh --level $(MODULE) $(reset_x_rtl) --out $(CHECKS_DIR)/reset_x/$(MODULE)
 
-reset-x-top: $(RESET_X_DEPENDS)
+reset-x-top:
 	$(CHECK_ENV) tests/reset_x/run_reset_x.sh --level $(TOP) $(reset_x_rtl) --out $(CHECKS_DIR)/reset_x/$(TOP)
 
 # Each kept case removes one reset from a copy of an RTL file. The check must
@@ -77,7 +78,7 @@ reset-x-bad:
 	done
 
 # ---- Targets ----------------------------------------------------------------
-TARGET_VIEWS = rtl macros $(MODULE_NETLIST) $(TOP_NETLIST) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF) $(TARGET_EXTRA_VIEWS) \
+TARGET_VIEWS = rtl macros $(MODULE_NETLIST) $(TOP_NETLIST) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF) \
                $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/lib $(PLATFORM_DIR)/verilog $(MODULE_LEF)
 
 # The latency figures come from a fresh run of the whole bench, every time:
@@ -97,17 +98,26 @@ $(BENCH_STAMP): $(MODULE_SOURCES) $(TOP_SOURCES) $(BENCH_FILES)
 	touch $@
 
 # Power is read from the top's whole sign-off run, which make signoff runs
-# first.
-# The released RTL's bench gives the latencies: the ECO's copy where one is
-# set.
+# first. The bench's own logs give the latencies.
 TARGET_BENCH_DIR   ?= $(BENCH_DIR)
 TARGET_BENCH_STAMP ?= $(BENCH_STAMP)
+
+# Each level's whole sign-off run and the flat timing runs are compared
+# with release 1.3's figures. The spare groups that the specification's
+# ECO provision section plans for each level must all be there, complete.
+TARGET_MODULE_REPORT       ?= $(SIGNOFF_OUT)/$(MODULE)/report.json
+TARGET_TOP_REPORT          ?= $(SIGNOFF_OUT)/$(TOP)/report.json
+TARGET_FLAT_DIR            ?= $(FLAT_DIR)
+TARGET_MODULE_SPARE_GROUPS ?= 33
+TARGET_TOP_SPARE_GROUPS    ?= 57
 
 check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(TARGET_BENCH_STAMP) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF)
 	$(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef \
 	  --module-def $(MODULE_PLACED).def --module-vt-def $(CHECK_MODULE_DEF) --module-lef $(MODULE_LEF) \
-	  --top-def $(CHECK_TOP_DEF) --top-report $(SIGNOFF_OUT)/$(TOP)/report.json \
-	  $(foreach level,$(MODULE) $(TOP),--frozen-report $(SIGNOFF_OUT)/$(level)/report.json) \
+	  --top-def $(CHECK_TOP_DEF) --module-report $(TARGET_MODULE_REPORT) --top-report $(TARGET_TOP_REPORT) \
+	  $(foreach run,$(FLAT_CORNERS),--flat-summary $(TARGET_FLAT_DIR)/$(run).summary) \
+	  $(if $(TARGET_MODULE_SPARE_GROUPS),--module-spare-groups $(TARGET_MODULE_SPARE_GROUPS)) \
+	  $(if $(TARGET_TOP_SPARE_GROUPS),--top-spare-groups $(TARGET_TOP_SPARE_GROUPS)) \
 	  $(foreach view,$(TARGET_VIEWS),--view $(view)) \
 	  $$(for log in $(TARGET_BENCH_DIR)/test=*.log; do printf -- "--bench-log %s " "$$log"; done)
 
@@ -117,10 +127,14 @@ TARGET_CASES := tests/cases/targets
 check-targets-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) $(TARGET_CASES)/many_hold_cells.py $(TARGET_CASES)/top_wide_channels.def $(CHECKS_DIR)/top_many_hold_cells.def
+	$(PYTHON) tests/cases/spares/spare_cases.py $(CHECKS_DIR)/spare_cases
 	@if $(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef \
-	    --module-def $(TARGET_CASES)/module_crowded.def --module-lef $(MODULE_LEF) \
-	    --top-def $(CHECKS_DIR)/top_many_hold_cells.def --top-report $(TARGET_CASES)/top_report_high_power.json \
-	    --frozen-report $(TARGET_CASES)/module_report_cells_moved.json \
+	    --module-def $(TARGET_CASES)/module_crowded.def --module-lef $(CHECKS_DIR)/spare_cases/$(MODULE).lef \
+	    --top-def $(CHECKS_DIR)/top_many_hold_cells.def \
+	    --module-spare-def $(CHECKS_DIR)/spare_cases/module_faulty.def --module-spare-groups 2 \
+	    --top-spare-def $(CHECKS_DIR)/spare_cases/top_far_cell.def --top-spare-groups 4 \
+	    --module-report $(TARGET_CASES)/module_slipped/report.json --top-report $(TARGET_CASES)/top_slipped/report.json \
+	    $(foreach run,$(FLAT_CORNERS),--flat-summary $(TARGET_CASES)/flat_slipped/$(run).summary) \
 	    --view $(TARGET_CASES)/replay_64x256.v \
 	    --bench-log $(TARGET_CASES)/bench_late.log > $(CHECKS_DIR)/check_targets_bad.log; \
 	  then echo "check-targets-bad: faulty inputs passed"; exit 1; fi

@@ -2,49 +2,80 @@
 # scan_capture.mk  Scan capture test of the clock gate enables
 # -----------------------------------------------------------------------------
 
-.PHONY: scan-capture scan-capture-module scan-capture-top scan-capture-bad
+.PHONY: scan-capture scan-capture-module scan-capture-top scan-capture-bad scan-capture-edit-bad \
+        scan-capture-half-bad
 
-CAPTURE_MODULE_DEF ?= $(FLOW_DIR)/$(MODULE)/eco/14_eco.def
-CAPTURE_TOP_DEF    ?= $(FLOW_DIR)/$(TOP)/eco/14_eco.def
-CAPTURE_BLOCK_LEF  ?= $(FLOW_DIR)/$(MODULE)/eco/views/$(MODULE).lef
-CAPTURE_PATTERNS   ?= 32
+CAPTURE_MODULE_DEF ?= $(FLOW_DIR)/$(MODULE)/pnr/13_final.def
+CAPTURE_TOP_DEF    ?= $(FLOW_DIR)/$(TOP)/pnr/13_final.def
+CAPTURE_BLOCK_LEF  ?= $(FLOW_DIR)/$(MODULE)/pnr/views/$(MODULE).lef
 CAPTURE_SEED       ?= 1
+
+# The last fault of each level must be first detected in the first half of
+# the patterns. Release 1.3's top had its last at pattern 25 and the four
+# before it at 19, so 64 patterns would leave only six in hand.
+CAPTURE_PATTERNS   ?= 96
 
 # Simulations of one thread each, this many at a time
 CAPTURE_JOBS       ?= 4
 
 CAPTURE_DIR   = $(CHECKS_DIR)/scan_capture
-scan_capture  = $(CHECK_ENV) tests/scan_capture/run_scan_capture.sh --lef-dir $(PLATFORM_DIR)/lef \
-                --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --jobs $(CAPTURE_JOBS)
+capture_run   = $(CHECK_ENV) tests/scan_capture/run_scan_capture.sh --lef-dir $(PLATFORM_DIR)/lef \
+                --seed $(CAPTURE_SEED) --jobs $(CAPTURE_JOBS) --module-def $(CAPTURE_MODULE_DEF)
+capture_level = $(capture_run) --top-def $(CAPTURE_TOP_DEF) --block-lef $(CAPTURE_BLOCK_LEF)
 
-# ---- Capture of the current layouts -----------------------------------------
+# ---- Capture of the final layouts -------------------------------------------
 scan-capture: scan-capture-module scan-capture-top
 
 scan-capture-module:
-	$(scan_capture) --level $(MODULE) --module-def $(CAPTURE_MODULE_DEF) --out $(CAPTURE_DIR)/$(MODULE)
+	$(capture_run) --patterns $(CAPTURE_PATTERNS) --level $(MODULE) --out $(CAPTURE_DIR)/$(MODULE)
 
 scan-capture-top:
-	$(scan_capture) --level $(TOP) --module-def $(CAPTURE_MODULE_DEF) --top-def $(CAPTURE_TOP_DEF) \
-	  --block-lef $(CAPTURE_BLOCK_LEF) --out $(CAPTURE_DIR)/$(TOP)
+	$(capture_level) --patterns $(CAPTURE_PATTERNS) --level $(TOP) --out $(CAPTURE_DIR)/$(TOP)
 
-# ---- Release 1.2 ------------------------------------------------------------
-# Release 1.2 holds every gate's SE on test_mode, so no enable fault can show
-# in capture. The check must fail there at both levels after judging every
-# fault, with none detected.
-CAPTURE_BAD_MODULE_DEF ?= $(FLOW_DIR)/$(MODULE)/pnr/13_final.def
-CAPTURE_BAD_TOP_DEF    ?= $(FLOW_DIR)/$(TOP)/pnr/13_final.def
-CAPTURE_BAD_BLOCK_LEF  ?= $(FLOW_DIR)/$(MODULE)/pnr/views/$(MODULE).lef
+# ---- Faulty cases -----------------------------------------------------------
+scan-capture-bad: scan-capture-edit-bad scan-capture-half-bad
 
-scan-capture-bad:
+# Each kept case moves the SE pin of some of a level's own gates back to
+# test_mode in a copy of its netlist. At both levels, both faults of exactly
+# those gates must go undetected, with SE at 1 in every capture.
+scan-capture-edit-bad:
 	@mkdir -p $(CAPTURE_DIR)
-	@for level in $(MODULE) $(TOP); do \
-	  log=$(CAPTURE_DIR)/bad_$$level.log; \
-	  if $(scan_capture) --level $$level --module-def $(CAPTURE_BAD_MODULE_DEF) --top-def $(CAPTURE_BAD_TOP_DEF) \
-	     --block-lef $(CAPTURE_BAD_BLOCK_LEF) --out $(CAPTURE_DIR)/bad_$$level > $$log 2>&1; then \
-	    echo "scan-capture-bad: release 1.2 passed at $$level"; exit 1; fi; \
-	  if ! grep -qE "^scan-capture $$level: gates [1-9][0-9]*, faults ([0-9]+), detected 0, undetected \1$$" $$log || \
-	     grep -q 'cannot judge' $$log; then \
-	    echo "scan-capture-bad: release 1.2 was not judged in full at $$level, see $$log"; exit 1; fi; \
-	  grep -E "^scan-capture $$level: (gates|patterns)" $$log; \
-	  echo "scan-capture-bad: release 1.2 fails at $$level as it must"; \
+	@for case in tests/cases/scan_capture/*.edit; do \
+	  name=$$(basename $$case .edit); \
+	  edits=$$(grep -c '^test_mode' $$case); \
+	  for level in $(MODULE) $(TOP); do \
+	    log=$(CAPTURE_DIR)/bad_$${name}_$$level.log; \
+	    if $(capture_level) --patterns $(CAPTURE_PATTERNS) --level $$level --edit $$case \
+	       --out $(CAPTURE_DIR)/bad_$${name}_$$level > $$log 2>&1; then \
+	      echo "scan-capture-bad: $$case passed at $$level"; exit 1; fi; \
+	    moved=$$(grep '^capture_faults: gate .* SE moved' $$log | awk '{print $$4}' | sort); \
+	    missed=$$(grep '^undetected ' $$log | grep 'SE was 1 in every capture' | awk '{print $$2}' | sort -u); \
+	    if [ $$(echo "$$moved" | grep -c .) -ne $$edits ] || [ "$$moved" != "$$missed" ] || \
+	       ! grep -qE "^scan-capture $$level: gates [1-9][0-9]*, faults [0-9]+, detected [0-9]+, undetected $$((2 * edits))$$" $$log || \
+	       grep -q 'cannot judge' $$log; then \
+	      echo "scan-capture-bad: $$case was not judged as expected at $$level, see $$log"; exit 1; fi; \
+	    grep -E "^capture_faults: gate|^scan-capture $$level: (gates|FAIL)|^undetected" $$log; \
+	    echo "scan-capture-bad: $$case fails at $$level as it must"; \
+	  done; \
 	done
+
+# The module's run gives the pattern of its last first detection, L. Every
+# pattern is seeded by its number, so a run of L + 1 patterns detects each
+# fault at the same pattern, and L then lies beyond the first half. The
+# check must fail on that rule alone.
+scan-capture-half-bad: scan-capture-module
+	@mkdir -p $(CAPTURE_DIR)
+	@latest=$$(sed -n 's/^scan-capture $(MODULE): latest first detection at pattern \([0-9]*\) .*/\1/p' \
+	    $(CAPTURE_DIR)/$(MODULE)/summary.txt); \
+	if [ -z "$$latest" ] || [ $$latest -lt 1 ]; then \
+	  echo "scan-capture-half-bad: the module's run gives no latest first detection beyond pattern 0"; exit 1; fi; \
+	log=$(CAPTURE_DIR)/bad_half_$(MODULE).log; \
+	if $(capture_run) --patterns $$((latest + 1)) --level $(MODULE) --out $(CAPTURE_DIR)/bad_half_$(MODULE) \
+	   > $$log 2>&1; then \
+	  echo "scan-capture-half-bad: $$((latest + 1)) patterns passed"; exit 1; fi; \
+	if ! grep -qE "^scan-capture $(MODULE): gates [1-9][0-9]*, faults ([0-9]+), detected \1, undetected 0$$" $$log || \
+	   ! grep -q "^scan-capture $(MODULE): latest first detection at pattern $$latest .* beyond the first half" $$log || \
+	   grep -q 'cannot judge' $$log; then \
+	  echo "scan-capture-half-bad: the run did not fail on the first half rule alone, see $$log"; exit 1; fi; \
+	grep -E "^scan-capture $(MODULE): (gates|patterns|latest|FAIL)" $$log; \
+	echo "scan-capture-half-bad: $$((latest + 1)) patterns fail at $(MODULE) as they must"

@@ -9,6 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "scan_shift"))
+import edit_netlist  # noqa: E402
 import scan_chains  # noqa: E402
 
 BUFFER = re.compile(r"^(BUF|HB\d)")
@@ -160,6 +161,50 @@ def sample_task(gates):
     return lines
 
 
+# ---- Faulty netlist copy ----------------------------------------------------
+def edit_gates(arguments):
+    modules, _ = scan_chains.load(arguments.netlist, arguments.lef_dir)
+    module = modules.get(arguments.top)
+    if module is None or module.ports.get("test_mode", ("",))[0] != "input":
+        print(f"capture_faults: no module {arguments.top} with a test_mode input")
+        return 1
+    header = re.compile(r"(?m)^module\s+\\?" + re.escape(arguments.top) + r"\b")
+    owner = [path for path in arguments.netlist if header.search(pathlib.Path(path).read_text())]
+    if len(owner) != 1:
+        print(f"capture_faults: {len(owner)} netlists hold {arguments.top}")
+        return 1
+
+    # Gates are numbered as in the gate list, by instance name.
+    gates = sorted(instance for instance, (master, _) in module.instances.items()
+                   if scan_chains.CLOCK_GATE.match(master))
+    text = pathlib.Path(owner[0]).read_text()
+    moved = set()
+    for line in pathlib.Path(arguments.edit).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if len(words) != 2 or words[0] != "test_mode" or not words[1].isdigit() \
+                or int(words[1]) >= len(gates) or int(words[1]) in moved:
+            print(f"capture_faults: cannot apply '{line}' to {len(gates)} gates")
+            return 1
+        index = int(words[1])
+        instance = gates[index]
+        try:
+            start, end = edit_netlist.pin_span(text, instance, "SE")
+        except KeyError as error:
+            print(f"capture_faults: {error}")
+            return 1
+        net = text[start:end].strip()
+        text = text[:start] + "test_mode" + text[end:]
+        moved.add(index)
+        print(f"capture_faults: gate {index} {instance} SE moved from {net} to test_mode")
+    if not moved:
+        print(f"capture_faults: {arguments.edit} moves no gate")
+        return 1
+    pathlib.Path(arguments.output).write_text(text)
+    return 0
+
+
 # ---- Report -----------------------------------------------------------------
 GOOD_PATTERN = re.compile(r"^scan_capture_tb: good pattern (\d+) unknown (\d+) of (\d+)$")
 SIGNATURE = re.compile(r"^scan_capture_tb: good signature ([0-9a-f]+)$")
@@ -257,7 +302,7 @@ def report(arguments):
         gate = gates[fault // 2]
         stuck = fault % 2
         if groups[3] is not None:
-            detected.append(int(groups[3]))
+            detected.append((int(groups[3]), f"{gate['instance']} ENA stuck-at-{stuck}"))
             continue
         state = states.get(gate["index"])
         why = reason(gate, state, stuck, patterns, int(groups[5])) if state else "no fault-free state"
@@ -268,14 +313,25 @@ def report(arguments):
              f"detected {len(detected)}, undetected {len(undetected)}",
              f"scan-capture {level}: patterns {patterns}, seed {arguments.seed}, "
              f"unknown bits in the fault-free unload {unknown} of {total}"]
+    # The last fault must be first detected within the first half of the
+    # patterns, so that the count keeps a margin against layout changes.
+    late = False
     if detected:
-        lines.append(f"scan-capture {level}: latest first detection at pattern {max(detected)}")
+        latest, fault_name = max(detected)
+        half = patterns // 2
+        late = 2 * (latest + 1) > patterns
+        where = "beyond" if late else "within"
+        first_half = f"0 to {half - 1}" if half else "none"
+        lines.append(f"scan-capture {level}: latest first detection at pattern {latest} of patterns 0 to "
+                     f"{patterns - 1}, {where} the first half ({first_half}), {fault_name}")
+    else:
+        lines.append(f"scan-capture {level}: no fault detected")
     lines += undetected
     lines += [f"scan-capture {level}: cannot judge ({problem})" for problem in problems]
     text = "\n".join(lines) + "\n"
     print(text, end="")
     pathlib.Path(arguments.summary).write_text(text)
-    return 1 if problems or undetected or not gates else 0
+    return 1 if problems or undetected or late or not gates else 0
 
 
 def main():
@@ -289,6 +345,12 @@ def main():
     gates.add_argument("--jobs", type=int, required=True)
     gates.add_argument("--json", required=True)
     gates.add_argument("--include-dir", required=True)
+    edit = commands.add_parser("edit")
+    edit.add_argument("--top", required=True)
+    edit.add_argument("--netlist", action="append", required=True)
+    edit.add_argument("--lef-dir", required=True)
+    edit.add_argument("--edit", required=True)
+    edit.add_argument("--output", required=True)
     summary = commands.add_parser("report")
     summary.add_argument("--level", required=True)
     summary.add_argument("--gates", required=True)
@@ -297,7 +359,8 @@ def main():
     summary.add_argument("--seed", required=True)
     summary.add_argument("--summary", required=True)
     arguments = parser.parse_args()
-    return write_gates(arguments) if arguments.command == "gates" else report(arguments)
+    run = {"gates": write_gates, "edit": edit_gates, "report": report}[arguments.command]
+    return run(arguments)
 
 
 if __name__ == "__main__":

@@ -12,7 +12,8 @@ lef_dir=""
 module_def=""
 top_def=""
 block_lef=""
-patterns=32
+edit=""
+patterns=96
 seed=1
 jobs=4
 while [ $# -gt 0 ]; do
@@ -23,6 +24,7 @@ while [ $# -gt 0 ]; do
     --module-def) module_def=$2 ;;
     --top-def)    top_def=$2 ;;
     --block-lef)  block_lef=$2 ;;
+    --edit)       edit=$2 ;;
     --patterns)   patterns=$2 ;;
     --seed)       seed=$2 ;;
     --jobs)       jobs=$2 ;;
@@ -72,6 +74,20 @@ netlist_arguments=()
 for netlist in "${netlists[@]}"; do
   netlist_arguments+=(--netlist "$netlist")
 done
+
+# ---- Faulty copy ------------------------------------------------------------
+# A case moves the test enable of some of the level's own gates, so it edits
+# the level's netlist, which is the last one.
+if [ -n "$edit" ]; then
+  [ -f "$edit" ] || fail "missing $edit"
+  "$PYTHON" tests/scan_capture/capture_faults.py edit --top "$level" "${netlist_arguments[@]}" \
+    --lef-dir "$lef_dir" --edit "$edit" --output "$out/$level.edited.v" > "$out/edit.log"
+  edit_status=$?
+  grep '^capture_faults' "$out/edit.log"
+  [ $edit_status -eq 0 ] || fail "edit $edit not applied"
+  netlists[-1]=$out/$level.edited.v
+  netlist_arguments[-1]=${netlists[-1]}
+fi
 
 # ---- Chains and clock gates -------------------------------------------------
 "$PYTHON" tests/scan_shift/scan_chains.py --top "$level" "${netlist_arguments[@]}" --lef-dir "$lef_dir" \
@@ -154,5 +170,5 @@ done
 report_status=$?
 
 [ $sim_status -eq 0 ] || fail "simulation"
-[ $report_status -eq 0 ] || fail "undetected faults or an incomplete report, see $out/summary.txt"
+[ $report_status -eq 0 ] || fail "undetected faults, a late first detection or an incomplete report, see $out/summary.txt"
 echo "scan-capture $level: PASS"

@@ -45,7 +45,10 @@ def main():
         print("edit_netlist: the netlist to edit has faulty chains")
         return 1
 
-    # Each edit names a pin as CHAIN:POSITION:PIN, positions counted from scan_in.
+    # Each edit names a pin as CHAIN:POSITION:PIN, positions counted from
+    # scan_in, or as spare:INDEX:PIN, the spare flops taken in name order.
+    spares = sorted(instance for instance, (master, _) in modules[arguments.top].instances.items()
+                    if scan_chains.SCAN_FLOP.match(master) and scan_chains.SPARE.match(instance))
     text = pathlib.Path(arguments.netlist).read_text()
     for line in pathlib.Path(arguments.edit).read_text().splitlines():
         words = line.split("#")[0].split()
@@ -57,7 +60,10 @@ def main():
         pins = []
         for word in words[1:]:
             chain, position, pin = word.split(":")
-            pins.append((chains[int(chain)]["members"][int(position)], pin))
+            if chain == "spare":
+                pins.append((spares[int(position)], pin))
+            else:
+                pins.append((chains[int(chain)]["members"][int(position)], pin))
         spans = sorted((pin_span(text, instance, pin), instance, pin) for instance, pin in pins)
         (first_start, first_end), _, _ = spans[0]
         (second_start, second_end), _, _ = spans[1]

@@ -12,8 +12,10 @@ import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bodhBODH][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 BUFFER = re.compile(r"^(BUF|HB\d)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(CK)?INV")
 SCAN_FLOP = re.compile(r"^SDF")
+SPARE = re.compile(r"^spare_")
+TIE_LOW = re.compile(r"^TIELO")
 CLOCK_GATE = re.compile(r"^ICG")
 
 
@@ -376,14 +378,29 @@ def load(netlists, lef_dir):
     return modules, Tracer(modules, outputs)
 
 
-def scan_flops(modules, name):
+def scan_flops(modules, name, spare=False):
+    """Scan flops under name, the functional ones or the spares."""
     count = 0
-    for master, _ in modules[name].instances.values():
+    for instance, (master, _) in modules[name].instances.items():
         if master in modules:
-            count += scan_flops(modules, master)
-        elif SCAN_FLOP.match(master):
+            count += scan_flops(modules, master, spare)
+        elif SCAN_FLOP.match(master) and bool(SPARE.match(instance)) == spare:
             count += 1
     return count
+
+
+def loose_spares(modules, tracer, name):
+    """Spare flops of name whose scan inputs are not held by a tie-low cell."""
+    view = tracer.view(name)
+    loose = []
+    for instance, (master, _) in modules[name].instances.items():
+        if not (SCAN_FLOP.match(master) and SPARE.match(instance)):
+            continue
+        for pin in ("SE", "SI"):
+            source = tracer.source(name, view.net(instance, pin))
+            if not TIE_LOW.match(source):
+                loose.append(f"{instance}/{pin} from {source}")
+    return loose
 
 
 def trace_chains(modules, tracer, top):
@@ -419,11 +436,20 @@ def trace_chains(modules, tracer, top):
                        "invert": segment["inversions"] % 2, "end": segment["end"], "clocks": clocks,
                        "members": segment["members"]})
 
-    # Every scan flop must sit on a chain.
+    # Every scan flop must sit on a chain. Spare flops stay off the chains,
+    # with their scan inputs held low by their group's tie cell.
     total = scan_flops(modules, top)
     chained = sum(chain.get("length", 0) for chain in chains)
     print(f"{'scan flops' if total == chained else 'FAIL scan flops'} {total}, on chains {chained}")
     if total != chained:
+        failures += 1
+    spares = scan_flops(modules, top, spare=True)
+    loose = []
+    for name in modules:
+        loose += loose_spares(modules, tracer, name)
+    print(f"{'spare flops' if not loose else 'FAIL spare flops'} {spares}, "
+          f"scan inputs not tied low {len(loose)}{': ' + ', '.join(loose[:5]) if loose else ''}")
+    if loose:
         failures += 1
     return chains, failures
 

@@ -23,3 +23,11 @@ set net [[$block findBTerm {scan_in[0]}] getNet]
 set first [[lindex [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}] 0] getInst]
 set second [lindex [lmap iterm [[[$first findITerm QN] getNet] getITerms] {expr {[[$iterm getMTerm] getName] eq "SI" ? $iterm : [continue]}}] 0]
 $second disconnect
+
+# ---- Spare flop's scan input taken off its tie cell --------------------------
+set spare [$block findInst spare_module_x0_y0_dff]
+set spare_si [$spare findITerm SI]
+set spare_si_net [$spare_si getNet]
+$spare_si_net setDoNotTouch 0
+$spare_si disconnect
+$spare_si connect [[$block findBTerm {scan_in[1]}] getNet]
