@@ -35,16 +35,27 @@ branch headroom, a far branch at the top, shift and capture timing of SE,
 both changes of scan_en, capture with the reset synchronizers bypassed,
 func, equivalence and the top's ECO timed with the module's new views.
 That review gave E1 to E11 and found shift, the capture-to-shift change at
-the gates' latches, func and the polarity rule sound. Table 1 keeps each finding with its failing case, its
-severity, the fix taken into the specification and the test or run that
-covers it. The state column says what that test or run showed on the frozen
-RTL of commit 400607e: the bench runs under sign-off's bench check (all ten
-passed, with the steps that catch the surviving mutants), the Murphi models
+the gates' latches, func and the polarity rule sound. The ECO provision of
+release 1.4 (specification, sections 6, 7 and 9) was reviewed once from the
+requirements and the specification alone, working a group in a lane fence,
+the tie cells' fanout, the spare flip-flop against sign-off's checks, a
+repair that touches a spare, a group against a macro or strap, the worst
+VSS node and a fix that needs a core_clk flip-flop through the plan. That
+review gave X1 to X9 and found the group placement, the tie cells' fanout
+under the ECO stage's rule, the dont_touch protection through every repair,
+the spares' effect on IR drop and the coverage figures sound, the last once
+the open-row distance and the legalization margins were corrected. Table 1
+keeps each finding with its failing case, its severity, the fix taken into
+the specification and the test or run that covers it. The state column
+says what that test or run showed on the frozen RTL of commit 400607e: the
+bench runs under sign-off's bench check (all ten passed, with the steps
+that catch the surviving mutants), the Murphi models
 under ``make model`` (the message model run with the design's own
 activation guard, 7,051,719 states in 97 s, and the pipeline model, 119,411
 states in 30 s), and the layout runs of the run records. The rows C5 and
 E1 to E11 give what the runs of release 1.3, on its patched RTL, showed
-(record release_v1_3).
+(record release_v1_3), and the rows X1 to X9 give release 1.4's runs
+(record release_v1_4).
 
 .. list-table:: Table 1. Findings, fixes and coverage
    :header-rows: 1
@@ -457,3 +468,122 @@ E1 to E11 give what the runs of release 1.3, on its patched RTL, showed
        structure check takes a driver without load.
      - sign-off structure
      - passes at both levels (record release_v1_3)
+   * - X1
+     - A fix takes the buffer of the module's centre group, as the drill
+       does. On the fixed layout the spare map finds 32 complete groups of
+       the 33 planned and fails. On the base layout it passes, but the
+       hand-off map still offers the taken buffer as free.
+     - serious
+     - The spare map and its check run on each release's own final layout,
+       and the hand-off map is written from it. A group that a released fix
+       has used reads incomplete, with the cell named, and the release
+       lowers its planned group count (TARGET_MODULE_SPARE_GROUPS,
+       TARGET_TOP_SPARE_GROUPS) by the groups that its fixes use, naming
+       the fix. Coverage is measured to the complete groups alone.
+     - ``make spare-map`` on release 1.4 (every group complete), and the
+       spare map on the drill's layout (the drill's group incomplete, its
+       used cells named)
+     - see record release_v1_4
+   * - X2
+     - The top's power may exceed release 1.3's by the spares' leakage
+       alone, some 7 uW for the 684 top spares (estimate). Release 1.4 is a
+       new layout, and about 30 more small switching cells among its hold
+       and repair cells, at some 0.2 uW each (estimate), use that up, so
+       the target passes or fails on layout noise.
+     - serious
+     - The comparison stays as one of release 1.4's own targets, set with
+       the release. Section 9.7 states that it takes in the new layout's
+       hold and repair cells and wires, so it bounds the whole release. The
+       record gives the measured figure, and a miss is explained from the
+       power report and kept in the pending list under the key top_power.
+     - sign-off power check of the whole run, ``make check-targets``
+       (top_power)
+     - see record release_v1_4
+   * - X3
+     - A fix that needs one core_clk register in rx_align takes a spare
+       flip-flop whose SE and SI stay tied low. The design then holds a
+       working register in no chain. No pattern sets or observes it, it is
+       an unknown source for every flip-flop that it feeds in capture, and
+       the scan shift test still passes with the chains unchanged.
+     - serious
+     - The flip-flop is stitched by metal edits into the nearest chain of
+       its clock, between two neighbouring flip-flops of that chain (its
+       SI on the first one's QN net, the second one's SI on its QN net),
+       and its SE joins the nearest non-inverted scan_en branch. The
+       chain's inversion count grows by one, and the scan shift test,
+       which traces every chain from the layout, shifts it.
+     - the rule of section 9.6. No clocked fix is drilled.
+     - open: not exercised
+   * - X4
+     - The ECO stage routes a changed net again whole, so the leaf net that
+       takes the spare's CLK changes for all its sinks, and excepting the
+       flip-flop alone leaves the frozen clock tree item different. At the
+       top such a leaf can carry port registers, which stand 40.8 ps from
+       the mean at SS against the clocks check's 50 ps. A gated leaf would
+       clock a free-running register only while its gate is open.
+     - serious
+     - The CLK joins a leaf net of an ungated branch of the core_clk tree
+       that drives no port register. The fix lists the flip-flop and that
+       net under the frozen table's except, with its reason, and sign-off's
+       clocks check (skew and port register spread) and hold judge the
+       result.
+     - the rule of section 9.6. No clocked fix is drilled.
+     - open: not exercised
+   * - X5
+     - A fix that uses both NAND2 gates and the AOI22 of a group takes all
+       8 loads off its tie-high net, and the ECO stage's rule of one driver
+       and at least one load for every changed net stopped the stage,
+       although the fix is sound.
+     - moderate
+     - A tie net may end with its tie cell alone, and the stage reports
+       that it keeps no load. Any other changed net must keep one driver
+       and a load.
+     - module drill, whose edits also move the centre group's NAND2 and
+       AOI22 inputs from its tie-high net to its tie-low net and so empty
+       the tie-high net
+     - see record release_v1_4
+   * - X6
+     - A fix that takes a constant from a group's tie net connects a working
+       pin to it. The stage took dont_touch only off a spare whose pin
+       moves and the tie net on that pin, so the tie net stayed dont_touch
+       while an edit connected to it.
+     - moderate
+     - The ECO stage takes dont_touch off every net that an edit
+       disconnects a pin from or connects a pin to, the tie nets among
+       them, besides the spare cells that it takes.
+     - the same module drill edits, which connect to the tie-low net
+     - see record release_v1_4
+   * - X7
+     - The 23 flip-flops of the PHY port strip stand about 124 um from the
+       nearest core_clk net, in the free rows at the bottom of the north
+       strip. That much clock wire adds about 19 fF to a leaf, some 40
+       times the 0.45 fF pin that a clocked fix counts.
+     - moderate
+     - The strip's groups keep their flip-flop, so that every group is the
+       same and complete. Section 9.6 states that these flip-flops are not
+       for core_clk fixes, and that a top fix that needs a core_clk
+       flip-flop takes one of the north strip's groups.
+     - the rule of section 9.6
+     - closed
+   * - X8
+     - The scan_en timing run covers every scan flip-flop's SE pin, and the
+       spare flip-flops' SE pins, 33 in the module and 57 at the top, are
+       tied low with no path from scan_en. The run would fail on them, or
+       leave them out without saying so.
+     - moderate
+     - The run leaves out the spare flip-flops by name (``spare_*``),
+       reports how many it left out, and still fails on any other SE pin
+       without a timed path.
+     - ``make scan-enable-timing``
+     - see record release_v1_4
+   * - X9
+     - The patched RTL of a clocked fix names a new register, which the
+       netlist holds as a spare flip-flop (``spare_LEVEL_xI_yJ_dff``) with
+       an inverted output only. The edits cannot rename an instance, the
+       plan named no pairing, and the drill takes a buffer alone.
+     - moderate
+     - Sign-off's equivalence check pairs renamed registers unaided, as its
+       documentation states. A clocked fix that it cannot pair names the
+       RTL register and the spare flip-flop in its configuration.
+     - equivalence check of a clocked fix. No clocked fix is drilled.
+     - open: not exercised

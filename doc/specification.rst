@@ -58,6 +58,10 @@ about 4,500 repair, clock-tree and hold cells, and the top about 17,700:
 clock tree and of timing repair (release 1.2). The ceiling applies to the synthesized
 logic, as the sign-off size check counts it.
 
+Release 1.4 is a new base layout of both levels from the release 1.3 RTL,
+with spare cell groups for later metal-only fixes (section 9) and with
+release 1.3's pins, pin order and outline unchanged.
+
 1.1 Deskew depth
 ----------------
 
@@ -730,13 +734,16 @@ training logic. The top's ingress registers have no clock gate (section 5.1), an
 decoder's capture registers are gated by fab_in_ready. Registers behind a clock gate whose enable
 includes the reset take a registered copy of it, one in each lane and one
 in the decoder, one cycle after the synchronizer's output, so the raw reset
-reaches no clock-gate enable.
+reaches no clock-gate enable. The spare flip-flops of section 9 are in no
+chain. They are added after the chains are stitched, and their CLK, D, SE
+and SI pins are tied low, so they neither shift nor capture. A spare
+flip-flop that a fix takes joins a chain (section 9.6).
 
 Release 1.2 and earlier took the gates' test enable from test_mode, which
 stays high in capture. Every gate was then open in capture whatever its
 enable, and a stuck-at fault on an enable, or on the logic that makes it,
-changed no captured value (review finding C5). Release 1.3 moves the test
-enable to scan_en by the change of section 6.2.
+changed no captured value (review finding C5). Release 1.3 moved the test
+enable to scan_en (section 6.2).
 
 6.1 Shift and capture
 ---------------------
@@ -774,82 +781,37 @@ every clock at 100 MHz.
 Sign-off does not time these changes, because it holds scan_en high in
 shift and low in func. The project's scan_en timing run takes the shift
 constraints with scan_en changing at the falling edge of every clock, and
-checks setup and hold at every gate's and scan flip-flop's SE pin at SS
-and FF, at each level from its own scan_en pin. The top gives the delay to
-each module's pin, which adds to the module's own. A tester that moves
-scan_en at the clock edge instead must keep the tree's delay away from
-that edge.
+checks setup and hold at every gate's and scan flip-flop's SE pin at SS and
+FF, at each level from its own scan_en pin. It leaves out the spare
+flip-flops of section 9 (``spare_*``) whose SE is still on their group's
+tie-low cell, and reports how many it left out, so that a spare that a fix
+has stitched into a chain is timed like any other. Any other SE pin without a timed path fails
+the run. The top gives the delay to each module's pin, which adds to the
+module's own. A tester that moves scan_en at the clock edge instead must
+keep the tree's delay away from that edge.
 
 6.2 Release 1.3 change
 ----------------------
 
-Release 1.3 is release 1.2 with one change, made as a metal-only ECO of
-release 1.2's routed databases at both levels. Each clock gate's SE pin
-leaves its test_mode net and joins a scan_en net. No cell is added,
-removed, moved or resized, and only wires and vias change.
+Release 1.3 changed one thing in the design. Each clock gate's SE pin left
+the test_mode net and joined scan_en, so that a gate follows its functional
+enable in capture. The change was made as a metal-only ECO of release 1.2's
+routed databases at both levels. Each gate's SE pin was moved to a branch of
+scan_en's buffer tree that drives scan flip-flops near it, and no cell was
+added, removed, moved or resized. Commit 7f09ee8 builds release 1.3 in that
+way with make signoff. The design's RTL is now that of release 1.3, in which
+the clock gate wrapper takes its test enable from scan_en, and release 1.4
+lays both levels out again from it. Later metal-only fixes use the ECO stage
+of section 9.
 
-The ECO stage runs after release 1.2's final stage at each level. It finds
-every clock gate by its cell type (ICG) and SE pin, and checks that the SE
-pin traces back to test_mode through buffers and an even number of
-inverters. The scan_en net for each gate is chosen from the branches of
-scan_en's buffer tree that drive scan flip-flops and reach the port through
-an even number of inverters, so that every gate joins a branch of scan
-flip-flops near it. The gates are taken in the database's order, and each
-takes the branch whose nearest scan flip-flop is closest to its SE pin,
-within 25 um. A branch takes at most two gates, and none whose worst slew,
-with the case analysis on scan_en and test_mode lifted, already passes 120
-ps at SS. One gate adds 0.40 fF of SE pin, whatever its size, and a few um
-of wire to a branch of 10 to 60 fF. After the route, a branch whose worst
-slew passes 160 ps (half the libraries' 320 ps) stops the stage, as does a
-gate with no branch. The stage records each gate's branch, distance, and
-the branch's load at SS and FF and worst slew before and after, and
-sign-off's electrical check judges slew, capacitance and fanout at every
-corner.
-
-After the change, the scan_en tree has its buffers and inverters as
-before, with one or two more loads on some of its branches. The test_mode
-tree also keeps its cells. Its nets that fed only clock gates keep their
-drivers with fewer loads or none, as in any metal-only change, and
-test_mode still drives the reset synchronizers' bypass and each module's
-test_mode pin.
-
-The changed nets lose their wires, the chosen scan_en branches whole, and
-are routed again by the router in its incremental mode, on M2 to M5 in the module and M2 to M7 at the top,
-with M1 for pin access. Every other net's wires are marked fixed for that
-route. The stage stops if any cell differs from the start in master,
-place or orientation, if a gate cannot be served, or if the route leaves a
-violation or an antenna. It then writes the database, DEF, netlist and
-SDC, extracts the parasitics and reports timing, and make streams the GDS
-and writes the timing views and abstract as for release 1.2. The new wires
-couple to the clock and data nets beside them, so the module's boundary
-arcs move by a few ps. The top's ECO is therefore timed with the module's
-release 1.3 views, and every boundary arc of those views is held within 5
-ps, and every pin capacitance within 1 fF, of release 1.2's at each corner
-(scan_en aside, whose constraints now count the gates' SE pins).
-
-Sign-off judges the change against release 1.2's final layout at each
-level. Its frozen check keeps the base layers (every cell in its place,
-fill included), the clock tree, the pins, their order and the outline, and
-the supply layers that no signal uses (M6 and its vias in the module, M8
-and M9 and their vias at the top). Wires and vias on the signal layers may
-change. Its equivalence check compares the final netlist
-with the synthesis of the release 1.3 RTL, and its RTL check with that
-RTL. Both hold scan_en low and leave test_mode free, so that a gate whose
-test enable still follows test_mode differs. The project's capture test
-shows on each final netlist that every gate closes in capture when its
-enable is low and opens when it is high: it detects a stuck-at fault of
-either value on every gate's enable pin with scan patterns, and detects
-none on release 1.2's netlists.
-
-Release 1.2's RTL and scripts stay as they were, so that make rebuilds its
-databases, and their final DEFs must keep release 1.2's SHA-256. The eco
-folder holds those two sums, and each ECO stage and the whole sign-off
-build check the rebuilt DEFs against them before they go on. The
-release 1.3 RTL is a copy of release 1.2's with the patch of the eco
-folder applied, which the testbench, synthesis and sign-off read. The
-top's base is built against the module's release 1.2 views, and the top's
-ECO is timed against the module's release 1.3 views. The top's GDS holds
-the module's release 1.3 GDS.
+Two checks hold the change in every build. Sign-off's equivalence and RTL
+checks hold scan_en low and leave test_mode free, so a gate whose test
+enable followed test_mode would differ. The project's capture test shows on
+each final netlist that every gate closes in capture when its enable is low
+and opens when it is high. It detects a stuck-at fault of either value on
+every gate's enable pin with scan patterns. On a copy of the netlist in
+which some gates' SE pins are moved back to test_mode, it misses exactly the
+faults of those gates.
 
 7 Floorplan
 ===========
@@ -865,7 +827,8 @@ along the north edge. The macros stand two at the west edge (slices 0 and 1)
 and two at the east edge (slices 2 and 3), flush with the core edge at
 mid-height, pins facing the centre. Modules route signals on M2 to M5 and
 carry their supply stripes and pins on M6, so that the top can route over
-them on M6 between the stripes and on M7.
+them on M6 between the stripes and on M7. Spare cell groups stand on a grid
+over the module's core, clear of the macros and their halos (section 9).
 
 The top is a 5:1 rectangle. The modules sit in a row with 6 um channels
 between them and 4 um at the west and east edges, so that for a module of
@@ -897,7 +860,9 @@ of them cut at the modules), which are left open for the logic that the
 lanes share and for repair buffers. The link state machine and
 configuration decoder are fenced in a 30 um region at the centre, and the
 lanes on each side of it share the rest of the strip in equal parts, so a
-lane lies up to 13 um beside its module.
+lane lies up to 13 um beside its module. Each lane's fence, the centre
+fence and the PHY port strip carry a line of spare cell groups through their
+middle (section 9).
 The top routes signals on M2 to M7 and uses M8 and M9 for power only.
 
 The outline was fixed at RTL freeze from the synthesized module. Table 12
@@ -1040,3 +1005,283 @@ section 8.2. Scan shift uses the same distribution at 100 MHz, with scan_en
 opening every clock gate.
 
 .. include:: budgets.rst
+
+9 ECO Provision
+===============
+
+Each level carries spare cell groups from release 1.4 on, so that a
+later logic fix can be made in the metal layers alone. A group holds a few
+gates, a flip-flop and two tie cells, with every input tied, and the groups
+are spread so that every standard cell of the level has a complete group
+within 20 um.
+
+9.1 Spare groups
+----------------
+
+Table 15 gives the content of a group. The cells are taken from the RVT
+libraries that the flow reads, and the flip-flop is SDFHx1, the design's
+scan flip-flop type. A group is 12 cells and 4.86 um of row. The NAND2,
+NOR2, AOI22 and OAI22 gates stand side by side in one row (2.38 um), and the
+flip-flop, the inverters, the buffer and the tie cells in the row above it
+(2.48 um).
+
+==================  ===================  =====  ==========  ====================================
+Role                Cell                 Count  Width each  Inputs
+==================  ===================  =====  ==========  ====================================
+nand2_0, nand2_1    NAND2x1_ASAP7_75t_R  2      0.324 um    A and B on the tie-high net
+nor2_0, nor2_1      NOR2x1_ASAP7_75t_R   2      0.324 um    A and B on the tie-low net
+aoi22               AOI22x1_ASAP7_75t_R  1      0.540 um    A1, A2, B1 and B2 on the tie-high net
+oai22               OAI22x1_ASAP7_75t_R  1      0.540 um    A1, A2, B1 and B2 on the tie-low net
+inv_0, inv_1        INVx2_ASAP7_75t_R    2      0.216 um    A on the tie-low net
+buf                 BUFx4_ASAP7_75t_R    1      0.378 um    A on the tie-low net
+dff                 SDFHx1_ASAP7_75t_R   1      1.350 um    CLK, D, SE and SI on the tie-low net
+tiehi               TIEHIx1_ASAP7_75t_R  1      0.162 um    none (H drives the tie-high net)
+tielo               TIELOx1_ASAP7_75t_R  1      0.162 um    none (L drives the tie-low net)
+==================  ===================  =====  ==========  ====================================
+
+Most cells of both levels are x1 or x2 cells, so the x1 gates and the x2
+inverters match the drive and input load of a typical gate of the level.
+The BUFx4 can drive a few tens of um of wire and several loads, enough to
+carry a signal across the distance that the groups cover or to take some
+loads off a net.
+
+Each group has its own tie-high and tie-low nets. The inputs of the NAND2
+and AOI22 gates are on the tie-high net, and those of the NOR2 and OAI22
+gates, the inverters, the buffer and every input of the flip-flop (CLK, D,
+SE and SI) on the tie-low net. The tie-high net thus has 8 inputs and the
+tie-low net 15. Each tie cell drives its own group alone, over wires inside
+the group's two rows. Every output of a group is static and is left
+unconnected.
+
+Spare instances are named spare_LEVEL_xI_yJ_ROLE, where LEVEL is module or
+top and ROLE is a role of Table 15. The tie nets are named
+spare_LEVEL_xI_yJ_high and spare_LEVEL_xI_yJ_low. In the module, I and J are
+the column and row of the group's grid point, and a point that is dropped
+(section 9.2) leaves its name unused. At the top, J is 0 for the PHY port
+strip and 1 for the north strip, and I counts the groups of that line from
+the west. A later ECO's frozen check can therefore name the spares, as
+except = ["spare*"] where it needs to.
+
+9.2 Placement
+-------------
+
+The groups are added after global placement and chain stitching, at the
+start of the module's detailed placement stage and of the top's placement
+stage, ahead of that stage's design repair. Global placement therefore
+places the logic without them, and no spare flip-flop can join a chain. Each
+group is centred on its point, on the two rows nearest it, and is then
+legalized with the logic.
+
+In the module the points form a regular grid over the core, with
+ceil(width / 17.6 um) columns and ceil(height / 17.6 um) rows, each point at
+the centre of its rectangle of the grid. The module's core gives 5 x 7
+points, 15.70 um apart in x and 17.47 um in y. A point that falls on a macro
+or its 2 um halo moves along its column to 1 um beyond the halo, above or
+below, whichever is nearer. Macros whose halos touch at that x count as one.
+A point that then falls where its column already has a group is dropped.
+
+At the top the groups stand in a line through the middle of each fence.
+Each lane's fence and the centre fence in the north strip take groups at a
+pitch of at most 21 um, and the PHY port strip under the modules at a pitch
+of at most 30 um. Within a fence the groups divide its width into equal
+parts and stand at their centres. The PHY port strip has 8 rows, so it takes
+a group's two rows whole. The I/O stage keeps each of that strip's group
+places free when it places the PHY ports' buffers, so a buffer near a group
+may stand up to a few um farther from its pin than the others. Each group
+joins the group of its fence, so that the legalizer keeps it inside.
+
+Table 16 gives the groups of each level and the largest distance from a
+cell of the region to its nearest group point that the spacing allows.
+
+============  =====================  ============================  =========  =========  ========
+Level         Region                 Points                        Groups     Cells      Bound
+============  =====================  ============================  =========  =========  ========
+d2d_module    core                   5 x 7 grid, 15.70 x 17.47 um  33         396        16.6 um
+pibgorn_d2d   each lane's fence      line, pitch at most 21 um     4 each     48 each    16.85 um
+pibgorn_d2d   centre fence (30 um)   line, pitch 15 um             2          24         13.85 um
+pibgorn_d2d   PHY port strip         line, pitch at most 30 um     23         276        15.94 um
+pibgorn_d2d   all                                                  57         684
+============  =====================  ============================  =========  =========  ========
+
+The bounds follow from the spacing. A grid of steps a by b leaves no point
+farther than a / 2 + b / 2 from a grid point in Manhattan distance, so a
+square grid of pitch p leaves none farther than p. The module's steps give
+7.85 + 8.74 = 16.6 um. A line of groups at pitch p leaves no point of its
+fence farther than p / 2 along the line, to which the height of a cell
+above or below the line adds. A group stands on the two rows nearest its
+point, so the line of a north strip fence falls on a row boundary up to 24
+rows (6.48 um) above the bottom of the strip. A cell of the free rows under
+the fences therefore lies up to 6.35 um from its fence's line, and a cell
+of the PHY port strip at most 0.945 um. That gives 10.5 + 6.35 = 16.85 um
+in the lanes' fences, 7.5 + 6.35 = 13.85 um in the centre fence and
+15.0 + 0.945 = 15.94 um in the PHY port strip. The remaining 3.15 to
+4.06 um of the 20 um target, and 6.15 um in the centre fence, is left for
+legalization, which moves a group's cells off their point and the logic
+around them. Near the macros, where points have moved, the grid gives no
+such bound, and the measurement of section 9.4 decides.
+
+9.3 Protection in the flow
+--------------------------
+
+Every spare gate, both tie cells and both tie nets of each group are
+dont_touch. The flow's design repair, setup and hold repair, buffer removal
+and every later repair respect it, so no repair resizes, buffers or removes
+a spare or its tie nets.
+
+The flip-flop is left free, because the clock tree builder stops on a
+dont_touch flip-flop. Its clock pin is on the tie-low net, so no clock
+reaches it and the tree builder never takes it as a sink. It drives
+nothing, so no repair has a reason to touch it. The chains are stitched
+before the spares exist, so no spare flip-flop is in a chain (section 6).
+The spares' count is checked on the final layout (section 9.4).
+
+9.4 Coverage
+------------
+
+Every standard cell of a level must lie within 20 um of a complete group,
+measured in Manhattan distance from the centre of the cell to the centre of
+the group's 12 cells. Physical-only cells (taps, fill and decaps), the
+spares themselves, the macros and the module instances are left out. A
+group is complete when every role of Table 15 is present with its cell and
+placed, every input is on the group's own tie net, and each tie net is
+driven by its own tie cell alone.
+
+spare_map.py measures this on the final layout of each level. It also gives
+the spares' count and their share of the level's standard cells. The map and
+its check run on each release's own final layout, so a spare cell that a
+released fix has taken shows there. Its group reads incomplete, with the
+cell named, and coverage is measured to the complete groups alone. The
+project's target check runs it on both levels, and fails if fewer groups are
+complete than the release plans, or if any cell lies beyond 20 um of a
+complete group. The planned counts are the make variables
+TARGET_MODULE_SPARE_GROUPS and TARGET_TOP_SPARE_GROUPS of the target check.
+Release 1.4 plans the groups of Table 16, and a later release lowers each
+count by the groups that its fixes use, with each fix named beside it. The
+measured figures of release 1.4 are in its release record.
+
+The module's utilization target of 52%, the rule that sized its outline
+(section 7), is judged on the logic and macros alone, because the outline is
+fixed. The spares add about 0.45 points on top of it (33 groups of
+1.31 um2 in a core of 9,600 um2), and the target check reports both figures.
+
+Each level's spare map, LEVEL.spares.csv, is written by spare_map.py from
+the release's final layout, and make handoff puts it among the hand-off
+views. It has one line for each spare cell, with the columns of Table 17.
+
+=============  ===================================================================
+Column         Content
+=============  ===================================================================
+group          group name, spare_LEVEL_xI_yJ
+instance       instance name
+cell           library cell
+x_um, y_um     placed origin (lower left corner) of the cell in um
+orientation    placed orientation
+pins           PIN=NET for each input, and for a tie cell its output
+=============  ===================================================================
+
+9.5 Metal-only fixes
+--------------------
+
+A metal-only fix is a list of edits in the eco folder (eco/NAME.edits), one
+edit a line, which the ECO stage applies to a copy of a level's routed
+database. Table 18 gives the edits.
+
+=========================  ===========================================================
+Edit                       Effect
+=========================  ===========================================================
+net NAME                   makes a new signal net
+disconnect INST PIN        takes the pin off its net
+connect INST PIN NET       puts an unconnected pin on the net
+report INST PIN            names a pin whose worst slack is reported before and after
+=========================  ===========================================================
+
+A NET written as INST/PIN is the net on that pin before the first edit,
+because the flow's net names change from one layout to the next while
+register names stay.
+
+The ECO stage reads the level's final database and its extraction, and
+writes its result to a folder of its own, so the released database is left
+as it is. It takes off dont_touch each spare whose pin an edit moves, and
+every net that an edit disconnects a pin from or connects a pin to, the tie
+nets among them. After the edits every changed net must keep exactly one
+driver and at least one load. A tie net alone may end with its tie cell and
+no load, which the stage reports ("tie net ... keeps no load"), because a
+fix can use every input of a tie net. The stage stops if any cell
+differs from the start in master, place or orientation, or if a cell is
+added or removed. Only the changed nets lose their wires. They are routed
+again by the router in its incremental mode, on M2 to M5 in the module and
+M2 to M7 at the top, with every other net's wires marked fixed. The stage
+stops on any routing or antenna violation. It then writes the database,
+DEF, netlist and SDC, extracts the parasitics, and reports the worst setup
+slack at SS and hold slack at SS and FF through each named pin, before and
+after the change.
+
+Sign-off judges the fix with a configuration of its own, which takes the
+level's limits and whose frozen start is the released final layout. Its
+frozen check keeps the base layers (every cell in its place, fill
+included), the clock tree, the pins, their order and the outline, and the
+supply layers that no signal uses (M6 and its vias in the module, M8 and M9
+and their vias at the top). Its equivalence and RTL checks compare the
+fix's netlist with the RTL, patched in a copy by the fix's own patch of the
+eco folder where the fix changes the function.
+
+The ECO drill exercises the stage and its sign-off on a scratch copy of each
+level's final layout, and is not released. make drill applies each level's
+drill edits, which use spare cells alone and keep the function, and make
+drill-signoff judges the result against the released layout and the RTL
+with the frozen, equivalence, RTL, placement, routing, antenna, timing and
+electrical checks. In the module the drill puts the buffer of the centre
+group in front of the D pin of one aligned-word register behind the
+rotator. It also moves the same group's NAND2 and AOI22 inputs from the
+group's tie-high net to its tie-low net, as a fix that takes a constant low
+does, which leaves the tie-high net with its tie cell alone.
+
+9.6 Fixes with a clocked flip-flop
+----------------------------------
+
+A fix that needs a flip-flop on core_clk takes a spare flip-flop and moves
+its CLK pin from the tie-low net to a leaf net of an ungated branch of the
+core_clk tree that drives no port register, the nearest such leaf, named by
+the clock pin of a register on it. That adds one sink and about 0.45 fF of
+pin, with the new wire, to that net. The ECO stage routes the leaf net again
+whole, so every sink on it sees new wires. The fix therefore lists the
+flip-flop and that leaf net under except in its frozen table, with the
+reason, and sign-off's clocks check (skew and port register spread) and hold
+check judge the result.
+
+The flip-flop is stitched by metal edits into the nearest chain of its
+clock, so that the design stays fully scanned. It goes between two
+neighbouring flip-flops of that chain. Its SI moves to the first one's QN
+net, the second one's SI moves to the spare's QN net, and the spare's SE
+joins the nearest scan_en branch that is not inverted. The chain's inversion
+count then grows by one, and the scan shift test, which traces every chain
+from the layout, shifts it as it stands.
+
+Sign-off's equivalence check pairs renamed registers unaided, so the spare
+flip-flop needs no setting against the register of the patched RTL. A
+clocked fix whose register the check cannot pair names the RTL register and
+the spare flip-flop in its configuration.
+
+The flip-flops of the PHY port strip's groups are not for core_clk fixes.
+The nearest core_clk net lies more than 120 um away from that strip, in the
+free rows at the bottom of the north strip, and that much clock wire would
+add some 40 times the flip-flop's 0.45 fF to a leaf. The strip's groups
+still keep their flip-flop, so that every group is alike and complete. A top
+fix that needs a core_clk flip-flop takes one of the north strip's groups.
+
+9.7 Power
+---------
+
+The spares are static, because every input is tied and no clock reaches
+the flip-flop. They add only their leakage, which the power report of
+sign-off includes.
+
+The target check allows the top's power to exceed release 1.3's by no more
+than the spares' own power, which it reads from each level's power table.
+This comparison is one of release 1.4's own targets, set with the release.
+Release 1.4 is a new layout of both levels, so the comparison takes in the
+new layout's own hold and repair cells and wires as well as the spares'
+leakage, and it reads as a bound on the whole release rather than on the
+spares alone. The release record gives the measured figure. A miss is
+explained from the power report and stands in the pending list under the
+target check's key, top_power.
