@@ -30,12 +30,14 @@ set eco_setup_margin 40
 global_route -start_incremental
 
 # ---- Useful skew at the far lanes -------------------------------------------
-# The handshake inputs reach the far lanes' egress and ingress control
-# registers last, 300 um from their pins, while the paths that those
-# registers launch, to the fabric outputs and their own lane, keep over
-# 60 ps in hand. Such a register whose setup from an input port is under
-# eco_skew_below gets a buffer in front of its clock pin, which moves its
-# capture edge about 20 ps later at SS. Hold repair below sees the change.
+# The handshake inputs and the modules' flit outputs reach the egress and
+# ingress control registers last, up to 300 um from their pins, while the
+# paths that those registers launch, to the fabric outputs and their own
+# lane, keep over 60 ps in hand. Such a register whose setup from one of
+# those is under eco_skew_below gets a buffer in front of its clock pin,
+# which moves its capture edge about 20 ps later at SS. The fabric data
+# registers are left alone, because the clocks check holds every port
+# register near the mean arrival. Hold repair below sees the change.
 set eco_skew_below  40
 set eco_skew_launch 60
 set eco_skew_cell   BUFx2_ASAP7_75t_R
@@ -44,7 +46,9 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_skew_
                   -group_path_count 1000 -endpoint_path_count 1] {
     set start [get_property $path startpoint]
     set end   [get_property $path endpoint]
-    if {[get_property $end lib_pin_name] ne "D" || [llength [get_ports -quiet [get_full_name $start]]] == 0} {
+    set start_name [get_full_name $start]
+    if {[get_property $end lib_pin_name] ne "D"
+        || ($start_name ni $top_handshake_ports && ![string match u_module* $start_name])} {
         continue
     }
     set register [get_cells -of_objects $end]

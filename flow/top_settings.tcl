@@ -54,6 +54,8 @@ set top_spare_pitch_south 30.0
 # Pins nearest the centre of the north edge, in this order, so that the two
 # handshake inputs, which load every lane, stand at the middle.
 set centre_first_pins {fab_in_valid fab_out_ready core_clk fab_in_ready fab_out_valid}
+# The two handshake inputs, which load every lane
+set top_handshake_ports {fab_in_valid fab_out_ready}
 set centre_pin_span   60.0
 # Lane K's own chain and status pins stand over the middle of module K.
 set lane_pin_patterns {
