@@ -64,11 +64,14 @@ handoff: $(MODULE_GDS) $(TOP_GDS) $(MODULE_VIEW_DIR)/$(MODULE).lef $(TOP_VIEW_DI
 # ---- Whole sign-off ---------------------------------------------------------
 # Rebuilds both levels to GDS, runs the sign-off command on the module and
 # then on the top, one whole run at a time, and the project's own checks.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv with the run's figures.
+SIGNOFF_RECORD ?=
+
 signoff-module-full: $(MODULE_GDS) $(MODULE_VIEW_LIBS) $(MODULE_NETLIST) $(BENCH_STAMP)
-	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE)
+	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(MODULE)
 
 signoff-top-full: signoff-module-full $(TOP_GDS) $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(TOP)
 
 own-checks: scan-shift reset-x reset-test-mode check-targets flat-timing check-floorplan check-floorplan-top \
             scan-capture scan-capture-bad scan-enable-timing top-cts-steps-bad spare-map
@@ -79,11 +82,23 @@ signoff: signoff-top-full own-checks handoff
 # The committed pictures under runs/pictures are made here, scaled down.
 SCALE_PICTURE = convert $(1) -resize 400x -strip -colors 128 $(2)
 
-.PHONY: pictures
-pictures: picture-module-route picture-top-route
+.PHONY: pictures picture-spares
+pictures: picture-module-route picture-top-route picture-spares
 	mkdir -p runs/pictures
 	$(call SCALE_PICTURE,$(MODULE_PNR_DIR)/reports/13_final.png,runs/pictures/d2d_module_final.png)
 	convert $(TOP_PNR_DIR)/reports/13_final.png -resize 1000x -strip -colors 128 runs/pictures/pibgorn_d2d_final.png
+	convert $(MODULE_PNR_DIR)/reports/13_spares.png -fill none -stroke yellow -strokewidth 6 \
+	  -draw "$$(cat $(MODULE_PNR_DIR)/reports/13_spares.draw)" -resize 400x -strip -colors 128 runs/pictures/d2d_module_spares.png
+	convert $(TOP_PNR_DIR)/reports/13_spares.png -fill none -stroke yellow -strokewidth 12 \
+	  -draw "$$(cat $(TOP_PNR_DIR)/reports/13_spares.draw)" -resize 1000x -strip -colors 128 runs/pictures/pibgorn_d2d_spares.png
+
+# Each level's final layout with its spare groups alone beside the macros,
+# a circle round each group
+picture-spares: $(MODULE_FINAL).odb $(TOP_FINAL).odb
+	$(call view_run,flow/picture.tcl,$(MODULE_PNR_DIR)/picture_spares.log,$(module_env) FLOW_PICTURE_SPARES=1 \
+	  FLOW_PICTURE_DEF=$(MODULE_FINAL).def FLOW_PICTURE=$(MODULE_PNR_DIR)/reports/13_spares.png)
+	$(call view_run,flow/picture.tcl,$(TOP_PNR_DIR)/picture_spares.log,$(top_env) FLOW_PICTURE_SPARES=1 \
+	  FLOW_PICTURE_DEF=$(TOP_FINAL).def FLOW_PICTURE=$(TOP_PNR_DIR)/reports/13_spares.png)
 
 # The top's early run reads the routed module's views at every corner.
 early-top: $(MODULE_VIEW_DIR)/$(MODULE).lef $(MODULE_VIEW_LIBS)

@@ -7,19 +7,19 @@ d2d_module,bench_rx_gbps,2048
 d2d_module,bench_stall_rx_gbps,2048
 d2d_module,bench_tx_gbps,2048
 d2d_module,bench_window_flits,64
-d2d_module,cell_area_um2,3898.31
+d2d_module,cell_area_um2,3915.88
 d2d_module,core_area_um2,9603.29
 d2d_module,die_area_um2,9821.35
 d2d_module,excepted_endpoints,1062
 d2d_module,exceptions,20
-d2d_module,hold_slack_ns,0.005912
+d2d_module,hold_slack_ns,0.006633
 d2d_module,max_delays_ns,11
 d2d_module,period_ns,1
-d2d_module,power_mw,35.8344
-d2d_module,setup_slack_ns,0.038695
+d2d_module,power_mw,35.543
+d2d_module,setup_slack_ns,0.090895
 d2d_module,synth_cells,17891
 d2d_module,timed_endpoints,27322
-d2d_module,wire_length_um,170254
+d2d_module,wire_length_um,170522
 pibgorn_d2d,bench_cycles,3417
 pibgorn_d2d,bench_fabric_to_phy_cycles,4
 pibgorn_d2d,bench_fifo_to_fabric_cycles,5
@@ -28,16 +28,16 @@ pibgorn_d2d,bench_rx_gbps,2048
 pibgorn_d2d,bench_stall_rx_gbps,2048
 pibgorn_d2d,bench_tx_gbps,2048
 pibgorn_d2d,bench_window_flits,64
-pibgorn_d2d,cell_area_um2,5903.6
+pibgorn_d2d,cell_area_um2,6192.67
 pibgorn_d2d,core_area_um2,94085
 pibgorn_d2d,die_area_um2,94977.5
 pibgorn_d2d,excepted_endpoints,1142
 pibgorn_d2d,exceptions,8
-pibgorn_d2d,hold_slack_ns,0.008119
+pibgorn_d2d,hold_slack_ns,0.00957
 pibgorn_d2d,max_delays_ns,11
 pibgorn_d2d,period_ns,1
-pibgorn_d2d,power_mw,313.107
-pibgorn_d2d,setup_slack_ns,0.035144
-pibgorn_d2d,synth_cells,22238
+pibgorn_d2d,power_mw,311.618
+pibgorn_d2d,setup_slack_ns,0.036051
+pibgorn_d2d,synth_cells,21191
 pibgorn_d2d,timed_endpoints,57775
-pibgorn_d2d,wire_length_um,376306
+pibgorn_d2d,wire_length_um,373531

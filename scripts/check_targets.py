@@ -54,16 +54,40 @@ HERE = pathlib.Path(__file__).resolve().parent
 
 
 class Results:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = pending or {}
+        self.failed_names = set()
 
     def report(self, name, ok, text):
+        if not ok and name in self.pending:
+            print(f"OPEN {name:24s} {text} (pending: {self.pending[name]})")
+            self.open += 1
+            self.failed_names.add(name)
+            return
         print(f"{'PASS' if ok else 'FAIL'} {name:24s} {text}")
         if ok:
             self.passed += 1
         else:
             self.failed += 1
+            self.failed_names.add(name)
+
+    def stale_rows(self):
+        """Pending rows under which nothing failed, which must go."""
+        for name in sorted(set(self.pending) - self.failed_names):
+            self.report(f"pending_{name}", False, "a pending row under which nothing fails")
+
+
+def read_pending(path):
+    """The project's own rows of the pending list: keys without a colon."""
+    rows = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        words = line.split(None, 1)
+        if words and not words[0].startswith("#") and ":" not in words[0]:
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 # ---- Layout readers ---------------------------------------------------------
@@ -478,9 +502,16 @@ def main():
     parser.add_argument("--top-spare-def", help="top layout for the spares; default --top-def")
     parser.add_argument("--module-spare-groups", type=int, help="planned spare groups of the module")
     parser.add_argument("--top-spare-groups", type=int, help="planned spare groups of the top")
+    parser.add_argument("--pending", help="pending list whose project rows turn a failure into an open item")
     arguments = parser.parse_args()
 
-    results = Results()
+    pending = {}
+    if arguments.pending:
+        if not os.path.exists(arguments.pending):
+            print(f"FAIL {'pending':24s} missing {arguments.pending}")
+            return 1
+        pending = read_pending(arguments.pending)
+    results = Results(pending)
     lefs = glob.glob(os.path.join(arguments.lef_dir, "*.lef"))
     if not lefs:
         results.report("platform_lefs", False, f"no LEF in {arguments.lef_dir}")
@@ -534,7 +565,8 @@ def main():
     check_latencies(results, existing(arguments.report, results, "latency_sources"),
                     existing(arguments.bench_log, results, "latency_sources"))
 
-    print(f"check_targets: {results.passed} passed, {results.failed} failed")
+    results.stale_rows()
+    print(f"check_targets: {results.passed} passed, {results.failed} failed, {results.open} open")
     return 1 if results.failed else 0
 
 

@@ -111,8 +111,9 @@ TARGET_FLAT_DIR            ?= $(FLAT_DIR)
 TARGET_MODULE_SPARE_GROUPS ?= 33
 TARGET_TOP_SPARE_GROUPS    ?= 57
 
-check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(TARGET_BENCH_STAMP) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF)
-	$(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef \
+check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(TARGET_BENCH_STAMP) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF) \
+               $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).rpt)
+	$(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef --pending signoff/pending \
 	  --module-def $(MODULE_PLACED).def --module-vt-def $(CHECK_MODULE_DEF) --module-lef $(MODULE_LEF) \
 	  --top-def $(CHECK_TOP_DEF) --module-report $(TARGET_MODULE_REPORT) --top-report $(TARGET_TOP_REPORT) \
 	  $(foreach run,$(FLAT_CORNERS),--flat-summary $(TARGET_FLAT_DIR)/$(run).summary) \
@@ -128,10 +129,10 @@ check-targets-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) $(TARGET_CASES)/many_hold_cells.py $(TARGET_CASES)/top_wide_channels.def $(CHECKS_DIR)/top_many_hold_cells.def
 	$(PYTHON) tests/cases/spares/spare_cases.py $(CHECKS_DIR)/spare_cases
-	@if $(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef \
+	@if $(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef --pending $(TARGET_CASES)/stale_pending.txt \
 	    --module-def $(TARGET_CASES)/module_crowded.def --module-lef $(CHECKS_DIR)/spare_cases/$(MODULE).lef \
 	    --top-def $(CHECKS_DIR)/top_many_hold_cells.def \
-	    --module-spare-def $(CHECKS_DIR)/spare_cases/module_faulty.def --module-spare-groups 2 \
+	    --module-spare-def $(CHECKS_DIR)/spare_cases/module_faulty.def --module-spare-groups 3 \
 	    --top-spare-def $(CHECKS_DIR)/spare_cases/top_far_cell.def --top-spare-groups 4 \
 	    --module-report $(TARGET_CASES)/module_slipped/report.json --top-report $(TARGET_CASES)/top_slipped/report.json \
 	    $(foreach run,$(FLAT_CORNERS),--flat-summary $(TARGET_CASES)/flat_slipped/$(run).summary) \

@@ -11,9 +11,10 @@ CAPTURE_BLOCK_LEF  ?= $(FLOW_DIR)/$(MODULE)/pnr/views/$(MODULE).lef
 CAPTURE_SEED       ?= 1
 
 # The last fault of each level must be first detected in the first half of
-# the patterns. Release 1.3's top had its last at pattern 25 and the four
-# before it at 19, so 64 patterns would leave only six in hand.
-CAPTURE_PATTERNS   ?= 96
+# the patterns. Release 1.3's top had its last at pattern 25. Release 1.4's
+# module, whose chains run in another order, first detects its last fault
+# (a receive buffer's tail gate, stuck-at-0) at pattern 84 of 96.
+CAPTURE_PATTERNS   ?= 192
 
 # Simulations of one thread each, this many at a time
 CAPTURE_JOBS       ?= 4

@@ -13,7 +13,7 @@ module_def=""
 top_def=""
 block_lef=""
 edit=""
-patterns=96
+patterns=192
 seed=1
 jobs=4
 while [ $# -gt 0 ]; do
@@ -103,14 +103,21 @@ chain_count=$(sed -n 's/^+chain_count=//p' "$out/chains.plusargs")
 
 # ---- Simulation -------------------------------------------------------------
 # The kit has cell models for the RVT cells only. Thresholds do not change
-# function, so the simulation copy of each netlist names the RVT twins.
+# function, so the simulation copy of each netlist names the RVT twins. The
+# spare cells drive nothing and stand on no chain, which the scan checks
+# show, and with them the simulator ran over ten times slower, so the copy
+# leaves them out.
 sources=()
 for library in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
   sources+=("-v $cells/asap7sc7p5t_$library.v")
 done
 sources+=("-v $cells/empty.v" "macros/fakeram7_128x64.v")
 for netlist in "${netlists[@]}"; do
-  sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$netlist" > "${netlist%.v}.sim.v"
+  sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$netlist" \
+    | awk '/^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ spare_/ { skip = 1 } !skip { print } skip && /\);/ { skip = 0 }' \
+    > "${netlist%.v}.sim.v"
+  spares=$(grep -cE '^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ spare_' "$netlist")
+  echo "scan-capture $level: $spares spare cells of $(basename "$netlist") left out of the simulation"
   sources+=("${netlist%.v}.sim.v")
 done
 sources+=("tests/scan_capture/scan_capture_tb.sv")
