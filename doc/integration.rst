@@ -10,14 +10,33 @@ Pibgorn-D2D Integration Notes
 =======
 
 pibgorn_d2d is a hard block of 689.742 x 137.700 um in ASAP7. Its eight
-d2d_module partitions (79.596 x 123.390 um each) stand in a row 4.05 um
+d2d_module partitions (79.596 x 123.390 um each) stand in a row 2.70 um
 above the south edge, from x = 4.320 um at a step of 85.968 um, so module K
 lies under lane K of both fabric buses and over PHY K. The PHY pins are on
 the south edge and the fabric, status and test pins on the north edge. The
 block routes signals on M2 to M7, and M8 and M9 carry its power grid only.
 
 Figures marked as estimates rest on an abstract or timing view of the
-module, or on the typical-only model of the replay macros.
+module, or on the typical-only model of the replay macros. The figures of
+these notes are those of release 1.4 (record release_v1_4).
+
+1.1 Changes from release 1.3
+----------------------------
+
+Release 1.4 lays out both levels again from the release 1.3 RTL and adds
+spare cell groups for later metal-only fixes (section 9). The function, the
+pins, their order and the outline are those of release 1.3. Sign-off's
+frozen check compares each level's final layout with release 1.3's and
+finds no change of pin, pin order or outline. Everything inside the outline
+was placed and routed again, so the cells' places, the clock trees and the
+wires all differ from release 1.3.
+
+Every timing view has therefore changed (section 10), and the chip's timing
+must be run again with release 1.4's views and SPEF. The clock insertion
+delays (section 3), the power and IR drop (section 6) and the lengths of the
+top's own scan chains (section 8) have changed as well. The spare cells are
+new instances, which the spare maps of the hand-off name, and the power
+figures include their leakage.
 
 2 Pins
 ======
@@ -78,24 +97,47 @@ phase, so they are asynchronous to core_clk for timing. In shift every
 clock runs at 100 MHz from its own pin. The insertion delay is that of the
 timing views, from the clock pin to the earliest and the latest register,
 over the input slews that the views' tables cover, read from the release
-1.3 views (record release_v1_3). They round to release 1.2's figures.
+1.4 views as the ranges of each clock pin's min_clock_tree_path and
+max_clock_tree_path tables (record release_v1_4). Release 1.3's views read
+in the same way give 367 to 621 ps, 270 to 466 ps and 213 to 370 ps for
+core_clk, and 158 to 254 ps, 114 to 188 ps and 89 to 145 ps for the
+receive clocks.
 
 =============  ========  ======================  ======================  ======================
 Clock          Pins      Insertion at SS         at TT                   at FF
                          (estimate)              (estimate)              (estimate)
 =============  ========  ======================  ======================  ======================
-core_clk       north     367 to 621 ps           270 to 466 ps           213 to 370 ps
-phyK_rx_clk    south     158 to 254 ps           114 to 188 ps           89 to 145 ps
+core_clk       north     389 to 622 ps           284 to 466 ps           222 to 369 ps
+phyK_rx_clk    south     142 to 244 ps           102 to 184 ps           80 to 145 ps
 =============  ========  ======================  ======================  ======================
 
 Inside the block core_clk runs from its pin through a balanced trunk to the
 modules and the lanes (Pibgorn-D2D Design Specification, section 7.1). The
 fabric input registers are clocked some 25 to 40 ps before the other
 registers, which the views hold. The fabric port budgets count from the
-mean arrival of core_clk at the block's registers. The chiplet's clock tree must therefore deliver core_clk
-to the pin early enough that the fabric's own registers see the same edge
-as those inside the block. A chip-level timing run with propagated clocks
-takes this from the views.
+mean arrival of core_clk at the top's registers. The chiplet's clock tree
+must therefore deliver core_clk to the pin early enough that the fabric's
+own registers see the same edge as those inside the block. A chip-level
+timing run with propagated clocks takes this from the views.
+
+Table 3 gives the arrival of core_clk in the block, from sign-off's clocks
+check and, at SS alone, from the layout's report of the tree.
+
+==================================================  ====================  ========  ========
+Figure                                              SS                    TT        FF
+==================================================  ====================  ========  ========
+core_clk at the module clock pins, early            282 to 290 ps
+core_clk at the module clock pins, late             323 to 332 ps
+core_clk at the top's registers, mean of early      412 to 493 ps,
+and late                                            median 460 ps
+mean arrival at the top's registers                 453.4 ps              333.1 ps  263.1 ps
+largest distance of a port register from the mean   42.4 ps               33.7 ps   28.9 ps
+==================================================  ====================  ========  ========
+
+The port register farthest from the mean is a fabric input register of
+lane 6 (u_lane6.ingress_n_q[221] at SS), ahead of the mean as section 7.1
+of the Pibgorn-D2D Design Specification intends. The clocks check allows
+50 ps.
 
 3.1 Receive clock and data
 --------------------------
@@ -112,7 +154,7 @@ window. The receive domain has no register at the top.
 4 Resets
 ========
 
-Table 3 gives the resets. Their effects are stated in section 2.1 of the
+Table 4 gives the resets. Their effects are stated in section 2.1 of the
 Pibgorn-D2D Design Specification. Both are asserted asynchronously and
 released through a two-stage synchronizer, and the functional flip-flops
 take their reset value at clock edges, so the clock of a domain must run
@@ -160,7 +202,7 @@ east to west, which the abstract shows as obstructions, and the modules take
 their supply from M6 through M7 straps of the top.
 
 The chiplet's bump map is not given. Sign-off feeds each rail from bump pads
-16 um wide on the M9 straps, on a 50 um grid per rail, as Table 4 gives.
+16 um wide on the M9 straps, on a 50 um grid per rail, as Table 5 gives.
 Each pad feeds its strap at five points 4 um apart. Integration must
 provide at least this density of feed points, or repeat the IR analysis
 with the real map.
@@ -173,13 +215,25 @@ VSS     29.54 + 50n, n = 0 to 13           25, 75, 125            42
 ======  =================================  =====================  ====
 
 The 3% static IR limit is shared as 2.5% for the top grid and 0.5% inside a
-module, and the drops add. With these feed points and the workload's power
-at TT (313.1 mW for the block, each macro counted at 2.5 mW), the top read
-2.26% on VDD and 2.45% on VSS, and a module 0.458% and 0.449% (record
-release_v1_3). These figures
-are estimates, because the top's analysis sees each module through its
-abstract and the macros' power is the assumed 2.5 mW. A sparser feed would
-break the top's share.
+module, and the drops add. Table 6 gives the workload's power at TT, with
+each macro counted at 2.5 mW, and the static IR drop with these feed
+points, beside release 1.3's figures.
+
+====================================  ===========  ===========
+Figure                                Release 1.4  Release 1.3
+====================================  ===========  ===========
+power of the block at TT              311.6 mW     313.1 mW
+power of one module at TT             35.5 mW      35.8 mW
+IR drop of the top grid, VDD          2.25%        2.26%
+IR drop of the top grid, VSS          2.43%        2.45%
+IR drop in a module, VDD              0.458%       0.458%
+IR drop in a module, VSS              0.449%       0.449%
+====================================  ===========  ===========
+
+The top's worst VSS node lies at the supply pins of u_module3 (302.0,
+63.2 um). These figures are estimates, because the top's analysis sees each
+module through its abstract and the macros' power is the assumed 2.5 mW. A
+sparser feed would break the top's share.
 
 7 Configuration
 ===============
@@ -218,32 +272,188 @@ scan_en at a falling clock edge, apply one rising edge on core_clk and,
 a quarter period later, one on every phyK_rx_clk, and raise scan_en again at
 the next falling edge. In capture each clock gate follows its functional
 enable (specification, section 6.1). Capture is timed by the func
-constraints. scan_en reaches its last gate or flip-flop up to 1.51 ns
-after the port at SS (0.76 ns at FF), so a tester that moves it at a clock
-edge must keep that delay away from the edge. After test, assert
-core_rst_n and every phyK_rx_rst_n with test_mode low before the link is
-used. ASAP7's scan flip-flops have an inverted output only, so a
-chain with an odd number of flip-flops returns the complement of what was
-shifted in. Table 5 gives the chains of the layout of the whole sign-off run
-(record release_v1_3), which are those of release 1.1. The top's chains are stitched by location, so their
-lengths can change with the layout, and ``make scan-shift`` reports them.
+constraints. scan_en reaches its last gate or flip-flop up to 1.46 ns after
+the port at SS (0.73 ns at FF; release 1.3 1.51 and 0.76 ns), of which the
+module's own tree takes up to 0.35 ns at SS, so a tester that moves it at a
+clock edge must keep that delay away from the edge (``make
+scan-enable-timing``, record release_v1_4). After test, assert core_rst_n and every phyK_rx_rst_n with
+test_mode low before the link is used.
 
-==================  ============  ============  =======
-Chains              Clock         Flip-flops    Inverts
-==================  ============  ============  =======
-6K, 6K+2            core_clk      1,163         yes
-6K+1, 6K+3          core_clk      1,164         no
-6K+4, 6K+5          phyK_rx_clk   771           yes
-48 to 52, 54, 55    core_clk      998 to 1,232  no
-53                  core_clk      999           yes
-==================  ============  ============  =======
+ASAP7's scan flip-flops have an inverted output only, so a chain with an
+odd number of flip-flops returns the complement of what was shifted in.
+Table 7 gives the chains of release 1.4's final layouts. The module's
+chains have release 1.3's lengths. The top's own chains are stitched by
+location, so their lengths changed with the new layout, and
+``make scan-shift`` reports them from the final layout of each level. The
+spare flip-flops of section 9 are on no chain.
 
-The longest chain, 51, takes 1,232 shift cycles (12.3 us at 100 MHz).
+==================  ============  ==========  =======
+Chains              Clock         Flip-flops  Inverts
+==================  ============  ==========  =======
+6K, 6K+2            core_clk      1,163       yes
+6K+1, 6K+3          core_clk      1,164       no
+6K+4, 6K+5          phyK_rx_clk   771         yes
+48                  core_clk      1,022       no
+49                  core_clk      1,000       no
+50                  core_clk      998         no
+51                  core_clk      1,224       no
+52                  core_clk      1,202       no
+53                  core_clk      999         yes
+54                  core_clk      1,000       no
+55                  core_clk      998         no
+==================  ============  ==========  =======
 
-9 Views
-=======
+The longest chain, 51, takes 1,224 shift cycles (12.2 us at 100 MHz). A
+later fix that takes a spare flip-flop adds it to a chain of its clock,
+which lengthens that chain by one and changes whether it inverts
+(section 9.3).
 
-Table 6 gives the hand-off views. ``make handoff`` rebuilds whatever is out
+9 ECO Provision
+===============
+
+Both levels carry spare cell groups, so that a later logic fix can be made
+in the metal layers alone, with every cell of the released layout in its
+place (Pibgorn-D2D Design Specification, section 9). A group is 12 cells on
+two neighbouring rows: two NAND2, two NOR2, an AOI22 and an OAI22 gate, two
+INVx2 inverters, a BUFx4, an SDFHx1 scan flip-flop and a tie-high and a
+tie-low cell. Every input of a group is on one of its own two tie nets,
+each driven by its own tie cell, and every output is unconnected. The
+spares are therefore static and change no function, and no clock reaches
+the spare flip-flops.
+
+9.1 Placement
+-------------
+
+Table 8 gives where the groups stand. In the module they stand on a grid
+over the core. A grid point that falls on a replay macro or its halo moves
+along its column to just beyond the halo, and is dropped where its column
+already has a group. Of the 35 points, the two at mid-height of the west
+and east columns are dropped in this way. At the top the groups stand in a
+line through the middle of each lane's fence and of the centre fence in
+the north strip, and through the PHY port strip under the modules.
+
+===========  ====================================  ==========  ==========
+Level        Region                                Groups      Cells
+===========  ====================================  ==========  ==========
+d2d_module   core, 5 x 7 grid of 15.70 x 17.47 um  33          396
+pibgorn_d2d  each lane's fence in the north strip  4 per lane  48 per lane
+pibgorn_d2d  centre fence in the north strip       2           24
+pibgorn_d2d  PHY port strip                        23          276
+pibgorn_d2d  whole top                             57          684
+===========  ====================================  ==========  ==========
+
+The spares are 1.73% of the module's 22,906 standard cells and 1.60% of
+the top's 42,780. Every standard cell of either level lies within 16.50 um
+of a complete group, where the specification allows 20 um.
+
+9.2 Spare maps
+--------------
+
+The hand-off holds a spare map of each level, d2d_module.spares.csv and
+pibgorn_d2d.spares.csv (section 10), written from the release's final
+layout. Each line gives one spare cell, with the columns of Table 9.
+
+=============  ===================================================================
+Column         Content
+=============  ===================================================================
+group          group name, spare_LEVEL_xI_yJ
+instance       instance name
+cell           library cell
+x_um, y_um     placed origin (lower left corner) of the cell in um
+orientation    placed orientation
+pins           PIN=NET for each input, and for a tie cell its output
+=============  ===================================================================
+
+An instance is named spare_LEVEL_xI_yJ_ROLE, with LEVEL module or top and
+ROLE one of nand2_0, nand2_1, nor2_0, nor2_1, aoi22, oai22, inv_0, inv_1,
+buf, dff, tiehi and tielo. The tie nets are spare_LEVEL_xI_yJ_high and
+spare_LEVEL_xI_yJ_low. In the module, I and J are the column and row of the
+group's grid point, counted from the south-west corner, and a dropped point
+leaves its name unused. At the top, J is 0 for the PHY port strip and 1 for
+the north strip, and I counts the groups of that line from the west. The
+module's map gives places in the module's own coordinates. Module K stands
+unrotated with its origin at (4.320 + 85.968K, 2.700) um in the top.
+
+9.3 Metal-only fixes
+--------------------
+
+A fix is written as a list of edits in the eco folder (eco/NAME.edits), one
+edit a line. An edit makes a new signal net (net), takes a pin off its net
+(disconnect), puts a pin on a net (connect), or names a pin whose slack is
+reported before and after (report).
+The ECO stage applies the list to a copy of the level's released routed
+database and routes again only the nets that the edits change, on M2 to M5
+in the module and M2 to M7 at the top, with every other wire fixed. It
+stops if a cell is added, removed, moved or resized, or on any routing or
+antenna violation, and it writes the database, DEF, netlist and SDC with
+the extracted SPEF.
+
+Sign-off judges each fix with a configuration of its own, with the level's
+limits and a frozen check against the released layout. That check holds
+every cell in its place (fill included), the clock tree, the pins, their
+order, the outline and the supply layers that carry no signal (M6 and its
+vias in the module, M8, M9 and their vias at the top). A fix therefore
+changes only the wires and vias of the signal layers.
+
+A module fix is made once in the module and serves all eight copies. It
+renews the module's GDS, netlist, SPEF and timing views, and with them the
+top's GDS, which holds the module's, and the top's timing views, which are
+written with the module's. The top's own layout stays as released, but the
+top must be timed again with the module's new views, in sign-off and in the
+chip's timing. A fix at the top renews the top's GDS, netlist, SPEF and
+timing views alone.
+
+A fix that needs a core_clk flip-flop takes a spare flip-flop, moves its CLK
+pin to the nearest ungated leaf of the core_clk tree and stitches it into
+the nearest chain of that clock. At the top such a fix takes a group of the
+north strip (J = 1), because the PHY port strip lies more than 120 um from
+the nearest core_clk net.
+
+Chip-level flows must leave every spare as it is placed. A spare looks
+unused, because its outputs are unconnected, so any step that removes,
+resizes or moves unused cells must exclude the instances named spare_*,
+their tie cells and their tie nets. A group without its tie cells leaves
+its inputs floating, and a removed or moved group leaves cells farther from
+a spare than the maps promise.
+
+9.4 ECO drill
+-------------
+
+The release build exercised the ECO stage on a scratch copy of each level's
+final layout, which is not released. Each drill puts a group's BUFx4 in
+front of the D pin of one register, which keeps the function, and the
+buffer stands within 2 um of that register. In the module it is
+spare_module_x2_y3_buf, the buffer of the centre group, ahead of
+u_rx_align.stage1[0].aligned_word[57]. The module's drill also moves the
+same group's NAND2 and AOI22 inputs from the group's tie-high net to its
+tie-low net, as a fix that needs a constant low does, which leaves the
+tie-high net with its tie cell alone. At the top it is spare_top_x14_y1_buf
+of lane 3's fence, ahead of u_egress.g_lane[3].g_slice[14].entry0_q[1].
+Table 10 gives the slack
+through the register's D pin from the stage's reports, before and after
+the edits.
+
+===========  ===============  ==============  ===============  ==============
+Slack        d2d_module,      d2d_module,     pibgorn_d2d,     pibgorn_d2d,
+             before           after           before           after
+===========  ===============  ==============  ===============  ==============
+setup, SS    268.2 ps         224.1 ps        685.4 ps         630.4 ps
+hold, SS     179.3 ps         217.5 ps        110.5 ps         162.7 ps
+hold, FF     86.4 ps          103.5 ps        41.4 ps          65.0 ps
+===========  ===============  ==============  ===============  ==============
+
+The module's drill changed four nets, one of them the emptied tie-high net,
+and the top's three. Sign-off judged the module's drill with its frozen,
+equivalence, RTL, placement, routing, timing and electrical checks, and
+each of them passed. The frozen check found no cell added, removed,
+resized or moved, and four nets routed again. The top's drill passed the
+same checks, with no cell added, removed, resized or moved and three nets
+routed again (record release_v1_4).
+
+10 Views
+========
+
+Table 11 gives the hand-off views. ``make handoff`` rebuilds whatever is out
 of date and collects them in build/handoff. It fails if a view is missing
 or if any view names fakeram7_64x256. Each row's target rebuilds that view
 alone.
@@ -262,6 +472,8 @@ SPEF              d2d_module.spef, pibgorn_d2d.spef      ``make final-module``,
                                                          ``make final-top``
 SDC               d2d_module.func.sdc, .shift.sdc,       constraints/, as written
                   pibgorn_d2d.func.sdc, .shift.sdc
+Spare map         d2d_module.spares.csv,                 ``make spare-map``
+                  pibgorn_d2d.spares.csv
 Set-up script     setup_platform.sh                      ``make platform`` runs it
 ================  =====================================  ===================================
 
@@ -281,3 +493,34 @@ signals on M2 to M5, and M6 carries only its supply stripes, VDD and VSS
 pairs on a 5.4 um pitch, which are the abstract's supply pins. The abstract
 blocks M1 to M5 over the whole outline and has no M6 obstruction, so the
 top routes across the module on M6 between the stripes and on M7.
+
+Every view of release 1.4 differs from release 1.3's, because both levels
+were laid out again. Table 12 gives the largest change of any boundary arc
+of the module's views against release 1.3's views (commit 7f09ee8), read at
+each index point of release 1.3's tables, with scan_en left out.
+``make views-compare`` makes the comparison, with COMPARE_VIEW_DIR naming
+the view folder of a release 1.3 build.
+
+===========  ======  =========================  ==========================  ====================
+Level        Corner  Cell delay                 Setup or hold constraint    Output transition
+===========  ======  =========================  ==========================  ====================
+d2d_module   SS      66.1 ps, phy_tx_data[143]  76.1 ps, phy_rx_data[117]   88.2 ps, scan_out[5]
+d2d_module   TT      42.1 ps, phy_tx_data[364]  60.1 ps, ctl_rotate[13]     90.1 ps, scan_out[5]
+d2d_module   FF      31.1 ps, scan_out[4]       45.6 ps, tx_flit_data[127]  90.1 ps, scan_out[5]
+===========  ======  =========================  ==========================  ====================
+
+The module's input capacitance changed by up to 15.6 fF at every corner, on
+ctl_offset[1]. Table 13 gives the same comparison of the top's views
+(scripts/compare_views.py on each corner's pair of views). The status
+outputs lnk_discards changed most, by up to 196 ps of delay and 348 ps of
+transition at SS, and the fabric inputs' setup constraint by up to 104 ps,
+at fab_in_data[268]. The top's input capacitance changed by up to 4.7 fF,
+at scan_in[52].
+
+===========  ======  ==========================  ===========================  ======================
+Level        Corner  Cell delay                  Setup or hold constraint     Output transition
+===========  ======  ==========================  ===========================  ======================
+pibgorn_d2d  SS      196.4 ps, lnk_discards[4]   104.3 ps, fab_in_data[268]   347.9 ps, lnk_discards[0]
+pibgorn_d2d  TT      125.7 ps, lnk_discards[4]   82.4 ps, fab_in_data[268]    216.2 ps, lnk_discards[0]
+pibgorn_d2d  FF      93.7 ps, lnk_discards[0]    63.8 ps, fab_in_data[268]    147.1 ps, lnk_discards[0]
+===========  ======  ==========================  ===========================  ======================

@@ -760,10 +760,11 @@ every clock at 100 MHz.
    edge, less the flip-flop's setup. At a clock gate it must settle before
    the rising edge of the gate's own clock pin, less the latch's setup,
    and that edge comes earlier than the registers' edge by the delay of
-   the gated branch. At SS the tree takes 0.14 to 0.31 ns from the module's
-   pin to its gates and scan flip-flops, 0.65 to 1.09 ns from the top's
-   port to the module pins, and 0.06 to 1.51 ns to the top's own gates and
-   scan flip-flops, whose tree runs the length of the north strip.
+   the gated branch. At SS the tree of release 1.4 takes 0.15 to 0.35 ns
+   from the module's pin to its gates and scan flip-flops, 0.70 to 1.10 ns
+   from the top's port to the module pins, and 0.26 to 1.46 ns to the top's
+   own gates and scan flip-flops, whose tree runs the length of the north
+   strip (record release_v1_4).
 3. Capture. One rising edge on core_clk, and a quarter period (2.5 ns)
    later one rising edge on every receive clock, which falls with
    core_clk. A gated register is clocked only
@@ -998,6 +999,17 @@ top's registers are read at SS. After global routing and after the final
 route, hold_census.py counts the hold delay cells of the layout by the class
 of the register, port or module pin that they serve. Sign-off's clocks check
 gives the mean arrival and the port register spread at each corner.
+
+The top's timing ECO on the routed layout takes three further steps. A
+second setup pass lifts the functional paths to 40 ps. An end whose hold
+at SS is under 36 ps gets one delay cell, where its setup keeps 120 ps.
+And a register whose setup from a handshake input (fab_in_valid,
+fab_out_ready) or from a module's output pin is under 40 ps, while the
+paths that it launches keep 60 ps, gets a BUFx2 in front of its clock pin,
+which takes its capture edge about 20 ps later at SS. In release 1.4 these
+are the select and read registers of lane 0's egress, fed from module 0
+and from the centre. Fabric data registers are never moved so, because the
+clocks check holds every port register near the mean arrival.
 
 The receive clocks reach no register of the top. Each runs as a plain wire
 with its port buffer from its south pin to its module's clock pin, as in
