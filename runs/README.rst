@@ -364,3 +364,57 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - as the whole runs
      - 0
      - layouts identical to the whole runs
+   * - release_v1_4 (module, spares)
+     - d2d_module
+     - routed with 33 spare groups, flow as release 1.3
+     - +27.0 ps
+     - 0
+     - +28.2 / +8.4 ps
+     - 0
+     - 0
+     - 22,906 cells
+   * - release_v1_4 (module, 40 ps pass)
+     - d2d_module
+     - routed, functional paths lifted to 40 ps at global route
+     - +90.9 ps
+     - 0
+     - +27.4 / +6.6 ps
+     - 0
+     - 0
+     - 22,906 cells, 35.5 mW
+   * - release_v1_4 (top 1 to 3)
+     - pibgorn_d2d
+     - routed with spares; ECO setup pass, SS hold floor, later clock at far lanes
+     - +28.2 to +34.3 ps
+     - 0
+     - +26.1 to +37.9 / +8.8 to +8.9 ps
+     - 0
+     - 0
+     - PHY strip coverage failed (22.98 um)
+   * - release_v1_4 (top 4)
+     - pibgorn_d2d
+     - PHY strip group places kept free; whole run
+     - +23.0 ps
+     - 0
+     - +39.8 / +8.9 ps
+     - 0
+     - 0
+     - 7,802 hold delay cells, port spread 47.6 ps
+   * - release_v1_4 (whole runs with the record)
+     - both levels
+     - whole sign-off runs, PASS at both levels, frozen against release 1.3
+     - +90.9 / +36.1 ps
+     - 0
+     - +6.6 / +9.6 ps (FF)
+     - 0
+     - 0
+     - 22,906 and 42,780 cells; 7,797 hold delay cells (open)
+   * - release_v1_4 (clean build and release runs)
+     - both levels
+     - make signoff from a clean checkout, release runs
+     - +90.9 / +36.1 ps
+     - 0
+     - +6.6 / +9.6 ps (FF)
+     - 0
+     - 0
+     - layouts and hand-off identical to the whole runs
