@@ -2,7 +2,7 @@
 # drill_pibgorn_d2d.edits  Spare buffer ahead of one egress entry register
 # -----------------------------------------------------------------------------
 # The BUFx4 of lane 3's third group goes in front of bit 1 of slice 14's
-# first egress entry, 3 um from the group.
+# first egress entry, next to the group.
 
 report u_egress.g_lane\[3\].g_slice\[14\].entry0_q\[1\]$_DFF_P_ D
 
