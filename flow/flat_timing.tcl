@@ -51,11 +51,22 @@ set ::clock_tree_built 1
 # that has no register at the top (a receive clock) gets none, as at the
 # top's sign-off.
 source $::env(SIGNOFF_SDC_TCL)
+source [file join [file dirname [info script]] port_reference.tcl]
+
+# The port delays count from the reference's arrival as sign-off reads it.
+# FLOW_FLAT_PORT_REFERENCE=pin gives the reference pin to the timer
+# instead, the definition of releases up to 1.4.
+set flat_port_reference [expr {[info exists ::env(FLOW_FLAT_PORT_REFERENCE)] ? $::env(FLOW_FLAT_PORT_REFERENCE) : "arrival"}]
+if {$flat_port_reference ni {arrival pin}} {
+    error "flat_timing: no port reference $flat_port_reference"
+}
 
 proc at_mean_arrival {clock} {
     set top_pins {}
+    set all_pins {}
     dict for {scene pins} [::clock_arrival::sinks $clock] {
         dict for {pin time} $pins {
+            dict set all_pins $pin $time
             if {![string match {u_module*} [get_full_name $pin]]} {
                 dict set top_pins $pin $time
             }
@@ -72,9 +83,13 @@ proc at_mean_arrival {clock} {
             set distance [expr {abs($time - $mean)}]
         }
     }
-    puts [format "flat_timing: %s reference %s, mean of %d top registers %.1f" \
-        $clock [get_full_name $nearest] [dict size $top_pins] $mean]
-    return [list -clock $clock -reference_pin $nearest]
+    puts [format "flat_timing: %s reference %s, mean of %d top registers %.1f, of all %d registers %.1f" \
+        $clock [get_full_name $nearest] [dict size $top_pins] $mean [dict size $all_pins] \
+        [::clock_arrival::mean $all_pins]]
+    if {$::flat_port_reference eq "pin"} {
+        return [list -clock $clock -reference_pin $nearest]
+    }
+    return [port_reference::reference_words $clock $nearest]
 }
 
 read_sdc $::env(FLOW_SDC)

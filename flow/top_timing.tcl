@@ -29,6 +29,21 @@ read_db $::env(FLOW_STAGE_IN)
 read_spef -corner $corner $::env(FLOW_TIMING_SPEF)
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# ---- Port reference ---------------------------------------------------------
+# The sign-off helper picks the reference register, and its arrival is
+# folded into the port delays as sign-off reads them.
+source $::env(SIGNOFF_SDC_TCL)
+source [file join [file dirname [info script]] port_reference.tcl]
+rename at_mean_arrival signoff_at_mean_arrival
+proc at_mean_arrival {clock} {
+    set words [signoff_at_mean_arrival $clock]
+    set index [lsearch -exact $words -reference_pin]
+    if {$index < 0} {
+        return $words
+    }
+    return [port_reference::reference_words $clock [lindex $words [expr {$index + 1}]]]
+}
 read_stage_sdc
 set_propagated_clock [all_clocks]
 
