@@ -101,7 +101,7 @@ picture-top: $(TOP_PNR_DIR)/4_place.odb
 # ---- Back end ---------------------------------------------------------------
 # Scan enable is left free after placement, so that hold repair also sees
 # the shift paths. Each stage reads the module view of each of its corners.
-TOP_BACKEND_TCL := flow/top_backend.tcl flow/backend.tcl
+TOP_BACKEND_TCL := flow/top_backend.tcl flow/backend.tcl $(FLOW_PNR_HOOK)
 TOP_MODULE_FINAL := $(MODULE_PNR_DIR)/13_final
 TOP_FINAL       := $(TOP_PNR_DIR)/13_final
 
@@ -147,16 +147,20 @@ $(TOP_GDS): $(TOP_FINAL).def $(TOP_MODULE_GDS) scripts/stream_gds.py
 # ---- Flat timing ------------------------------------------------------------
 # Both levels' final netlists and extracted parasitics, one corner a session:
 # setup at SS, hold at SS and FF.
-FLAT_DIR     := $(TOP_PNR_DIR)/flat
+# FLAT_PORT_REFERENCE=pin times the ports against the reference pin as the
+# layout tool reads it, the definition of releases up to 1.4, in flat_pin.
+FLAT_PORT_REFERENCE ?= arrival
+FLAT_DIR     := $(TOP_PNR_DIR)/flat$(if $(filter pin,$(FLAT_PORT_REFERENCE)),_pin,)
 FLAT_CORNERS := ss_setup ss_hold ff_hold
 
 flat-timing: $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).rpt)
 	@cat $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).summary)
 
 # The functional mode is timed as sign-off times it, with scan_en held.
-$(FLAT_DIR)/%.rpt: $(TOP_FINAL).odb $(TOP_MODULE_FINAL).odb flow/flat_timing.tcl $(TOP_SDC) $(MODULE_SDC) $(TOP_BACKEND_TCL)
+$(FLAT_DIR)/%.rpt: $(TOP_FINAL).odb $(TOP_MODULE_FINAL).odb flow/flat_timing.tcl flow/port_reference.tcl $(TOP_SDC) $(MODULE_SDC) $(TOP_BACKEND_TCL)
 	@mkdir -p $(FLAT_DIR)
 	$(call pnr_run,flow/flat_timing.tcl,$(FLAT_DIR)/$*.log,$(top_env) FLOW_BLOCK_VIEW_DIR=$(TOP_BLOCK_VIEW_DIR) \
+	  FLOW_FLAT_PORT_REFERENCE=$(FLAT_PORT_REFERENCE) \
 	  FLOW_FLAT_RUN=$* FLOW_FLAT_DIR=$(FLAT_DIR) FLOW_MODULE_SDC=$(MODULE_SDC) FLOW_TOP_NETLIST=$(TOP_FINAL).v \
 	  FLOW_TOP_SPEF=$(TOP_FINAL).spef FLOW_MODULE_NETLIST=$(TOP_MODULE_FINAL).v \
 	  FLOW_MODULE_SPEF=$(TOP_MODULE_FINAL).spef)
@@ -177,7 +181,7 @@ TOP_TIMING_RUNS := ss_setup ss_hold ff_hold
 final-timing-top: $(foreach run,$(TOP_TIMING_RUNS),$(TOP_TIMING_DIR)/$(run).summary)
 	@cat $^
 
-$(TOP_TIMING_DIR)/%.summary: $(TOP_FINAL).odb flow/top_timing.tcl $(TOP_BACKEND_TCL) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_BLOCK_LIBS)
+$(TOP_TIMING_DIR)/%.summary: $(TOP_FINAL).odb flow/top_timing.tcl flow/port_reference.tcl $(TOP_BACKEND_TCL) $(TOP_SETTINGS) $(TOP_SDC) $(TOP_BLOCK_LIBS)
 	@mkdir -p $(TOP_TIMING_DIR)
 	$(call pnr_run,flow/top_timing.tcl,$(TOP_TIMING_DIR)/$*.log,$(top_env) FLOW_BLOCK_VIEW_DIR=$(TOP_BLOCK_VIEW_DIR) \
 	  FLOW_STAGE_IN=$< FLOW_TIMING_RUN=$* FLOW_TIMING_DIR=$(TOP_TIMING_DIR) FLOW_TIMING_SPEF=$(TOP_FINAL).spef)
@@ -216,3 +220,37 @@ top-cts-steps-bad: $(TOP_PNR_DIR)/4_place.odb
 	@grep -q 'top_cts: after 0 steps the module pins' $(STEPS_BAD_DIR)/pin/8_cts.log \
 	  || { echo "top-cts-steps-bad: the module pin loop failed for another reason"; exit 1; }
 	@echo "top-cts-steps-bad: both loops stop the flow as they must"
+
+# ---- Hold census ------------------------------------------------------------
+# The cause of each hold delay cell of a top stage: its end, the start of
+# that end's worst hold path at FF, and both registers' clock arrivals and
+# branches. CENSUS_STAGE picks the stage (13_final by default; a stage
+# before routing is timed on placement estimates).
+.PHONY: hold-census-top
+CENSUS_STAGE ?= 13_final
+CENSUS_DIR   := $(TOP_PNR_DIR)/census
+
+hold-census-top: $(CENSUS_DIR)/$(CENSUS_STAGE).rpt
+	@cat $<
+
+$(CENSUS_DIR)/%.rpt: $(TOP_PNR_DIR)/%.odb flow/hold_census.tcl scripts/hold_census.py $(TOP_BACKEND_TCL) $(TOP_SDC) $(TOP_BLOCK_LIBS)
+	@mkdir -p $(CENSUS_DIR)
+	$(call pnr_run,flow/hold_census.tcl,$(CENSUS_DIR)/$*.log,$(top_backend_env) FLOW_STAGE_IN=$< \
+	  FLOW_TIMING_SPEF=$(if $(filter 13_final,$*),$(TOP_FINAL).spef,) FLOW_CENSUS_CSV=$(CENSUS_DIR)/$*.csv)
+	$(PYTHON) scripts/hold_census.py --causes $(CENSUS_DIR)/$*.csv > $@
+
+# ---- Flow-to-extraction correlation -----------------------------------------
+# Hold at FF of a routed top read on placement estimates, on global routes
+# with the port reference kept and read again, and on the extraction, with
+# each end's slack in a table beside the report.
+.PHONY: correlation-top
+CORRELATION_DIR := $(TOP_PNR_DIR)/correlation
+
+correlation-top: $(CORRELATION_DIR)/13_final.rpt
+	@grep -v '^    ' $<
+
+$(CORRELATION_DIR)/13_final.rpt: $(TOP_FINAL).odb $(TOP_FINAL).spef flow/top_correlation.tcl $(TOP_BACKEND_TCL) $(TOP_SDC) $(TOP_BLOCK_LIBS)
+	@mkdir -p $(CORRELATION_DIR)
+	$(call pnr_run,flow/top_correlation.tcl,$(CORRELATION_DIR)/13_final.log,$(top_backend_env) FLOW_STAGE_IN=$< \
+	  FLOW_TIMING_SPEF=$(TOP_FINAL).spef FLOW_CORRELATION_RPT=$@)
+	$(PYTHON) scripts/hold_census.py --correlation $(CORRELATION_DIR)/13_final.csv | tee -a $@
