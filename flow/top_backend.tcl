@@ -97,6 +97,34 @@ proc open_top_corners {db_file corners {tree_built 1} {parasitics placement}} {
     }
 }
 
+# The port reference of sign-off's fast corner. A session with both corners
+# loaded picks the register nearest the mean at both, which in release 1.5's
+# trials read the fabric inputs' hold at FF up to 2.4 ps away from sign-off,
+# which picks at each corner alone. The ECO closes port hold at FF, so it
+# takes the register nearest the FF mean. Called before the SDC is read.
+proc use_fast_port_reference {} {
+    source $::env(SIGNOFF_SDC_TCL)
+    rename ::at_mean_arrival ::signoff_at_mean_arrival
+    proc ::at_mean_arrival {clock} {
+        set found [::clock_arrival::sinks $clock]
+        if {![dict exists $found ff]} {
+            return [signoff_at_mean_arrival $clock]
+        }
+        set pins [dict get $found ff]
+        set mean [::clock_arrival::mean $pins]
+        set nearest ""
+        dict for {pin time} $pins {
+            if {$nearest eq "" || abs($time - $mean) < $distance} {
+                set nearest $pin
+                set distance [expr {abs($time - $mean)}]
+            }
+        }
+        puts [format "port reference: %s at %s, %.1f ps from the FF mean of %d registers" \
+            $clock [get_full_name $nearest] $distance [dict size $pins]]
+        return [list -clock $clock -reference_pin $nearest]
+    }
+}
+
 # The port buffers are kept from removal and resizing, but hold repair
 # leaves alone every path that passes a kept cell, and the fabric inputs
 # need their hold delay after the buffer. They are therefore released for
@@ -112,10 +140,16 @@ proc keep_port_buffers {keep} {
     return $count
 }
 
+# The layout tool's hook may give the repair options of its own. Its
+# default pads ends that meet the margin narrowly too, which on the global
+# routes of release 1.4 turned 355 ends under the margin into 3,806 delay
+# cells, most of them on fabric inputs that ended 35 to 50 ps clear at FF
+# (record top_hold_causes), and the hook limits it to missed ends.
 proc repair_hold {margin {setup_margin 0}} {
     keep_port_buffers 0
     unset_dont_use $::hold_cells
-    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin \
+    set options [expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$options \
         -max_buffer_percent $::hold_buffer_percent
     set_dont_use $::hold_cells
     keep_port_buffers 1

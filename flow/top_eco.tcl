@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] top_backend.tcl]
 # routes, which leaves a few scan and port ends short at FF. They are
 # repaired here on the extracted wires of the routed layout, which are read
 # before the constraints, as sign-off reads them.
+use_fast_port_reference
 open_top_corners $::env(FLOW_STAGE_IN) {ss ff} 1 [list extract $results_dir/12_eco_start.spef]
 report_corners 12_before {ss ff}
 
@@ -37,10 +38,17 @@ global_route -start_incremental
 # those is under eco_skew_below gets a buffer in front of its clock pin,
 # which moves its capture edge about 20 ps later at SS. The fabric data
 # registers are left alone, because the clocks check holds every port
-# register near the mean arrival. Hold repair below sees the change.
-set eco_skew_below  40
-set eco_skew_launch 60
-set eco_skew_cell   BUFx2_ASAP7_75t_R
+# register near the mean arrival. A register that captures from a
+# handshake input or launches to an output is a port register too, and
+# moves only while it stays within eco_skew_port_bound of the mean at SS
+# after the move, well inside the clocks check's 50 ps. Hold repair below
+# sees the change at both corners.
+set eco_skew_below      40
+set eco_skew_launch     60
+set eco_skew_cell       BUFx2_ASAP7_75t_R
+set eco_skew_step       20
+set eco_skew_port_bound 35
+set ss_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks core_clk] ss]]
 set skewed {}
 foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_skew_below \
                   -group_path_count 1000 -endpoint_path_count 1] {
@@ -58,6 +66,19 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_skew_
         continue
     }
     set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+    if {$start_name in $top_handshake_ports
+        || [llength [find_timing_paths -path_delay max -scenes ss -from $register -to [all_outputs]]] > 0} {
+        with_output_to_variable text [list report_arrival -scene ss $clock_pin]
+        if {![regexp {\(core_clk \^\) r\s+([-\d.]+):([-\d.]+)} $text -> early late]} {
+            error "top_eco: no core_clk arrival at [get_full_name $clock_pin]"
+        }
+        set distance [expr {($early + $late) / 2.0 + $eco_skew_step - $ss_mean}]
+        if {$distance > $eco_skew_port_bound} {
+            puts [format "top_eco: %s keeps its clock, a port register %.1f ps after the mean once moved" \
+                [get_full_name $register] $distance]
+            continue
+        }
+    }
     lappend skewed [get_full_name $register]
     insert_buffer -load_pins [list $clock_pin] -buffer_cell $eco_skew_cell \
         -buffer_name clock_skew -net_name clock_skew_net
@@ -109,23 +130,25 @@ for {set step 0} {$step < 3} {incr step} {
     puts "top_eco: step $step, [llength $pins] scan inputs padded"
 }
 
-# Hold at SS is held to eco_ss_hold_floor. Ends below it get one delay cell
-# in front of their pin, where setup at SS leaves eco_pad_setup in hand.
-# These are the centre's handshake registers, whose clock comes up to 75 ps
-# after the port reference register's, and scan inputs.
-set eco_ss_hold_floor 36
-set eco_pad_setup     120
+# Sign-off reads the hold of ends reached from an input port up to 2.75 ps
+# worse than the flow's timing of the fast corner alone at the tenth
+# percentile, and 5.0 ps at worst, where register ends differ by 1.5 ps
+# (record top_hold_causes). Such an end is padded up to eco_hold_margin +
+# eco_port_margin, where setup at SS leaves eco_pad_setup in hand.
+set eco_port_margin 3
+set eco_pad_setup   120
 for {set step 0} {$step < 3} {incr step} {
     set pins {}
-    foreach path [find_timing_paths -path_delay min -scenes ss -slack_max $eco_ss_hold_floor \
+    foreach path [find_timing_paths -path_delay min -scenes ff -slack_max [expr {$eco_hold_margin + $eco_port_margin}] \
                       -group_path_count 1000 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
-        if {[get_property $pin lib_pin_name] ni {D SI} || [lsearch -exact $pins $pin] >= 0} {
+        if {[string match */* [get_full_name [get_property $path startpoint]]]
+            || [get_property $pin lib_pin_name] ni {D SI} || [lsearch -exact $pins $pin] >= 0} {
             continue
         }
         set setup [find_timing_paths -path_delay max -scenes ss -to $pin]
         if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] < $eco_pad_setup} {
-            puts "top_eco: [get_full_name $pin] left short of the SS hold floor, setup [get_property [lindex $setup 0] slack] ps"
+            puts "top_eco: [get_full_name $pin] left short of the port hold margin, setup [get_property [lindex $setup 0] slack] ps"
             continue
         }
         lappend pins $pin
@@ -139,7 +162,7 @@ for {set step 0} {$step < 3} {incr step} {
             -buffer_name hold_pad -net_name hold_pad_net
     }
     set_dont_use $eco_pad_cell
-    puts "top_eco: SS step $step, [llength $pins] ends padded: [lmap pin $pins {get_full_name $pin}]"
+    puts "top_eco: port step $step, [llength $pins] ends padded"
 }
 
 # ---- Legalize the new and resized cells -------------------------------------

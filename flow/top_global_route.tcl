@@ -11,6 +11,16 @@ foreach {layer adjustment} $top_route_layer_adjustments {
 global_route -congestion_report_file $reports_dir/10_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+
+# The port reference is the register nearest the mean clock arrival when
+# the SDC is read. Kept from the placement estimates, it read the fabric
+# inputs' hold at FF 3.4 ps worse than the extraction on the median and
+# 9.5 ps at the tenth percentile (record top_hold_causes), so the SDC is
+# read again on the routed estimates.
+read_stage_sdc
+free_scan_enable
+set_wire_rc -clock -layer $clock_estimate_layer
+set_propagated_clock [all_clocks]
 report_corners 10_before {ss ff}
 
 # ---- Repair -----------------------------------------------------------------

@@ -4,6 +4,11 @@
 source [file join [file dirname [info script]] top_backend.tcl]
 open_top_corners $::env(FLOW_STAGE_IN) {ss ff}
 
+# ---- Chain order ------------------------------------------------------------
+source [file join [file dirname [info script]] top_scan_order.tcl]
+order_chains_by_arrival [lmap lane [lsearch -all $top_blocks *] {expr {$top_chain_first + $lane}}] \
+    $reports_dir/9_scan_order.rpt
+
 estimate_parasitics -placement
 report_corners 9_before {ss ff}
 
