@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 import argparse
 import glob
+import hashlib
 import json
 import os
 import pathlib
@@ -18,24 +19,29 @@ UTILIZATION_TOLERANCE = 0.01
 CHANNEL_LIMIT_UM = 10.0
 SLVT_LIMIT = 0.25
 
-# Release 1.4 adds spare cells and keeps release 1.3's figures (record
-# release_v1_3, sections 5 and 6): no slack falls by more than 2 ps, no
-# rail's IR drop rises by more than 0.01 percentage point, and power rises
-# by no more than the spares draw.
-HOLD_CELL_LIMIT = 5000
-POWER_LIMIT_MW = 313.2
+# Release 1.5 lays the top out again and keeps release 1.4's module. Its
+# targets come from release 1.4's figures (record release_v1_4): the top's
+# setup at SS and hold at FF may fall by 2 ps at most, hold at SS and flat
+# hold at SS need sign-off's zero, flat hold at FF and the module's hold at
+# FF 5 ps, no rail's IR drop may rise by more than 0.01 percentage point,
+# power may not rise, and the top's hold delay cells may not exceed
+# release 1.3's 4,781. The module's figures stay those of release 1.3's
+# bounds, which its unchanged layout meets.
+HOLD_CELL_LIMIT = 4781
+POWER_LIMIT_MW = 311.618
 PORT_SKEW_LIMIT_PS = 43.0
-SLACK_LOSS_PS = 2.0
-HOLD_FF_FLOOR_PS = 5.0
 IR_RISE_PCT = 0.01
-RELEASE_1_3_SLACK_PS = {
-    "module": {("setup", "SS"): 38.7, ("hold", "SS"): 25.7, ("hold", "FF"): 5.9},
-    "top":    {("setup", "SS"): 35.1, ("hold", "SS"): 35.4, ("hold", "FF"): 8.1},
-    "flat":   {("setup", "SS"): 28.3, ("hold", "SS"): 26.0, ("hold", "FF"): 7.3},
+SLACK_TARGETS_PS = {
+    "module": {("setup", "SS"): ("release 1.3", 38.7, 36.7), ("hold", "SS"): ("release 1.3", 25.7, 23.7),
+               ("hold", "FF"): ("release 1.3", 5.9, 5.0)},
+    "top":    {("setup", "SS"): ("release 1.4", 36.1, 34.1), ("hold", "SS"): ("release 1.4", 39.5, 0.0),
+               ("hold", "FF"): ("release 1.4", 9.6, 7.6)},
+    "flat":   {("setup", "SS"): ("release 1.3", 28.3, 26.3), ("hold", "SS"): ("release 1.4", 30.4, 0.0),
+               ("hold", "FF"): ("release 1.4", 7.1, 5.0)},
 }
-RELEASE_1_3_IR_PCT = {
-    "module": {"VDD": 0.458, "VSS": 0.449},
-    "top":    {"VDD": 2.263, "VSS": 2.445},
+REFERENCE_IR_PCT = {
+    "module": ("release 1.3", {"VDD": 0.458, "VSS": 0.449}),
+    "top":    ("release 1.4", {"VDD": 2.2496, "VSS": 2.427}),
 }
 TIMING_MODE = "func"
 LATENCY_LIMITS = {
@@ -264,27 +270,19 @@ def load_report(path, results, items):
         return None
 
 
-def slack_floor(level, check, corner):
-    floor = RELEASE_1_3_SLACK_PS[level][(check, corner)] - SLACK_LOSS_PS
-    if check == "hold" and corner == "FF" and level != "flat":
-        floor = max(floor, HOLD_FF_FLOOR_PS)
-    return floor
-
-
 def judge_slack(results, level, check, corner, slack_ps, where):
     name = f"{check}_{corner.lower()}_{level}"
-    before = RELEASE_1_3_SLACK_PS[level][(check, corner)]
-    floor = slack_floor(level, check, corner)
+    release, before, floor = SLACK_TARGETS_PS[level][(check, corner)]
     results.report(name, slack_ps >= floor,
-                   f"{slack_ps:+.1f} ps ({where}); release 1.3 {before:+.1f} ps, at least {floor:+.1f} ps")
+                   f"{slack_ps:+.1f} ps ({where}); {release} {before:+.1f} ps, at least {floor:+.1f} ps")
 
 
 def slack_items(level):
-    return [f"{check}_{corner.lower()}_{level}" for check, corner in RELEASE_1_3_SLACK_PS[level]]
+    return [f"{check}_{corner.lower()}_{level}" for check, corner in SLACK_TARGETS_PS[level]]
 
 
 def check_level_slack(results, level, report, path):
-    for check, corner in RELEASE_1_3_SLACK_PS[level]:
+    for check, corner in SLACK_TARGETS_PS[level]:
         key = f"{check}_slack_{TIMING_MODE}_{corner}_ns"
         value = report["figures"].get(key)
         if not isinstance(value, (int, float)):
@@ -305,7 +303,7 @@ def check_flat_slack(results, summaries):
         match = re.search(r"^flat (ss|ff) (setup|hold): worst (\S+) ps", text, re.M)
         if match:
             found[(match.group(2), match.group(1).upper())] = (match.group(3), path)
-    for check, corner in RELEASE_1_3_SLACK_PS["flat"]:
+    for check, corner in SLACK_TARGETS_PS["flat"]:
         name = f"{check}_{corner.lower()}_flat"
         if (check, corner) not in found:
             results.report(name, False, f"cannot read flat {corner.lower()} {check}: no summary among {len(summaries)} given")
@@ -330,12 +328,13 @@ def check_port_skew(results, report, path):
 
 
 def ir_items(level):
-    return [f"ir_{rail.lower()}_{level}" for rail in RELEASE_1_3_IR_PCT[level]]
+    return [f"ir_{rail.lower()}_{level}" for rail in REFERENCE_IR_PCT[level][1]]
 
 
 def check_ir(results, level, report, path):
     items = {item.get("name"): item for item in report["checks"].get("ir", {}).get("items", [])}
-    for rail, before in RELEASE_1_3_IR_PCT[level].items():
+    release, rails = REFERENCE_IR_PCT[level]
+    for rail, before in rails.items():
         name = f"ir_{rail.lower()}_{level}"
         item = items.get(f"drop/{rail}")
         match = re.match(r"\s*(-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)\s*%", item.get("text", "")) if item else None
@@ -345,24 +344,7 @@ def check_ir(results, level, report, path):
         drop = float(match.group(1))
         limit = before + IR_RISE_PCT
         results.report(name, drop <= limit + 1e-9,
-                       f"{drop:.4f}% ({item.get('status')} in sign-off); release 1.3 {before:.3f}%, at most {limit:.3f}%")
-
-
-def spare_power_mw(report_path, prefix):
-    """Power of the spares in the power check's table of each instance,
-    which stands beside the report."""
-    table = os.path.join(os.path.dirname(report_path), "power", "instances.tsv")
-    with open(table) as handle:
-        header = handle.readline().rstrip("\n").split("\t")
-        column = header.index("total_w")
-        total = 0.0
-        count = 0
-        for line in handle:
-            fields = line.rstrip("\n").split("\t")
-            if fields[0].startswith(prefix):
-                total += float(fields[column])
-                count += 1
-    return 1000 * total, count
+                       f"{drop:.4f}% ({item.get('status')} in sign-off); {release} {before:.4f}%, at most {limit:.4f}%")
 
 
 def power_corner(report):
@@ -373,28 +355,58 @@ def power_corner(report):
     return "the power check's corner"
 
 
-# The spares' own power comes from sign-off's table of each instance, at the
-# workload and corner of the power check. A module copy counts with its own
-# run's power, so each copy adds the module's spares.
-def check_power(results, top_report, top_path, module_path, copies):
+# Release 1.4's figure already holds the spares, so the limit is that
+# figure at the workload and corner of the power check.
+def check_power(results, top_report, top_path):
     power = top_report["figures"].get("power_mw")
     if not isinstance(power, (int, float)):
         results.report("top_power", False, f"cannot read power_mw in {top_path}")
         return
-    try:
-        top_spares, top_count = spare_power_mw(top_path, "spare_top_")
-        if module_path is None:
-            raise OSError("no module sign-off report given")
-        module_spares, module_count = spare_power_mw(module_path, "spare_module_")
-    except (OSError, ValueError, IndexError) as error:
-        results.report("top_power", False, f"{power:.2f} mW; cannot read the spares' power: {error}")
+    results.report("top_power", 0 < power <= POWER_LIMIT_MW,
+                   f"{power:.3f} mW at {power_corner(top_report)} from the workload; release 1.4 {POWER_LIMIT_MW} mW")
+
+
+# ---- Module identity --------------------------------------------------------
+# The module of release 1.5 is release 1.4's. Each of its final files must
+# have the SHA-256 that the reference list gives for its name.
+def sha256_of(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_module_unchanged(results, sums_path, files):
+    if not sums_path:
+        results.report("module_unchanged", False, "no reference list given")
         return
-    spares = top_spares + copies * module_spares
-    limit = POWER_LIMIT_MW + spares
-    results.report("top_power", 0 < power <= limit,
-                   f"{power:.3f} mW at {power_corner(top_report)} from the workload; limit {POWER_LIMIT_MW} mW "
-                   f"+ {spares:.6f} mW of spares ({top_count} at the top, {copies} x {module_count} in the module, "
-                   f"from each level's power table)")
+    try:
+        expected = {}
+        for line in open(sums_path):
+            if line.strip() and not line.startswith("#"):
+                digest, name = line.split()
+                expected[name] = digest
+    except (OSError, ValueError) as error:
+        results.report("module_unchanged", False, f"cannot read {sums_path}: {error}")
+        return
+    given = {}
+    for entry in files:
+        name, _, path = entry.partition("=")
+        given[name] = path
+    faults = []
+    for name, digest in sorted(expected.items()):
+        path = given.get(name)
+        if path is None:
+            faults.append(f"{name} not given")
+        elif not os.path.exists(path):
+            faults.append(f"{name} missing at {path}")
+        elif sha256_of(path) != digest:
+            faults.append(f"{name} differs ({sha256_of(path)[:16]} for {digest[:16]})")
+    faults += [f"{name} has no reference" for name in sorted(set(given) - set(expected))]
+    results.report("module_unchanged", bool(expected) and not faults,
+                   f"{len(expected) - len(faults)} of {len(expected)} files equal release 1.4's"
+                   + (f"; {'; '.join(faults[:3])}" if faults else ""))
 
 
 # ---- Spares -----------------------------------------------------------------
@@ -503,6 +515,8 @@ def main():
     parser.add_argument("--module-spare-groups", type=int, help="planned spare groups of the module")
     parser.add_argument("--top-spare-groups", type=int, help="planned spare groups of the top")
     parser.add_argument("--pending", help="pending list whose project rows turn a failure into an open item")
+    parser.add_argument("--module-sums", help="SHA-256 list of the module's files in the reference release")
+    parser.add_argument("--module-file", action="append", default=[], help="NAME=PATH of a module file to compare")
     arguments = parser.parse_args()
 
     pending = {}
@@ -541,13 +555,14 @@ def main():
         results.report("slvt_share_design", False, "needs the placed module and top")
 
     check_hold_cells(results, top_components)
+    check_module_unchanged(results, arguments.module_sums, arguments.module_file)
 
     # Spares
     masters = spare_map.read_lefs(lefs)
     check_spares(results, "module", arguments.module_spare_def or vt_def, masters, arguments.module_spare_groups)
     check_spares(results, "top", arguments.top_spare_def or arguments.top_def, masters, arguments.top_spare_groups)
 
-    # Sign-off figures against release 1.3
+    # Sign-off figures against the release targets
     module_report = load_report(arguments.module_report, results, slack_items("module") + ir_items("module"))
     if module_report is not None:
         check_level_slack(results, "module", module_report, arguments.module_report)
@@ -558,7 +573,7 @@ def main():
         check_level_slack(results, "top", top_report, arguments.top_report)
         check_port_skew(results, top_report, arguments.top_report)
         check_ir(results, "top", top_report, arguments.top_report)
-        check_power(results, top_report, arguments.top_report, arguments.module_report, arguments.copies)
+        check_power(results, top_report, arguments.top_report)
     check_flat_slack(results, arguments.flat_summary)
 
     check_no_64x256(results, existing(arguments.view, results, "no_64x256"))

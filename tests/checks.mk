@@ -111,9 +111,29 @@ TARGET_FLAT_DIR            ?= $(FLAT_DIR)
 TARGET_MODULE_SPARE_GROUPS ?= 33
 TARGET_TOP_SPARE_GROUPS    ?= 57
 
+# The module's final files, by the names of the reference list of release
+# 1.4 (interface/d2d_module.release_1_4.sha256), which
+# module-reference-sums wrote from release 1.4's build.
+MODULE_REFERENCE_SUMS  := interface/d2d_module.release_1_4.sha256
+MODULE_REFERENCE_FILES := $(MODULE).def=$(MODULE_FINAL).def $(MODULE).gds=$(MODULE_GDS) \
+                          $(MODULE).lef=$(MODULE_VIEW_DIR)/$(MODULE).lef \
+                          $(foreach corner,$(VIEW_CORNERS),$(MODULE)_$(corner).lib=$(MODULE_VIEW_DIR)/$(MODULE)_$(corner).lib) \
+                          $(MODULE).v=$(MODULE_FINAL).v $(MODULE).spef=$(MODULE_FINAL).spef \
+                          $(MODULE).spares.csv=$(MODULE_SPARE_MAP)
+
+.PHONY: module-reference-sums
+module-reference-sums: $(MODULE_FINAL).def $(MODULE_GDS) $(MODULE_VIEW_LIBS) $(MODULE_SPARE_MAP)
+	@{ echo "# SHA-256 of the module's final files in release 1.4 (commit 5b94d1c), written by"; \
+	  echo "# make module-reference-sums from that release's build"; \
+	  for entry in $(MODULE_REFERENCE_FILES); do \
+	    echo "$$(sha256sum $${entry#*=} | cut -d' ' -f1)  $${entry%%=*}"; done; } > $(MODULE_REFERENCE_SUMS)
+	cat $(MODULE_REFERENCE_SUMS)
+
 check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(TARGET_BENCH_STAMP) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF) \
+               $(MODULE_GDS) $(MODULE_VIEW_LIBS) $(MODULE_FINAL).v $(MODULE_FINAL).spef $(MODULE_SPARE_MAP) \
                $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).rpt)
 	$(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef --pending signoff/pending \
+	  --module-sums $(MODULE_REFERENCE_SUMS) $(foreach entry,$(MODULE_REFERENCE_FILES),--module-file $(entry)) \
 	  --module-def $(MODULE_PLACED).def --module-vt-def $(CHECK_MODULE_DEF) --module-lef $(MODULE_LEF) \
 	  --top-def $(CHECK_TOP_DEF) --module-report $(TARGET_MODULE_REPORT) --top-report $(TARGET_TOP_REPORT) \
 	  $(foreach run,$(FLAT_CORNERS),--flat-summary $(TARGET_FLAT_DIR)/$(run).summary) \
@@ -134,6 +154,7 @@ check-targets-bad:
 	    --top-def $(CHECKS_DIR)/top_many_hold_cells.def \
 	    --module-spare-def $(CHECKS_DIR)/spare_cases/module_faulty.def --module-spare-groups 3 \
 	    --top-spare-def $(CHECKS_DIR)/spare_cases/top_far_cell.def --top-spare-groups 4 \
+	    --module-sums $(TARGET_CASES)/module_changed.sha256 $(foreach entry,$(MODULE_REFERENCE_FILES),--module-file $(entry)) \
 	    --module-report $(TARGET_CASES)/module_slipped/report.json --top-report $(TARGET_CASES)/top_slipped/report.json \
 	    $(foreach run,$(FLAT_CORNERS),--flat-summary $(TARGET_CASES)/flat_slipped/$(run).summary) \
 	    --view $(TARGET_CASES)/replay_64x256.v \
