@@ -30,6 +30,7 @@ set top_trunk_row       1
 set top_trunk_buffer    BUFx16f_ASAP7_75t_R
 set top_tap_buffer      BUFx12_ASAP7_75t_R
 set top_delay_buffer    BUFx2_ASAP7_75t_R
+set top_delay_step      23.0
 set top_gate_cell       ICGx5_ASAP7_75t_R
 set top_module_lead     150.0
 set top_ingress_pattern {u_lane%K%.ingress_*}
@@ -97,32 +98,35 @@ proc open_top_corners {db_file corners {tree_built 1} {parasitics placement}} {
     }
 }
 
-# The port reference of sign-off's fast corner. A session with both corners
-# loaded picks the register nearest the mean at both, which in release 1.5's
-# trials read the fabric inputs' hold at FF up to 2.4 ps away from sign-off,
-# which picks at each corner alone. The ECO closes port hold at FF, so it
-# takes the register nearest the FF mean. Called before the SDC is read.
-proc use_fast_port_reference {} {
-    source $::env(SIGNOFF_SDC_TCL)
-    rename ::at_mean_arrival ::signoff_at_mean_arrival
-    proc ::at_mean_arrival {clock} {
-        set found [::clock_arrival::sinks $clock]
-        if {![dict exists $found ff]} {
-            return [signoff_at_mean_arrival $clock]
+# The port reference that sign-off takes at one corner: the register
+# nearest that corner's mean. A session with both corners loaded picks the
+# register nearest the mean at both, whose early arrival at FF can differ by
+# a few ps, which moves every fabric input's hold at FF by as much. The
+# difference is returned in ps, positive where sign-off's register is later.
+proc port_reference_offset {corner} {
+    set words [at_mean_arrival core_clk]
+    set session_pin [lindex $words [expr {[lsearch -exact $words -reference_pin] + 1}]]
+    set pins [dict get [::clock_arrival::sinks core_clk] $corner]
+    set mean [::clock_arrival::mean $pins]
+    set nearest ""
+    dict for {pin time} $pins {
+        if {$nearest eq "" || abs($time - $mean) < $distance} {
+            set nearest $pin
+            set distance [expr {abs($time - $mean)}]
         }
-        set pins [dict get $found ff]
-        set mean [::clock_arrival::mean $pins]
-        set nearest ""
-        dict for {pin time} $pins {
-            if {$nearest eq "" || abs($time - $mean) < $distance} {
-                set nearest $pin
-                set distance [expr {abs($time - $mean)}]
-            }
-        }
-        puts [format "port reference: %s at %s, %.1f ps from the FF mean of %d registers" \
-            $clock [get_full_name $nearest] $distance [dict size $pins]]
-        return [list -clock $clock -reference_pin $nearest]
     }
+    set early {}
+    foreach pin [list $session_pin $nearest] {
+        with_output_to_variable text [list report_arrival -scene $corner $pin]
+        if {![regexp {\(core_clk \^\) r\s+([-\d.]+):} $text -> time]} {
+            error "port_reference_offset: no core_clk arrival at [get_full_name $pin]"
+        }
+        lappend early $time
+    }
+    set offset [expr {[lindex $early 1] - [lindex $early 0]}]
+    puts [format "port reference at %s: session %s, sign-off %s, early arrivals differ by %+.1f ps" \
+        $corner [get_full_name $session_pin] [get_full_name $nearest] $offset]
+    return $offset
 }
 
 # The port buffers are kept from removal and resizing, but hold repair

@@ -301,6 +301,41 @@ if {[info exists ::env(FLOW_PIN_STEPS)]} {
     set pin_steps $::env(FLOW_PIN_STEPS)
 }
 
+# The lanes' goal. A lane short of it by more than top_lead_tolerance takes
+# a delay buffer of some top_delay_step, so it ends within about half a step
+# of the goal either way. Taking the latest lane as the goal left release
+# 1.4's lanes 20.8 ps apart at SS: lanes 4 and 6 stood 12.6 and 14.7 ps short
+# after one buffer and took a second. The goal is therefore the arrival,
+# within one step below the latest lane, that the buffers bring the lanes
+# closest around, the latest such one where several do equally well.
+proc lane_goal {times} {
+    set latest [tcl::mathfunc::max {*}$times]
+    set best ""
+    foreach time $times {
+        for {set goal $time} {$goal <= $latest + 0.001} {set goal [expr {$goal + $::top_delay_step}]} {
+            if {$goal < $latest - $::top_delay_step} {
+                continue
+            }
+            set ends {}
+            foreach start $times {
+                set end $start
+                while {$end < $goal - $::top_lead_tolerance} {
+                    set end [expr {$end + $::top_delay_step}]
+                }
+                lappend ends $end
+            }
+            set spread [expr {[tcl::mathfunc::max {*}$ends] - [tcl::mathfunc::min {*}$ends]}]
+            if {$best eq "" || $spread < $best_spread - 0.05 || (abs($spread - $best_spread) <= 0.05 && $goal > $best)} {
+                set best $goal
+                set best_spread $spread
+            }
+        }
+    }
+    puts [format "top_cts: lane goal %.1f ps, %.1f ps below the latest lane, lanes expected %.1f ps apart" \
+        $best [expr {$latest - $best}] $best_spread]
+    return $best
+}
+
 # Each loop measures once more after its last step, and a branch still
 # short of its goal then stops the flow, because it would show only later
 # as hold cells.
@@ -312,7 +347,7 @@ for {set step 0} {1} {incr step} {
         dict set times $branch [lane_arrival $branch]
     }
     if {$target eq ""} {
-        set target [tcl::mathfunc::max {*}[lmap lane $lanes {dict get $times $lane}]]
+        set target [lane_goal [lmap lane $lanes {dict get $times $lane}]]
         foreach lane $lanes {
             dict set goals $lane $target
             dict set goals ingress$lane [expr {$target - $top_ingress_advance}]
@@ -340,6 +375,10 @@ for {set step 0} {1} {incr step} {
         delay_before [[dict get $lane_roots $branch] getName]/A
     }
     estimate_parasitics -placement
+}
+
+foreach branch $branches {
+    puts [format "top_cts: branch %s at %.1f ps, goal %.1f ps" $branch [dict get $times $branch] [dict get $goals $branch]]
 }
 
 for {set step 0} {1} {incr step} {

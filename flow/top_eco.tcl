@@ -8,7 +8,6 @@ source [file join [file dirname [info script]] top_backend.tcl]
 # routes, which leaves a few scan and port ends short at FF. They are
 # repaired here on the extracted wires of the routed layout, which are read
 # before the constraints, as sign-off reads them.
-use_fast_port_reference
 open_top_corners $::env(FLOW_STAGE_IN) {ss ff} 1 [list extract $results_dir/12_eco_start.spef]
 report_corners 12_before {ss ff}
 
@@ -130,20 +129,31 @@ for {set step 0} {$step < 3} {incr step} {
     puts "top_eco: step $step, [llength $pins] scan inputs padded"
 }
 
-# Sign-off reads the hold of ends reached from an input port up to 2.75 ps
-# worse than the flow's timing of the fast corner alone at the tenth
+# An end reached from a core_clk input port launches at the port
+# reference's early arrival. The receive data count from their clock's
+# port edge instead and are left to the repair above. This session's reference differs from the one that sign-off
+# picks at FF by port_reference_offset, and sign-off reads such ends up to
+# 2.75 ps worse than the flow's timing of the fast corner alone at the tenth
 # percentile, and 5.0 ps at worst, where register ends differ by 1.5 ps
-# (record top_hold_causes). Such an end is padded up to eco_hold_margin +
-# eco_port_margin, where setup at SS leaves eco_pad_setup in hand.
+# (record top_hold_causes). Such an end, a register's D or SI pin or a
+# module's input pin, is padded until sign-off's reading would reach
+# eco_hold_margin + eco_port_margin, where setup at SS leaves eco_pad_setup
+# in hand.
 set eco_port_margin 3
 set eco_pad_setup   120
+set port_offset [port_reference_offset ff]
 for {set step 0} {$step < 3} {incr step} {
     set pins {}
-    foreach path [find_timing_paths -path_delay min -scenes ff -slack_max [expr {$eco_hold_margin + $eco_port_margin}] \
+    foreach path [find_timing_paths -path_delay min -scenes ff \
+                      -slack_max [expr {$eco_hold_margin + $eco_port_margin - $port_offset}] \
                       -group_path_count 1000 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
-        if {[string match */* [get_full_name [get_property $path startpoint]]]
-            || [get_property $pin lib_pin_name] ni {D SI} || [lsearch -exact $pins $pin] >= 0} {
+        if {[string match */* [get_full_name [get_property $path startpoint]]] || [lsearch -exact $pins $pin] >= 0
+            || [get_full_name [get_property $path startpoint_clock]] ne $top_tree_clock} {
+            continue
+        }
+        set block_pin [expr {[get_property [get_cells -of_objects $pin] ref_name] eq $top_block_master}]
+        if {!$block_pin && [get_property $pin lib_pin_name] ni {D SI}} {
             continue
         }
         set setup [find_timing_paths -path_delay max -scenes ss -to $pin]
