@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 .PHONY: scan-capture scan-capture-module scan-capture-top scan-capture-bad scan-capture-edit-bad \
-        scan-capture-half-bad
+        scan-capture-half-bad scan-capture-timeout-bad
 
 CAPTURE_MODULE_DEF ?= $(FLOW_DIR)/$(MODULE)/pnr/13_final.def
 CAPTURE_TOP_DEF    ?= $(FLOW_DIR)/$(TOP)/pnr/13_final.def
@@ -19,9 +19,20 @@ CAPTURE_PATTERNS   ?= 192
 # Simulations of one thread each, this many at a time
 CAPTURE_JOBS       ?= 4
 
+# clocked: the simulation copy moves each spare flip-flop's CLK from its
+# tie-low net to core_clk. shipped: the netlist as written, whose unclocked
+# spare flip-flops make the fault jobs about 70 times slower.
+CAPTURE_SPARES     ?= clocked
+
+# Seconds that each simulation may run before it fails the test. With the
+# spare flip-flops clocked, a whole run of the module took 84 to 172 s and
+# one of the top 406 to 500 s, on a shared machine.
+CAPTURE_TIMEOUT    ?= 1800
+
 CAPTURE_DIR   = $(CHECKS_DIR)/scan_capture
 capture_run   = $(CHECK_ENV) tests/scan_capture/run_scan_capture.sh --lef-dir $(PLATFORM_DIR)/lef \
-                --seed $(CAPTURE_SEED) --jobs $(CAPTURE_JOBS) --module-def $(CAPTURE_MODULE_DEF)
+                --seed $(CAPTURE_SEED) --jobs $(CAPTURE_JOBS) --spares $(CAPTURE_SPARES) \
+                --timeout $(CAPTURE_TIMEOUT) --module-def $(CAPTURE_MODULE_DEF)
 capture_level = $(capture_run) --top-def $(CAPTURE_TOP_DEF) --block-lef $(CAPTURE_BLOCK_LEF)
 
 # ---- Capture of the final layouts -------------------------------------------
@@ -34,7 +45,7 @@ scan-capture-top:
 	$(capture_level) --patterns $(CAPTURE_PATTERNS) --level $(TOP) --out $(CAPTURE_DIR)/$(TOP)
 
 # ---- Faulty cases -----------------------------------------------------------
-scan-capture-bad: scan-capture-edit-bad scan-capture-half-bad
+scan-capture-bad: scan-capture-edit-bad scan-capture-half-bad scan-capture-timeout-bad
 
 # Each kept case moves the SE pin of some of a level's own gates back to
 # test_mode in a copy of its netlist. At both levels, both faults of exactly
@@ -80,3 +91,19 @@ scan-capture-half-bad: scan-capture-module
 	  echo "scan-capture-half-bad: the run did not fail on the first half rule alone, see $$log"; exit 1; fi; \
 	grep -E "^scan-capture $(MODULE): (gates|patterns|latest|FAIL)" $$log; \
 	echo "scan-capture-half-bad: $$((latest + 1)) patterns fail at $(MODULE) as they must"
+
+# The shipped module netlist with its spare flip-flops unclocked needs about
+# 750 s for a fault job of 4 patterns. With a limit of 60 s the run must
+# fail on the time-out, and say that it simulated the spares as shipped.
+scan-capture-timeout-bad:
+	@mkdir -p $(CAPTURE_DIR)
+	@log=$(CAPTURE_DIR)/bad_timeout_$(MODULE).log; \
+	if $(capture_run) --patterns 4 --spares shipped --timeout 60 --level $(MODULE) \
+	   --out $(CAPTURE_DIR)/bad_timeout_$(MODULE) > $$log 2>&1; then \
+	  echo "scan-capture-timeout-bad: the run passed within 60 s"; exit 1; fi; \
+	if ! grep -q "^scan-capture $(MODULE): simulates $(MODULE).v as shipped, spares in" $$log || \
+	   ! grep -qE "^scan-capture $(MODULE): FAIL \(time-out, [1-9][0-9]* of [0-9]+ simulations stopped after 60 s\)$$" $$log || \
+	   grep -q 'PASS' $$log; then \
+	  echo "scan-capture-timeout-bad: the run did not fail on the time-out, see $$log"; exit 1; fi; \
+	grep -E "^scan-capture $(MODULE): (simulates|job|FAIL)" $$log; \
+	echo "scan-capture-timeout-bad: the shipped netlist fails on the time-out as it must"

@@ -16,6 +16,8 @@ edit=""
 patterns=192
 seed=1
 jobs=4
+spares=clocked
+limit=1800
 while [ $# -gt 0 ]; do
   case "$1" in
     --level)      level=$2 ;;
@@ -28,6 +30,8 @@ while [ $# -gt 0 ]; do
     --patterns)   patterns=$2 ;;
     --seed)       seed=$2 ;;
     --jobs)       jobs=$2 ;;
+    --spares)     spares=$2 ;;
+    --timeout)    limit=$2 ;;
     *) echo "run_scan_capture: unknown argument $1"; exit 2 ;;
   esac
   shift 2
@@ -53,6 +57,11 @@ for input in "${inputs[@]}" "$lef_dir" "$cells"; do
 done
 [ -n "$out" ] || fail "no output folder given"
 [[ "$patterns" =~ ^[1-9][0-9]*$ && "$jobs" =~ ^[1-9][0-9]*$ ]] || fail "patterns and jobs must be counts"
+[[ "$limit" =~ ^[1-9][0-9]*$ ]] || fail "the time-out must be a count of seconds"
+case "$spares" in
+  shipped|clocked) ;;
+  *) fail "spares must be shipped or clocked, not $spares" ;;
+esac
 mkdir -p "$out"
 rm -rf "$out"/job_* "$out/summary.txt"
 start=$(date +%s)
@@ -101,24 +110,49 @@ chain_count=$(sed -n 's/^+chain_count=//p' "$out/chains.plusargs")
   --lef-dir "$lef_dir" --chains "$out/chains.json" --jobs "$jobs" --json "$out/gates.json" \
   --include-dir "$out" || fail "no clock gates found"
 
-# ---- Simulation -------------------------------------------------------------
+# ---- Simulation copy --------------------------------------------------------
 # The kit has cell models for the RVT cells only. Thresholds do not change
-# function, so the simulation copy of each netlist names the RVT twins. The
-# spare cells drive nothing and stand on no chain, which the scan checks
-# show, and with them the simulator ran over ten times slower, so the copy
-# leaves them out.
+# function, so the simulation copy of each netlist names the RVT twins.
 sources=()
 for library in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
   sources+=("-v $cells/asap7sc7p5t_$library.v")
 done
 sources+=("-v $cells/empty.v" "macros/fakeram7_128x64.v")
+
+# In a design of two clocks, a single flip-flop whose clock never changes keeps
+# the simulator from its fast evaluation of the registers, and the capture then
+# runs up to 70 times slower. The spare flip-flops have CLK on their group's
+# tie-low net, so the clocked copy moves that pin to core_clk. D, SE and SI
+# stay tied and QN drives nothing, so the responses do not change.
+clock=""
+[ "$spares" = clocked ] && clock=core_clk
 for netlist in "${netlists[@]}"; do
+  copy=${netlist%.v}.sim.v
+  name=$(basename "$netlist")
+  spare_cells=$(grep -cE '^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ spare_' "$netlist")
+  spare_flops=$(grep -cE '^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ spare_[A-Za-z0-9_]+_dff ' "$netlist")
+  if [ -n "$clock" ]; then
+    grep -q "^ *input $clock;" "$netlist" || fail "$name has no $clock port for its spare flip-flops"
+  fi
   sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$netlist" \
-    | awk '/^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ spare_/ { skip = 1 } !skip { print } skip && /\);/ { skip = 0 }' \
-    > "${netlist%.v}.sim.v"
-  spares=$(grep -cE '^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ spare_' "$netlist")
-  echo "scan-capture $level: $spares spare cells of $(basename "$netlist") left out of the simulation"
-  sources+=("${netlist%.v}.sim.v")
+    | awk -v clock="$clock" -v count="$copy.tied" '
+        /^ *[A-Za-z0-9]+_ASAP7_75t_[A-Z]+ spare_[A-Za-z0-9_]+_dff / { group = $2; sub(/_dff$/, "", group); inside = 1 }
+        inside && index($0, ".CLK(" group "_low)") {
+          tied++
+          if (clock != "") sub("[.]CLK[(]" group "_low[)]", ".CLK(" clock ")")
+        }
+        { print }
+        inside && /[)];/ { inside = 0 }
+        END { print tied + 0 > count }' > "$copy"
+  tied=$(cat "$copy.tied")
+  if [ -n "$clock" ]; then
+    echo "scan-capture $level: simulates $name with spares in ($spare_cells spare cells), the simulation copy" \
+      "moving CLK of $tied of $spare_flops spare flip-flops from their tie-low net to $clock"
+  else
+    echo "scan-capture $level: simulates $name as shipped, spares in ($spare_cells spare cells, CLK of" \
+      "$tied of $spare_flops spare flip-flops on their tie-low net)"
+  fi
+  sources+=("$copy")
 done
 sources+=("tests/scan_capture/scan_capture_tb.sv")
 
@@ -131,11 +165,15 @@ for ((job = 0; job < jobs; job++)); do
 done
 declare -A job_of=()
 sim_status=0
+timed_out=0
 reap() {
   local finished status
   wait -n -p finished
   status=$?
-  if [ $status -ne 0 ]; then
+  if [ $status -eq 124 ]; then
+    timed_out=$((timed_out + 1))
+    echo "scan-capture $level: job ${job_of[$finished]} reached the time-out of $limit s, see $out/job_${job_of[$finished]}/sim.log"
+  elif [ $status -ne 0 ]; then
     sim_status=1
     echo "scan-capture $level: job ${job_of[$finished]} stopped with status $status, see $out/job_${job_of[$finished]}/sim.log"
   fi
@@ -158,7 +196,7 @@ for name in "${names[@]}"; do
   while [ ${#job_of[@]} -ge "$jobs" ]; do
     reap
   done
-  SIM_THREADS=1 "$SIM_RUN" --gates "$folder/scan_capture.f" scan_capture_tb "$folder/sim.log" "${plusargs[@]}" \
+  SIM_THREADS=1 SIM_TIMEOUT=$limit "$SIM_RUN" --gates "$folder/scan_capture.f" scan_capture_tb "$folder/sim.log" "${plusargs[@]}" \
     +patterns=$patterns +seed=$seed "${job_plusargs[@]}" &
   job_of[$!]=$name
 done
@@ -166,6 +204,7 @@ while [ ${#job_of[@]} -gt 0 ]; do
   reap
 done
 echo "scan-capture $level: $((jobs + 1)) simulations in $(( $(date +%s) - start )) s"
+[ $timed_out -eq 0 ] || fail "time-out, $timed_out of $((jobs + 1)) simulations stopped after $limit s"
 
 # ---- Report -----------------------------------------------------------------
 log_arguments=()
