@@ -28,16 +28,16 @@ pibgorn_d2d,bench_rx_gbps,2048
 pibgorn_d2d,bench_stall_rx_gbps,2048
 pibgorn_d2d,bench_tx_gbps,2048
 pibgorn_d2d,bench_window_flits,64
-pibgorn_d2d,cell_area_um2,6192.67
+pibgorn_d2d,cell_area_um2,5903.28
 pibgorn_d2d,core_area_um2,94085
 pibgorn_d2d,die_area_um2,94977.5
 pibgorn_d2d,excepted_endpoints,1142
 pibgorn_d2d,exceptions,8
-pibgorn_d2d,hold_slack_ns,0.00957
+pibgorn_d2d,hold_slack_ns,0.008139
 pibgorn_d2d,max_delays_ns,11
 pibgorn_d2d,period_ns,1
-pibgorn_d2d,power_mw,311.618
-pibgorn_d2d,setup_slack_ns,0.036051
+pibgorn_d2d,power_mw,311.005
+pibgorn_d2d,setup_slack_ns,0.03646
 pibgorn_d2d,synth_cells,21191
 pibgorn_d2d,timed_endpoints,57775
-pibgorn_d2d,wire_length_um,373531
+pibgorn_d2d,wire_length_um,382487
