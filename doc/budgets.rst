@@ -15,6 +15,28 @@ pin edge to match (section 8.2). Minimum delays are 0 ps, apart from the
 module's phy_tx_data (section 8.4). The
 figures below are taken at SS (0.63 V, 100 C) with RVT cells.
 
+The reference of a port delay is a register's clock arrival: the register
+nearest the mean arrival of the level's registers at that corner, clock
+gates and hardened blocks left out, which sign-off's helper picks when the
+constraints are read. A -max delay counts from that register's late
+arrival and a -min delay from its early arrival, with the derates of the
+constraints, and no common path is credited between that register's clock
+and the clock of the register at the other end of the path. This is how
+sign-off reads the reference, and the chip's fabric timing takes the same
+reference. At the top the level's registers are the top's own, also in
+flat timing of both netlists, which picks the register nearest the mean of
+the top's registers in the flat netlist and prints that mean beside the
+mean of every register. The layout tool reads an input's reference as
+sign-off does, but for an output's -max delay it takes the reference's
+early arrival, as for a capturing register, and credits the clock path
+that the two registers share. That read the fabric outputs' setup at SS up
+to 66 ps worse than sign-off. The project's own timing of one corner (the
+top's final timing and flat timing) therefore folds the reference's late or
+early arrival into each port delay and counts it from the clock's ideal
+edge, which gives sign-off's reading (record top_hold_causes). The flow's
+repair stages, which load two corners at once, keep the reference pin and
+allow for the difference where it binds (section 7.1).
+
 8.1 Top ports
 -------------
 
@@ -34,10 +56,16 @@ fab_in_ready, fab_out_valid, fab_out_data   core_clk      500 ps    3.0 ns
 lnk_state, lnk_up, lnk_lock, lnk_cause,     core_clk      500 ps    3.0 ns
 lnk_retry, lnk_discards
 scan_in, scan_out                           chain clock   500 ps    3.0 ns
+scan_en                                     core_clk,     500 ps    held
+                                            phyK_rx_clk
+test_mode                                   none          held      held
 ==========================================  ============  ========  ========
 
 Inputs are driven by BUFx4_ASAP7_75t_R. Outputs carry 8 fF on the ``fab_``
-ports and 4 fF elsewhere.
+ports and 4 fF elsewhere. Sign-off holds scan_en and test_mode by case
+analysis in both modes. The budget of scan_en serves only the layout runs
+that leave it free, so that hold repair also covers the scan shift paths,
+and the scan_en timing run of section 6.1 times its changes.
 
 8.2 Module PHY ports
 --------------------

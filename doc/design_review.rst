@@ -44,7 +44,19 @@ VSS node and a fix that needs a core_clk flip-flop through the plan. That
 review gave X1 to X9 and found the group placement, the tie cells' fanout
 under the ECO stage's rule, the dont_touch protection through every repair,
 the spares' effect on IR drop and the coverage figures sound, the last once
-the open-row distance and the legalization margins were corrected. Table 1
+the open-row distance and the legalization margins were corrected. The
+top's hold repair and chain order of release 1.5 (specification, sections
+6.3, 7.1, 8 and 9.6) were reviewed once from the requirements and the
+specification alone, working a chain that crosses from a lane's strip into
+the centre, a chain's last register against a synchronizer's first stage,
+lockup latches in shift, capture and the capture test, sign-off's scan and
+equivalence checks after the reorder, the clocks check's bound with a
+register moved, hold on SI in func with scan_en free, the spares and their
+coverage, and flat timing's reference against the top's. That review
+stopped at five serious findings, Y1 to Y5, and gave Y6 to Y13 besides. It
+found lockup latches unneeded, the equivalence and scan checks unaffected,
+hold on SI as the flow times it equal to sign-off's shift mode, and the
+spare groups and their coverage unchanged. Table 1
 keeps each finding with its failing case, its severity, the fix taken into
 the specification and the test or run that covers it. The state column
 says what that test or run showed on the frozen RTL of commit 400607e: the
@@ -54,8 +66,9 @@ under ``make model`` (the message model run with the design's own
 activation guard, 7,051,719 states in 97 s, and the pipeline model, 119,411
 states in 30 s), and the layout runs of the run records. The rows C5 and
 E1 to E11 give what the runs of release 1.3, on its patched RTL, showed
-(record release_v1_3), and the rows X1 to X9 give release 1.4's runs
-(record release_v1_4).
+(record release_v1_3), the rows X1 to X9 give release 1.4's runs
+(record release_v1_4), and the rows Y1 to Y13 give release 1.5's (records
+top_hold_causes and release_v1_5).
 
 .. list-table:: Table 1. Findings, fixes and coverage
    :header-rows: 1
@@ -587,3 +600,136 @@ E1 to E11 give what the runs of release 1.3, on its patched RTL, showed
        RTL register and the spare flip-flop in its configuration.
      - equivalence check of a clocked fix. No clocked fix is drilled.
      - open: not exercised
+   * - Y1
+     - Ends reached from an input port were repaired to 3 ps above the
+       register ends' margin in the ECO, for a common clock path credit
+       taken as the root's alone. The reference register is whichever lies
+       nearest the mean, so the shared path, and the gap to sign-off, would
+       vary from end to end, up to an estimated 14 ps.
+     - serious
+     - The layout tool credits no common path to an input's reference pin
+       (its report shows 0.00 on such paths), so the gap is the reference
+       pick: a session with both corners loaded picks the register nearest
+       the mean at both, sign-off the one nearest the FF mean. The ECO
+       measures the difference of their early FF arrivals and pads ends from
+       core_clk input ports, module input pins among them, until sign-off's
+       reading would reach 13 ps, 3 ps above the register ends' margin for
+       the measured tail (sign-off up to 2.75 ps worse at the tenth
+       percentile, 5.0 ps at worst).
+     - top sign-off hold at FF, record release_v1_5; the per-end comparison
+       of record top_hold_causes
+     - passes: sign-off hold at FF +8.1 ps, target +7.6 ps
+   * - Y2
+     - The fabric input registers stand 40 ps ahead of their lane, and the
+       ECO clocks a register fed from a handshake input 20 ps later. With
+       the lanes 21 ps apart either could reach about 50 ps from the mean,
+       the clocks check's bound, and the specification's table of the tree
+       belonged to an earlier tree.
+     - serious
+     - The ECO moves a port register's clock only while it stays within
+       35 ps of the mean at SS once moved. The lanes' goal is chosen among
+       the arrivals that the delay buffers reach rather than the latest
+       lane, which moves the mean some 6 ps earlier, toward the fabric input
+       registers (port register spread 33.3 ps at SS in trial 7, 43.7 ps in
+       trial 6). The advance stays 40 ps.
+     - sign-off's clocks check, records top_hold_causes and release_v1_5
+     - passes: port register spread 36.9 ps at SS, bound 43 ps
+   * - Y3
+     - After the reorder, two flip-flops that stand side by side may lie far
+       apart in the chain and on different leaf nets. A spare stitched
+       between neighbours by place could meet a hop across leaves with some
+       8 to 14 ps of derate pessimism at FF and no delay cell to spare.
+     - serious
+     - Section 9.6 stitches a clocked spare between two flip-flops that
+       follow each other in the chain of the final netlist and hang on the
+       spare's own leaf net, chosen where such a pair lies within a few um.
+     - the rule of section 9.6. No clocked fix is drilled.
+     - open: not exercised
+   * - Y4
+     - Section 8 counted port delays from the mean of the level's
+       registers. For flat timing that would be every register, the
+       modules' 49,584 among them, some 19 ps later at FF than the top's.
+     - serious
+     - Section 8 states that the top's level is its own registers, in flat
+       timing too. Flat timing picks the register nearest the mean of the
+       top's registers in the flat netlist, as it did, and now prints that
+       mean beside the mean of every register.
+     - ``make flat-timing`` logs, record release_v1_5
+     - passes: flat timing printed 448.6 ps (top) and 494.8 ps (all) at SS
+   * - Y5
+     - Section 7.1 said the port cell alone covers a fabric input's hold. It
+       left out the 3.7% early and late capacitance gap, about 9 ps at FF,
+       and took every lane's fabric input registers 25 ps ahead of the mean,
+       which only the early lanes are.
+     - serious
+     - Section 7.1 gives the need as about 51 ps less the register's
+       distance ahead of the mean, against some 44 ps from the port cell,
+       and states that the later lanes' fabric inputs take one delay cell
+       each.
+     - hold census of the released top, record release_v1_5
+     - passes: 744 fabric input cells in the census
+   * - Y6
+     - The first reorder grouped flip-flops by leaf net alone, so chains 51
+       and 52 could alternate between their lane and the centre's fence
+       wherever arrivals interleave.
+     - minor
+     - The groups run under their root first: the lane's, its fabric input
+       registers', and the centre's, each once.
+     - ``9_scan_order.rpt`` of the released top (roots and groups of each
+       chain)
+     - passes: each chain crosses two or three roots once each
+   * - Y7
+     - Section 6.3 said a chain holds its lane strip's flip-flops, which is
+       wrong for chains 51 and 52, and did not say where the scan-out buffer
+       goes.
+     - minor
+     - Section 6.3 names the centre's flip-flops of those chains and places
+       the scan-out buffer beside the new last flip-flop, as stitching does.
+     - text
+     - closed
+   * - Y8
+     - The ECO's later clocks come after the order is fixed, so a hop into
+       a moved register runs to a later clock.
+     - minor
+     - Section 7.1 states that the ECO's hold repair runs after the moves,
+       at both corners.
+     - ``flow/top_eco.tcl`` order of steps; top sign-off hold at SS and FF
+     - passes: sign-off hold +36.8 ps at SS and +8.1 ps at FF
+   * - Y9
+     - The synchronizer rule of the reorder can swap an early flip-flop
+       behind a later one.
+     - minor
+     - At the top the rule cannot fire, because the reset synchronizer's
+       stages have an asynchronous reset and are no scan flip-flops;
+       section 6.3 says so.
+     - ``check-floorplan-top`` scan chain check on the placed chains
+     - closed
+   * - Y10
+     - Two clock-to-output figures at FF, 25 and 41 ps, stood for the same
+       flip-flop.
+     - minor
+     - Section 6.3 gives the load of each.
+     - text
+     - closed
+   * - Y11
+     - The 1.6 ps in hand rested on a 0.8 ps flow-to-sign-off offset given
+       without its spread.
+     - minor
+     - Record top_hold_causes gives the per-end spread: sign-off reads
+       register ends 0.8 ps worse on the median and 1.5 ps at the tenth
+       percentile.
+     - per-end comparison, record top_hold_causes
+     - closed
+   * - Y12
+     - The SS hold figure came from release 1.4, with its SS padding in
+       place.
+     - minor
+     - Section 7.1 and the record give release 1.5's own figure.
+     - top sign-off hold at SS, record release_v1_5
+     - closed: +36.8 ps at SS
+   * - Y13
+     - The top's budget table named no budget for scan_en and test_mode.
+     - minor
+     - Table 8 gives both and says where they are held.
+     - text
+     - closed

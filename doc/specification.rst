@@ -726,7 +726,8 @@ Every functional flip-flop is a scan flip-flop. Each chain has one clock, so
 no lockup latch is needed. A module has four core_clk chains and two
 phy_rx_clk chains on scan_in[5:0] and scan_out[5:0]. The top has eight
 core_clk chains of its own. Chains are stitched by location after the first
-global placement, and no chain ends on a synchronizer's first stage. Clock
+global placement, and no chain ends on a synchronizer's first stage. The
+top's chains are ordered again once the clock tree is built (section 6.3). Clock
 gates are ICGx1 cells behind a wrapper, with their test enable on scan_en.
 They gate the pipeline registers by valid, each FIFO entry and each egress
 entry by its write enable, the replay read register, the settings and the
@@ -813,6 +814,72 @@ and opens when it is high. It detects a stuck-at fault of either value on
 every gate's enable pin with scan patterns. On a copy of the netlist in
 which some gates' SE pins are moved back to test_mode, it misses exactly the
 faults of those gates.
+
+The capture test simulates each level's netlist as written from its final
+layout, with the spare cells of section 9 in. Its simulation copy names the
+RVT twin of every cell, because the kit models the RVT cells only. By
+default (CAPTURE_SPARES clocked), the copy also moves the CLK pin of every
+spare flip-flop that is still on its group's tie-low net to core_clk, because
+the simulator runs tens of times slower while a flip-flop's clock never
+changes. The spare's D, SE and SI stay tied and its output drives nothing,
+so no response changes: the module's run gave the same 146 detections, each
+at the same pattern, with the spares clocked as with them left out.
+CAPTURE_SPARES shipped simulates the netlist without the move. The test
+names the netlist that it simulates, with its count of spare cells and of
+spare flip-flops moved or left on their tie. Each simulation must end within
+CAPTURE_TIMEOUT seconds (1,800 by default). A simulation that reaches the
+limit fails the test, which then makes no report, and make
+scan-capture-timeout-bad shows this on the shipped module netlist, whose
+fault jobs run into a 60 s limit at four patterns.
+
+6.3 Chain order at the top
+--------------------------
+
+A scan hop from one flip-flop to the next needs hold delay at FF when the
+clock reaches the second flip-flop later than the first by more than the
+first one's clock to output into a short SI wire (about 25 ps at FF for an
+SDFHx1, against 41 ps for a register that drives a module pin's wire)
+less the hold time, the 10 ps hold uncertainty, the derate pessimism of
+the clock paths that the two do not share and the repair's margin. A chain
+stitched by location alone runs back and forth between the branches of the
+top's tree, and in release 1.4 such hops took 1,898 delay cells, a third of
+the top's hold repair, 1,126 of them between two gated branches (record
+top_hold_causes).
+
+The top's repair stage therefore orders each of its eight chains again from
+the clock arrivals at FF, on the placement estimates of the built tree. The
+chain keeps its flip-flops, its ports, its scan-out buffer and its length.
+Chain 48 + K holds the flip-flops of lane K's strip, and chains 51 and 52
+also those of the centre's fence on their side of its middle, as at
+stitching. The flip-flops are grouped by the root of section 7.1 above
+them (the lane's, its fabric input registers', or the centre's) and by the
+clock net that drives them. The roots, and the groups under each root, run
+from the latest mean arrival to the earliest, and within a group each hop
+goes to the nearest flip-flop left. A hop between groups thus runs from a
+later clock to an earlier one, a chain crosses from one root to the next
+once, and a hop within a group stays on one leaf net, where arrivals differ
+by a ps or two and the clock path is shared up to the leaf. Where two
+groups' mean arrivals are close, a hop can still run to a later clock by a
+few ps (4.2 ps at most in release 1.5), which the repair covers
+with a delay cell where needed. No chain crosses to a later branch by more,
+so no lockup latch is needed, in shift, at capture or in the capture test,
+and each chain keeps one clock. Release 1.5's scan hops took 23 delay
+cells (record release_v1_5). A chain may not end on a synchronizer's
+first stage, and the rule of stitching is kept: such a last flip-flop
+would trade places with the nearest flip-flop before it. At the top it does
+not fire, because the reset synchronizer's stages have an asynchronous
+reset and are no scan flip-flops.
+
+The new order lengthens the scan wiring of a chain from about 1.1 mm to 2.2
+to 3.2 mm, because each hop between groups can cross the lane strip. Shift
+runs at 100 MHz, so this costs no timing. The scan-out buffer, which drives
+the chain's scan_out pin, moves beside the chain's new last flip-flop, as
+stitching placed it beside the first order's last, and is legalized with the
+repair. Sign-off's equivalence check holds scan_en low, so the order of the
+SI connections lies outside it, while every functional net stays checked.
+Each hop is still QN to SI, so each chain's inversion count is unchanged.
+The scan shift test and the capture test trace the chains from the final
+layout and simulate the order that it holds.
 
 7 Floorplan
 ===========
@@ -929,7 +996,7 @@ of the north strip.
 
 Two offsets are then set by delay buffers (BUFx2) in front of the roots and
 the module pins, measured at SS as the mean of early and late arrival. All
-lanes and the centre are brought to the latest lane. The fabric input roots
+lanes and the centre are brought to one goal, chosen below (lane balance). The fabric input roots
 are brought to 40 ps before their lane. Each module pin is delayed until its
 lane's registers are clocked 150 ps after it, within 25 ps, which is half of
 one buffer at a module pin.
@@ -958,58 +1025,132 @@ to 1.75 from FF to SS, so the aim of 150 ps at SS, met within 25 ps (about
 range. Its lower part leaves the beat into the module short at FF, where
 repair adds delay cells (the module pin class of the census below).
 
-The fabric inputs are timed from the mean arrival of all the top's
-registers, and no common path is credited between that reference and the
-capturing register. A fabric input therefore needs hold delay of 10% of the
-register's arrival (about 25 ps at FF), plus 10 ps of uncertainty and 7 ps
-of hold time, plus however far its register stands after the mean. The port
-cell, an HB4xp67 with the gate before the register, gives about 48 ps at FF.
-With the fabric input registers 40 ps ahead of their lane at SS they stand
-about 25 ps ahead of the mean at FF, which leaves that cell enough alone. The
-clocks check allows 50 ps between a port register and the mean, and the
-fabric input registers pull the mean toward themselves, so they stand about
-40 ps from it at SS and the advance is kept at 40 ps. The mean and that
-bound count the top's own registers alone. The modules are read through
-their timing views, whose clock pins are no registers of the mean, and the
-module's boundary registers are held at the lanes' arrival by the lead
-above, which flat timing of both netlists checks.
+The fabric inputs are timed from the reference register's early arrival,
+the register nearest the mean arrival of the top's own registers, and no
+common path is credited between it and the capturing register (section 8).
+The capturing register is timed at its late arrival. The 5% derates each
+way and the 3.7% gap between the libraries' early and late input
+capacitance put the late arrival of one register some 13.7% after the
+early arrival of another with the same mean, about 35 ps at FF. A fabric
+input therefore needs hold delay of about 35 ps, plus 10 ps of uncertainty
+and about 6 ps of hold time, less however far its register stands ahead of
+the mean: about 51 ps less that distance. The port cell, an HB4xp67 with
+the gate before the register, gives about 44 ps at FF. The fabric input
+registers stand 40 ps ahead of their lanes' goal at SS, within one
+delay buffer, and so some 5 to 25 ps ahead of the mean at FF. The port cell
+then leaves some fabric inputs a few ps clear of the hold check, and the
+rest short of the repair's 10 ps margin, where one delay cell of some 13
+ps is added to each: the fabric input class of the hold census, 744 cells
+in release 1.5 (record release_v1_5). The clocks check allows 50 ps between
+a port register and the mean, and the fabric input registers pull the mean
+toward themselves, so the earliest of them stand some 35 to 45 ps from it
+at SS (36.9 ps in release 1.5, 42.4 ps in release 1.4) and the advance is
+kept at 40 ps. The mean and that bound count the top's own registers
+alone. The modules are read through their timing views, whose clock pins
+are no registers of the mean, and the module's boundary registers are held
+at the lanes' arrival by the lead above, which flat timing of both netlists
+checks.
 
 A PHY output launches at the module pin and is timed against the mean of the
 top's registers. Its hold slack is a_tx - D plus the port buffer, less
 uncertainty and pessimism, which is some 75 ps at FF, and its setup has
 hundreds of ps to spare at SS.
 
-Table 14 gives the distribution as measured in the trial build of record
-top_clock_trunk, from the sign-off extraction of the routed top. Arrivals are
-the mean of early and late, and the mean arrival is that of every top
-register, as the port budgets use it.
+Table 14 gives the distribution of release 1.5 (record release_v1_5),
+beside the trial build of record top_clock_trunk that first measured it.
+The module pins are read from the flow's final report of the tree at SS
+(13_tree_balance.rpt), the rest from sign-off's clocks check on the
+sign-off extraction. Arrivals are the mean of early and late, and the mean
+arrival is that of every top register, as the port budgets use it. The
+common path credit was measured on the trial alone.
 
-================================================  ========  ========
-Figure                                            SS        FF
-================================================  ========  ========
-module clock pins                                 270 ps    161 ps
-mean arrival of the top's registers               431 ps    252 ps
-common path credit, module to egress              29.1 ps   17.4 ps
-largest distance of a port register from mean     40.8 ps   25.5 ps
-================================================  ========  ========
+================================================  ===============  ========  ===============  ========
+Figure                                            Trial, SS        FF        Release 1.5, SS  FF
+================================================  ===============  ========  ===============  ========
+module clock pins                                 270 ps           161 ps    304 to 319 ps
+mean arrival of the top's registers               431 ps           252 ps    453.3 ps         263.6 ps
+common path credit, module to egress              29.1 ps          17.4 ps
+largest distance of a port register from mean     40.8 ps          25.5 ps   36.9 ps          26.9 ps
+================================================  ===============  ========  ===============  ========
 
 The distribution is measured at three steps of the flow. After the tree
 (8_tree_balance.rpt) the arrivals at the module pins and the spread of the
-top's registers are read at SS. After global routing and after the final
-route, hold_census.py counts the hold delay cells of the layout by the class
-of the register, port or module pin that they serve. Sign-off's clocks check
-gives the mean arrival and the port register spread at each corner.
+top's registers are read at SS. At any stage after the tree, the hold
+census (make hold-census-top) gives each hold delay cell its cause: the end
+that it serves, the start of that end's worst hold path at FF (a scan hop
+from another flip-flop, a fabric input, a handshake input, a module's
+output pin, or a register), and both flip-flops' clock arrivals and branches.
+Sign-off's clocks check gives the mean arrival and the port register spread
+at each corner.
 
-The top's timing ECO on the routed layout takes three further steps. A
-second setup pass lifts the functional paths to 40 ps. An end whose hold
-at SS is under 36 ps gets one delay cell, where its setup keeps 120 ps.
-And a register whose setup from a handshake input (fab_in_valid,
-fab_out_ready) or from a module's output pin is under 40 ps, while the
-paths that it launches keep 60 ps, gets a BUFx2 in front of its clock pin,
-which takes its capture edge about 20 ps later at SS. In release 1.4 these
-are the select and read registers of lane 0's egress, fed from module 0
-and from the centre. Fabric data registers are never moved so, because the
-clocks check holds every port register near the mean arrival.
+The top's timing ECO on the routed layout takes further steps. A second
+setup pass lifts the functional paths to 40 ps. A register whose setup from
+a handshake input (fab_in_valid, fab_out_ready) or from a module's output
+pin is under 40 ps, while the paths that it launches keep 60 ps, gets a
+BUFx2 in front of its clock pin, which takes its capture edge about 20 ps
+later at SS. These are select, read and valid registers of the egress and
+of the lanes, fed from the modules and from the centre. Fabric data
+registers are never moved so, because the clocks check holds every port
+register near the mean arrival. A register that captures from a handshake
+input or launches to a fabric output is a port register too, and moves
+only while it stays within 35 ps of the mean at SS once moved. Release
+1.4 also padded every end under
+36 ps of hold at SS, to keep that figure near release 1.3's. Hold at SS is
+not the limiting corner (the top's worst is over 20 ps there), and the
+padding has gone.
+
+Hold repair at the top follows four rules, each from a measured cause
+(record top_hold_causes).
+
+* Only ends that miss the margin are repaired. By default the repair also
+  pads ends that meet it narrowly. On release 1.4's global routes that made
+  3,806 delay cells of 355 ends under the margin, and the padded ends
+  ended 35 to 50 ps clear at FF after routing. With the pads left out the
+  same stage added 383.
+* Each stage repairs to 10 ps at FF on its own estimate, and that estimate
+  is unbiased against the extraction. On one routed layout the ends under
+  60 ps read, against the extraction, between -1.7 and +2.1 ps (tenth and
+  ninetieth percentile) on placement estimates and between -2.7 and +3.1 ps
+  on global routes, both with a median within 0.2 ps. The ECO on the
+  extraction then pads what is left. The flow's extraction reads FF hold
+  0.8 ps better than sign-off's on register paths (record
+  flow_signoff_timing), so 10 ps keeps the top's FF hold above its 7.6 ps
+  target with some 1.6 ps in hand.
+* The port reference is read again on the global routes. The SDC picks it
+  when it is read, and a reference kept from the placement estimates read
+  the fabric inputs' hold 3.4 ps worse than the extraction on the median
+  and 9.5 ps at the tenth percentile.
+* Ends reached from an input port are repaired in the ECO until sign-off's
+  reading reaches 13 ps. A session with both corners loaded picks as port
+  reference the register nearest the mean at both corners, and sign-off the
+  one nearest the FF mean, whose early arrival at FF differs by a few ps;
+  that difference moves every fabric input's hold, and the ECO measures it
+  and allows for it. Sign-off then read such ends up to 2.75 ps worse than
+  the flow's timing of the fast corner alone at the tenth percentile, and
+  5.0 ps at worst, against 1.5 ps for register ends (trial 5 of record
+  top_hold_causes), which the 3 ps above the register ends' margin covers.
+* The ECO's hold repair runs after its later clocks (below), at both
+  corners, so a scan hop or a data path into a moved register is repaired
+  with the move in place.
+
+The lanes reach their registers within one delay buffer of each other.
+The balance loop adds a BUFx2 of some 23 ps to a branch short of its goal
+by more than 12 ps, so a lane ends within about half a step of the goal
+either way, and the lanes' spread depends on where their first arrivals
+fall against that step. Release 1.4 took the latest lane as the goal. Lanes
+4 and 6 then stood 12.6 and 14.7 ps short after one buffer and took a
+second, and lane 0, 18 ps short at the start, took one, which left the
+lanes at 453.6 to 474.4 ps at SS (release 1.3 432 to 448 ps). The goal is
+now the arrival within one step below the latest lane that the buffers
+bring the lanes closest around, which is 7.6 ps below it on release 1.5's
+tree: lanes 0, 4 and 6 take one buffer fewer, and the lanes stand at 444.8
+to 464.4 ps after the tree, where no choice of steps brings them closer
+than 18 ps. The fabric input branches keep their 40 ps advance from that
+goal. Finer steps were tried on the tree and not kept: resizing a lane's
+root, resizing its last delay buffer, and a trim buffer between the root
+and its tree. A resized root or delay buffer moved its branch by a few ps
+in no steady direction, because each stage's delay shifts to the stage
+that drives it, and the smallest trim buffer added about 30 ps.
 
 The receive clocks reach no register of the top. Each runs as a plain wire
 with its port buffer from its south pin to its module's clock pin, as in
@@ -1263,7 +1404,15 @@ check judge the result.
 
 The flip-flop is stitched by metal edits into the nearest chain of its
 clock, so that the design stays fully scanned. It goes between two
-neighbouring flip-flops of that chain. Its SI moves to the first one's QN
+flip-flops that follow each other in that chain and hang on the same leaf
+net as the spare, found from the chain order of the final netlist, not from
+their places. At the top the chains run by clock arrival (section 6.3), so
+flip-flops that stand side by side may lie far apart in the chain and on
+different leaf nets. A hop between leaves of one lane tree carries some 8 to
+14 ps of derate pessimism at FF that a hop within one leaf does not, which
+could leave such a hop short of hold with no delay cell to spare. The leaf
+net is therefore chosen where such a pair lies within a few um of the
+group. Its SI moves to the first one's QN
 net, the second one's SI moves to the spare's QN net, and the spare's SE
 joins the nearest scan_en branch that is not inverted. The chain's inversion
 count then grows by one, and the scan shift test, which traces every chain
