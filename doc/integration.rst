@@ -18,10 +18,23 @@ block routes signals on M2 to M7, and M8 and M9 carry its power grid only.
 
 Figures marked as estimates rest on an abstract or timing view of the
 module, or on the typical-only model of the replay macros. The figures of
-these notes are those of release 1.4 (record release_v1_4).
+these notes are those of release 1.5 (record release_v1_5), whose module
+is release 1.4's, unchanged (record release_v1_4).
 
-1.1 Changes from release 1.3
-----------------------------
+1.1 Changes from releases 1.4 and 1.3
+-------------------------------------
+
+Release 1.5 lays out the top again from release 1.4's placement, with
+release 1.4's module, byte for byte, and release 1.4's pins, pin order,
+outline and spare groups. The function does not change. The top's clock
+tree balances its lanes to another goal, its scan chains run in another
+order (section 8), and it carries 2,913 hold delay cells where release 1.4
+had 7,797. The module's views, netlist, SPEF, GDS and spare map are those
+of release 1.4, by their SHA-256. The top's views, netlist, SPEF and GDS
+have changed (section 10), so the chip's timing must be run again with
+release 1.5's top views, and its clock arrivals (section 3) and power
+(section 6) have moved a little. The changes of release 1.4 from release
+1.3 follow.
 
 Release 1.4 lays out both levels again from the release 1.3 RTL and adds
 spare cell groups for later metal-only fixes (section 9). The function, the
@@ -97,23 +110,24 @@ phase, so they are asynchronous to core_clk for timing. In shift every
 clock runs at 100 MHz from its own pin. The insertion delay is that of the
 timing views, from the clock pin to the earliest and the latest register,
 over the input slews that the views' tables cover, read from the release
-1.4 views as the ranges of each clock pin's min_clock_tree_path and
-max_clock_tree_path tables (record release_v1_4). Release 1.3's views read
-in the same way give 367 to 621 ps, 270 to 466 ps and 213 to 370 ps for
-core_clk, and 158 to 254 ps, 114 to 188 ps and 89 to 145 ps for the
-receive clocks.
+1.5 views as the smallest and largest entry of each clock pin's
+min_clock_tree_path and max_clock_tree_path tables (record release_v1_5).
+Release 1.4's views read in the same way give 389 to 592 ps, 284 to 436
+ps and 222 to 340 ps for core_clk, and the same figures as release 1.5 for
+the receive clocks. The notes of release 1.4 gave 389 to 622 ps and 142 to
+244 ps at SS, read in a way that was not repeated here.
 
 =============  ========  ======================  ======================  ======================
 Clock          Pins      Insertion at SS         at TT                   at FF
                          (estimate)              (estimate)              (estimate)
 =============  ========  ======================  ======================  ======================
-core_clk       north     389 to 622 ps           284 to 466 ps           222 to 369 ps
-phyK_rx_clk    south     142 to 244 ps           102 to 184 ps           80 to 145 ps
+core_clk       north     390 to 601 ps           284 to 441 ps           222 to 344 ps
+phyK_rx_clk    south     142 to 230 ps           102 to 167 ps           80 to 127 ps
 =============  ========  ======================  ======================  ======================
 
 Inside the block core_clk runs from its pin through a balanced trunk to the
 modules and the lanes (Pibgorn-D2D Design Specification, section 7.1). The
-fabric input registers are clocked some 25 to 40 ps before the other
+fabric input registers are clocked some 20 to 45 ps before the other
 registers, which the views hold. The fabric port budgets count from the
 mean arrival of core_clk at the top's registers. The chiplet's clock tree
 must therefore deliver core_clk to the pin early enough that the fabric's
@@ -126,18 +140,23 @@ check and, at SS alone, from the layout's report of the tree.
 ==================================================  ====================  ========  ========
 Figure                                              SS                    TT        FF
 ==================================================  ====================  ========  ========
-core_clk at the module clock pins, early            282 to 290 ps
-core_clk at the module clock pins, late             323 to 332 ps
-core_clk at the top's registers, mean of early      412 to 493 ps,
-and late                                            median 460 ps
-mean arrival at the top's registers                 453.4 ps              333.1 ps  263.1 ps
-largest distance of a port register from the mean   42.4 ps               33.7 ps   28.9 ps
+core_clk at the module clock pins, early            283 to 298 ps
+core_clk at the module clock pins, late             324 to 340 ps
+core_clk at the top's registers, mean of early      412 to 480 ps,
+and late                                            median 452 ps
+mean arrival at the top's registers                 453.3 ps              333.5 ps  263.6 ps
+largest distance of a port register from the mean   36.9 ps               28.9 ps   26.9 ps
+port reference register, its mean arrival           453.2 ps              333.5 ps  263.6 ps
 ==================================================  ====================  ========  ========
 
 The port register farthest from the mean is a fabric input register of
-lane 6 (u_lane6.ingress_n_q[221] at SS), ahead of the mean as section 7.1
+lane 2 (u_lane2.ingress_n_q[231] at SS), ahead of the mean as section 7.1
 of the Pibgorn-D2D Design Specification intends. The clocks check allows
-50 ps.
+50 ps, and the release 43 ps. The port reference register (section 5) is
+u_egress.g_lane[2].g_slice[9].entry1_q[36] at SS,
+u_lane2.g_lock[1].locked_q at TT and u_lane0.count_q[30] at FF, in
+sign-off's timing of the released layout; its early and late arrivals are
+those of the views' clock tree paths for that register's clock.
 
 3.1 Receive clock and data
 --------------------------
@@ -192,6 +211,17 @@ The mode constraints count port delays from the mean clock arrival through a
 helper of the sign-off tools (named by SIGNOFF_SDC_TCL). In a session
 without the helper and before a clock tree, they count from the clock pin.
 
+The chip's fabric timing is referenced to one register of the block at each
+corner: the top's register whose core_clk arrival, the mean of early and
+late, lies nearest the mean arrival of the top's own registers, clock gates
+and the modules' registers left out. A -max budget counts from that
+register's late arrival and a -min budget from its early arrival, with the
+block's 5% derates, and no common clock path is credited between it and the
+block's other registers. That is how sign-off reads the constraints. The
+project's flat timing of both netlists and its final timing of the top use
+the same reference in that way (Pibgorn-D2D Design Specification, section
+8). Table 3 (section 3) gives the register and its arrivals in release 1.5.
+
 6 Power
 =======
 
@@ -217,18 +247,18 @@ VSS     29.54 + 50n, n = 0 to 13           25, 75, 125            42
 The 3% static IR limit is shared as 2.5% for the top grid and 0.5% inside a
 module, and the drops add. Table 6 gives the workload's power at TT, with
 each macro counted at 2.5 mW, and the static IR drop with these feed
-points, beside release 1.3's figures.
+points, beside releases 1.4's and 1.3's figures.
 
-====================================  ===========  ===========
-Figure                                Release 1.4  Release 1.3
-====================================  ===========  ===========
-power of the block at TT              311.6 mW     313.1 mW
-power of one module at TT             35.5 mW      35.8 mW
-IR drop of the top grid, VDD          2.25%        2.26%
-IR drop of the top grid, VSS          2.43%        2.45%
-IR drop in a module, VDD              0.458%       0.458%
-IR drop in a module, VSS              0.449%       0.449%
-====================================  ===========  ===========
+====================================  ===========  ===========  ===========
+Figure                                Release 1.5  Release 1.4  Release 1.3
+====================================  ===========  ===========  ===========
+power of the block at TT              311.0 mW     311.6 mW     313.1 mW
+power of one module at TT             35.5 mW      35.5 mW      35.8 mW
+IR drop of the top grid, VDD          2.17%        2.25%        2.26%
+IR drop of the top grid, VSS          2.43%        2.43%        2.45%
+IR drop in a module, VDD              0.458%       0.458%       0.458%
+IR drop in a module, VSS              0.449%       0.449%       0.449%
+====================================  ===========  ===========  ===========
 
 The top's worst VSS node lies at the supply pins of u_module3 (302.0,
 63.2 um). These figures are estimates, because the top's analysis sees each
@@ -276,14 +306,15 @@ constraints. scan_en reaches its last gate or flip-flop up to 1.46 ns after
 the port at SS (0.73 ns at FF; release 1.3 1.51 and 0.76 ns), of which the
 module's own tree takes up to 0.35 ns at SS, so a tester that moves it at a
 clock edge must keep that delay away from the edge (``make
-scan-enable-timing``, record release_v1_4). After test, assert core_rst_n and every phyK_rx_rst_n with
+scan-enable-timing``, records release_v1_4 and release_v1_5). After test, assert core_rst_n and every phyK_rx_rst_n with
 test_mode low before the link is used.
 
 ASAP7's scan flip-flops have an inverted output only, so a chain with an
 odd number of flip-flops returns the complement of what was shifted in.
-Table 7 gives the chains of release 1.4's final layouts. The module's
-chains have release 1.3's lengths. The top's own chains are stitched by
-location, so their lengths changed with the new layout, and
+Table 7 gives the chains of release 1.5's final layouts. The module's
+chains have release 1.3's lengths. The top's own chains have release 1.4's
+members and lengths, and since release 1.5 run in order of clock arrival
+rather than of place (specification, section 6.3).
 ``make scan-shift`` reports them from the final layout of each level. The
 spare flip-flops of section 9 are on no chain.
 
@@ -343,7 +374,7 @@ pibgorn_d2d  whole top                             57          684
 ===========  ====================================  ==========  ==========
 
 The spares are 1.73% of the module's 22,906 standard cells and 1.60% of
-the top's 42,780. Every standard cell of either level lies within 16.50 um
+the top's 42,780 in release 1.4 (1.80% of its 37,953 in release 1.5). Every standard cell of either level lies within 16.50 um
 of a complete group, where the specification allows 20 um.
 
 9.2 Spare maps
@@ -493,6 +524,15 @@ signals on M2 to M5, and M6 carries only its supply stripes, VDD and VSS
 pairs on a 5.4 um pitch, which are the abstract's supply pins. The abstract
 blocks M1 to M5 over the whole outline and has no M6 obstruction, so the
 top routes across the module on M6 between the stripes and on M7.
+
+Release 1.5's module views are release 1.4's, byte for byte. Its top's
+views differ from release 1.4's: with scripts/compare_views.py on each
+corner's pair of views and scan_en left out, the largest change of cell
+delay is 219.0, 139.2 and 95.8 ps at SS, TT and FF, on lnk_discards[4];
+of a setup or hold constraint 143.2, 93.6 and 71.2 ps, on fab_in_data[5]
+at SS and fab_in_data[454] at TT and FF; of output transition 353.5,
+222.2 and 153.7 ps, on scan_out[55]; and of input capacitance 11.2 fF, on
+scan_in[51].
 
 Every view of release 1.4 differs from release 1.3's, because both levels
 were laid out again. Table 12 gives the largest change of any boundary arc
