@@ -418,3 +418,39 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - 0
      - 0
      - layouts and hand-off identical to the whole runs
+   * - top_hold_causes (census)
+     - pibgorn_d2d
+     - hold census of releases 1.3 and 1.4
+     - +35.1 / +36.1 ps
+     - 0
+     - +8.1 / +9.6 ps (FF)
+     - n/a
+     - n/a
+     - 4,781 and 7,797 hold delay cells, by cause
+   * - top_hold_causes (trials 1 to 10)
+     - pibgorn_d2d
+     - final, extracted; sign-off slack and clocks
+     - +33.3 to +44.0 ps
+     - 0
+     - +7.1 to +9.5 ps (FF)
+     - 0
+     - n/a
+     - 2,444 to 4,235 hold delay cells, port spread 33.3 to 44.2 ps
+   * - release_v1_5 (whole runs with the record)
+     - both levels
+     - whole sign-off runs, PASS at both levels, frozen against release 1.3
+     - +90.9 / +36.5 ps
+     - 0
+     - +6.6 / +8.1 ps (FF)
+     - 0
+     - 0
+     - 22,906 and 37,953 cells; 2,913 hold delay cells, port spread 36.9 ps
+   * - release_v1_5 (clean build and release runs)
+     - both levels
+     - make signoff from a clean checkout, release runs
+     - +90.9 / +36.5 ps
+     - 0
+     - +6.6 / +8.1 ps (FF)
+     - 0
+     - 0
+     - layouts and hand-off identical to the whole runs

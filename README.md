@@ -24,75 +24,83 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-Release 1.4 is **signed off by the sign-off command at both levels**, with
-two of its own targets missed and listed as open: one `make signoff` from a
-clean checkout of commit 5b94d1c gave **SIGNOFF PASS** at d2d_module and at
-pibgorn_d2d, with every recorded figure held to runs/signoff.csv and the
-frozen check passed against release 1.3's pins, pin order and outline, the
-project's own checks passed with those two items open, and `signoff run
---release` then passed on both levels (record release_v1_4). The hand-off
-views, the spare maps and the integration notes come from that build.
+Release 1.5 is **signed off by the sign-off command at both levels**, and
+meets every target of its own: one `make signoff` from a clean checkout of
+commit 181440b gave **SIGNOFF PASS** at d2d_module and at pibgorn_d2d, with
+every recorded figure held to runs/signoff.csv and the frozen check passed
+against release 1.3's pins, pin order and outline, the project's own checks
+passed (check-targets 30 of 30, none open), and `signoff run --release`
+then passed on both levels (record release_v1_5). Its final DEFs and all 21
+hand-off files equal those of the record build. The hand-off views, the
+spare maps and the integration notes come from that build.
 
-Release 1.4 is a new base layout of both levels, laid out again from
-release 1.3's RTL, which rtl/ now holds, with spare cell groups for later
-metal-only fixes (specification, section 9): 33 groups of 12 cells in each
-module and 57 at the top, every standard cell within 16.5 um of a complete
-group (limit 20 um). The pins, their order and the outline are release
-1.3's, so chip integration takes it in place of release 1.3, with its new
-timing views and parasitics ([doc/integration.rst](doc/integration.rst)).
-A metal-only fix is an edit list applied by the ECO stage
-(flow/metal_eco.tcl); a drill on scratch copies put one spare buffer into a
-data net at each level with no cell added, removed, resized or moved.
-Release 1.3 builds from commit 7f09ee8, release 1.2 from d483bfa, release
-1.1 from de15e1c and release 1.0 from 8fa8af6, each with `make signoff`.
+Release 1.5 lays out the top again and keeps release 1.4's module byte for
+byte, with release 1.3's pins, pin order and outline and release 1.4's
+spare groups. The function does not change. What changed, each from a
+measured cause (records [top_hold_causes](runs/top_hold_causes.rst) and
+release_v1_5):
 
-Open (signoff/pending): the top's hold delay cells are 7,797 against the
-release's bound of 5,000 (release 1.3 4,781), and flat timing reads setup
-at SS +25.5 ps against the release's floor of +26.3 ps (release 1.3 +28.3
-ps less 2 ps). Both come from the new layout's clock tree, whose lanes
-reach their registers later and over a wider range than release 1.3's
-(record release_v1_4, sections 4 and 5). Every sign-off slack is positive.
+- hold repair at the top repairs only ends that miss its margin, where the
+  layout tool had also padded ends that met it (3,806 cells for 355 ends
+  under the margin on release 1.4's global routes);
+- the top's scan chains are ordered again after the clock tree, by lane
+  root, clock net and clock arrival, so a hop runs from a later clock to an
+  earlier one (scan hop cells 1,898 to 23);
+- the tree's balance loop chooses the lanes' goal among the arrivals that
+  its delay buffers reach (lanes 444.8 to 464.4 ps at SS, 453.6 to 474.4
+  ps in release 1.4), which brings the port register spread to 36.9 ps;
+- the ECO pads ends from core_clk input ports for sign-off's choice of
+  port reference, and drops release 1.4's hold floor at SS;
+- flat timing and the top's own timing fold the port reference's arrival
+  into the port delays as sign-off reads a reference pin (specification,
+  section 8).
+
+The top's hold delay cells fell from 7,797 to 2,913 (release 1.3 4,781),
+and flat setup at SS is +38.7 ps. Release 1.4 builds from commit 5b94d1c,
+release 1.3 from 7f09ee8, release 1.2 from d483bfa, release 1.1 from
+de15e1c and release 1.0 from 8fa8af6, each with `make signoff`.
 
 The outline was fixed at RTL freeze (specification section 7): d2d_module
 79.596 x 123.390 um (die_area_um2 9,821.4) and pibgorn_d2d 689.742 x
 137.700 um (die_area_um2 94,977, 5.009:1). The figures below come from the
-whole sign-off runs of record release_v1_4 at commit 5b94d1c, which the
+whole sign-off runs of record release_v1_5 at commit 181440b, which the
 clean build repeated (records in [runs/](runs/README.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, module | 1.0 GHz, slack >= 0; release 1.3 +38.7 ps less 2 ps | +90.9 ps (TT +205 ps, FF +255 ps) | release_v1_4 |
-| Hold at SS and FF, module | slack >= 0; FF at least +5 ps | +27.4 ps, +6.6 ps | release_v1_4 |
-| Setup at SS, top | 1.0 GHz, slack >= 0; release 1.3 +35.1 ps less 2 ps | +36.1 ps (TT +158 ps, FF +210 ps) | release_v1_4 |
-| Hold at SS and FF, top | slack >= 0; FF at least +5 ps | +39.5 ps, +9.6 ps | release_v1_4 |
-| Flat timing, both levels | slack >= 0; release 1.3 less 2 ps (+26.3, +24.0, +5.3 ps) | setup +25.5 ps SS (**open**); hold +30.4 ps SS, +7.1 ps FF | make flat-timing (release_v1_4) |
-| Hold delay cells, top | at most 5,000 | 7,797 (5,749 from hold repair, 2,048 port cells), **open** | check-targets (release_v1_4) |
-| Port registers against the mean clock arrival, top | within 50 ps; release at most 43 ps | 42.4 ps SS | release_v1_4 |
-| Spare cells | every standard cell within 20 um of a complete group | module 33 groups, 396 cells, 16.50 um; top 57 groups, 684 cells, 16.50 um | make spare-map, check-targets (release_v1_4) |
-| Interface of release 1.3 | pins, pin order, outline unchanged | 0 changes at both levels | sign-off frozen (release_v1_4) |
+| Module unchanged from release 1.4 | final DEF, GDS, views, netlist, SPEF, spare map by SHA-256 | 9 of 9 equal | check-targets (release_v1_5) |
+| Setup at SS, module | 1.0 GHz, slack >= 0; release 1.3 +38.7 ps less 2 ps | +90.9 ps (TT +205 ps, FF +255 ps) | release_v1_5 |
+| Hold at SS and FF, module | slack >= 0; FF at least +5 ps | +27.4 ps, +6.6 ps | release_v1_5 |
+| Setup at SS, top | 1.0 GHz; release 1.4 +36.1 ps less 2 ps | +36.5 ps (TT +148 ps, FF +205 ps) | release_v1_5 |
+| Hold at SS and FF, top | SS >= 0; FF at least +7.6 ps | +36.8 ps, +8.1 ps | release_v1_5 |
+| Flat timing, both levels | setup SS at least +26.3 ps; hold SS >= 0, FF at least +5 ps | setup +38.7 ps SS; hold +27.3 ps SS, +7.1 ps FF | make flat-timing (release_v1_5) |
+| Hold delay cells, top | at most 4,781 (release 1.3) | 2,913 (865 from hold repair, 2,048 port cells) | check-targets, make hold-census-top (release_v1_5) |
+| Port registers against the mean clock arrival, top | within 50 ps; release at most 43 ps | 36.9 ps SS | release_v1_5 |
+| Spare cells | every standard cell within 20 um of a complete group | module 33 groups, 396 cells, 16.50 um; top 57 groups, 684 cells, 16.50 um | make spare-map, check-targets (release_v1_5) |
+| Interface of release 1.3 | pins, pin order, outline unchanged | 0 changes at both levels | sign-off frozen (release_v1_5) |
 | ECO drill | metal only: no cell added, removed, resized or moved | 0, 0, 0, 0 at both levels; 4 and 3 nets routed again | make drill-signoff (release_v1_4) |
-| Scan shift | 100 MHz | +6.5 ns setup slack (top); all 62 chains shift a pattern | release_v1_4, make scan-shift |
-| Clock-gate enables tested by scan capture | every stuck-at fault on every gate's enable detected, the last in the first half of the patterns | module 146 of 146 (last at pattern 84 of 192), top 284 of 284 (46 of 192) | make scan-capture (release_v1_4) |
-| scan_en change between shift and capture | setup and hold at every SE pin | worst +3.87 ns setup, +4.71 ns hold (top, SS) | make scan-enable-timing (release_v1_4) |
+| Scan shift | 100 MHz | +6.5 ns setup slack (top); all 62 chains shift a pattern | release_v1_5, make scan-shift |
+| Clock-gate enables tested by scan capture | every stuck-at fault on every gate's enable detected, the last in the first half of the patterns | module 146 of 146 (last at pattern 84 of 192), top 284 of 284 (29 of 192), spares in, spare flip-flops clocked in the simulation copy | make scan-capture (release_v1_5) |
+| scan_en change between shift and capture | setup and hold at every SE pin | worst +3.80 ns setup, +4.64 ns hold (top, SS) | make scan-enable-timing (release_v1_5) |
 | Fabric input to PHY output | <= 6 cycles | 4 | bench workload |
 | Deskew FIFO read to fabric output | <= 7 cycles | 5 | bench workload |
 | Retry request to first replayed flit | <= 6 cycles | 5 | bench retry |
 | Window | 64 flits | 64 | bench window |
 | Throughput each way | 2,048 Gb/s | 2,048 transmit, 2,048 receive | bench workload |
-| SLVT share | <= 25% of cells | 2.8% module, 3.3% top's own cells, 2.9% whole block (226,028 cells) | check-targets (release_v1_4) |
+| SLVT share | <= 25% of cells | 2.8% module, 2.3% top's own cells, 2.7% whole block (221,201 cells) | check-targets (release_v1_5) |
 | Module utilization | 52% | 52.6% placed (53.1% with the spares) | check-targets |
 | Top outline | 5:1 | 689.742 x 137.700 um, 5.009:1 | check-floorplan-top |
 | Top channels | <= 10 um | 6.372 um between modules | check-floorplan-top |
-| Static IR drop, module share | <= 0.5%; release 1.3 + 0.01 point | 0.458% VDD, 0.449% VSS at 35.5 mW | release_v1_4 |
-| Static IR drop, top share | <= 2.5%; release 1.3 + 0.01 point | 2.25% VDD, 2.43% VSS at 311.6 mW | release_v1_4 |
-| Layers | module M1-M6, top M1-M7 | module M2-M5 signal, M6 supply; top M2-M7 signal, M8-M9 supply | release_v1_4 |
+| Static IR drop, module share | <= 0.5%; release 1.3 + 0.01 point | 0.458% VDD, 0.449% VSS at 35.5 mW | release_v1_5 |
+| Static IR drop, top share | <= 2.5%; release 1.4 + 0.01 point | 2.17% VDD, 2.43% VSS at 311.0 mW | release_v1_5 |
+| Layers | module M1-M6, top M1-M7 | module M2-M5 signal, M6 supply; top M2-M7 signal, M8-M9 supply | release_v1_5 |
 | No fakeram7_64x256 | none at any level | none | check-targets, make handoff |
-| Cells, module | about 24,000 (limit 48,000) | 17,891 synthesized, 22,906 final (396 spares) | release_v1_4 |
-| Cells, top's own logic | about 14,000 (limit 28,000) | 21,191 synthesized, 42,780 final (684 spares) | release_v1_4 |
-| DRC and LVS | clean | module and top clean; DRC on the windows that sign-off draws; LVS traces the metal to the cells' pins, as the kit has no LVS deck | release_v1_4 |
-| Coverage | 90% lines and branches | module 100%, 98.7%; top 100%, 99.2% | release_v1_4 |
-| Mutants | 85% of 30, 70% of 20 in control | module 93.3%, 90%; top 100%, 100% | release_v1_4 |
-| Power, workload at TT | not above 313.2 mW plus the spares' own | 35.5 mW a module, 311.6 mW in all | check-targets (release_v1_4) |
+| Cells, module | about 24,000 (limit 48,000) | 17,891 synthesized, 22,906 final (396 spares) | release_v1_5 |
+| Cells, top's own logic | about 14,000 (limit 28,000) | 21,191 synthesized, 37,953 final (684 spares) | release_v1_5 |
+| DRC and LVS | clean | module and top clean; DRC on the windows that sign-off draws; LVS traces the metal to the cells' pins, as the kit has no LVS deck | release_v1_5 |
+| Coverage | 90% lines and branches | module 100%, 98.7%; top 100%, 99.2% | release_v1_5 |
+| Mutants | 85% of 30, 70% of 20 in control | module 93.3%, 90%; top 100%, 100% | release_v1_5 |
+| Power, workload at TT | not above release 1.4's 311.6 mW | 35.5 mW a module, 311.0 mW in all | check-targets (release_v1_5) |
 
 Figures that rest on an abstract or on the typical-only model of the replay
 macro are estimates: the top's timing, which sign-off reads through the
@@ -101,18 +109,22 @@ top's power and IR drop, which count each module with its own run's power
 through its abstract, and every path through a replay macro, timed on the
 macro's typical view with a 10% derate.
 
-Weak points: the two open items above. The top's IR drop on VSS leaves
-0.07% of its 2.5% share, hold at FF leaves 6.6 ps in the module and 9.6 ps
-at the top, and the top's port registers stand up to 42.4 ps from the mean
-at SS, of the 50 ps that the clocks check allows. Every boundary arc of the
-module's timing views moved (up to 66 ps at SS), so the top must be timed
-again with them. No fix that needs a spare flip-flop on core_clk was
-drilled. The capture test is a zero-delay simulation and leaves the spare
-cells out. The surviving mutant of the bench, reset_sync's test_mode
-branch, is killed by `make reset-test-mode` and by no bench run
-([tb/README.rst](tb/README.rst), section 6). DRC runs on the windows that
-sign-off draws, not on the whole die. The bump map under the block is an
-assumption of the integration notes.
+Weak points: hold at FF leaves 8.1 ps at the top (target 7.6 ps) and 6.6
+ps in the module, the top's IR drop on VSS leaves 0.07% of its 2.5% share,
+and top setup at SS leaves 2.4 ps over its release target, on fab_out_ready
+into lane 7's egress select register. The lanes still stand 19.6 ps apart
+at SS: no finer step than one 23 ps delay buffer was found that moves a
+lane in a steady direction. The top's views changed against release 1.4's
+(up to 219 ps of cell delay at SS), so chip integration must time the top
+again; the module's views are unchanged. The capture test clocks the spare
+flip-flops in its simulation copy, because the simulator runs the netlist as
+shipped too slowly: one run of the shipped module netlist reached its
+3,600 s limit in four of five simulations. No fix that needs a spare
+flip-flop on core_clk was drilled. The surviving mutant of the bench,
+reset_sync's test_mode branch, is killed by `make reset-test-mode` and by
+no bench run ([tb/README.rst](tb/README.rst), section 6). DRC runs on the
+windows that sign-off draws, not on the whole die. The bump map under the
+block is an assumption of the integration notes.
 
 ## Building
 
