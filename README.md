@@ -58,7 +58,10 @@ release_v1_5):
 The top's hold delay cells fell from 7,797 to 2,913 (release 1.3 4,781),
 and flat setup at SS is +38.7 ps. Release 1.4 builds from commit 5b94d1c,
 release 1.3 from 7f09ee8, release 1.2 from d483bfa, release 1.1 from
-de15e1c and release 1.0 from 8fa8af6, each with `make signoff`.
+de15e1c and release 1.0 from 8fa8af6, each with `make signoff`. These
+release commits predate the locked limits of the 1.2 GHz grade
+(d2d_module_1g2 and pibgorn_d2d_1g2), so the sign-off command's lock item
+fails on a checkout of any of them, while every other check repeats.
 
 The outline was fixed at RTL freeze (specification section 7): d2d_module
 79.596 x 123.390 um (die_area_um2 9,821.4) and pibgorn_d2d 689.742 x
