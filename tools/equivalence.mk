@@ -10,7 +10,7 @@ EQCHECK_WALL_S  ?= 900
 
 # eqcheck refuses paths through a symbolic link, and build/ is one, so it
 # runs in the real folder, with its inputs one folder below.
-EQCHECK_DIR = $(or $(realpath $(BUILD_DIR)),$(error $(BUILD_DIR) does not exist yet))/eqcheck/$(MODULE)
+EQCHECK_DIR = $(or $(realpath $(BUILD_DIR)),$(error $(BUILD_DIR) does not exist yet))/eqcheck/$(MODULE_LEVEL)
 
 # The last netlist of the CI flow: global placement with the chains stitched
 MODULE_CI_STAGE   := 6_scan_stitch

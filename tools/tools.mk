@@ -9,7 +9,7 @@ SYNTH_TCL  := tools/synth.tcl
 # ---- Synthesis --------------------------------------------------------------
 # DFFHQx4 and DFFLQx4 have no scan twin, and the SDF cells are put in by the
 # scan swap after the floorplan, so synthesis may not use them.
-SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* ICGx*DC_*
+SYNTH_DONT_USE ?= $(strip *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_* ICGx*DC_* $(GRADE_SYNTH_DONT_USE))
 SYNTH_EFFORT   ?= medium
 
 # The constraints source the sign-off helper, which lives beside the
