@@ -11,10 +11,25 @@ PLATFORM_DIR := $(BUILD_DIR)/platform/asap7
 FLOW_DIR     := $(BUILD_DIR)/flow
 PYTHON       ?= python3
 
+# ---- Grade ------------------------------------------------------------------
+# GRADE=1g2 builds the 1.2 GHz grade, whose levels d2d_module_1g2 and
+# pibgorn_d2d_1g2 have their own constraints, build folders and sign-off
+# configurations. The designs keep their names, so the grade's top
+# instantiates d2d_module and reads the grade module's views.
+GRADE        ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+MODULE_LEVEL := $(MODULE)$(GRADE_SUFFIX)
+TOP_LEVEL    := $(TOP)$(GRADE_SUFFIX)
+GRADE_ENV      := $(if $(GRADE),FLOW_GRADE=$(GRADE))
+GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+# A grade maps its flip-flops and clock gates to RVT, the release threshold,
+# and leaves faster ones to the layout's repair where a path needs them.
+GRADE_SYNTH_DONT_USE := $(if $(GRADE),DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL)
+
 # Layout runs repeat exactly only at a fixed thread count. The committed
 # figures come from the module built on 4 threads and the top on 7.
-$(FLOW_DIR)/$(MODULE)/%: THREADS = 4
-$(FLOW_DIR)/$(TOP)/%: THREADS = 7
+$(FLOW_DIR)/$(MODULE_LEVEL)/%: THREADS = 4
+$(FLOW_DIR)/$(TOP_LEVEL)/%: THREADS = 7
 
 .DEFAULT_GOAL := place-module
 .DELETE_ON_ERROR:
@@ -48,18 +63,22 @@ include tools/tools.mk
 # build folder.
 sdc_of = $(firstword $(wildcard constraints/$(1).$(2).sdc) $(FLOW_DIR)/scratch/$(1).$(2).sdc)
 
-MODULE_SDC := $(call sdc_of,$(MODULE),func)
-TOP_SDC    := $(call sdc_of,$(TOP),func)
+MODULE_SDC := $(call sdc_of,$(MODULE_LEVEL),func)
+TOP_SDC    := $(call sdc_of,$(TOP_LEVEL),func)
+
+# Scan shift runs at 100 MHz in both grades, under one set of constraints.
+MODULE_SHIFT_SDC := constraints/$(MODULE).shift.sdc
+TOP_SHIFT_SDC    := constraints/$(TOP).shift.sdc
 
 # ---- Synthesis --------------------------------------------------------------
-MODULE_SOURCES ?= $(shell $(PYTHON) scripts/design_sources.py $(MODULE))
-TOP_SOURCES    ?= $(shell $(PYTHON) scripts/design_sources.py $(TOP))
+MODULE_SOURCES ?= $(shell $(PYTHON) scripts/design_sources.py $(MODULE_LEVEL))
+TOP_SOURCES    ?= $(shell $(PYTHON) scripts/design_sources.py $(TOP_LEVEL))
 DESKEW_DEPTH  ?=
 DEPTHS        := 4 5 6
 
-MODULE_SYNTH_DIR := $(FLOW_DIR)/$(MODULE)/synth
+MODULE_SYNTH_DIR := $(FLOW_DIR)/$(MODULE_LEVEL)/synth
 MODULE_NETLIST   := $(MODULE_SYNTH_DIR)/$(MODULE).v
-MODULE_PNR_DIR   := $(FLOW_DIR)/$(MODULE)/pnr
+MODULE_PNR_DIR   := $(FLOW_DIR)/$(MODULE_LEVEL)/pnr
 
 synth-module: $(MODULE_NETLIST)
 
@@ -82,11 +101,11 @@ $(FLOW_DIR)/$(MODULE)/synth_depth%/reports/stats.rpt: $(PLATFORM_STAMP) $(MODULE
 
 # ---- Module layout ----------------------------------------------------------
 MODULE_STAGES  := 1_floorplan 2_io 3_pdn 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
-FLOW_SETTINGS  := flow/settings.tcl
+FLOW_SETTINGS  := flow/settings.tcl $(GRADE_SETTINGS)
 # Cell area measured after a placement; empty means an estimate from synthesis.
 PLACED_CELL_AREA ?=
 
-module_env = FLOW_DESIGN=$(MODULE) FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
+module_env = $(GRADE_ENV) FLOW_DESIGN=$(MODULE) FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
              FLOW_RESULTS_DIR=$(MODULE_PNR_DIR) FLOW_NETLIST=$(MODULE_NETLIST) \
              FLOW_SDC=$(MODULE_SDC) FLOW_PLACED_CELL_AREA=$(PLACED_CELL_AREA)
 
@@ -182,27 +201,27 @@ SIGNOFF_OUT  := $(BUILD_DIR)/signoff
 early: early-module early-top
 
 early-module: $(MODULE_PNR_DIR)/7_detail_place.odb
-	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE).early \
+	$(SIGNOFF) run signoff/$(MODULE_LEVEL).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE_LEVEL).early \
 	  --early $(MODULE_PNR_DIR)/7_detail_place.def
 
 early-top: $(TOP_PNR_DIR)/4_place.odb $(MODULE_CORNER_LIBS)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).early \
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP_LEVEL).early \
 	  --early $(TOP_PNR_DIR)/4_place.def
 
 # ---- Continuous integration -------------------------------------------------
 # Each step runs in its own make, so that one failure does not stop the
 # others, and its log stands in build/ci.
-CI_DIR   := $(BUILD_DIR)/ci
+CI_DIR   := $(BUILD_DIR)/ci$(GRADE_SUFFIX)
 CI_STEPS := signoff-top signoff-module check-stage-module equivalence-module \
             early-module early-top check-floorplan check-floorplan-top
 
 .PHONY: ci early early-module early-top signoff-top signoff-module check-stage-module check-stage-module-bad
 
 signoff-top:
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP).ci --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP_LEVEL).ci --only lock,design,bench,coverage,mutants
 
 signoff-module:
-	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE).ci --only lock,design,bench,coverage,mutants
+	$(SIGNOFF) run signoff/$(MODULE_LEVEL).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE_LEVEL).ci --only lock,design,bench,coverage,mutants
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -221,7 +240,7 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf $(FLOW_DIR)/$(MODULE) $(FLOW_DIR)/$(TOP)
+	rm -rf $(FLOW_DIR)/$(MODULE_LEVEL) $(FLOW_DIR)/$(TOP_LEVEL)
 
 include flow/module_backend.mk
 include flow/eco.mk
@@ -234,3 +253,4 @@ include tests/checks.mk
 model:
 	model/run_models.sh
 include flow/handoff.mk
+include flow/grade.mk

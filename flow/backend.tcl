@@ -162,3 +162,5 @@ proc report_corners {stage corners} {
     close $summary
     report_design_area
 }
+
+apply_grade backend

@@ -7,9 +7,9 @@
 
 .PHONY: drill drill-module drill-top drill-signoff drill-signoff-module drill-signoff-top
 
-DRILL_MODULE_DIR   := $(FLOW_DIR)/$(MODULE)/drill
+DRILL_MODULE_DIR   := $(FLOW_DIR)/$(MODULE_LEVEL)/drill
 DRILL_MODULE_FINAL := $(DRILL_MODULE_DIR)/14_eco
-DRILL_TOP_DIR      := $(FLOW_DIR)/$(TOP)/drill
+DRILL_TOP_DIR      := $(FLOW_DIR)/$(TOP_LEVEL)/drill
 DRILL_TOP_FINAL    := $(DRILL_TOP_DIR)/14_eco
 
 drill: drill-module drill-top
@@ -57,12 +57,12 @@ DRILL_CHECKS := frozen,equiv,rtl,placement,routing,antenna,corners,parasitics,sl
 drill-signoff: drill-signoff-module drill-signoff-top
 
 drill-signoff-module: $(DRILL_MODULE_FINAL).def $(DRILL_MODULE_DIR)/$(MODULE).gds $(MODULE_FINAL).def $(MODULE_NETLIST)
-	$(SIGNOFF) run signoff/drill/$(MODULE).toml -j $(SIGNOFF_JOBS) --only $(DRILL_CHECKS) \
-	  --out $(SIGNOFF_OUT)/$(MODULE).drill
+	$(SIGNOFF) run signoff/drill/$(MODULE_LEVEL).toml -j $(SIGNOFF_JOBS) --only $(DRILL_CHECKS) \
+	  --out $(SIGNOFF_OUT)/$(MODULE_LEVEL).drill
 
 drill-signoff-top: $(DRILL_TOP_FINAL).def $(DRILL_TOP_DIR)/$(TOP).gds $(TOP_FINAL).def $(TOP_NETLIST) $(TOP_BLOCK_LIBS)
-	$(SIGNOFF) run signoff/drill/$(TOP).toml -j $(SIGNOFF_JOBS) --only $(DRILL_CHECKS) \
-	  --out $(SIGNOFF_OUT)/$(TOP).drill
+	$(SIGNOFF) run signoff/drill/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) --only $(DRILL_CHECKS) \
+	  --out $(SIGNOFF_OUT)/$(TOP_LEVEL).drill
 
 # ---- Interface of release 1.3 -------------------------------------------------
 # The frozen check of each level compares the layout with interface/LEVEL.def,
@@ -82,7 +82,7 @@ interface-extract:
 # ---- Faulty fix ---------------------------------------------------------------
 # The stage must stop on a fix that leaves a net without a driver.
 .PHONY: metal-eco-bad
-METAL_ECO_BAD_DIR := $(FLOW_DIR)/$(MODULE)/metal_eco_bad
+METAL_ECO_BAD_DIR := $(FLOW_DIR)/$(MODULE_LEVEL)/metal_eco_bad
 
 metal-eco-bad: $(MODULE_FINAL).odb $(MODULE_FINAL).spef
 	@mkdir -p $(METAL_ECO_BAD_DIR)

@@ -27,8 +27,8 @@ $(TOP_VIEW_DIR)/$(TOP).lef: $(TOP_VIEW_DIR)/$(TOP)_ss.lib
 # a single set of extraction rules, so one SPEF of each level serves every
 # corner. Each level's spare map gives every spare cell, its place and the
 # tie nets of its inputs.
-HANDOFF_DIR   := $(BUILD_DIR)/handoff
-HANDOFF_SDCS  := $(foreach level,$(MODULE) $(TOP),$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
+HANDOFF_DIR   := $(BUILD_DIR)/handoff$(GRADE_SUFFIX)
+HANDOFF_SDCS  := $(MODULE_SDC) $(MODULE_SHIFT_SDC) $(TOP_SDC) $(TOP_SHIFT_SDC)
 HANDOFF_VIEWS := $(foreach level,$(MODULE) $(TOP),$(level).gds $(level).lef \
                    $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).lib) $(level).v $(level).spef) \
                  $(notdir $(HANDOFF_SDCS)) $(foreach level,$(MODULE) $(TOP),$(level).spares.csv)
@@ -68,10 +68,10 @@ handoff: $(MODULE_GDS) $(TOP_GDS) $(MODULE_VIEW_DIR)/$(MODULE).lef $(TOP_VIEW_DI
 SIGNOFF_RECORD ?=
 
 signoff-module-full: $(MODULE_GDS) $(MODULE_VIEW_LIBS) $(MODULE_NETLIST) $(BENCH_STAMP)
-	$(SIGNOFF) run signoff/$(MODULE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(MODULE)
+	$(SIGNOFF) run signoff/$(MODULE_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(MODULE_LEVEL)
 
 signoff-top-full: signoff-module-full $(TOP_GDS) $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(TOP)
+	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(TOP_LEVEL)
 
 own-checks: scan-shift reset-x reset-test-mode check-targets flat-timing check-floorplan check-floorplan-top \
             scan-capture scan-capture-bad scan-enable-timing top-cts-steps-bad spare-map
@@ -114,18 +114,18 @@ scan-enable-timing: $(foreach corner,$(SCAN_ENABLE_CORNERS),$(MODULE_PNR_DIR)/ti
 	@cat $^
 
 $(MODULE_PNR_DIR)/timing/scan_enable_%.summary: $(MODULE_FINAL).odb $(MODULE_FINAL).spef \
-                                               flow/scan_enable_timing.tcl constraints/$(MODULE).shift.sdc
+                                               flow/scan_enable_timing.tcl $(MODULE_SHIFT_SDC)
 	@mkdir -p $(dir $@)
 	$(call pnr_run,flow/scan_enable_timing.tcl,$(dir $@)scan_enable_$*.log,$(backend_env) \
 	  FLOW_STAGE_IN=$< FLOW_TIMING_SPEF=$(MODULE_FINAL).spef FLOW_TIMING_CORNER=$* \
-	  FLOW_TIMING_DIR=$(dir $@) FLOW_SHIFT_SDC=constraints/$(MODULE).shift.sdc)
+	  FLOW_TIMING_DIR=$(dir $@) FLOW_SHIFT_SDC=$(MODULE_SHIFT_SDC))
 
 $(TOP_PNR_DIR)/timing/scan_enable_%.summary: $(TOP_FINAL).odb $(TOP_FINAL).spef $(TOP_BLOCK_LIBS) \
-                                            flow/scan_enable_timing.tcl constraints/$(TOP).shift.sdc
+                                            flow/scan_enable_timing.tcl $(TOP_SHIFT_SDC)
 	@mkdir -p $(dir $@)
 	$(call pnr_run,flow/scan_enable_timing.tcl,$(dir $@)scan_enable_$*.log,$(top_backend_env) \
 	  FLOW_STAGE_IN=$< FLOW_TIMING_SPEF=$(TOP_FINAL).spef FLOW_TIMING_CORNER=$* \
-	  FLOW_TIMING_DIR=$(dir $@) FLOW_SHIFT_SDC=constraints/$(TOP).shift.sdc)
+	  FLOW_TIMING_DIR=$(dir $@) FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC))
 
 # ---- Views against an earlier release ---------------------------------------
 # Largest change of every boundary arc and pin capacitance of the module's

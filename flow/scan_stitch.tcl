@@ -94,6 +94,8 @@ proc drive_scan_out {name source_net} {
         set master [[ord::get_db] findMaster $::scan_out_buffer]
         set buffer [odb::dbInst_create [ord::get_db_block] $master scan_out_buffer_[regsub -all {\W} $name _]]
         [$buffer findITerm Y] connect $net
+    } elseif {$::scan_out_resize && [[$buffer getMaster] getName] ne $::scan_out_buffer} {
+        $buffer swapMaster [[ord::get_db] findMaster $::scan_out_buffer]
     }
     set input [$buffer findITerm A]
     set old_net [$input getNet]

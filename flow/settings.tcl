@@ -102,6 +102,9 @@ set scan_in_port     scan_in
 set scan_out_port    scan_out
 set scan_chains      {core_clk {0 1 2 3} phy_rx_clk {4 5}}
 set scan_out_buffer  BUFx2_ASAP7_75t_R
+# The port buffer that synthesis left on a scan output is kept at its size
+# unless scan_out_resize is set.
+set scan_out_resize  0
 # First stages of synchronizers, by instance name, never end a chain.
 set sync_first_stage_pattern {*sync*stage1*}
 
@@ -178,3 +181,27 @@ proc source_port {iterm {inversions_var ""}} {
     }
     return ""
 }
+
+# ---- Grade ------------------------------------------------------------------
+# A faster grade of the block changes a few of these settings in its own
+# file, flow/grade_NAME.tcl, named by FLOW_GRADE. Each part of the settings
+# applies the grade's values for that part at its end.
+proc apply_grade {part} {
+    if {![info exists ::env(FLOW_GRADE)] || $::env(FLOW_GRADE) eq ""} {
+        return
+    }
+    if {![info exists ::grade_settings]} {
+        uplevel #0 [list source [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]]
+    }
+    if {![dict exists $::grade_settings $part]} {
+        return
+    }
+    foreach {name value} [dict get $::grade_settings $part] {
+        if {![info exists ::$name]} {
+            error "apply_grade: $part has no setting $name"
+        }
+        set ::$name $value
+        puts "grade $::env(FLOW_GRADE): $name $value"
+    }
+}
+apply_grade settings

@@ -17,7 +17,7 @@ TOP_BLOCK_DEF      := $(MODULE_PNR_DIR)/13_final.def
 TOP_SETTINGS := flow/top_settings.tcl $(FLOW_SETTINGS)
 
 # ---- Synthesis --------------------------------------------------------------
-TOP_SYNTH_DIR := $(FLOW_DIR)/$(TOP)/synth
+TOP_SYNTH_DIR := $(FLOW_DIR)/$(TOP_LEVEL)/synth
 TOP_NETLIST   := $(TOP_SYNTH_DIR)/$(TOP).v
 
 synth-top: $(TOP_NETLIST)
@@ -44,9 +44,9 @@ $(MODULE_PNR_DIR)/$(MODULE)_%.lib: $(MODULE_PNR_DIR)/7_detail_place.odb flow/top
 	  FLOW_STAGE_IN=$< FLOW_VIEW_CORNER=$* FLOW_VIEW_LIB=$@)
 
 # ---- Layout -----------------------------------------------------------------
-TOP_PNR_DIR := $(FLOW_DIR)/$(TOP)/pnr
+TOP_PNR_DIR := $(FLOW_DIR)/$(TOP_LEVEL)/pnr
 
-top_env = FLOW_DESIGN=$(TOP) FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
+top_env = $(GRADE_ENV) FLOW_DESIGN=$(TOP) FLOW_PLATFORM_DIR=$(PLATFORM_DIR) \
           FLOW_RESULTS_DIR=$(TOP_PNR_DIR) FLOW_NETLIST=$(TOP_NETLIST) FLOW_SDC=$(TOP_SDC) \
           FLOW_BLOCK_LEF=$(TOP_BLOCK_LEF) FLOW_BLOCK_LIB=$(TOP_BLOCK_LIB) \
           FLOW_BLOCK_DEF=$(TOP_BLOCK_DEF)

@@ -19,15 +19,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # of the north strip lay under an M8 strap, and its VSS read 27.5% of drop.
 # That VDD pair also got a via stack as long as the die, whose M7 landing
 # broke the deck's width rule for M7 (M7.W.2).
-set m8_width  0.8
-set m8_pitch  12.0
-set m8_offset 2.0
+set m5_pitch      5.4
+set m7_core_pitch 10.8
+set m8_width      0.8
+set m8_pitch      12.0
+set m8_offset     2.0
+set m7_width      0.416
+set m7_pitch      5.4
+set m7_offset     1.0
+apply_grade top_pdn
+
 define_pdn_grid -name core -voltage_domains CORE -pins $top_supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 0.416 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 0.416 -pitch $m7_core_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_width -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 0.8   -spacing 0.8   -pitch 25.0 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -88,10 +95,8 @@ set module_y [expr {double([$module yMin]) / $dbu}]
 # ---- Module feeds -----------------------------------------------------------
 # The module's supply pins are M6 stripes. M7 straps over each module join
 # them to the M8 straps, with a second set of M7 straps between the first
-# over each macro column, where the macros draw 2.5 mW apiece.
-set m7_width  0.416
-set m7_pitch  5.4
-set m7_offset 1.0
+# over each macro column, where the macros draw 2.5 mW apiece. The straps'
+# sizes are set with the core grid's.
 define_pdn_grid -name block -voltage_domains CORE -macro -cells $top_block_master \
     -halo [list 0.5 $row_height 0.5 $row_height]
 add_pdn_stripe -grid block -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset

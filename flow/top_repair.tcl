@@ -13,6 +13,7 @@ estimate_parasitics -placement
 report_corners 9_before {ss ff}
 
 # ---- Electrical -------------------------------------------------------------
+buffer_module_outputs
 repair_design
 connect_supplies
 

@@ -138,3 +138,5 @@ proc chain_span {lane} {
     }
     return [list $low $high]
 }
+
+apply_grade top_settings

@@ -2,7 +2,7 @@
 # d2d_module.toml  Sign-off configuration of the module partition
 # -----------------------------------------------------------------------------
 
-include = ["signoff/d2d_module.limits.toml", "signoff/common/d2d_module.toml"]
+include = ["signoff/d2d_module.limits.toml", "signoff/common/d2d_module.toml", "signoff/common/d2d_module.modes.toml"]
 design  = "designs/d2d_module.json"
 
 [files]

@@ -2,7 +2,7 @@
 # pibgorn_d2d.toml  Sign-off configuration of the top level
 # -----------------------------------------------------------------------------
 
-include = ["signoff/pibgorn_d2d.limits.toml", "signoff/common/pibgorn_d2d.toml"]
+include = ["signoff/pibgorn_d2d.limits.toml", "signoff/common/pibgorn_d2d.toml", "signoff/common/pibgorn_d2d.modes.toml"]
 design  = "designs/pibgorn_d2d.json"
 
 # The module's timing views, one for each corner; an early run can point

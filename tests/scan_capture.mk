@@ -5,9 +5,9 @@
 .PHONY: scan-capture scan-capture-module scan-capture-top scan-capture-bad scan-capture-edit-bad \
         scan-capture-half-bad scan-capture-timeout-bad
 
-CAPTURE_MODULE_DEF ?= $(FLOW_DIR)/$(MODULE)/pnr/13_final.def
-CAPTURE_TOP_DEF    ?= $(FLOW_DIR)/$(TOP)/pnr/13_final.def
-CAPTURE_BLOCK_LEF  ?= $(FLOW_DIR)/$(MODULE)/pnr/views/$(MODULE).lef
+CAPTURE_MODULE_DEF ?= $(MODULE_PNR_DIR)/13_final.def
+CAPTURE_TOP_DEF    ?= $(TOP_PNR_DIR)/13_final.def
+CAPTURE_BLOCK_LEF  ?= $(MODULE_PNR_DIR)/views/$(MODULE).lef
 CAPTURE_SEED       ?= 1
 
 # The last fault of each level must be first detected in the first half of

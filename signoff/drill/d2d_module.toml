@@ -2,7 +2,7 @@
 # d2d_module.toml  ECO drill on the module, judged against release 1.4
 # -----------------------------------------------------------------------------
 
-include = ["signoff/d2d_module.limits.toml", "signoff/common/d2d_module.toml"]
+include = ["signoff/d2d_module.limits.toml", "signoff/common/d2d_module.toml", "signoff/common/d2d_module.modes.toml"]
 name    = "d2d_module-drill"
 design  = "designs/d2d_module.json"
 

@@ -2,7 +2,7 @@
 # pibgorn_d2d.toml  ECO drill on the top, judged against release 1.4
 # -----------------------------------------------------------------------------
 
-include = ["signoff/pibgorn_d2d.limits.toml", "signoff/common/pibgorn_d2d.toml"]
+include = ["signoff/pibgorn_d2d.limits.toml", "signoff/common/pibgorn_d2d.toml", "signoff/common/pibgorn_d2d.modes.toml"]
 name    = "pibgorn_d2d-drill"
 design  = "designs/pibgorn_d2d.json"
 
