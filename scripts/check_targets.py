@@ -12,6 +12,7 @@ import re
 import subprocess
 import sys
 
+import netlist_stats
 import spare_map
 
 MODULE_UTILIZATION = 0.52
@@ -50,6 +51,21 @@ LATENCY_LIMITS = {
     "replay_cycles": 6,
 }
 
+# ---- Grades -----------------------------------------------------------------
+# A grade's levels are judged against its own limits, with no release
+# reference, and its item names carry the grade as a suffix.
+GRADE_TARGETS = {
+    "1g2": {
+        "slack_floor_ps": {("setup", "SS"): 0.0, ("hold", "SS"): 0.0, ("hold", "FF"): 5.0},
+        "ir_limit_pct": {"module": 0.5, "top": 2.5},
+        "power_limit_mw": 389.0,
+        "cell_limit": {"module": 48000, "top": 28000},
+        "throughput_gbps": 2457,
+        "window_flits": 64,
+    },
+}
+IR_RAILS = ("VDD", "VSS")
+
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FILLER = re.compile(r"^FILLER")
 VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
@@ -60,20 +76,23 @@ HERE = pathlib.Path(__file__).resolve().parent
 
 
 class Results:
-    def __init__(self, pending=None):
+    def __init__(self, pending=None, grade=None):
         self.passed = 0
         self.failed = 0
         self.open = 0
         self.pending = pending or {}
         self.failed_names = set()
+        self.suffix = f"_{grade}" if grade else ""
+        self.width = 24 + len(self.suffix)
 
     def report(self, name, ok, text):
+        name += self.suffix
         if not ok and name in self.pending:
-            print(f"OPEN {name:24s} {text} (pending: {self.pending[name]})")
+            print(f"OPEN {name:{self.width}s} {text} (pending: {self.pending[name]})")
             self.open += 1
             self.failed_names.add(name)
             return
-        print(f"{'PASS' if ok else 'FAIL'} {name:24s} {text}")
+        print(f"{'PASS' if ok else 'FAIL'} {name:{self.width}s} {text}")
         if ok:
             self.passed += 1
         else:
@@ -83,15 +102,21 @@ class Results:
     def stale_rows(self):
         """Pending rows under which nothing failed, which must go."""
         for name in sorted(set(self.pending) - self.failed_names):
-            self.report(f"pending_{name}", False, "a pending row under which nothing fails")
+            item = name[:len(name) - len(self.suffix)]
+            self.report(f"pending_{item}", False, "a pending row under which nothing fails")
 
 
-def read_pending(path):
-    """The project's own rows of the pending list: keys without a colon."""
+def grade_of(name):
+    return next((grade for grade in GRADE_TARGETS if name.endswith(f"_{grade}")), None)
+
+
+def read_pending(path, grade=None):
+    """The project's own rows of the pending list, keys without a colon, that
+    belong to the grade checked."""
     rows = {}
     for line in pathlib.Path(path).read_text().splitlines():
         words = line.split(None, 1)
-        if words and not words[0].startswith("#") and ":" not in words[0]:
+        if words and not words[0].startswith("#") and ":" not in words[0] and grade_of(words[0]) == grade:
             rows[words[0]] = words[1].strip() if len(words) > 1 else ""
     return rows
 
@@ -216,7 +241,7 @@ def check_channels(results, top_def, sizes, block):
                    f"widest {widest:.3f} um ({where}); between modules {min(between):.3f} to "
                    f"{max(between):.3f} um; limit {CHANNEL_LIMIT_UM:.1f} um")
     north = die[3] - max(b[3] for b in blocks)
-    print(f"note {'top_north_strip':24s} {north:.3f} um above the modules, where the top's lane logic is placed")
+    print(f"note {'top_north_strip':{results.width}s} {north:.3f} um above the modules, where the top's lane logic is placed")
     return components
 
 
@@ -237,6 +262,26 @@ def check_slvt(results, module_components, top_components, copies):
         results.report(f"slvt_share_{level}", total > 0 and share <= SLVT_LIMIT,
                        f"{share:.3f} of {total} cells (LVT {counts['L']}, RVT {counts['R']}, "
                        f"SLVT {counts['SL']}; limit {SLVT_LIMIT:.2f})")
+
+
+# LVT has no limit. Its share is an item so that a layout whose share
+# cannot be computed fails.
+def check_lvt(results, module_components, top_components, copies):
+    module_counts = vt_counts(module_components) if module_components is not None else None
+    top_counts = vt_counts(top_components) if top_components is not None else None
+    design_counts = None
+    if module_counts and top_counts and sum(module_counts.values()) and sum(top_counts.values()):
+        design_counts = {vt: top_counts[vt] + copies * module_counts[vt] for vt in module_counts}
+    levels = (("module", module_counts, "the module layout"), ("top_own", top_counts, "the top layout"),
+              ("design", design_counts, "logic cells at both levels"))
+    for level, counts, needs in levels:
+        total = sum(counts.values()) if counts else 0
+        if not total:
+            results.report(f"lvt_share_{level}", False,
+                           f"cannot compute: {'no logic cell in' if counts else 'needs'} {needs}")
+            continue
+        results.report(f"lvt_share_{level}", True,
+                       f"{counts['L'] / total:.3f} of {total} cells ({counts['L']} LVT); no limit")
 
 
 # Hold repair's cells and the port cells that are delay cells by master
@@ -270,28 +315,47 @@ def load_report(path, results, items):
         return None
 
 
-def judge_slack(results, level, check, corner, slack_ps, where):
+def slack_targets(grade):
+    """Each level's floor at each check and corner, with the reference the
+    floor comes from, if any."""
+    if grade:
+        floors = GRADE_TARGETS[grade]["slack_floor_ps"]
+        return {level: {key: (None, floor) for key, floor in floors.items()} for level in ("module", "top", "flat")}
+    return {level: {key: (f"{release} {before:+.1f} ps", floor) for key, (release, before, floor) in targets.items()}
+            for level, targets in SLACK_TARGETS_PS.items()}
+
+
+def ir_targets(grade):
+    if grade:
+        return {level: {rail: (None, limit) for rail in IR_RAILS}
+                for level, limit in GRADE_TARGETS[grade]["ir_limit_pct"].items()}
+    return {level: {rail: (f"{release} {before:.4f}%", before + IR_RISE_PCT) for rail, before in rails.items()}
+            for level, (release, rails) in REFERENCE_IR_PCT.items()}
+
+
+def judge_slack(results, targets, level, check, corner, slack_ps, where):
     name = f"{check}_{corner.lower()}_{level}"
-    release, before, floor = SLACK_TARGETS_PS[level][(check, corner)]
+    reference, floor = targets[level][(check, corner)]
     results.report(name, slack_ps >= floor,
-                   f"{slack_ps:+.1f} ps ({where}); {release} {before:+.1f} ps, at least {floor:+.1f} ps")
+                   f"{slack_ps:+.1f} ps ({where}); {reference + ', ' if reference else ''}at least {floor:+.1f} ps")
 
 
-def slack_items(level):
-    return [f"{check}_{corner.lower()}_{level}" for check, corner in SLACK_TARGETS_PS[level]]
+def slack_items(targets, level):
+    return [f"{check}_{corner.lower()}_{level}" for check, corner in targets[level]]
 
 
-def check_level_slack(results, level, report, path):
-    for check, corner in SLACK_TARGETS_PS[level]:
+def check_level_slack(results, targets, level, report, path):
+    for check, corner in targets[level]:
         key = f"{check}_slack_{TIMING_MODE}_{corner}_ns"
         value = report["figures"].get(key)
         if not isinstance(value, (int, float)):
             results.report(f"{check}_{corner.lower()}_{level}", False, f"cannot read {key} in {path}")
             continue
-        judge_slack(results, level, check, corner, 1000 * value, f"{key} of {os.path.basename(os.path.dirname(path)) or path}")
+        judge_slack(results, targets, level, check, corner, 1000 * value,
+                    f"{key} of {os.path.basename(os.path.dirname(path)) or path}")
 
 
-def check_flat_slack(results, summaries):
+def check_flat_slack(results, targets, summaries):
     """Worst slack of each flat timing run, from the line its summary holds."""
     found = {}
     for path in summaries:
@@ -303,7 +367,7 @@ def check_flat_slack(results, summaries):
         match = re.search(r"^flat (ss|ff) (setup|hold): worst (\S+) ps", text, re.M)
         if match:
             found[(match.group(2), match.group(1).upper())] = (match.group(3), path)
-    for check, corner in SLACK_TARGETS_PS["flat"]:
+    for check, corner in targets["flat"]:
         name = f"{check}_{corner.lower()}_flat"
         if (check, corner) not in found:
             results.report(name, False, f"cannot read flat {corner.lower()} {check}: no summary among {len(summaries)} given")
@@ -315,7 +379,7 @@ def check_flat_slack(results, summaries):
         except ValueError:
             results.report(name, False, f"cannot read the worst slack in {path} (gives '{worst}')")
             continue
-        judge_slack(results, "flat", check, corner, slack_ps, os.path.basename(path))
+        judge_slack(results, targets, "flat", check, corner, slack_ps, os.path.basename(path))
 
 
 def check_port_skew(results, report, path):
@@ -327,14 +391,13 @@ def check_port_skew(results, report, path):
                    f"{1000 * value:.1f} ps, largest of every mode, corner and clock; limit {PORT_SKEW_LIMIT_PS:.1f} ps")
 
 
-def ir_items(level):
-    return [f"ir_{rail.lower()}_{level}" for rail in REFERENCE_IR_PCT[level][1]]
+def ir_items(targets, level):
+    return [f"ir_{rail.lower()}_{level}" for rail in targets[level]]
 
 
-def check_ir(results, level, report, path):
+def check_ir(results, targets, level, report, path):
     items = {item.get("name"): item for item in report["checks"].get("ir", {}).get("items", [])}
-    release, rails = REFERENCE_IR_PCT[level]
-    for rail, before in rails.items():
+    for rail, (reference, limit) in targets[level].items():
         name = f"ir_{rail.lower()}_{level}"
         item = items.get(f"drop/{rail}")
         match = re.match(r"\s*(-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)\s*%", item.get("text", "")) if item else None
@@ -342,9 +405,9 @@ def check_ir(results, level, report, path):
             results.report(name, False, f"cannot read the ir item drop/{rail} in {path}")
             continue
         drop = float(match.group(1))
-        limit = before + IR_RISE_PCT
         results.report(name, drop <= limit + 1e-9,
-                       f"{drop:.4f}% ({item.get('status')} in sign-off); {release} {before:.4f}%, at most {limit:.4f}%")
+                       f"{drop:.4f}% ({item.get('status')} in sign-off); "
+                       f"{reference + ', ' if reference else ''}at most {limit:.4f}%")
 
 
 def power_corner(report):
@@ -364,6 +427,44 @@ def check_power(results, top_report, top_path):
         return
     results.report("top_power", 0 < power <= POWER_LIMIT_MW,
                    f"{power:.3f} mW at {power_corner(top_report)} from the workload; release 1.4 {POWER_LIMIT_MW} mW")
+
+
+# The grade's limit is on the whole block at TT. The module's own figure is
+# printed beside it.
+def check_grade_power(results, grade, top_report, top_path, module_report):
+    limit = GRADE_TARGETS[grade]["power_limit_mw"]
+    power = top_report["figures"].get("power_mw")
+    if not isinstance(power, (int, float)):
+        results.report("top_power", False, f"cannot read power_mw in {top_path}")
+        return
+    module_power = module_report["figures"].get("power_mw") if module_report is not None else None
+    module_text = f"module {module_power:.3f} mW" if isinstance(module_power, (int, float)) else "module not read"
+    corner = power_corner(top_report)
+    results.report("top_power", 0 < power <= limit and corner == "TT",
+                   f"{power:.3f} mW at {corner} from the workload ({module_text}); at TT, limit {limit:.1f} mW")
+
+
+# ---- Cells ------------------------------------------------------------------
+# Standard cells of a level's synthesized netlist. The top's netlist holds
+# the module as one hard cell, so only the top's own logic is counted.
+def check_cells(results, level, netlist, design, limit, report):
+    name = f"cells_{level}"
+    if netlist is None or not os.path.exists(netlist):
+        results.report(name, False, f"cannot read the synthesized netlist: {netlist or 'not given'}")
+        return
+    # netlist_stats stops with SystemExit on a netlist that lacks the design.
+    try:
+        counts = netlist_stats.instances(netlist, design)
+    except (OSError, SystemExit) as error:
+        results.report(name, False, f"cannot read {netlist}: {error}")
+        return
+    cells = sum(count for master, count in counts.items() if netlist_stats.VT.search(master))
+    others = sum(counts.values()) - cells
+    figure = report["figures"].get("synth_cells") if report is not None else None
+    text = f"{cells} cells in {netlist} ({others} macros aside)"
+    if isinstance(figure, (int, float)):
+        text += f", sign-off counts {figure:g}"
+    results.report(name, 0 < cells <= limit, f"{text}; limit {limit}")
 
 
 # ---- Module identity --------------------------------------------------------
@@ -444,8 +545,28 @@ def check_no_64x256(results, paths):
     results.report("no_64x256", run.returncode == 0, lines[-1] if lines else "no output")
 
 
-def check_latencies(results, reports, logs):
-    values = {name: [] for name in LATENCY_LIMITS}
+# Each bench figure's bounds: least, most and unit. A grade adds the
+# throughput at its period and the replay window.
+def bench_limits(grade):
+    limits = {name: (None, limit, "cycles") for name, limit in LATENCY_LIMITS.items()}
+    if grade:
+        targets = GRADE_TARGETS[grade]
+        limits["tx_gbps"] = (targets["throughput_gbps"], None, "Gb/s")
+        limits["rx_gbps"] = (targets["throughput_gbps"], None, "Gb/s")
+        limits["window_flits"] = (targets["window_flits"], targets["window_flits"], "flits")
+    return limits
+
+
+def bounds_text(least, most):
+    if least is None:
+        return f"limit {most}"
+    if most is None:
+        return f"at least {least}"
+    return f"exactly {least}" if least == most else f"{least} to {most}"
+
+
+def check_latencies(results, limits, reports, logs):
+    values = {name: [] for name in limits}
     sources = []
     for path in reports:
         try:
@@ -454,7 +575,7 @@ def check_latencies(results, reports, logs):
             results.report("latency_sources", False, f"{path}: {error}")
             continue
         sources.append(path)
-        for name in LATENCY_LIMITS:
+        for name in limits:
             for key in (f"bench_{name}", name):
                 if key in figures:
                     values[name].append((float(figures[key]), path))
@@ -472,17 +593,24 @@ def check_latencies(results, reports, logs):
     if not sources:
         results.report("latency_sources", False, "no sign-off report or bench log given")
 
-    # A negative figure is the bench's mark of a latency it did not measure.
-    for name, limit in LATENCY_LIMITS.items():
+    # A negative figure is the bench's mark of a figure it did not measure.
+    for name, (least, most, unit) in limits.items():
+        bounds = bounds_text(least, most)
         found = values[name]
         if not found:
-            results.report(name, False, f"not found in {len(sources)} source(s); limit {limit}")
+            results.report(name, False, f"not found in {len(sources)} source(s); {bounds}")
             continue
-        worst, where = max(found)
+        if least is None:
+            worst, where = max(found)
+        elif most is None:
+            worst, where = min(found)
+        else:
+            worst, where = max(found, key=lambda entry: max(least - entry[0], entry[0] - most))
         if any(value < 0 for value, _ in found):
-            results.report(name, False, f"not measured ({os.path.basename(where)} gives {worst:g}); limit {limit}")
+            results.report(name, False, f"not measured ({os.path.basename(where)} gives {worst:g}); {bounds}")
             continue
-        results.report(name, worst <= limit, f"{worst:g} cycles, worst of {len(found)} ({where}); limit {limit}")
+        within = (least is None or worst >= least) and (most is None or worst <= most)
+        results.report(name, within, f"{worst:g} {unit}, worst of {len(found)} ({where}); {bounds}")
 
 
 # ---- Main -------------------------------------------------------------------
@@ -498,11 +626,13 @@ def existing(paths, results, name):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--grade", choices=sorted(GRADE_TARGETS), help="judge a grade's levels against its own limits")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--module-def", required=True, help="placed module, for utilization")
     parser.add_argument("--module-vt-def", help="module layout for the threshold mix; default --module-def")
     parser.add_argument("--module-lef", required=True)
     parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-vt-def", help="top layout for the threshold mix; default --top-def")
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--view", action="append", default=[], help="file or folder for the 64x256 check")
     parser.add_argument("--report", action="append", default=[], help="sign-off report.json")
@@ -517,15 +647,20 @@ def main():
     parser.add_argument("--pending", help="pending list whose project rows turn a failure into an open item")
     parser.add_argument("--module-sums", help="SHA-256 list of the module's files in the reference release")
     parser.add_argument("--module-file", action="append", default=[], help="NAME=PATH of a module file to compare")
+    parser.add_argument("--module-netlist", help="the module's synthesized netlist, for a grade's cell count")
+    parser.add_argument("--top-netlist", help="the top's synthesized netlist, for a grade's cell count")
     arguments = parser.parse_args()
+    grade = arguments.grade
+    if grade and (arguments.module_sums or arguments.module_file):
+        parser.error("a grade has no reference list of the module's files")
 
     pending = {}
     if arguments.pending:
         if not os.path.exists(arguments.pending):
-            print(f"FAIL {'pending':24s} missing {arguments.pending}")
+            Results(grade=grade).report("pending", False, f"missing {arguments.pending}")
             return 1
-        pending = read_pending(arguments.pending)
-    results = Results(pending)
+        pending = read_pending(arguments.pending, grade)
+    results = Results(pending, grade)
     lefs = glob.glob(os.path.join(arguments.lef_dir, "*.lef"))
     if not lefs:
         results.report("platform_lefs", False, f"no LEF in {arguments.lef_dir}")
@@ -533,6 +668,7 @@ def main():
         lefs.append(arguments.module_lef)
     sizes, sites = lef_sizes(lefs)
     block = "d2d_module"
+    top = "pibgorn_d2d"
 
     module_components = top_components = None
     if os.path.exists(arguments.module_def):
@@ -543,41 +679,64 @@ def main():
     if vt_def != arguments.module_def:
         module_components = read_def(vt_def)[2] if os.path.exists(vt_def) else None
     if module_components is not None:
-        print(f"note {'threshold_mix_from':24s} {vt_def}")
+        print(f"note {'threshold_mix_from':{results.width}s} {vt_def}")
     if os.path.exists(arguments.top_def) and block in sizes:
         top_components = check_channels(results, arguments.top_def, sizes, block)
         top_components = [c for c in top_components if c[1] != block]
     else:
         results.report("top_channels", False,
                        f"missing {arguments.top_def if not os.path.exists(arguments.top_def) else arguments.module_lef}")
-    check_slvt(results, module_components, top_components, arguments.copies)
-    if module_components is None or top_components is None:
+    top_vt_components = top_components
+    top_vt_def = arguments.top_vt_def or arguments.top_def
+    if top_vt_def != arguments.top_def:
+        top_vt_components = None
+        if os.path.exists(top_vt_def):
+            top_vt_components = [c for c in read_def(top_vt_def)[2] if c[1] != block]
+            print(f"note {'top_threshold_mix_from':{results.width}s} {top_vt_def}")
+    check_slvt(results, module_components, top_vt_components, arguments.copies)
+    if grade and top_vt_components is None:
+        results.report("slvt_share_top_own", False, "needs the top layout")
+    if module_components is None or top_vt_components is None:
         results.report("slvt_share_design", False, "needs the placed module and top")
+    if grade:
+        check_lvt(results, module_components, top_vt_components, arguments.copies)
 
     check_hold_cells(results, top_components)
-    check_module_unchanged(results, arguments.module_sums, arguments.module_file)
+    if not grade:
+        check_module_unchanged(results, arguments.module_sums, arguments.module_file)
 
     # Spares
     masters = spare_map.read_lefs(lefs)
     check_spares(results, "module", arguments.module_spare_def or vt_def, masters, arguments.module_spare_groups)
     check_spares(results, "top", arguments.top_spare_def or arguments.top_def, masters, arguments.top_spare_groups)
 
-    # Sign-off figures against the release targets
-    module_report = load_report(arguments.module_report, results, slack_items("module") + ir_items("module"))
+    # Sign-off figures against the release targets or the grade's limits
+    slack = slack_targets(grade)
+    ir = ir_targets(grade)
+    module_report = load_report(arguments.module_report, results, slack_items(slack, "module") + ir_items(ir, "module"))
     if module_report is not None:
-        check_level_slack(results, "module", module_report, arguments.module_report)
-        check_ir(results, "module", module_report, arguments.module_report)
+        check_level_slack(results, slack, "module", module_report, arguments.module_report)
+        check_ir(results, ir, "module", module_report, arguments.module_report)
     top_report = load_report(arguments.top_report, results,
-                             slack_items("top") + ["port_skew_top"] + ir_items("top") + ["top_power"])
+                             slack_items(slack, "top") + ["port_skew_top"] + ir_items(ir, "top") + ["top_power"])
     if top_report is not None:
-        check_level_slack(results, "top", top_report, arguments.top_report)
+        check_level_slack(results, slack, "top", top_report, arguments.top_report)
         check_port_skew(results, top_report, arguments.top_report)
-        check_ir(results, "top", top_report, arguments.top_report)
-        check_power(results, top_report, arguments.top_report)
-    check_flat_slack(results, arguments.flat_summary)
+        check_ir(results, ir, "top", top_report, arguments.top_report)
+        if grade:
+            check_grade_power(results, grade, top_report, arguments.top_report, module_report)
+        else:
+            check_power(results, top_report, arguments.top_report)
+    check_flat_slack(results, slack, arguments.flat_summary)
+
+    # Synthesized cells of a grade
+    if grade:
+        limits = GRADE_TARGETS[grade]["cell_limit"]
+        check_cells(results, "module", arguments.module_netlist, block, limits["module"], module_report)
+        check_cells(results, "top", arguments.top_netlist, top, limits["top"], top_report)
 
     check_no_64x256(results, existing(arguments.view, results, "no_64x256"))
-    check_latencies(results, existing(arguments.report, results, "latency_sources"),
+    check_latencies(results, bench_limits(grade), existing(arguments.report, results, "latency_sources"),
                     existing(arguments.bench_log, results, "latency_sources"))
 
     results.stale_rows()

@@ -9,7 +9,7 @@ include tests/reset_test_mode.mk
 .PHONY: scan-shift scan-shift-module scan-shift-top scan-shift-bad \
         reset-x reset-x-module reset-x-top reset-x-bad check-targets check-targets-bad
 
-CHECKS_DIR   := $(BUILD_DIR)/checks
+CHECKS_DIR   := $(BUILD_DIR)/checks$(GRADE_SUFFIX)
 CHECK_ENV    := SIM_RUN=$(SIM_RUN) PYTHON=$(PYTHON)
 
 # The latest layout of each level is checked: the finished one where it
@@ -84,17 +84,34 @@ TARGET_VIEWS = rtl macros $(MODULE_NETLIST) $(TOP_NETLIST) $(CHECK_MODULE_DEF) $
 # The latency figures come from a fresh run of the whole bench, every time:
 # the bench's own logs are passed by name, so a run that is missing or
 # prints no figure fails the check.
-BENCH_DIR   := $(BUILD_DIR)/bench
+BENCH_DIR   := $(BUILD_DIR)/bench$(GRADE_SUFFIX)
 BENCH_STAMP := $(BENCH_DIR)/bench.done
 BENCH_FILES := $(wildcard tb/*)
 
 .PHONY: bench
 bench: $(BENCH_STAMP)
 
-$(BENCH_STAMP): $(MODULE_SOURCES) $(TOP_SOURCES) $(BENCH_FILES)
+# A grade's bench runs every run of its design file at the period of its
+# first clock. The bench script builds and logs in build/bench and adds
+# +period_ns=1 after the given arguments, where the first one counts, so
+# the grade's logs move to the grade's folder under the plain run names.
+BENCH_DESIGN    := designs/$(TOP_LEVEL).json
+bench_comma     := ,
+BENCH_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('$(BENCH_DESIGN)'))['clocks'][0]['period_ns'])")
+BENCH_RUNS      := $(shell $(PYTHON) -c "import json; print(' '.join(run.replace(' ', ',') for run in json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))")
+
+$(BENCH_STAMP): $(MODULE_SOURCES) $(TOP_SOURCES) $(BENCH_FILES) $(BENCH_DESIGN)
 	rm -f $(BENCH_DIR)/*.log $@
 	@mkdir -p $(BENCH_DIR)
+ifeq ($(GRADE),)
 	tb/run_bench.sh > $(BENCH_DIR)/summary.txt 2>&1; status=$$?; cat $(BENCH_DIR)/summary.txt; exit $$status
+else
+	rm -f $(BUILD_DIR)/bench/period_ns=*.log
+	tb/run_bench.sh $(foreach run,$(BENCH_RUNS),"+period_ns=$(BENCH_PERIOD_NS) $(subst $(bench_comma), ,$(run))") \
+	  > $(BENCH_DIR)/summary.txt 2>&1; status=$$?; \
+	  for log in $(BUILD_DIR)/bench/period_ns=*.log; do mv "$$log" "$(BENCH_DIR)/$${log##*,}"; done; \
+	  cat $(BENCH_DIR)/summary.txt; exit $$status
+endif
 	touch $@
 
 # Power is read from the top's whole sign-off run, which make signoff runs
@@ -105,8 +122,8 @@ TARGET_BENCH_STAMP ?= $(BENCH_STAMP)
 # Each level's whole sign-off run and the flat timing runs are compared
 # with release 1.3's figures. The spare groups that the specification's
 # ECO provision section plans for each level must all be there, complete.
-TARGET_MODULE_REPORT       ?= $(SIGNOFF_OUT)/$(MODULE)/report.json
-TARGET_TOP_REPORT          ?= $(SIGNOFF_OUT)/$(TOP)/report.json
+TARGET_MODULE_REPORT       ?= $(SIGNOFF_OUT)/$(MODULE_LEVEL)/report.json
+TARGET_TOP_REPORT          ?= $(SIGNOFF_OUT)/$(TOP_LEVEL)/report.json
 TARGET_FLAT_DIR            ?= $(FLAT_DIR)
 TARGET_MODULE_SPARE_GROUPS ?= 33
 TARGET_TOP_SPARE_GROUPS    ?= 57
@@ -129,6 +146,10 @@ module-reference-sums: $(MODULE_FINAL).def $(MODULE_GDS) $(MODULE_VIEW_LIBS) $(M
 	    echo "$$(sha256sum $${entry#*=} | cut -d' ' -f1)  $${entry%%=*}"; done; } > $(MODULE_REFERENCE_SUMS)
 	cat $(MODULE_REFERENCE_SUMS)
 
+TARGET_CASES := tests/cases/targets
+
+# The 1.0 GHz build
+ifeq ($(GRADE),)
 check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(TARGET_BENCH_STAMP) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF) \
                $(MODULE_GDS) $(MODULE_VIEW_LIBS) $(MODULE_FINAL).v $(MODULE_FINAL).spef $(MODULE_SPARE_MAP) \
                $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).rpt)
@@ -143,8 +164,6 @@ check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(TARGET_BEN
 	  $$(for log in $(TARGET_BENCH_DIR)/test=*.log; do printf -- "--bench-log %s " "$$log"; done)
 
 # Every target must fail on the kept faulty inputs, and on missing ones.
-TARGET_CASES := tests/cases/targets
-
 check-targets-bad:
 	@mkdir -p $(CHECKS_DIR)
 	$(PYTHON) $(TARGET_CASES)/many_hold_cells.py $(TARGET_CASES)/top_wide_channels.def $(CHECKS_DIR)/top_many_hold_cells.def
@@ -168,3 +187,62 @@ check-targets-bad:
 	@if grep -q '^PASS' $(CHECKS_DIR)/check_targets_bad.log $(CHECKS_DIR)/check_targets_missing.log; then \
 	  echo "check-targets-bad: a target passed on faulty or missing inputs"; exit 1; fi
 	@echo "check-targets-bad: every target fails on the kept cases"
+
+else
+# ---- Targets of a grade -----------------------------------------------------
+# A grade is held to its own limits, with no release reference and no
+# comparison of the module's files with an earlier release. The cell counts
+# come from each level's synthesized netlist. A trial on another build's
+# files empties TARGET_INPUTS, so that make builds nothing.
+TARGET_INPUTS         ?= $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF) \
+                         $(MODULE_NETLIST) $(TOP_NETLIST) $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).rpt)
+TARGET_MODULE_NETLIST ?= $(MODULE_NETLIST)
+TARGET_TOP_NETLIST    ?= $(TOP_NETLIST)
+
+check-targets: $(TARGET_INPUTS) $(TARGET_BENCH_STAMP)
+	$(PYTHON) scripts/check_targets.py --grade $(GRADE) --lef-dir $(PLATFORM_DIR)/lef --pending signoff/pending \
+	  --module-def $(MODULE_PLACED).def --module-vt-def $(CHECK_MODULE_DEF) --module-lef $(MODULE_LEF) \
+	  --top-def $(CHECK_TOP_DEF) --module-report $(TARGET_MODULE_REPORT) --top-report $(TARGET_TOP_REPORT) \
+	  --module-netlist $(TARGET_MODULE_NETLIST) --top-netlist $(TARGET_TOP_NETLIST) \
+	  $(foreach run,$(FLAT_CORNERS),--flat-summary $(TARGET_FLAT_DIR)/$(run).summary) \
+	  --module-spare-groups $(TARGET_MODULE_SPARE_GROUPS) --top-spare-groups $(TARGET_TOP_SPARE_GROUPS) \
+	  $(foreach view,$(TARGET_VIEWS),--view $(view)) \
+	  $$(for log in $(TARGET_BENCH_DIR)/test=*.log; do printf -- "--bench-log %s " "$$log"; done)
+
+# Every target of the grade must fail on the kept faulty inputs, and on
+# missing ones. The threshold mix is read from a layout without logic cells,
+# because an LVT share fails only when it cannot be computed. The SLVT shares
+# fail on that layout too. The synthesized netlists hold one cell more than
+# the ceiling of the locked limits.
+GRADE_CASES := $(TARGET_CASES)/grade_$(GRADE)
+
+check-targets-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) $(TARGET_CASES)/many_hold_cells.py $(TARGET_CASES)/top_wide_channels.def $(CHECKS_DIR)/top_many_hold_cells.def
+	$(PYTHON) tests/cases/spares/spare_cases.py $(CHECKS_DIR)/spare_cases
+	$(PYTHON) $(GRADE_CASES)/many_cells.py signoff/$(MODULE_LEVEL).limits.toml $(MODULE) $(CHECKS_DIR)/module_many_cells.v
+	$(PYTHON) $(GRADE_CASES)/many_cells.py signoff/$(TOP_LEVEL).limits.toml $(TOP) $(CHECKS_DIR)/top_many_cells.v
+	@if $(PYTHON) scripts/check_targets.py --grade $(GRADE) --lef-dir $(PLATFORM_DIR)/lef \
+	    --pending $(GRADE_CASES)/stale_pending.txt \
+	    --module-def $(TARGET_CASES)/module_crowded.def --module-vt-def $(GRADE_CASES)/no_logic_cells.def \
+	    --module-lef $(CHECKS_DIR)/spare_cases/$(MODULE).lef \
+	    --top-def $(CHECKS_DIR)/top_many_hold_cells.def --top-vt-def $(GRADE_CASES)/no_logic_cells.def \
+	    --module-spare-def $(CHECKS_DIR)/spare_cases/module_faulty.def --module-spare-groups 3 \
+	    --top-spare-def $(CHECKS_DIR)/spare_cases/top_far_cell.def --top-spare-groups 4 \
+	    --module-report $(GRADE_CASES)/module_slipped/report.json --top-report $(GRADE_CASES)/top_slipped/report.json \
+	    --flat-summary $(GRADE_CASES)/flat_slipped/ss_setup.summary \
+	    --flat-summary $(TARGET_CASES)/flat_slipped/ss_hold.summary --flat-summary $(TARGET_CASES)/flat_slipped/ff_hold.summary \
+	    --module-netlist $(CHECKS_DIR)/module_many_cells.v --top-netlist $(CHECKS_DIR)/top_many_cells.v \
+	    --view $(TARGET_CASES)/replay_64x256.v \
+	    --bench-log $(TARGET_CASES)/bench_late.log --bench-log $(GRADE_CASES)/bench_short_window.log \
+	    > $(CHECKS_DIR)/check_targets_bad.log; \
+	  then echo "check-targets-bad: faulty inputs passed"; exit 1; fi
+	@cat $(CHECKS_DIR)/check_targets_bad.log
+	@if $(PYTHON) scripts/check_targets.py --grade $(GRADE) --lef-dir $(CHECKS_DIR)/none --module-def $(CHECKS_DIR)/none.def \
+	    --module-lef $(CHECKS_DIR)/none.lef --top-def $(CHECKS_DIR)/none.def > $(CHECKS_DIR)/check_targets_missing.log; \
+	  then echo "check-targets-bad: missing inputs passed"; exit 1; fi
+	@grep -c '^FAIL' $(CHECKS_DIR)/check_targets_missing.log | sed 's/^/check-targets-bad: missing inputs give /; s/$$/ failures/'
+	@if grep -q '^PASS' $(CHECKS_DIR)/check_targets_bad.log $(CHECKS_DIR)/check_targets_missing.log; then \
+	  echo "check-targets-bad: a target passed on faulty or missing inputs"; exit 1; fi
+	@echo "check-targets-bad: every target of grade $(GRADE) fails on the kept cases"
+endif
