@@ -21,10 +21,10 @@ GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 MODULE_LEVEL := $(MODULE)$(GRADE_SUFFIX)
 TOP_LEVEL    := $(TOP)$(GRADE_SUFFIX)
 GRADE_ENV      := $(if $(GRADE),FLOW_GRADE=$(GRADE))
+# Only GRADE chooses the grade: a FLOW_GRADE left in the caller's
+# environment never reaches the 1.0 GHz recipes.
+unexport FLOW_GRADE
 GRADE_SETTINGS := $(if $(GRADE),flow/grade_$(GRADE).tcl)
-# A grade maps its flip-flops and clock gates to RVT, the release threshold,
-# and leaves faster ones to the layout's repair where a path needs them.
-GRADE_SYNTH_DONT_USE := $(if $(GRADE),DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL)
 
 # Layout runs repeat exactly only at a fixed thread count. The committed
 # figures come from the module built on 4 threads and the top on 7.
@@ -81,6 +81,14 @@ MODULE_NETLIST   := $(MODULE_SYNTH_DIR)/$(MODULE).v
 MODULE_PNR_DIR   := $(FLOW_DIR)/$(MODULE_LEVEL)/pnr
 
 synth-module: $(MODULE_NETLIST)
+
+# A grade's module maps its flip-flops and clock gates to RVT, the release
+# threshold, and leaves faster ones to the layout's repair where a path
+# needs them. The top's synthesis keeps its own choice, which at the grade
+# took 61 of 8,445 flip-flops faster than RVT against 17 in release 1.5,
+# because its egress select registers feed the fabric outputs' 417 ps.
+GRADE_SYNTH_DONT_USE :=
+$(MODULE_NETLIST): GRADE_SYNTH_DONT_USE := $(if $(GRADE),DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL)
 
 $(MODULE_NETLIST): $(PLATFORM_STAMP) $(MODULE_SOURCES) $(MODULE_SDC) $(SYNTH_TCL) tools/tools.mk
 	$(call synth_run,$(MODULE),$(MODULE_SOURCES),$(if $(DESKEW_DEPTH),DESKEW_DEPTH=$(DESKEW_DEPTH)),$(MODULE_SDC),$(MODULE_SYNTH_DIR))

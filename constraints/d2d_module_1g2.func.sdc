@@ -61,6 +61,12 @@ set_input_delay  {*}$core_edge -min 0   $fabric_inputs
 set_output_delay {*}$core_edge -max 500 $fabric_outputs
 set_output_delay {*}$core_edge -min 0   $fabric_outputs
 
+# ---- core_clk: handshake outputs --------------------------------------------
+# The top gathers rx_flit_valid and tx_flit_ready from all eight modules and
+# sends the result back to every lane across the die, so these two take
+# 640 ps outside the module where the other outputs take 500 ps.
+set_output_delay {*}$core_edge -max 640 [get_ports {rx_flit_valid tx_flit_ready}]
+
 # ---- core_clk: PHY transmit -------------------------------------------------
 # The top buffers each phy_tx_data wire once, in the strip under the module,
 # which costs up to 45 ps at SS, so the budget is the PHY's 333 ps and a
@@ -98,6 +104,11 @@ set_input_delay  {*}$rx_edge -min 0   -add_delay [get_ports scan_en]
 set_input_delay  {*}$rx_edge -max 417 $rx_scan_in
 set_input_delay  {*}$rx_edge -min 0   $rx_scan_in
 set_output_delay {*}$rx_edge -max 500 $rx_scan_out
+
+# The receive chains end in the south band, and their scan outputs cross the
+# module and the top's strip to the top's north edge, so they take 640 ps
+# outside the module as the handshake outputs do.
+set_output_delay {*}$rx_edge -max 640 $rx_scan_out
 set_output_delay {*}$rx_edge -min 0   $rx_scan_out
 
 # ---- Asynchronous receive reset ---------------------------------------------

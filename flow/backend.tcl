@@ -123,6 +123,44 @@ proc buffer_bare_inputs {} {
     }
 }
 
+# Each output that module_output_pins names gets a buffer of its own beside
+# its pin, and the module's own loads stay on the old driver. The top's wire
+# behind such a pin is long, and the pin then no longer waits on a small
+# driver that also serves the module's logic. The constraints give these
+# outputs a tighter budget than the rest, so that the repair keeps the path
+# fast: with the common budget it took out a scan output's buffer by its
+# chain's last flip-flop, which then drove the module's whole height of wire.
+set module_output_pins {}
+set module_output_cell BUFx6f_ASAP7_75t_R
+
+proc buffer_output_pins {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::module_output_cell]
+    set depth [expr {round(2.0 * [$block getDefUnits])}]
+    foreach name $::module_output_pins {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+            error "buffer_output_pins: no output port $name"
+        }
+        set outer [$bterm getNet]
+        set label [regsub -all {\W} $name _]
+        set inner [odb::dbNet_create $block pin_net_$label]
+        foreach iterm [$outer getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        set buffer [odb::dbInst_create $block $master pin_buffer_$label]
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $outer
+        lassign [$bterm getFirstPinLocation] found x y
+        set core [$block getCoreArea]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - $depth)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "buffer_output_pins: $name through [$buffer getName]"
+    }
+}
+
 proc report_corners {stage corners} {
     set summary [open $::reports_dir/${stage}_timing.rpt w]
     foreach corner $corners {

@@ -10,19 +10,18 @@ set grade_settings {
         scan_out_resize 1
     }
     backend {
-        hold_margin 16
+        hold_margin        16
+        module_output_pins {rx_flit_valid tx_flit_ready scan_out[4] scan_out[5]}
     }
     pdn {
         core_m5_pitch  2.7
         macro_m5_pitch 1.8
     }
     top_backend {
-        top_module_outputs {scan_out*}
+        hold_margin 10
     }
     top_eco {
-        eco_skew_launch     30
-        eco_skew_passes     2
-        eco_fast_input_cell BUFx2_ASAP7_75t_R
+        eco_skew_launch 30
     }
     top_pdn {
         m5_pitch      2.7

@@ -7,6 +7,9 @@ open_corners $::env(FLOW_STAGE_IN) {ss ff}
 estimate_parasitics -placement
 report_corners 9_before {ss ff}
 
+# ---- Output pins ------------------------------------------------------------
+buffer_output_pins
+
 # ---- Electrical -------------------------------------------------------------
 # scan_en is free here, so its 6,000 loads get a buffer tree.
 repair_design

@@ -224,11 +224,22 @@ proc buffer_module_outputs {} {
             if {!$named} {
                 continue
             }
+            # Just north of the module, in the lane of the port buffer that
+            # the pin drives, so that legalization keeps it by the pin.
             set box [$iterm getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            insert_buffer -net [$net getName] -buffer_cell $::top_module_output_cell \
-                -location [list $x $y] -buffer_name module_output -net_name module_output_net
+            set y [expr {[[[$block findInst $name] getBBox] yMax] / double($dbu) + 1.0}]
+            set group NULL
+            foreach load [$net getITerms] {
+                if {[[$load getInst] getGroup] ne "NULL"} {
+                    set group [[$load getInst] getGroup]
+                }
+            }
+            set buffer [insert_buffer -net [$net getName] -buffer_cell $::top_module_output_cell \
+                            -location [list $x $y] -buffer_name module_output -net_name module_output_net]
+            if {$group ne "NULL"} {
+                $group addInst [$block findInst [get_full_name $buffer]]
+            }
             incr count
         }
     }
