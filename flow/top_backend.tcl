@@ -194,58 +194,6 @@ proc buffer_top_inputs {} {
     }
 }
 
-# A module output that top_module_outputs names gets a repeater beside its
-# pin, where the pin runs straight to a port buffer over the top's wire.
-# The port buffer is kept from the repair, which therefore leaves that net
-# to the module's own output buffer.
-set top_module_outputs     {}
-set top_module_output_cell BUFx4f_ASAP7_75t_R
-
-proc buffer_module_outputs {} {
-    if {[llength $::top_module_outputs] == 0} {
-        return
-    }
-    set block [ord::get_db_block]
-    set dbu [$block getDefUnits]
-    set count 0
-    foreach name $::top_blocks {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL"} {
-                continue
-            }
-            set named 0
-            foreach pattern $::top_module_outputs {
-                if {[string match $pattern $pin]} {
-                    set named 1
-                }
-            }
-            if {!$named} {
-                continue
-            }
-            # Just north of the module, in the lane of the port buffer that
-            # the pin drives, so that legalization keeps it by the pin.
-            set box [$iterm getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set y [expr {[[[$block findInst $name] getBBox] yMax] / double($dbu) + 1.0}]
-            set group NULL
-            foreach load [$net getITerms] {
-                if {[[$load getInst] getGroup] ne "NULL"} {
-                    set group [[$load getInst] getGroup]
-                }
-            }
-            set buffer [insert_buffer -net [$net getName] -buffer_cell $::top_module_output_cell \
-                            -location [list $x $y] -buffer_name module_output -net_name module_output_net]
-            if {$group ne "NULL"} {
-                $group addInst [$block findInst [get_full_name $buffer]]
-            }
-            incr count
-        }
-    }
-    puts "buffer_module_outputs: $count module pins take a repeater"
-}
-
 # repair_timing leaves the module's scan inputs of the receive chains short
 # of hold (RSZ-0064). At the top the receive clocks have no register, so
 # their input delays count from the clock pin, while the module's view asks

@@ -47,85 +47,43 @@ set eco_skew_launch     60
 set eco_skew_cell       BUFx2_ASAP7_75t_R
 set eco_skew_step       20
 set eco_skew_port_bound 35
-set eco_skew_passes     1
-set eco_fast_input_cell {}
 apply_grade top_eco
 set ss_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks core_clk] ss]]
 set skewed {}
-for {set pass 0} {$pass < $eco_skew_passes} {incr pass} {
-    foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_skew_below \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-        set start [get_property $path startpoint]
-        set end   [get_property $path endpoint]
-        set start_name [get_full_name $start]
-        if {[get_property $end lib_pin_name] ne "D"
-            || ($start_name ni $top_handshake_ports && ![string match u_module* $start_name])} {
-            continue
-        }
-        set register [get_cells -of_objects $end]
-        set launched [find_timing_paths -path_delay max -scenes ss -from $register]
-        if {[llength $launched] > 0 && [get_property [lindex $launched 0] slack] < $eco_skew_launch} {
-            puts "top_eco: [get_full_name $register] keeps its clock, launch slack [get_property [lindex $launched 0] slack] ps"
-            continue
-        }
-        set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
-        if {$start_name in $top_handshake_ports
-            || [llength [find_timing_paths -path_delay max -scenes ss -from $register -to [all_outputs]]] > 0} {
-            with_output_to_variable text [list report_arrival -scene ss $clock_pin]
-            if {![regexp {\(core_clk \^\) r\s+([-\d.]+):([-\d.]+)} $text -> early late]} {
-                error "top_eco: no core_clk arrival at [get_full_name $clock_pin]"
-            }
-            set distance [expr {($early + $late) / 2.0 + $eco_skew_step - $ss_mean}]
-            if {$distance > $eco_skew_port_bound} {
-                puts [format "top_eco: %s keeps its clock, a port register %.1f ps after the mean once moved" \
-                    [get_full_name $register] $distance]
-                continue
-            }
-        }
-        lappend skewed [get_full_name $register]
-        insert_buffer -load_pins [list $clock_pin] -buffer_cell $eco_skew_cell \
-            -buffer_name clock_skew -net_name clock_skew_net
+foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_skew_below \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
+    set start_name [get_full_name $start]
+    if {[get_property $end lib_pin_name] ne "D"
+        || ($start_name ni $top_handshake_ports && ![string match u_module* $start_name])} {
+        continue
     }
+    set register [get_cells -of_objects $end]
+    set launched [find_timing_paths -path_delay max -scenes ss -from $register]
+    if {[llength $launched] > 0 && [get_property [lindex $launched 0] slack] < $eco_skew_launch} {
+        puts "top_eco: [get_full_name $register] keeps its clock, launch slack [get_property [lindex $launched 0] slack] ps"
+        continue
+    }
+    set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+    if {$start_name in $top_handshake_ports
+        || [llength [find_timing_paths -path_delay max -scenes ss -from $register -to [all_outputs]]] > 0} {
+        with_output_to_variable text [list report_arrival -scene ss $clock_pin]
+        if {![regexp {\(core_clk \^\) r\s+([-\d.]+):([-\d.]+)} $text -> early late]} {
+            error "top_eco: no core_clk arrival at [get_full_name $clock_pin]"
+        }
+        set distance [expr {($early + $late) / 2.0 + $eco_skew_step - $ss_mean}]
+        if {$distance > $eco_skew_port_bound} {
+            puts [format "top_eco: %s keeps its clock, a port register %.1f ps after the mean once moved" \
+                [get_full_name $register] $distance]
+            continue
+        }
+    }
+    lappend skewed [get_full_name $register]
+    insert_buffer -load_pins [list $clock_pin] -buffer_cell $eco_skew_cell \
+        -buffer_name clock_skew -net_name clock_skew_net
 }
 puts "top_eco: [llength $skewed] registers take a later clock: $skewed"
-
-# ---- Fast fabric inputs -----------------------------------------------------
-# Each fabric data input takes a delay cell as its port buffer, for its hold
-# at FF (top_io.tcl). Where eco_fast_input_cell is set, an input whose setup
-# misses through that cell takes the faster cell instead, unless its hold at
-# FF then falls under the ECO's hold margin.
-if {$eco_fast_input_cell ne ""} {
-    keep_port_buffers 0
-    set fast_inputs {}
-    foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 0 \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-        set port [get_property $path startpoint]
-        set port_name [get_full_name $port]
-        if {![string match fab_in_data* $port_name] || $port_name in $fast_inputs} {
-            continue
-        }
-        set buffer ""
-        foreach load [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-            if {[string match port_buffer_* [get_full_name [get_cells -of_objects $load]]]} {
-                set buffer [get_cells -of_objects $load]
-            }
-        }
-        if {$buffer eq ""} {
-            continue
-        }
-        set old_cell [get_property $buffer ref_name]
-        replace_cell $buffer $eco_fast_input_cell
-        set hold [find_timing_paths -path_delay min -scenes ff -from $port]
-        if {[llength $hold] > 0 && [get_property [lindex $hold 0] slack] < $eco_hold_margin} {
-            replace_cell $buffer $old_cell
-            puts "top_eco: $port_name keeps $old_cell, hold at FF [get_property [lindex $hold 0] slack] ps with $eco_fast_input_cell"
-            continue
-        }
-        lappend fast_inputs $port_name
-    }
-    keep_port_buffers 1
-    puts "top_eco: [llength $fast_inputs] fabric inputs take $eco_fast_input_cell: $fast_inputs"
-}
 
 # Pins under case analysis read no real slew in this timing, so the routed
 # test_mode net, 139 um from its port buffer to 34 loads, went unrepaired

@@ -13,7 +13,6 @@ estimate_parasitics -placement
 report_corners 9_before {ss ff}
 
 # ---- Electrical -------------------------------------------------------------
-buffer_module_outputs
 repair_design
 connect_supplies
 
