@@ -17,11 +17,20 @@ set grade_settings {
         core_m5_pitch  2.7
         macro_m5_pitch 1.8
     }
+    top_settings {
+        lane_members {
+            {u_lane%K%.*}
+            {u_egress.g_lane\[%K%\].*}
+            {u_egress.accept_q\[%K%\]*}
+        }
+    }
     top_backend {
-        hold_margin 10
+        hold_margin         10
+        top_ingress_advance 32.0
     }
     top_eco {
-        eco_skew_launch 30
+        eco_skew_launch     25
+        eco_fast_input_cell BUFx2_ASAP7_75t_R
     }
     top_pdn {
         m5_pitch      2.7

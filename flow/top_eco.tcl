@@ -47,6 +47,8 @@ set eco_skew_launch     60
 set eco_skew_cell       BUFx2_ASAP7_75t_R
 set eco_skew_step       20
 set eco_skew_port_bound 35
+set eco_fast_input_cell  {}
+set eco_fast_input_below 20
 apply_grade top_eco
 set ss_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks core_clk] ss]]
 set skewed {}
@@ -84,6 +86,35 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_skew_
         -buffer_name clock_skew -net_name clock_skew_net
 }
 puts "top_eco: [llength $skewed] registers take a later clock: $skewed"
+
+# ---- Fast fabric inputs -----------------------------------------------------
+# Each fabric data input takes a delay cell as its port buffer, for the hold
+# of its ingress register at FF (top_io.tcl). Where an input's setup is under
+# eco_fast_input_below, to some other register of its lane, the port buffer
+# becomes eco_fast_input_cell, and the hold repair below pads the branch to
+# the ingress register alone. The margin covers the ECO's estimates, which
+# read such ends up to 20 ps worse than the final extraction.
+if {$eco_fast_input_cell ne ""} {
+    keep_port_buffers 0
+    set fast_inputs {}
+    foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_fast_input_below \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set port [get_property $path startpoint]
+        set port_name [get_full_name $port]
+        if {![string match fab_in_data* $port_name] || $port_name in $fast_inputs} {
+            continue
+        }
+        foreach load [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+            set buffer [get_cells -of_objects $load]
+            if {[string match port_buffer_* [get_full_name $buffer]]} {
+                replace_cell $buffer $eco_fast_input_cell
+                lappend fast_inputs $port_name
+            }
+        }
+    }
+    keep_port_buffers 1
+    puts "top_eco: [llength $fast_inputs] fabric inputs take $eco_fast_input_cell: $fast_inputs"
+}
 
 # Pins under case analysis read no real slew in this timing, so the routed
 # test_mode net, 139 um from its port buffer to 34 loads, went unrepaired
