@@ -221,15 +221,27 @@ early-top: $(TOP_PNR_DIR)/4_place.odb $(MODULE_CORNER_LIBS)
 # others, and its log stands in build/ci.
 CI_DIR   := $(BUILD_DIR)/ci$(GRADE_SUFFIX)
 CI_STEPS := signoff-top signoff-module check-stage-module equivalence-module \
-            early-module early-top check-floorplan check-floorplan-top
+            early-module early-top check-floorplan check-floorplan-top \
+            signoff-grade-top signoff-grade-module
 
-.PHONY: ci early early-module early-top signoff-top signoff-module check-stage-module check-stage-module-bad
+.PHONY: ci early early-module early-top signoff-top signoff-module check-stage-module check-stage-module-bad \
+        signoff-grade-top signoff-grade-module
 
 signoff-top:
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP_LEVEL).ci --only lock,design,bench,coverage,mutants
 
 signoff-module:
 	$(SIGNOFF) run signoff/$(MODULE_LEVEL).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE_LEVEL).ci --only lock,design,bench,coverage,mutants
+
+# The 1.2 GHz grade has release 1.5's RTL, so its coverage and mutants are
+# those of the 1.0 GHz levels, and CI runs its lock, design and bench items.
+CI_GRADE := 1g2
+
+signoff-grade-top:
+	$(SIGNOFF) run signoff/$(TOP)_$(CI_GRADE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP)_$(CI_GRADE).ci --only lock,design,bench
+
+signoff-grade-module:
+	$(SIGNOFF) run signoff/$(MODULE)_$(CI_GRADE).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(MODULE)_$(CI_GRADE).ci --only lock,design,bench
 
 ci:
 	@mkdir -p $(CI_DIR)
