@@ -30,6 +30,7 @@ set grade_settings {
     }
     top_eco {
         eco_skew_launch     25
+        eco_skew_port_bound 28
         eco_fast_input_cell BUFx2_ASAP7_75t_R
     }
     top_pdn {
