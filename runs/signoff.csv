@@ -20,6 +20,27 @@ d2d_module,setup_slack_ns,0.090895
 d2d_module,synth_cells,17891
 d2d_module,timed_endpoints,27322
 d2d_module,wire_length_um,170522
+d2d_module_1g2,bench_cycles,3417
+d2d_module_1g2,bench_fabric_to_phy_cycles,4
+d2d_module_1g2,bench_fifo_to_fabric_cycles,5
+d2d_module_1g2,bench_replay_cycles,5
+d2d_module_1g2,bench_rx_gbps,2459
+d2d_module_1g2,bench_stall_rx_gbps,2459
+d2d_module_1g2,bench_tx_gbps,2459
+d2d_module_1g2,bench_window_flits,64
+d2d_module_1g2,cell_area_um2,4100.03
+d2d_module_1g2,core_area_um2,9603.29
+d2d_module_1g2,die_area_um2,9821.35
+d2d_module_1g2,excepted_endpoints,1062
+d2d_module_1g2,exceptions,20
+d2d_module_1g2,hold_slack_ns,0.009229
+d2d_module_1g2,max_delays_ns,10.833
+d2d_module_1g2,period_ns,0.833
+d2d_module_1g2,power_mw,43.1738
+d2d_module_1g2,setup_slack_ns,0.036675
+d2d_module_1g2,synth_cells,18045
+d2d_module_1g2,timed_endpoints,27322
+d2d_module_1g2,wire_length_um,172862
 pibgorn_d2d,bench_cycles,3417
 pibgorn_d2d,bench_fabric_to_phy_cycles,4
 pibgorn_d2d,bench_fifo_to_fabric_cycles,5
@@ -41,3 +62,24 @@ pibgorn_d2d,setup_slack_ns,0.03646
 pibgorn_d2d,synth_cells,21191
 pibgorn_d2d,timed_endpoints,57775
 pibgorn_d2d,wire_length_um,382487
+pibgorn_d2d_1g2,bench_cycles,3417
+pibgorn_d2d_1g2,bench_fabric_to_phy_cycles,4
+pibgorn_d2d_1g2,bench_fifo_to_fabric_cycles,5
+pibgorn_d2d_1g2,bench_replay_cycles,5
+pibgorn_d2d_1g2,bench_rx_gbps,2459
+pibgorn_d2d_1g2,bench_stall_rx_gbps,2459
+pibgorn_d2d_1g2,bench_tx_gbps,2459
+pibgorn_d2d_1g2,bench_window_flits,64
+pibgorn_d2d_1g2,cell_area_um2,6009.6
+pibgorn_d2d_1g2,core_area_um2,94085
+pibgorn_d2d_1g2,die_area_um2,94977.5
+pibgorn_d2d_1g2,excepted_endpoints,1142
+pibgorn_d2d_1g2,exceptions,8
+pibgorn_d2d_1g2,hold_slack_ns,0.006102
+pibgorn_d2d_1g2,max_delays_ns,10.833
+pibgorn_d2d_1g2,period_ns,0.833
+pibgorn_d2d_1g2,power_mw,378.182
+pibgorn_d2d_1g2,setup_slack_ns,0.003251
+pibgorn_d2d_1g2,synth_cells,22411
+pibgorn_d2d_1g2,timed_endpoints,57775
+pibgorn_d2d_1g2,wire_length_um,390952
