@@ -733,3 +733,180 @@ top_hold_causes and release_v1_5).
      - Table 8 gives both and says where they are held.
      - text
      - closed
+
+2 Review of the 1.2 GHz Grade
+=============================
+
+The plan of the 1.2 GHz grade (specification, section 10) was reviewed in
+two steps. Its first form was read against the budgets and the grade's
+limits, and gave G1 to G5, all serious. Section 10 as written from them
+was then reviewed once from the requirements, the grade's limits and the
+specification alone, working shift at 100 MHz on the grade's trees, hold
+at FF after threshold swaps, IR drop with the supply pins kept, the levels
+check with two module levels, the 1.0 GHz build, the port register spread
+at 833 ps, the spares and the ECO drill, the bench's throughput, the
+composed port budgets and the deskew FIFO. That review gave G6 to G9 as
+serious and G10 to G18 as minor, and found shift at 100 MHz, hold at FF,
+the PHY budgets with their -35 ps minimum, the deskew depths and skew
+range, and the latency limits sound. Table 2 keeps each finding with its
+fix and the test or run that covers it. The state column gives what the
+grade's runs showed (records grade_census and grade_closure).
+
+.. list-table:: Table 2. Findings on the 1.2 GHz grade, fixes and coverage
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - G1
+     - The grade's limits join the locked set, so a commit without their
+       copies, release 1.5's among them, fails the lock item at the
+       1.0 GHz levels too.
+     - serious
+     - The copies landed in the grade's first commit. Section 10 and the
+       README say that earlier release commits no longer pass the lock
+       item.
+     - CI's lock step; the whole runs of the grade's levels
+     - closed: lock item passed in both grade whole runs and CI
+   * - G2
+     - Release 1.5's drops scale to about 0.55% in the module and 2.91% at
+       the top at the grade's power, while the supply pins are held.
+     - serious
+     - Denser grids below the pins: module M5 at 2.7 um and over the
+       macros at 1.8 um, top M5 at 2.7 um, M7 at 5.4 um and M8 pairs at
+       8 um (section 10.4). No strap on a pin layer changed.
+     - sign-off ir at both grade levels, with the frozen check
+     - closed: module 0.390% and 0.387%, top 2.183% and 2.435%, frozen check passed
+   * - G3
+     - The module's outline is fixed and its placed utilization sits near
+       the 52% bound plus one point, so upsizing or a pipeline stage
+       leaves it.
+     - serious
+     - Area-neutral closure first: threshold swaps by the repair, pin
+       buffers and tighter output budgets where the top needs them. No
+       pipeline stage.
+     - make GRADE=1g2 check-targets (utilization)
+     - closed: 52.8% placed (53.3% with the spares)
+   * - G4
+     - The grade's top instantiates d2d_module, so its levels check could
+       read the 1.0 GHz module's run and GDS.
+     - serious
+     - pibgorn_d2d_1g2's configuration names the d2d_module_1g2 build's
+       LEF, GDS, views and whole run. The grade keeps release 1.5's RTL,
+       with no define.
+     - the levels item of pibgorn_d2d_1g2's whole run
+     - closed: levels item read d2d_module_1g2's report, PASS
+   * - G5
+     - A faster threshold on flip-flops or clock tree cells, or a changed
+       tree, takes the FF hold margin that the grade inherits.
+     - serious
+     - The module's synthesis maps flip-flops and clock gates to RVT. The
+       repair swaps a flip-flop only on a failing path, which its report
+       shows.
+     - sign-off hold at FF on both grade levels, flat timing
+     - closed: hold at FF +9.2 ps module, +6.1 ps top, +7.8 ps flat
+   * - G6
+     - At +period_ns=0.833 a clock of two rounded half periods would run
+       at 834 ps, and the bench would read 2,455 Gb/s against 2,457.
+     - serious
+     - The bench forms its period in whole ps, with half periods of 416
+       and 417 ps, so it runs at 833 ps.
+     - the grade's bench (2,459 Gb/s); a workload run at 0.834 ns reads
+       2,456 Gb/s and fails the goal
+     - closed
+   * - G7
+     - Sign-off's clocks check bounds the port register spread at 5% of
+       the period, 41.65 ps at the grade, below the 43 ps target.
+     - serious
+     - Section 10.5 names the check's bound as the binding one at both
+       levels. The fabric input roots stand 32 ps ahead of their lanes,
+       and the ECO's port bound is 28 ps (section 10.6).
+     - the clocks item of both grade levels' whole runs
+     - closed: 40.7 ps at SS after a first run at 44.1 ps
+   * - G8
+     - A pipeline stage on a handshake, flow-control, reset or settings
+       path loses flits or breaks the settings' order.
+     - serious
+     - Section 10.3 forbids a stage on those paths. The grade keeps
+       release 1.5's RTL.
+     - the grade's design files list release 1.5's sources with no define
+     - closed
+   * - G9
+     - Two sign-off levels have the design d2d_module, and the grade's top
+       could be judged against the 1.0 GHz module's report.
+     - serious
+     - The grade's top names the grade module's report under [[macro]],
+       and its sign-off and hand-off go to folders of their own
+       (build/signoff/pibgorn_d2d_1g2, build/handoff_1g2).
+     - the levels item of pibgorn_d2d_1g2's whole run
+     - closed: levels passed; pointed at the 1.0 GHz module report it fails
+   * - G10
+     - The grid pitches were not derived from where release 1.5's drop
+       lies, and the power scale of 1.2 is a lower bound.
+     - minor
+     - Record grade_census places the drops (module at the west macro
+       column, top in the north strip), and the grade's own runs measure
+       power and drop.
+     - sign-off power and ir at both grade levels
+     - closed: module 43.17 mW, block 378.2 mW
+   * - G11
+     - No check held the grade's pins to release 1.5's.
+     - minor
+     - Both grade configurations carry the frozen check against release
+       1.3's interface, which release 1.5 keeps.
+     - the frozen item of both grade levels' whole runs
+     - closed: 0 changes of pins, pin order and outline at both levels
+   * - G12
+     - A hold margin of 16 ps for every module end, to cover one port end.
+     - minor
+     - Kept: it cost the module 1,511 delay cells more than release 1.5,
+       all placed after the utilization is measured, and the module's FF
+       hold stays above the 5 ps target.
+     - module hold at FF
+     - kept: 4,637 module delay cells against 3,126 in release 1.5
+   * - G13
+     - Table 21 left out the top's side of the module's paths.
+     - minor
+     - Section 10.2 gives both sides and the flat sum.
+     - text
+     - closed
+   * - G14
+     - A FLOW_GRADE left in the caller's environment, a value derived
+       before the grade's override, or GDS time stamps could break the
+       1.0 GHz comparison.
+     - minor
+     - make no longer passes FLOW_GRADE to the 1.0 GHz recipes, the grid
+       values are set before the override and derived after it, and the
+       GDS writer stores no time stamps.
+     - a 1.0 GHz rebuild from the grade's commit compared by SHA-256
+     - closed: all 21 hand-off files and both DEFs equal to release 1.5
+   * - G15
+     - The plan did not say whether the ECO drill runs on the grade.
+     - minor
+     - Not drilled at the grade. The spare groups are placed and mapped as
+       at 1.0 GHz.
+     - make GRADE=1g2 spare-map
+     - open: no drill at the grade
+   * - G16
+     - A register moved by the ECO at 30 ps of launch slack keeps about
+       10 ps on the paths it launches.
+     - minor
+     - Those paths are timed by sign-off like every other.
+     - sign-off setup of pibgorn_d2d_1g2
+     - closed: top setup +3.3 ps at SS
+   * - G17
+     - No area estimate of the grade's module was given.
+     - minor
+     - Record grade_closure gives the placed utilization.
+     - make GRADE=1g2 check-targets
+     - closed: 52.8% placed
+   * - G18
+     - Table 25 rounded the 31 UI range at 52.08 ps per UI.
+     - minor
+     - 1,613.9 ps.
+     - text
+     - closed

@@ -1446,3 +1446,5 @@ leakage, and it reads as a bound on the whole release rather than on the
 spares alone. The release record gives the measured figure. A miss is
 explained from the power report and stands in the pending list under the
 target check's key, top_power.
+
+.. include:: grade.rst
