@@ -564,3 +564,100 @@ pibgorn_d2d  SS      196.4 ps, lnk_discards[4]   104.3 ps, fab_in_data[268]   34
 pibgorn_d2d  TT      125.7 ps, lnk_discards[4]   82.4 ps, fab_in_data[268]    216.2 ps, lnk_discards[0]
 pibgorn_d2d  FF      93.7 ps, lnk_discards[0]    63.8 ps, fab_in_data[268]    147.1 ps, lnk_discards[0]
 ===========  ======  ==========================  ===========================  ======================
+
+11 The 1.2 GHz Grade
+====================
+
+The 1.2 GHz grade of the block, pibgorn_d2d_1g2 with eight d2d_module_1g2
+partitions, takes the place of pibgorn_d2d in the chiplet floorplan. Its
+outline, pins, pin order and supply straps are those of sections 1 and 2,
+and sign-off's frozen check found no change at either level. Its function,
+registers and configuration are those of sections 4 and 7. The figures of
+this section come from the grade's whole sign-off runs (record
+release_v2_0).
+
+11.1 Clocks and port timing
+---------------------------
+
+core_clk and every phyK_rx_clk run at 833 ps in func, and every clock at
+100 MHz in shift. Table 14 gives the port budgets that the grade's views
+are built against, beside those of 1.0 GHz.
+
+======================================  ============  ========  ========
+Ports                                   Clock         1.0 GHz   1.2 GHz
+======================================  ============  ========  ========
+phyK_rx_data                            phyK_rx_clk   400 ps    333 ps
+phyK_tx_data                            core_clk      400 ps    333 ps
+``fab_`` inputs and outputs             core_clk      500 ps    417 ps
+``lnk_`` outputs, scan_in, scan_out     core_clk      500 ps    417 ps
+======================================  ============  ========  ========
+
+Table 15 gives the arrival of core_clk in the grade's top from sign-off's
+clocks check. The clocks check allows 5% of the period, 41.65 ps, between a
+port register and the mean.
+
+==================================================  ========  ========  ========
+Figure                                              SS        TT        FF
+==================================================  ========  ========  ========
+mean arrival at the top's registers                 496.2 ps  363.0 ps  285.2 ps
+largest distance of a port register from the mean   40.7 ps   31.7 ps   28.8 ps
+==================================================  ========  ========  ========
+
+The farthest port register at SS is u_egress.accept_q[2], after the mean,
+and at TT a fabric input register of lane 6, before it.
+
+11.2 Power and IR drop
+----------------------
+
+The feed points of Table 5 serve the grade too. Table 16 gives the
+workload's power at TT at 833 ps, with each macro counted at 3.0 mW, and
+the static IR drop.
+
+====================================  ===========  ===========
+Figure                                1.2 GHz      1.0 GHz
+====================================  ===========  ===========
+power of the block at TT              378.2 mW     311.0 mW
+power of one module at TT             43.2 mW      35.5 mW
+IR drop of the top grid, VDD          2.18%        2.17%
+IR drop of the top grid, VSS          2.44%        2.43%
+IR drop in a module, VDD              0.390%       0.458%
+IR drop in a module, VSS              0.387%       0.449%
+====================================  ===========  ===========
+
+The grids under the pins are denser than at 1.0 GHz: the module's M5
+straps stand 2.7 um apart (1.8 um over the macros), and the top's M5
+straps 2.7 um, its M7 straps 5.4 um and its M8 pairs 8 um apart. The
+supply pins themselves, the module's M6 stripes and the top's M9 straps,
+are unchanged. The top's abstract shows its M8 straps as obstructions,
+45 of them where the 1.0 GHz abstract shows 33. The top's worst
+VSS node lies at the supply pins of u_module3 (302.0, 63.2 um), as at
+1.0 GHz.
+
+11.3 Deskew range
+-----------------
+
+A deskew entry covers 16 UI at both grades, which is 1,000 ps at 1.0 GHz
+and 833 ps at 1.2 GHz. At the design's depth of 5 the FIFOs carry 16 UI of
+skew between groups for every framing (833 ps at the grade) and 31 UI for a
+favourable one (1,613.9 ps).
+
+11.4 Views
+----------
+
+``make GRADE=1g2 handoff`` writes the grade's 21 hand-off files in
+build/handoff_1g2, under the names of section 10; the constraints are
+d2d_module_1g2.func.sdc and pibgorn_d2d_1g2.func.sdc with the shift
+constraints of 1.0 GHz. Every view differs from the 1.0 GHz one, because
+both levels were synthesized and laid out again at 833 ps. With
+scripts/compare_views.py on each corner's pair of views, scan_en left out,
+the module's largest change of cell delay is 276.6, 180.2 and 162.4 ps at
+SS, TT and FF (tx_flit_ready at SS, scan_out[4] at TT and FF), of a
+constraint 131.1, 86.6 and 69.3 ps (core_clk's minimum period), of output
+transition 685.0, 602.5 and 563.5 ps (scan_out[4], now driven by a buffer
+at the pin), and of pin capacitance 18.3 fF (scan_out[4]). The top's
+largest change of cell delay is 197.0, 127.6 and 107.2 ps (scan_out[51]
+at SS and TT, lnk_discards[2] at FF), of a setup constraint 187.3, 147.6
+and 110.2 ps (fab_in_data[990]), of output transition 384.7, 227.7 and
+146.6 ps (scan_out[52] at SS and TT, lnk_discards[0] at FF), and of pin
+capacitance 5.5 fF (scan_out[51]). The chip's timing of the grade must use
+the grade's views and SPEF.

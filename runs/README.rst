@@ -454,3 +454,39 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - 0
      - 0
      - layouts and hand-off identical to the whole runs
+   * - grade_census
+     - both levels at 833 ps
+     - release 1.5's final layouts timed at the grade
+     - -74.9 / -106.8 ps
+     - -2,643 / -3,328 ps
+     - +6.6 / +8.1 ps (FF)
+     - n/a
+     - n/a
+     - IR 0.548% and 2.540%, 42.56 mW a module
+   * - grade_closure (trials r1 to T19)
+     - both grade levels
+     - final, extracted; sign-off slack, clocks, power and IR on the kept ones
+     - top -181.1 to +19.7 ps
+     - down to -5,675 ps
+     - top -0.3 to +10.5 ps (FF)
+     - 0
+     - n/a
+     - module 52.8% placed; top 3,560 hold delay cells in the kept layout
+   * - release_v2_0 (grade whole runs with the record)
+     - d2d_module_1g2, pibgorn_d2d_1g2
+     - whole sign-off runs, PASS at both levels, frozen against release 1.3
+     - +36.7 / +3.3 ps
+     - 0
+     - +9.2 / +6.1 ps (FF)
+     - 0
+     - 0
+     - 24,926 and 39,788 cells; port spread 40.7 ps; 378.2 mW
+   * - release_v2_0 (1.0 GHz levels from the same tree)
+     - d2d_module, pibgorn_d2d
+     - rebuild and whole sign-off runs with the record compared
+     - +90.9 / +36.5 ps
+     - 0
+     - +6.6 / +8.1 ps (FF)
+     - 0
+     - 0
+     - final DEFs and all 21 hand-off files equal to release 1.5's
