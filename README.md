@@ -7,7 +7,9 @@ a 1.0 GHz core clock. Eight copies of the hardened partition `d2d_module`
 training and the configuration decoder. Each module carries one 256-bit flit
 per cycle each way over four groups of five wires with a balanced line code,
 protected by CRC-16 and go-back-N retry over a 64-flit window, so the block
-moves 2.048 Tb/s in each direction.
+moves 2.048 Tb/s in each direction. A 1.2 GHz grade of the same design,
+`d2d_module_1g2` under `pibgorn_d2d_1g2`, serves a PHY at 19.2 GBd and
+drops into the same place in the chiplet floorplan.
 
 ![pibgorn_d2d after routing: eight modules in a row along the south edge, the top's logic in the north strip](runs/pictures/pibgorn_d2d_final.png)
 
@@ -129,6 +131,46 @@ no bench run ([tb/README.rst](tb/README.rst), section 6). DRC runs on the
 windows that sign-off draws, not on the whole die. The bump map under the
 block is an assumption of the integration notes.
 
+## The 1.2 GHz grade
+
+The grade runs core_clk and the receive clocks at 833 ps, with release
+1.5's RTL, outline, pins, pin order and supply pins, and is built with
+`make GRADE=1g2` in build folders of its own (specification, section 10;
+integration notes, section 11). Both grade levels are **signed off by the
+sign-off command in whole runs**: SIGNOFF PASS at d2d_module_1g2 and at
+pibgorn_d2d_1g2, with the frozen check passed against release 1.3's pins,
+pin order and outline, and the grade's own checks passed (check-targets 37
+of 37). These figures come from the layouts of commit af8dfdc and their
+record runs (record [release_v2_0](runs/release_v2_0.rst), run table rows
+in commit f65dd0d). The 1.0 GHz levels rebuilt from the same tree equal
+release 1.5 in their final DEFs and all 21 hand-off files, and passed their
+whole sign-off runs with the record compared.
+
+Release 2.0 is **not released**: `make signoff` from a clean checkout and
+`signoff run --release` were not run on any of the four levels, so release
+1.5 stays the released design. Open on the grade: those release runs, the
+ECO drill on the grade's layouts, and reset-x and the test_mode reset test
+on the grade's netlists (they ran on the RTL, which the grades share). The
+top's margins at the grade are thin: setup +3.3 ps at SS, hold +6.1 ps at
+FF and a port register spread of 40.7 ps against sign-off's 41.65 ps.
+
+| Target (grade) | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off, both grade levels | SIGNOFF PASS, frozen pins, pin order, outline | PASS, PASS; 0 changes | release_v2_0 |
+| Setup at SS | >= 0 | module +36.7 ps, top +3.3 ps, flat +0.4 ps | release_v2_0, make GRADE=1g2 flat-timing |
+| Hold at SS | >= 0 | module +32.3 ps, top +25.8 ps, flat +30.3 ps | release_v2_0 |
+| Hold at FF | >= +5 ps | module +9.2 ps, top +6.1 ps, flat +7.8 ps | release_v2_0 |
+| Port register spread at SS | <= 43 ps (sign-off 41.65 ps) | module 14.8 ps, top 40.7 ps | release_v2_0 |
+| Power, workload at TT, 833 ps | block <= 389 mW | 378.2 mW (43.17 mW a module) | release_v2_0 |
+| Static IR drop per rail | module 0.5%, top 2.5% | module 0.390% / 0.387%, top 2.183% / 2.435% | release_v2_0 |
+| SLVT share | <= 25% | module 9.6%, top 5.8%, block 9.0% (LVT 5.8%, 4.3%, 5.5%) | make GRADE=1g2 check-targets |
+| Cells | module 48,000 synthesized, top 28,000 | 18,045 and 22,411; top hold delay cells 3,560 (limit 4,781) | make GRADE=1g2 check-targets |
+| Spares | every cell within 20 um of a complete group | module 33 groups, 16.57 um; top 57 groups, 16.95 um | make GRADE=1g2 spare-map |
+| Bench at +period_ns=0.833 | 2,457 Gb/s each way; 6, 7, 6 cycles; window 64 | 2,459 / 2,459 Gb/s; 4, 5, 5 cycles; 64 | make GRADE=1g2 bench, sign-off bench |
+| Scan | every chain shifts; capture faults in the first half | 62 chains shift; last first detection 9 (module), 46 (top) of 192 | make GRADE=1g2 scan-shift scan-capture |
+| Module utilization, top channels | 52% +- 1 point; <= 10 um | 52.8% placed; 6.372 um | make GRADE=1g2 check-targets |
+| 1.0 GHz levels unchanged | DEFs, GDS, 21 hand-off files equal to release 1.5 | equal; whole runs SIGNOFF PASS at both levels, record compared | release_v2_0 |
+
 ## Building
 
 The project needs the machine's sign-off command `signoff`, the ASAP7 kit and
@@ -151,6 +193,7 @@ says which tool runs each step. Murphi models need Debian's `rumur`.
 | `make drill`, `make drill-signoff` | the ECO drill on spare buffers and its sign-off, outside `make signoff` |
 | `make handoff`       | the hand-off views in build/handoff                           |
 | `make model`         | the Murphi models (outside CI)                                |
+| `make GRADE=1g2 TARGET` | any target above for the 1.2 GHz grade, in build/flow/*_1g2, build/signoff/*_1g2 and build/handoff_1g2 |
 
 The hand-off views, all written by `make handoff` from the final layouts:
 
