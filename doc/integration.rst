@@ -287,8 +287,10 @@ the link up as follows:
    discarded and counted in lnk_discards.
 
 If lnk_state shows error, lnk_cause gives the reason, and LINK_CMD 1 or 2
-restarts training. The eight lanes are independent ordered streams, so a
-fabric that needs whole beats must number them in its payload.
+restarts training. After a slip (cause 3), first write one GROUP_CFG
+register of every module with its value, because a slip holds until the
+module's FIFO restarts. The eight lanes are independent ordered streams, so
+a fabric that needs whole beats must number them in its payload.
 
 8 Test
 ======

@@ -99,10 +99,12 @@ scan_out                out        6      shift        north   chain outputs
 ----------------------------
 
 With ctl_active high the module runs the protocol of section 3 of the
-specification. tx_flit_valid with tx_flit_ready high at the previous edge
-writes one flit into the input buffer, and only data flits are offered. The
-output buffer head is on rx_flit_data with rx_flit_valid, and sts_raw_valid
-is low. A received training word raises sts_train_word and is not stored.
+specification. tx_flit_valid writes one flit into the input buffer whatever
+tx_flit_ready shows, and only data flits are offered. The sender raises it
+only if tx_flit_ready was high a fixed one to three cycles earlier (three at
+the top, section 4.7 of the specification). The output buffer head is on
+rx_flit_data with rx_flit_valid, and sts_raw_valid is low. A received
+training word raises sts_train_word and is not stored.
 
 With ctl_active low the module flushes its input buffer, window, replay and
 retry state, returns its sequence number to 0 and its ack to 255, and clears
@@ -110,8 +112,10 @@ its nak and busy state. It sends tx_flit_data raw in every cycle, with the
 transmit path's latency and without sequence, CRC or replay buffer. The
 output buffer keeps the flits that it holds and delivers them by
 rx_flit_accept. Once it is empty, every received word, after rotation, group
-map and decode, is presented on rx_flit_data with sts_raw_valid high and
-rx_flit_valid low, in every cycle and whatever rx_flit_accept says.
+map and decode, is presented on rx_flit_data with sts_raw_valid high at the
+fourth core edge after its FIFO read, as a flit enters the output buffer.
+rx_flit_valid is then low, and a word is presented in every cycle whatever
+rx_flit_accept says.
 
 The module registers ctl_active once more. A word on tx_flit_data in cycle
 k is sent raw if ctl_active was low in cycle k - 1, and tx_flit_valid is
@@ -136,23 +140,26 @@ fab_in. It writes one register: payload bits 43:32 hold the address and bits
 31:0 the data. Other payload bits are ignored. The flit is consumed by the
 decoder, module 0 gets an empty lane in its place, and lanes 1 to 7 of the
 same beat go to their modules. A config flit is taken in every link state.
-A type 2 flit in lanes 1 to 7 is an empty lane. A LINK_CMD write takes effect at
-the second core edge after its beat is taken. Other writes load their
-register at that edge, and the lanes' copies at the third.
+A type 2 flit in lanes 1 to 7 is an empty lane. A LINK_CMD write shows on
+lnk_state at the second core edge after its beat is taken. Other writes load
+their register at that edge, and the lanes' copies at the third.
 
 3.2 Register map
 ----------------
 
 Table 4 gives the registers. Writes to registers other than LINK_CMD are
 ignored while the link is active. Writes to unlisted addresses are ignored.
+Data bits outside a register's fields are ignored.
 There is no read path: status leaves on the ``lnk_`` outputs.
 
 =============  ==============  ========  ===============================================================  ===========
 Address        Register        Bits      Field                                                            Reset
 =============  ==============  ========  ===============================================================  ===========
-0x000          LINK_CMD        1:0       command: 0 disable, 1 train, 2 activate, 3 ignored               none
+0x000          LINK_CMD        1:0       command: 0 disable, 1 train, 2 activate, 3 no state change       none
 0x001          TRAIN_CFG       7:0       lock_words: consecutive good words for group lock (0 acts as 1)  16
-0x002          FLIT_TIMEOUT    11:0      lane without a good flit, in units of 16 cycles; 0 disables      64
+0x002          FLIT_TIMEOUT    11:0      lane without a good flit, in units of 16 cycles; 0 disables,     64
+                                         and 16 x FLIT_TIMEOUT must exceed the round trip (section 4.7
+                                         of the specification)
 0x003          BUSY_TIMEOUT    11:0      lane with busy seen continuously, in units of 16 cycles; 0 off   4095
 0x004          REPLAY_CFG      7:0       replay timer limit in cycles (ctl_replay_timeout)                96
                REPLAY_CFG      11:8      retry limit (ctl_retry_limit)                                    8
@@ -165,10 +172,14 @@ A write to GROUP_CFG of module K pulses that module's ctl_fifo_start one
 cycle after the setting reaches it. LINK_CMD 1 or 2 while the link is in
 error, disabled or train moves it to train, with an activation request for 2.
 LINK_CMD 1 while active leaves active for train without a request, and 0
-leaves any state for disabled. LINK_CMD 2 while active has no effect. A
-LINK_CMD write clears lnk_discards. A discarded beat is counted at the
-second core edge after it is taken, and the clear applies at the third core
-edge after the LINK_CMD beat.
+leaves any state for disabled. LINK_CMD 2 while active leaves the state
+unchanged.
+
+lnk_discards counts each beat taken outside active with a data flit in any
+lane, including one with a config flit in lane 0. A discarded beat is
+counted at the second core edge after it is taken. Every LINK_CMD write, 3
+included, clears it at the third core edge after the LINK_CMD beat, and a
+beat counted at the clearing edge stays counted.
 
 Table 5 gives the lnk_cause codes. lnk_cause keeps its value until the link
 enters active again, when it returns to 0.

@@ -246,15 +246,17 @@ Transmitter rules:
   written to the replay buffer at address seq[6:0].
 * New flits stop while a replay runs, while 64 flits are unacknowledged and
   while busy is seen. Idle flits are sent when nothing else is.
-* An ack that lies within the outstanding window releases every flit up to
-  it. Other ack values are ignored.
+* The window runs from the flit before the oldest unacknowledged one to
+  the newest flit sent. An ack that lies within it releases every flit up
+  to it. Other ack values are ignored.
 * A received nak starts a replay from its ack + 1 to the newest flit written,
   or restarts a replay in progress from that point. New flits resume after
   the replay.
 * The replay timer counts cycles while flits are outstanding and busy is not
   seen. It restarts when the window advances or a replay starts, and when it
   reaches ctl_replay_timeout it starts a replay from the oldest unacknowledged
-  flit.
+  flit, so replays without progress start ctl_replay_timeout + 1 cycles
+  apart.
 * Busy, seen as set in the last flit received with a good CRC, stops new
   flits and replays (a replay in progress is abandoned) and holds the replay
   timer. The nak that follows busy restarts the flow, and the timer covers its
@@ -283,7 +285,8 @@ Further transmitter rules, settled while the replay controller was designed:
   clears. A limit of 0 fires in every cycle in which the timer runs.
 * The retry counter saturates at ctl_retry_limit, and sts_retry_limit pulses
   at every counted replay start that finds the count at the limit. A nak
-  whose own ack advances the window restarts the count at 1.
+  whose own ack advances the window restarts the count and is its first
+  replay, so with ctl_retry_limit 0 it pulses sts_retry_limit.
 * The nak that follows busy is found by a flag that any good flit with busy
   sets and the next nak without busy clears.
 * A stored flit has its CRC computed with ack, nak and busy zero and the
@@ -537,7 +540,8 @@ Further receive-side rules, settled while the front end was designed:
   busy. No gap nak is sent while busy, and the nak sent when busy clears
   also serves as the nak for the gap.
 * After leaving active, words that arrive while the output buffer drains are
-  dropped, and raw presentation starts in the cycle of the last pop.
+  dropped, and raw presentation starts in the cycle after the last pop, with
+  the word that was in the check stage in the cycle of that pop.
 * Each entry of each group has its own clock gate, and each group's read
   register one more, enabled while reading.
 
@@ -717,7 +721,8 @@ marker and marker acknowledge of a lane are taken only from words whose four
 groups are good. The previous word is the lane's previous raw word, and a
 word with no count shared by three groups leaves no reference, so the word
 after it is bad. Lock and the expected count are cleared while the lane is
-active, so lnk_lock reads 0 in active.
+active, so lnk_lock reads 0 from the second cycle that lnk_state shows
+active.
 
 6 Test
 ======
