@@ -372,12 +372,12 @@ The reset value of 96 cycles does.
 
 An end commanded active keeps sending training words. Once all 32 of its
 groups are locked it sets the ready marker. It sets the marker acknowledge
-once it has received the partner's ready marker on every lane. It enters
-active when it has received, on every lane, a training word with both the
-ready marker and the marker acknowledge, or when any lane receives a flit
-with a good CRC. It then switches every lane to flits, starts its replay
-timer and raises lnk_up. Both sequence numbers start at zero, and the ack
-starts at 255.
+while it holds the partner's ready marker on every lane. It enters active
+when every lane holds both markers of the partner, or when any lane
+receives a flit with a good CRC while every lane holds the partner's ready
+marker. It then switches every lane to flits, starts its replay timer and
+raises lnk_up. Both sequence numbers start at zero, and the ack starts at
+255.
 
 After entering active, a lane ignores training words until it has received
 its first flit with a good CRC, because training words that were in flight
@@ -386,17 +386,32 @@ training word on any lane means that the partner is retraining. The link then
 leaves active for train, keeps the activation request, and runs the handshake
 again without a new command.
 
-If the last marker word is corrupted, the partner's good flits still bring
-the waiting end into active, so the handshake cannot hang. A good flit
-brings the link into active only after the partner's ready marker has been
-seen on every lane. Without this guard two ends that were both commanded
-again after a flit timeout entered active on each other's stale flits in
-flight and left it again on the training words that followed, for ever.
+Each lane keeps two flags, the partner's ready marker and both markers
+together, from the latest good word that carries a marker in all four
+groups or in none. A word with a marker in every group sets its flag, a
+word with it in no group clears it, and a word whose groups disagree
+leaves it as it is. Both flags are also cleared outside train with a
+request and by LINK_CMD 0, 1 and 2. A marker counts only when all four
+groups of the word are good. The marker acknowledge does not wait for the
+end's own ready marker.
 
-The ready and ready-with-acknowledge flags are sticky per lane and are
-cleared outside train with a request and by every LINK_CMD. A marker counts
-only when all four groups of the word are good and carry it. The marker
-acknowledge does not wait for the end's own ready marker.
+After reset and once the link has left active, a group counts no training
+word toward its lock, and the lane takes no marker, until the group has received a good
+word without the marker acknowledge. Words that the partner sent before it
+saw this end leave active still arrive for up to a round trip, and they
+carry the acknowledge of the earlier handshake. The partner sends a word
+without the acknowledge only after it has left that handshake. An active
+partner retrains on this end's training words and relocks, and a partner
+that still trains withdraws its acknowledge when it sees this end's words
+without the ready marker, which this end sends until its groups lock again.
+The ready marker that follows is therefore new, and only the partner's
+answer to it, or its flits after that answer, bring the end into active.
+
+If the last marker word is corrupted, the partner's good flits still bring
+the waiting end into active, so the handshake cannot hang. Without the
+ready-marker guard on flits, two ends that were both commanded again after
+a flit timeout entered active on each other's stale flits in flight and left
+it again on the training words that followed, for ever.
 
 4 Module Units and Pipeline
 ===========================
@@ -716,7 +731,10 @@ runs while the link is not active. A group's word is good when it has the
 layout of Table 5 with its own group identity, its inverted count matches,
 its count equals the count carried by at least three of the lane's four
 groups, and that count is one more than the previous word's. A group locks
-after lock_words consecutive good words and unlocks on a bad one. The ready
+after lock_words consecutive good words and unlocks on a bad one. After
+reset and once the link has left active, a group counts words toward its
+lock only from its
+first good word without the marker acknowledge (section 3.6). The ready
 marker and marker acknowledge of a lane are taken only from words whose four
 groups are good. The previous word is the lane's previous raw word, and a
 word with no count shared by three groups leaves no reference, so the word

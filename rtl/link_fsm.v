@@ -13,6 +13,8 @@ module link_fsm (
     input  [31:0] lock,
     input  [7:0]  ready_word,
     input  [7:0]  ready_ack_word,
+    input  [7:0]  no_ready_word,
+    input  [7:0]  no_ack_word,
     input  [7:0]  good_flit,
     input  [7:0]  train_word,
     input  [7:0]  slip,
@@ -142,6 +144,7 @@ module link_fsm (
     // Handshake
     // ========================================================================
 
+    // Each flag follows the lane's latest good word that sets or clears it
     wire handshake_clear = ~in_train | ~request_q | command;
 
     always @(posedge clk) begin
@@ -149,8 +152,8 @@ module link_fsm (
             ready_seen_q <= 8'h00;
             ready_ack_seen_q <= 8'h00;
         end else begin
-            ready_seen_q <= ready_seen_q | ready_word;
-            ready_ack_seen_q <= ready_ack_seen_q | ready_ack_word;
+            ready_seen_q <= (ready_seen_q & ~no_ready_word) | ready_word;
+            ready_ack_seen_q <= (ready_ack_seen_q & ~no_ready_word & ~no_ack_word) | ready_ack_word;
         end
     end
 

@@ -114,6 +114,8 @@ module pibgorn_d2d (
     wire [7:0]    lane_tx_ready;
     wire [7:0]    lane_ready_word;
     wire [7:0]    lane_ready_ack_word;
+    wire [7:0]    lane_no_ready_word;
+    wire [7:0]    lane_no_ack_word;
     wire [7:0]    lane_good_flit;
     wire [7:0]    lane_train_word;
     wire [7:0]    lane_slip;
@@ -150,6 +152,8 @@ module pibgorn_d2d (
         .lock            (lnk_lock),
         .ready_word      (lane_ready_word),
         .ready_ack_word  (lane_ready_ack_word),
+        .no_ready_word   (lane_no_ready_word),
+        .no_ack_word     (lane_no_ack_word),
         .good_flit       (lane_good_flit),
         .train_word      (lane_train_word),
         .slip            (lane_slip),
@@ -255,6 +259,8 @@ module pibgorn_d2d (
         .lock               (lnk_lock[3:0]),
         .ready_word         (lane_ready_word[0]),
         .ready_ack_word     (lane_ready_ack_word[0]),
+        .no_ready_word      (lane_no_ready_word[0]),
+        .no_ack_word        (lane_no_ack_word[0]),
         .good_flit          (lane_good_flit[0]),
         .train_word         (lane_train_word[0]),
         .slip               (lane_slip[0]),
@@ -301,6 +307,8 @@ module pibgorn_d2d (
         .lock               (lnk_lock[7:4]),
         .ready_word         (lane_ready_word[1]),
         .ready_ack_word     (lane_ready_ack_word[1]),
+        .no_ready_word      (lane_no_ready_word[1]),
+        .no_ack_word        (lane_no_ack_word[1]),
         .good_flit          (lane_good_flit[1]),
         .train_word         (lane_train_word[1]),
         .slip               (lane_slip[1]),
@@ -347,6 +355,8 @@ module pibgorn_d2d (
         .lock               (lnk_lock[11:8]),
         .ready_word         (lane_ready_word[2]),
         .ready_ack_word     (lane_ready_ack_word[2]),
+        .no_ready_word      (lane_no_ready_word[2]),
+        .no_ack_word        (lane_no_ack_word[2]),
         .good_flit          (lane_good_flit[2]),
         .train_word         (lane_train_word[2]),
         .slip               (lane_slip[2]),
@@ -393,6 +403,8 @@ module pibgorn_d2d (
         .lock               (lnk_lock[15:12]),
         .ready_word         (lane_ready_word[3]),
         .ready_ack_word     (lane_ready_ack_word[3]),
+        .no_ready_word      (lane_no_ready_word[3]),
+        .no_ack_word        (lane_no_ack_word[3]),
         .good_flit          (lane_good_flit[3]),
         .train_word         (lane_train_word[3]),
         .slip               (lane_slip[3]),
@@ -439,6 +451,8 @@ module pibgorn_d2d (
         .lock               (lnk_lock[19:16]),
         .ready_word         (lane_ready_word[4]),
         .ready_ack_word     (lane_ready_ack_word[4]),
+        .no_ready_word      (lane_no_ready_word[4]),
+        .no_ack_word        (lane_no_ack_word[4]),
         .good_flit          (lane_good_flit[4]),
         .train_word         (lane_train_word[4]),
         .slip               (lane_slip[4]),
@@ -485,6 +499,8 @@ module pibgorn_d2d (
         .lock               (lnk_lock[23:20]),
         .ready_word         (lane_ready_word[5]),
         .ready_ack_word     (lane_ready_ack_word[5]),
+        .no_ready_word      (lane_no_ready_word[5]),
+        .no_ack_word        (lane_no_ack_word[5]),
         .good_flit          (lane_good_flit[5]),
         .train_word         (lane_train_word[5]),
         .slip               (lane_slip[5]),
@@ -531,6 +547,8 @@ module pibgorn_d2d (
         .lock               (lnk_lock[27:24]),
         .ready_word         (lane_ready_word[6]),
         .ready_ack_word     (lane_ready_ack_word[6]),
+        .no_ready_word      (lane_no_ready_word[6]),
+        .no_ack_word        (lane_no_ack_word[6]),
         .good_flit          (lane_good_flit[6]),
         .train_word         (lane_train_word[6]),
         .slip               (lane_slip[6]),
@@ -577,6 +595,8 @@ module pibgorn_d2d (
         .lock               (lnk_lock[31:28]),
         .ready_word         (lane_ready_word[7]),
         .ready_ack_word     (lane_ready_ack_word[7]),
+        .no_ready_word      (lane_no_ready_word[7]),
+        .no_ack_word        (lane_no_ack_word[7]),
         .good_flit          (lane_good_flit[7]),
         .train_word         (lane_train_word[7]),
         .slip               (lane_slip[7]),

@@ -42,6 +42,8 @@ module top_lane (
     output [3:0]   lock,
     output         ready_word,
     output         ready_ack_word,
+    output         no_ready_word,
+    output         no_ack_word,
     output         good_flit,
     output         train_word,
     output         slip,
@@ -154,10 +156,10 @@ module top_lane (
     );
 
     // The ready marker enters the words one cycle after the link state
-    // machine changes it. That is harmless, because the partner keeps
-    // every marker it has seen until its next command. The acknowledge
-    // keeps its cycle, because the link can enter active at the edge after
-    // it rises, and only then does one acknowledged word still leave.
+    // machine changes it, which only delays the partner's view of it by a
+    // cycle. The acknowledge keeps its cycle, because the link can enter
+    // active at the edge after it rises, and only then does one
+    // acknowledged word still leave.
     reg marker_ready_q;
     reg marker_ack_q;
 
@@ -431,25 +433,55 @@ module top_lane (
         group_good_q <= group_good;
     end
 
-    // Markers count only from words whose four groups are good
+    // Training words that the partner sent before it saw this end leave
+    // active still arrive for a round trip, and they carry the marker
+    // acknowledge of the last handshake. After active, a group therefore
+    // counts no word toward its lock, and the lane takes no marker, until
+    // the group has received a good word without the acknowledge. The
+    // partner sends one only once it has left that handshake, and
+    // withdraws its acknowledge when it sees this end's words without the
+    // ready marker.
+    wire       marker_word = field_valid_q & ~active_q & word_good;
+    wire [3:0] ack_free = {4{field_valid_q & ~active_q}} & group_good & ~ack_q;
+
+    reg [3:0] fresh_q;
+
+    always @(posedge clk) begin
+        if (rst | active_q) begin
+            fresh_q <= 4'h0;
+        end else begin
+            fresh_q <= fresh_q | ack_free;
+        end
+    end
+
+    // Markers count only from words whose four groups are good. A marker
+    // that only some groups carry leaves the flags as they are.
     reg good_valid_q;
     reg ready_word_q;
     reg ready_ack_word_q;
+    reg no_ready_word_q;
+    reg no_ack_word_q;
 
     always @(posedge clk) begin
         if (rst) begin
             good_valid_q <= 1'b0;
             ready_word_q <= 1'b0;
             ready_ack_word_q <= 1'b0;
+            no_ready_word_q <= 1'b0;
+            no_ack_word_q <= 1'b0;
         end else begin
             good_valid_q <= field_valid_q & ~active_q;
-            ready_word_q <= field_valid_q & ~active_q & word_good & (&ready_q);
-            ready_ack_word_q <= field_valid_q & ~active_q & word_good & (&ready_q) & (&ack_q);
+            ready_word_q <= marker_word & (&(fresh_q | ack_free)) & (&ready_q);
+            ready_ack_word_q <= marker_word & (&fresh_q) & (&ready_q) & (&ack_q);
+            no_ready_word_q <= marker_word & ~(|ready_q);
+            no_ack_word_q <= marker_word & ~(|ack_q);
         end
     end
 
     assign ready_word = ready_word_q;
     assign ready_ack_word = ready_ack_word_q;
+    assign no_ready_word = no_ready_word_q;
+    assign no_ack_word = no_ack_word_q;
 
     // ========================================================================
     // Training checker, group lock
@@ -472,7 +504,7 @@ module top_lane (
             reg       locked_q;
 
             always @(posedge lock_clk) begin
-                if (gate_rst | active_q | ~group_good_q[group]) begin
+                if (gate_rst | active_q | ~group_good_q[group] | ~fresh_q[group]) begin
                     run_q <= 8'd0;
                     locked_q <= 1'b0;
                 end else if (~locked_q) begin

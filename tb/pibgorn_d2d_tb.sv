@@ -224,6 +224,7 @@ module pibgorn_d2d_tb;
   int            inject_d2p [LANES];
   int            inject_p2d [LANES];
   bit            corrupt_markers [LANES];
+  bit            strip_design_ack [LANES];
   int            corrupt_group [LANES];
   int            d2p_injected [LANES];
   int            p2d_injected [LANES];
@@ -791,6 +792,10 @@ module pibgorn_d2d_tb;
           w = '0;
         inject_d2p[k] = 0;
       end
+      // The design's marker acknowledge lost on its way in one group, so
+      // the partner waits for the design's first flit
+      if (strip_design_ack[k] && is_training(w))
+        w[52] = 1'b0;
       channel[k].pass_design(w, bad, edge_now, to_partner[k], delayed_bad, delayed_edge);
       from_design_edge[k] = delayed_edge;
     end
@@ -2061,6 +2066,43 @@ module pibgorn_d2d_tb;
     wait_both_active(300, "design commanded again");
     cycles(200);
 
+    // The partner misses the design's marker acknowledge on lane 3, so it
+    // enters active on the design's first flit and sends both markers until
+    // then. LINK_CMD 1 as the design enters active, and LINK_CMD 2 once it
+    // shows train: the partner's marker words sent before its own entry are
+    // still in flight, and they must not bring the design into active
+    // again. Only a fresh handshake may, so every group locks again first,
+    // and no retrain follows the entry (3.6).
+    traffic(0);
+    write_reg(REG_LINK_CMD, 0);
+    partner_command(0);
+    cycles(30);
+    allowed_causes = 0;
+    strip_design_ack[3] = 1;
+    write_reg(REG_LINK_CMD, 2);
+    partner_command(2);
+    wait_state(2, 600, "entry before the retrain by command");
+    begin
+      bit relocked;
+      write_reg(REG_LINK_CMD, 1);
+      wait_state(1, 10, "LINK_CMD 1 at entry");
+      write_reg(REG_LINK_CMD, 2);
+      strip_design_ack[3] = 0;
+      for (int i = 0; i < 3; i++)
+        @(negedge core_clk);
+      relocked = 0;
+      for (int i = 0; i < 1200 && s_state != 2'd2; i++) begin
+        if (s_lock === 32'hFFFF_FFFF)
+          relocked = 1;
+        @(negedge core_clk);
+      end
+      if (s_state == 2'd2 && !relocked)
+        d2d_report::fail("LINK_CMD 1 and 2 at entry: active again before every group locked again, on the partner's marker words of the earlier handshake (3.6)");
+    end
+    wait_both_active(1200, "after LINK_CMD 1 and 2 at entry");
+    traffic(1);
+    cycles(300);
+
     // A training word on one lane alone, after that lane's first good
     // flit, is a retrain
     for (int k = 0; k < LANES; k++) begin
@@ -2666,6 +2708,7 @@ module pibgorn_d2d_tb;
       inject_d2p[k]        = 0;
       inject_p2d[k]        = 0;
       corrupt_markers[k]   = 0;
+      strip_design_ack[k]  = 0;
       corrupt_group[k]     = -1;
       d2p_injected[k]      = 0;
       p2d_injected[k]      = 0;

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk  Scan shift, reset and target checks
+# checks.mk  Scan shift, reset, handshake and target checks
 # -----------------------------------------------------------------------------
 
 include tools/sim.mk
@@ -7,7 +7,8 @@ include tests/scan_capture.mk
 include tests/reset_test_mode.mk
 
 .PHONY: scan-shift scan-shift-module scan-shift-top scan-shift-bad \
-        reset-x reset-x-module reset-x-top reset-x-bad check-targets check-targets-bad
+        reset-x reset-x-module reset-x-top reset-x-bad handshake-stale handshake-stale-bad \
+        check-targets check-targets-bad
 
 CHECKS_DIR   := $(BUILD_DIR)/checks$(GRADE_SUFFIX)
 CHECK_ENV    := SIM_RUN=$(SIM_RUN) PYTHON=$(PYTHON)
@@ -75,6 +76,34 @@ reset-x-bad:
 	    grep -m 3 -E '^reset_x_tb' $(CHECKS_DIR)/reset_x_bad_$${name}_$$level.log; \
 	    echo "reset-x-bad: $$case fails at $$level as it must"; \
 	  done; \
+	done
+
+# ---- Stale handshake words after a receive reset ----------------------------
+# Another copy of the RTL can stand in for rtl/ with HANDSHAKE_RTL.
+HANDSHAKE_RTL ?=
+handshake_rtl = $(if $(HANDSHAKE_RTL),--rtl-dir $(HANDSHAKE_RTL))
+HANDSHAKE_DIR = $(CHECKS_DIR)/handshake_stale
+
+handshake-stale:
+	$(CHECK_ENV) tests/handshake/run_handshake.sh $(handshake_rtl) --out $(HANDSHAKE_DIR)/$(TOP)
+
+# Each kept case lets stale marker words count again in a copy of one RTL
+# file, and the test must fail.
+handshake-stale-bad:
+	@mkdir -p $(HANDSHAKE_DIR)
+	@for case in tests/cases/handshake/*.patch; do \
+	  name=$$(basename $$case .patch); \
+	  log=$(HANDSHAKE_DIR)/bad_$$name.log; \
+	  if $(CHECK_ENV) tests/handshake/run_handshake.sh --patch $$case --out $(HANDSHAKE_DIR)/bad_$$name \
+	     > $$log 2>&1; then \
+	    echo "handshake-stale-bad: $$case passed"; exit 1; fi; \
+	  grep -q '^handshake-stale: .* replaced by its copy' $$log \
+	    || { echo "handshake-stale-bad: $$case was not applied, see $$log"; exit 1; }; \
+	  grep -qE '^handshake_stale_tb: [0-9]+ episodes, [1-9][0-9]* failed$$' $$log \
+	    || { echo "handshake-stale-bad: $$case did not run to its summary, see $$log"; exit 1; }; \
+	  grep -m 3 '^handshake_stale_tb: FAIL' $$log; \
+	  grep -E '^handshake_stale_tb: [0-9]+ episodes' $$log; \
+	  echo "handshake-stale-bad: $$case fails as it must"; \
 	done
 
 # ---- Targets ----------------------------------------------------------------
