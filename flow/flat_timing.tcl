@@ -11,27 +11,26 @@ if {![regexp {^(ss|ff)_(setup|hold)$} $run -> corner check]} {
 }
 set side [expr {$check eq "setup" ? "max" : "min"}]
 set flat_dir $::env(FLOW_FLAT_DIR)
-foreach name {FLOW_TOP_NETLIST FLOW_TOP_SPEF FLOW_MODULE_NETLIST FLOW_MODULE_SPEF} {
+foreach name {FLOW_FLAT_NETLIST FLOW_FLAT_SPEF} {
     if {![file exists $::env($name)]} {
         error "flat_timing: $name $::env($name) is missing"
     }
 }
 
-# ---- Netlists ---------------------------------------------------------------
+# ---- Netlist ----------------------------------------------------------------
+# The merged layout's netlist and its one extraction, in which the top's
+# wires over a module couple to the module's wires beneath them. Each
+# module's cells and nets carry the instance name and a slash in front.
 define_corners $corner
 foreach lib [corner_libs $corner] {
     read_liberty -corner $corner $lib
 }
-read_verilog $::env(FLOW_MODULE_NETLIST)
-read_verilog $::env(FLOW_TOP_NETLIST)
+read_verilog $::env(FLOW_FLAT_NETLIST)
 link_design $design
 
 # ---- Parasitics for the port reference ---------------------------------------
 proc read_parasitics {} {
-    read_spef -corner $::corner $::env(FLOW_TOP_SPEF)
-    foreach instance $::top_blocks {
-        read_spef -corner $::corner -path $instance $::env(FLOW_MODULE_SPEF)
-    }
+    read_spef -corner $::corner $::env(FLOW_FLAT_SPEF)
 }
 read_parasitics
 
@@ -109,13 +108,24 @@ proc module_exceptions {sdc_file} {
     return $commands
 }
 
+# Every pattern must name cells in every copy, so that no bound is lost
+# to a name that the merged netlist spells otherwise.
 set exceptions [module_exceptions $::env(FLOW_MODULE_SDC)]
+set exception_cells 0
 foreach instance $top_blocks {
     foreach command $exceptions {
-        eval [string map [list {[get_cells } "\[get_cells $instance/"] $command]
+        set command [string map [list {[get_cells } "\[get_cells $instance/"] $command]
+        foreach query [regexp -all -inline {\[get_cells [^]]+\]} $command] {
+            set count [llength [eval [string range $query 1 end-1]]]
+            if {$count == 0} {
+                error "flat_timing: $query names no cell"
+            }
+            incr exception_cells $count
+        }
+        eval $command
     }
 }
-puts "flat_timing: [llength $exceptions] module exceptions in each of [llength $top_blocks] modules"
+puts "flat_timing: [llength $exceptions] module exceptions in each of [llength $top_blocks] modules, $exception_cells cells named"
 set_propagated_clock [all_clocks]
 
 # ---- Parasitics -------------------------------------------------------------

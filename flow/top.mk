@@ -144,9 +144,38 @@ $(TOP_GDS): $(TOP_FINAL).def $(TOP_MODULE_GDS) scripts/stream_gds.py
 	  --lef $(TOP_CELL_LEFS) --gds $(CELL_GDS) --block $(MODULE)=$(TOP_MODULE_GDS) \
 	  --top $(TOP) -o $@
 
+# ---- Merged layout ----------------------------------------------------------
+# The top's final layout with the module's routed layout in place of each
+# instance, extracted once, so that the top's M6 and M7 wires over a module
+# couple to the module's own wires beneath them. Neither level's extraction
+# holds that coupling.
+MERGED_DIR     := $(TOP_PNR_DIR)/merged
+MERGED_DEF     := $(MERGED_DIR)/$(TOP).def
+MERGED_SPEF    := $(MERGED_DIR)/$(TOP).spef
+MERGED_NETLIST := $(MERGED_DIR)/$(TOP).v
+
+.PHONY: merged-layout merged-extract
+merged-layout:  $(MERGED_DEF)
+merged-extract: $(MERGED_SPEF) $(MERGED_NETLIST)
+
+$(MERGED_DIR)/%: THREADS = 4
+
+# The cell LEFs, which give the pin directions, come with the platform.
+$(MERGED_DEF): $(TOP_FINAL).def $(TOP_MODULE_FINAL).def scripts/merge_def.py $(PLATFORM_STAMP)
+	@mkdir -p $(MERGED_DIR)
+	$(PYTHON) scripts/merge_def.py --top $(TOP_FINAL).def --module $(TOP_MODULE_FINAL).def \
+	  --lef $(CELL_LEFS) -o $@ > $(MERGED_DIR)/merge.log; status=$$?; cat $(MERGED_DIR)/merge.log; exit $$status
+
+$(MERGED_SPEF): $(MERGED_DEF) flow/flat_extract.tcl flow/top_backend.tcl flow/backend.tcl $(TOP_SETTINGS) \
+                $(PLATFORM_STAMP) $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/setRC.tcl
+	$(call pnr_run,flow/flat_extract.tcl,$(MERGED_DIR)/extract.log,$(top_env) FLOW_MERGED_DEF=$<)
+
+$(MERGED_NETLIST): $(MERGED_SPEF)
+	@test -f $@
+
 # ---- Flat timing ------------------------------------------------------------
-# Both levels' final netlists and extracted parasitics, one corner a session:
-# setup at SS, hold at SS and FF.
+# The merged layout's netlist and extraction, one corner a session: setup
+# at SS, hold at SS and FF.
 # FLAT_PORT_REFERENCE=pin times the ports against the reference pin as the
 # layout tool reads it, the definition of releases up to 1.4, in flat_pin.
 FLAT_PORT_REFERENCE ?= arrival
@@ -157,13 +186,12 @@ flat-timing: $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).rpt)
 	@cat $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).summary)
 
 # The functional mode is timed as sign-off times it, with scan_en held.
-$(FLAT_DIR)/%.rpt: $(TOP_FINAL).odb $(TOP_MODULE_FINAL).odb flow/flat_timing.tcl flow/port_reference.tcl $(TOP_SDC) $(MODULE_SDC) $(TOP_BACKEND_TCL)
+$(FLAT_DIR)/%.rpt: $(MERGED_NETLIST) $(MERGED_SPEF) flow/flat_timing.tcl flow/port_reference.tcl $(TOP_SDC) $(MODULE_SDC) $(TOP_BACKEND_TCL)
 	@mkdir -p $(FLAT_DIR)
 	$(call pnr_run,flow/flat_timing.tcl,$(FLAT_DIR)/$*.log,$(top_env) FLOW_BLOCK_VIEW_DIR=$(TOP_BLOCK_VIEW_DIR) \
 	  FLOW_FLAT_PORT_REFERENCE=$(FLAT_PORT_REFERENCE) \
-	  FLOW_FLAT_RUN=$* FLOW_FLAT_DIR=$(FLAT_DIR) FLOW_MODULE_SDC=$(MODULE_SDC) FLOW_TOP_NETLIST=$(TOP_FINAL).v \
-	  FLOW_TOP_SPEF=$(TOP_FINAL).spef FLOW_MODULE_NETLIST=$(TOP_MODULE_FINAL).v \
-	  FLOW_MODULE_SPEF=$(TOP_MODULE_FINAL).spef)
+	  FLOW_FLAT_RUN=$* FLOW_FLAT_DIR=$(FLAT_DIR) FLOW_MODULE_SDC=$(MODULE_SDC) \
+	  FLOW_FLAT_NETLIST=$(MERGED_NETLIST) FLOW_FLAT_SPEF=$(MERGED_SPEF))
 
 # ---- Pictures ---------------------------------------------------------------
 picture-top-route: $(TOP_FINAL).odb

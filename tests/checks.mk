@@ -106,6 +106,28 @@ handshake-stale-bad:
 	  echo "handshake-stale-bad: $$case fails as it must"; \
 	done
 
+# ---- Merged layout ----------------------------------------------------------
+# The merge of the final layouts must stop on a module net left without its
+# wiring and on a top net that reaches a module pin the module lacks.
+.PHONY: merged-layout-bad
+MERGED_BAD_DIR := $(TOP_PNR_DIR)/merged_bad
+
+merged-layout-bad: $(TOP_FINAL).def $(TOP_MODULE_FINAL).def scripts/merge_def.py
+	@mkdir -p $(MERGED_BAD_DIR)
+	$(PYTHON) tests/cases/merge/faulty_defs.py --top $(TOP_FINAL).def --module $(TOP_MODULE_FINAL).def --out $(MERGED_BAD_DIR)
+	@if $(PYTHON) scripts/merge_def.py --top $(TOP_FINAL).def --module $(MERGED_BAD_DIR)/module_unrouted.def \
+	    --lef $(CELL_LEFS) -o $(MERGED_BAD_DIR)/unrouted.def > $(MERGED_BAD_DIR)/unrouted.log; then \
+	  echo "merged-layout-bad: a module net without wiring passed"; exit 1; fi
+	@if $(PYTHON) scripts/merge_def.py --top $(MERGED_BAD_DIR)/top_renamed_pin.def --module $(TOP_MODULE_FINAL).def \
+	    --lef $(CELL_LEFS) -o $(MERGED_BAD_DIR)/renamed_pin.def > $(MERGED_BAD_DIR)/renamed_pin.log; then \
+	  echo "merged-layout-bad: a top net to a renamed module pin passed"; exit 1; fi
+	cat $(MERGED_BAD_DIR)/unrouted.log $(MERGED_BAD_DIR)/renamed_pin.log
+	@grep -q 'has no wiring' $(MERGED_BAD_DIR)/unrouted.log \
+	  || { echo "merged-layout-bad: the unwired net failed for another reason"; exit 1; }
+	@grep -q 'which the module has no signal pin of' $(MERGED_BAD_DIR)/renamed_pin.log \
+	  || { echo "merged-layout-bad: the renamed pin failed for another reason"; exit 1; }
+	@echo "merged-layout-bad: both faulty layouts stop the merge as they must"
+
 # ---- Targets ----------------------------------------------------------------
 TARGET_VIEWS = rtl macros $(MODULE_NETLIST) $(TOP_NETLIST) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF) \
                $(PLATFORM_DIR)/lef $(PLATFORM_DIR)/lib $(PLATFORM_DIR)/verilog $(MODULE_LEF)
