@@ -175,23 +175,36 @@ $(MERGED_NETLIST): $(MERGED_SPEF)
 
 # ---- Flat timing ------------------------------------------------------------
 # The merged layout's netlist and extraction, one corner a session: setup
-# at SS, hold at SS and FF.
-# FLAT_PORT_REFERENCE=pin times the ports against the reference pin as the
-# layout tool reads it, the definition of releases up to 1.4, in flat_pin.
+# at SS, hold at SS and FF. The ports count from the reference register's
+# arrival as sign-off reads it, in flat. FLAT_PORT_REFERENCE=pin gives the
+# timer the reference pin instead, the reading of releases up to 1.4, in
+# flat_pin, which the 1.0 GHz target for flat setup is judged on.
 FLAT_PORT_REFERENCE ?= arrival
-FLAT_DIR     := $(TOP_PNR_DIR)/flat$(if $(filter pin,$(FLAT_PORT_REFERENCE)),_pin,)
-FLAT_CORNERS := ss_setup ss_hold ff_hold
+FLAT_ARRIVAL_DIR := $(TOP_PNR_DIR)/flat
+FLAT_PIN_DIR     := $(TOP_PNR_DIR)/flat_pin
+FLAT_DIR         := $(if $(filter pin,$(FLAT_PORT_REFERENCE)),$(FLAT_PIN_DIR),$(FLAT_ARRIVAL_DIR))
+FLAT_CORNERS     := ss_setup ss_hold ff_hold
 
 flat-timing: $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).rpt)
 	@cat $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).summary)
 
 # The functional mode is timed as sign-off times it, with scan_en held.
-$(FLAT_DIR)/%.rpt: $(MERGED_NETLIST) $(MERGED_SPEF) flow/flat_timing.tcl flow/port_reference.tcl $(TOP_SDC) $(MODULE_SDC) $(TOP_BACKEND_TCL)
-	@mkdir -p $(FLAT_DIR)
-	$(call pnr_run,flow/flat_timing.tcl,$(FLAT_DIR)/$*.log,$(top_env) FLOW_BLOCK_VIEW_DIR=$(TOP_BLOCK_VIEW_DIR) \
-	  FLOW_FLAT_PORT_REFERENCE=$(FLAT_PORT_REFERENCE) \
-	  FLOW_FLAT_RUN=$* FLOW_FLAT_DIR=$(FLAT_DIR) FLOW_MODULE_SDC=$(MODULE_SDC) \
+FLAT_INPUTS := $(MERGED_NETLIST) $(MERGED_SPEF) flow/flat_timing.tcl flow/port_reference.tcl \
+               $(TOP_SDC) $(MODULE_SDC) $(TOP_BACKEND_TCL)
+
+define flat_run
+	@mkdir -p $(dir $@)
+	$(call pnr_run,flow/flat_timing.tcl,$(dir $@)$*.log,$(top_env) FLOW_BLOCK_VIEW_DIR=$(TOP_BLOCK_VIEW_DIR) \
+	  FLOW_FLAT_PORT_REFERENCE=$(1) \
+	  FLOW_FLAT_RUN=$* FLOW_FLAT_DIR=$(dir $@) FLOW_MODULE_SDC=$(MODULE_SDC) \
 	  FLOW_FLAT_NETLIST=$(MERGED_NETLIST) FLOW_FLAT_SPEF=$(MERGED_SPEF))
+endef
+
+$(FLAT_ARRIVAL_DIR)/%.rpt: $(FLAT_INPUTS)
+	$(call flat_run,arrival)
+
+$(FLAT_PIN_DIR)/%.rpt: $(FLAT_INPUTS)
+	$(call flat_run,pin)
 
 # ---- Pictures ---------------------------------------------------------------
 picture-top-route: $(TOP_FINAL).odb

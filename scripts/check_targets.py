@@ -32,6 +32,9 @@ HOLD_CELL_LIMIT = 4781
 POWER_LIMIT_MW = 311.618
 PORT_SKEW_LIMIT_PS = 43.0
 IR_RISE_PCT = 0.01
+# Release 1.3 read flat setup with the reference pin as the port reference,
+# so flat setup at SS is judged on that reading (make flat-timing
+# FLAT_PORT_REFERENCE=pin), and the other flat items on the default one.
 SLACK_TARGETS_PS = {
     "module": {("setup", "SS"): ("release 1.3", 38.7, 36.7), ("hold", "SS"): ("release 1.3", 25.7, 23.7),
                ("hold", "FF"): ("release 1.3", 5.9, 5.0)},
@@ -355,10 +358,12 @@ def check_level_slack(results, targets, level, report, path):
                     f"{key} of {os.path.basename(os.path.dirname(path)) or path}")
 
 
-def check_flat_slack(results, targets, summaries):
-    """Worst slack of each flat timing run, from the line its summary holds."""
+def check_flat_slack(results, targets, summaries, pin_summaries=()):
+    """Worst slack of each flat timing run, from the line its summary holds.
+    A run read with the reference pin as the port reference replaces the
+    default reading of its check and corner."""
     found = {}
-    for path in summaries:
+    for path in list(summaries) + list(pin_summaries):
         try:
             text = open(path).read()
         except OSError as error:
@@ -366,20 +371,21 @@ def check_flat_slack(results, targets, summaries):
             continue
         match = re.search(r"^flat (ss|ff) (setup|hold): worst (\S+) ps", text, re.M)
         if match:
-            found[(match.group(2), match.group(1).upper())] = (match.group(3), path)
+            reading = "reference pin" if path in pin_summaries else "reference arrival"
+            found[(match.group(2), match.group(1).upper())] = (match.group(3), path, reading)
     for check, corner in targets["flat"]:
         name = f"{check}_{corner.lower()}_flat"
         if (check, corner) not in found:
             results.report(name, False, f"cannot read flat {corner.lower()} {check}: no summary among {len(summaries)} given")
             continue
-        worst, path = found[(check, corner)]
+        worst, path, reading = found[(check, corner)]
         # A run that lists no end within its report's bound prints 'none'.
         try:
             slack_ps = float(worst)
         except ValueError:
             results.report(name, False, f"cannot read the worst slack in {path} (gives '{worst}')")
             continue
-        judge_slack(results, targets, "flat", check, corner, slack_ps, os.path.basename(path))
+        judge_slack(results, targets, "flat", check, corner, slack_ps, f"{os.path.basename(path)}, {reading}")
 
 
 def check_port_skew(results, report, path):
@@ -639,6 +645,8 @@ def main():
     parser.add_argument("--module-report", help="the module's whole sign-off report.json")
     parser.add_argument("--top-report", help="the top's whole sign-off report.json")
     parser.add_argument("--flat-summary", action="append", default=[], help="summary of a flat timing run")
+    parser.add_argument("--flat-pin-summary", action="append", default=[],
+                        help="summary of a flat timing run with the reference pin as the port reference")
     parser.add_argument("--bench-log", action="append", default=[], help="bench log with FIGURE lines")
     parser.add_argument("--module-spare-def", help="module layout for the spares; default the threshold mix's")
     parser.add_argument("--top-spare-def", help="top layout for the spares; default --top-def")
@@ -727,7 +735,7 @@ def main():
             check_grade_power(results, grade, top_report, arguments.top_report, module_report)
         else:
             check_power(results, top_report, arguments.top_report)
-    check_flat_slack(results, slack, arguments.flat_summary)
+    check_flat_slack(results, slack, arguments.flat_summary, arguments.flat_pin_summary)
 
     # Synthesized cells of a grade
     if grade:

@@ -175,7 +175,8 @@ TARGET_BENCH_STAMP ?= $(BENCH_STAMP)
 # ECO provision section plans for each level must all be there, complete.
 TARGET_MODULE_REPORT       ?= $(SIGNOFF_OUT)/$(MODULE_LEVEL)/report.json
 TARGET_TOP_REPORT          ?= $(SIGNOFF_OUT)/$(TOP_LEVEL)/report.json
-TARGET_FLAT_DIR            ?= $(FLAT_DIR)
+TARGET_FLAT_DIR            ?= $(FLAT_ARRIVAL_DIR)
+TARGET_FLAT_PIN_DIR        ?= $(FLAT_PIN_DIR)
 TARGET_MODULE_SPARE_GROUPS ?= 33
 TARGET_TOP_SPARE_GROUPS    ?= 57
 
@@ -203,12 +204,13 @@ TARGET_CASES := tests/cases/targets
 ifeq ($(GRADE),)
 check-targets: $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(TARGET_BENCH_STAMP) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF) \
                $(MODULE_GDS) $(MODULE_VIEW_LIBS) $(MODULE_FINAL).v $(MODULE_FINAL).spef $(MODULE_SPARE_MAP) \
-               $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).rpt)
+               $(foreach run,$(FLAT_CORNERS),$(FLAT_ARRIVAL_DIR)/$(run).rpt) $(FLAT_PIN_DIR)/ss_setup.rpt
 	$(PYTHON) scripts/check_targets.py --lef-dir $(PLATFORM_DIR)/lef --pending signoff/pending \
 	  --module-sums $(MODULE_REFERENCE_SUMS) $(foreach entry,$(MODULE_REFERENCE_FILES),--module-file $(entry)) \
 	  --module-def $(MODULE_PLACED).def --module-vt-def $(CHECK_MODULE_DEF) --module-lef $(MODULE_LEF) \
 	  --top-def $(CHECK_TOP_DEF) --module-report $(TARGET_MODULE_REPORT) --top-report $(TARGET_TOP_REPORT) \
 	  $(foreach run,$(FLAT_CORNERS),--flat-summary $(TARGET_FLAT_DIR)/$(run).summary) \
+	  --flat-pin-summary $(TARGET_FLAT_PIN_DIR)/ss_setup.summary \
 	  $(if $(TARGET_MODULE_SPARE_GROUPS),--module-spare-groups $(TARGET_MODULE_SPARE_GROUPS)) \
 	  $(if $(TARGET_TOP_SPARE_GROUPS),--top-spare-groups $(TARGET_TOP_SPARE_GROUPS)) \
 	  $(foreach view,$(TARGET_VIEWS),--view $(view)) \
@@ -227,6 +229,7 @@ check-targets-bad:
 	    --module-sums $(TARGET_CASES)/module_changed.sha256 $(foreach entry,$(MODULE_REFERENCE_FILES),--module-file $(entry)) \
 	    --module-report $(TARGET_CASES)/module_slipped/report.json --top-report $(TARGET_CASES)/top_slipped/report.json \
 	    $(foreach run,$(FLAT_CORNERS),--flat-summary $(TARGET_CASES)/flat_slipped/$(run).summary) \
+	    --flat-pin-summary $(TARGET_CASES)/flat_slipped/ss_setup.summary \
 	    --view $(TARGET_CASES)/replay_64x256.v \
 	    --bench-log $(TARGET_CASES)/bench_late.log > $(CHECKS_DIR)/check_targets_bad.log; \
 	  then echo "check-targets-bad: faulty inputs passed"; exit 1; fi
@@ -246,7 +249,7 @@ else
 # come from each level's synthesized netlist. A trial on another build's
 # files empties TARGET_INPUTS, so that make builds nothing.
 TARGET_INPUTS         ?= $(MODULE_PLACED).odb $(TOP_PLACED).odb $(MODULE_LEF) $(CHECK_MODULE_DEF) $(CHECK_TOP_DEF) \
-                         $(MODULE_NETLIST) $(TOP_NETLIST) $(foreach run,$(FLAT_CORNERS),$(FLAT_DIR)/$(run).rpt)
+                         $(MODULE_NETLIST) $(TOP_NETLIST) $(foreach run,$(FLAT_CORNERS),$(FLAT_ARRIVAL_DIR)/$(run).rpt)
 TARGET_MODULE_NETLIST ?= $(MODULE_NETLIST)
 TARGET_TOP_NETLIST    ?= $(TOP_NETLIST)
 
