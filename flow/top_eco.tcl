@@ -49,6 +49,7 @@ set eco_skew_step       20
 set eco_skew_port_bound 35
 set eco_fast_input_cell  {}
 set eco_fast_input_below 20
+set eco_leaf_lag         {}
 apply_grade top_eco
 set ss_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks core_clk] ss]]
 set skewed {}
@@ -86,6 +87,53 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_skew_
         -buffer_name clock_skew -net_name clock_skew_net
 }
 puts "top_eco: [llength $skewed] registers take a later clock: $skewed"
+
+# ---- Late clock leaves ------------------------------------------------------
+# The tree builder can leave one leaf of a branch several ps behind its
+# sibling leaves, and where that leaf clocks port registers it widens the
+# spread that the clocks check holds. A leaf whose sinks arrive more than
+# eco_leaf_lag after those of its siblings at SS takes the fastest
+# threshold of its buffer, which keeps the footprint and the routing. Hold
+# repair below sees the earlier clock at both corners.
+if {$eco_leaf_lag ne ""} {
+    set leaf_times [dict create]
+    dict for {pin time} [dict get [::clock_arrival::sinks core_clk] ss] {
+        set net [get_nets -of_objects $pin]
+        if {[string match clknet_leaf_* [get_full_name $net]]} {
+            dict lappend leaf_times [get_full_name $net] $time
+        }
+    }
+    set branches [dict create]
+    dict for {leaf times} $leaf_times {
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets $leaf] -filter "direction == output"]]
+        set parent [get_full_name [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]]
+        dict set branches $parent $leaf [list $driver [::tcl::mathop::/ [::tcl::mathop::+ {*}$times] [llength $times]]]
+    }
+    set faster {}
+    dict for {parent leaves} $branches {
+        if {[dict size $leaves] < 2} {
+            continue
+        }
+        dict for {leaf entry} $leaves {
+            lassign $entry driver time
+            set others {}
+            dict for {sibling other} $leaves {
+                if {$sibling ne $leaf} {
+                    lappend others [lindex $other 1]
+                }
+            }
+            set lag [expr {$time - [::tcl::mathop::+ {*}$others] / [llength $others]}]
+            set master [get_property $driver ref_name]
+            set fast_master [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]
+            if {$lag > $eco_leaf_lag && $fast_master ne $master} {
+                puts [format "top_eco: %s %.1f ps after its siblings, %s to %s" $leaf $lag $master $fast_master]
+                replace_cell $driver $fast_master
+                lappend faster $leaf
+            }
+        }
+    }
+    puts "top_eco: [llength $faster] late clock leaves take the fastest threshold"
+}
 
 # ---- Fast fabric inputs -----------------------------------------------------
 # Each fabric data input takes a delay cell as its port buffer, for the hold
