@@ -121,8 +121,11 @@ top_hold_causes and release_v1_5).
        other's training checker, reaches the retry limit and breaks lock.
      - serious
      - Activation handshake with ready marker and marker acknowledge. An
-       active receiver that sees training words leaves active.
-     - bench run ``handshake``, Murphi message model
+       active receiver that sees training words leaves active. After
+       active, markers and lock count only from a word without the
+       acknowledge (specification, section 3.6).
+     - bench run ``handshake``, ``make handshake-stale``, Murphi message
+       model
      - passes
    * - R6
      - Depths 2 and 3 carry no data and depth 4 leaves no word skew, because

@@ -338,18 +338,21 @@ these rules. Table 4a gives each and where the design stands on it.
      - After a busy timeout and a new activate command, a stale good flit of
        the partner's old session brings the end into active, and a flit of
        the new session is taken as the old session's next.
-     - A good flit counts toward activation only after the partner's ready
-       marker has been seen on every lane, and every LINK_CMD clears those
-       flags. The channel keeps order, so every flit of the partner's old
-       session arrives before its first new ready marker. The message
-       model checks this guard on one lane, which is enough because the
-       lane that carries the flit must have its own flag set and keeps
-       order. It passes with 7,051,719 states in 97 s on two threads, and
-       a copy in which a good flit activates without the flag fails. The
-       model leaves out several lanes, commands taken during a handshake
-       and a flit timeout with flits still in flight, so only the data
-       sender meets a stale flit, after its busy timeout. The bench covers
-       the case by a directed run.
+     - A good flit counts toward activation only while every lane holds the
+       partner's ready marker, and after active a lane takes markers, and
+       its groups lock, only from their first good word without the marker
+       acknowledge (section 3.6). The channel keeps order, so every flit and
+       marker word of the partner's old session arrives before that word.
+       The message model checks on one lane that an end enters active only
+       on a word that the partner sent after it had received one that the
+       end sent since it last left active. It passes with 3,964,273 states
+       in 122 s on two threads, and a copy with flags set by every good
+       marker word fails in 12 steps, on a retrain by command at entry. The
+       model leaves out several lanes and an activate command taken during a
+       handshake, with which, given at both ends within one round trip, it
+       fails (section 3.6). The bench covers the stale flit by a directed
+       run, and the stale marker words by its handshake run and by ``make
+       handshake-stale``.
    * - F4
      - With one flit outstanding, a nak at edge 0 and new flits resuming at
        edge 2, a new flit and the replayed flit meet at the transmit mux.
@@ -371,7 +374,8 @@ The reset value of 96 cycles does.
 ------------------------
 
 An end commanded active keeps sending training words. Once all 32 of its
-groups are locked it sets the ready marker. It sets the marker acknowledge
+groups are locked it sets the ready marker, and it keeps it until it leaves
+train with a request, even if a group loses lock in between. It sets the marker acknowledge
 while it holds the partner's ready marker on every lane. It enters active
 when every lane holds both markers of the partner, or when any lane
 receives a flit with a good CRC while every lane holds the partner's ready
@@ -406,6 +410,12 @@ that still trains withdraws its acknowledge when it sees this end's words
 without the ready marker, which this end sends until its groups lock again.
 The ready marker that follows is therefore new, and only the partner's
 answer to it, or its flits after that answer, bring the end into active.
+The words carry no session number, so this holds while the partner does not
+itself take a command within about one round trip of this end's exit. With
+an activate command at each end inside that time, a word without the
+acknowledge from the partner's earlier handshake can make a lane fresh, and
+the marker words behind it can still bring the end into active (the models'
+document, section 4).
 
 If the last marker word is corrupted, the partner's good flits still bring
 the waiting end into active, so the handshake cannot hang. Without the
@@ -1071,8 +1081,8 @@ at SS (36.9 ps in release 1.5, 42.4 ps in release 1.4) and the advance is
 kept at 40 ps. The mean and that bound count the top's own registers
 alone. The modules are read through their timing views, whose clock pins
 are no registers of the mean, and the module's boundary registers are held
-at the lanes' arrival by the lead above, which flat timing of both netlists
-checks.
+at the lanes' arrival by the lead above, which flat timing of the merged
+layout checks.
 
 A PHY output launches at the module pin and is timed against the mean of the
 top's registers. Its hold slack is a_tx - D plus the port buffer, less

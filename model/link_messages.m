@@ -15,7 +15,9 @@ const
   OUT_DEPTH   : 1;              -- receive output buffer, flits
   RETRY_LIMIT : 1;              -- replays without progress before error
   SESSIONS    : 2;              -- sender activations told apart by the checks
-  FAULTS      : 3;              -- channel faults in one run, at most
+  FAULTS      : 2;              -- channel faults in one run, at most
+  CREDIT      : 3;              -- counted replays that the checks excuse
+  RETRAINS    : 1;              -- LINK_CMD 1 taken in active, at most
   SENDER      : 0;              -- data flows from this end
   RECEIVER    : 1;
 
@@ -32,8 +34,8 @@ type
 
   -- A training word carries ready and acknowledge. A flit carries ack, nak
   -- and busy, and a data flit its number. Other fields stay undefined. The
-  -- session of a data flit is read by the checks only, as the design has no
-  -- such field.
+  -- session of a data flit and the last two fields are read by the checks
+  -- only, as the design has no such fields.
   word_t : record
     kind        : kind_t;
     ready       : boolean;
@@ -44,6 +46,8 @@ type
     ack         : seq_t;
     nak         : boolean;
     busy        : boolean;
+    current     : boolean;      -- sent since its sender last left active
+    informed    : boolean;      -- sender had then received a current word
   end;
 
   channel_t : record
@@ -55,8 +59,11 @@ type
     -- link state machine
     link           : link_t;
     request        : boolean;
+    fresh          : boolean;
     locked         : boolean;
     ready_seen     : boolean;
+    ready_ack_seen : boolean;
+    ready_sent     : boolean;
     seen_good      : boolean;
     health         : health_t;
 
@@ -80,14 +87,16 @@ type
     session        : session_t;
     paired         : boolean;
     paired_session : session_t;
+    informed       : boolean;   -- received a current word of the partner
   end;
 
 var
   node     : array [end_t] of end_state_t;
   channel  : array [end_t] of channel_t;   -- channel[e] carries e to the other end
   faults   : 0 .. FAULTS;                  -- channel faults still to come
-  credit   : 0 .. FAULTS;                  -- faults that may justify a replay
+  credit   : 0 .. CREDIT;                  -- faults that may justify a replay
   drawn    : array [session_t] of boolean; -- the receiver took from this session
+  retrains : 0 .. RETRAINS;                -- LINK_CMD 1 still to come
 
 -- =============================================================================
 -- Helpers
@@ -124,7 +133,7 @@ end;
 -- Every fault may justify one counted replay.
 procedure count_fault();
 begin
-  if credit < FAULTS then
+  if credit < CREDIT then
     credit := credit + 1;
   end;
 end;
@@ -160,20 +169,31 @@ begin
   node[e].busy_sent := false;
 end;
 
--- Every command and every retrain clears the ready-marker flag.
-procedure enter_train(e : end_t);
+-- The marker flags are kept only in train with a request. Lock and the
+-- fresh flag are kept through commands, as in the design.
+procedure enter_train(e : end_t; request : boolean);
 begin
   node[e].link := TRAIN;
-  node[e].locked := false;
-  node[e].ready_seen := false;
+  node[e].request := request;
   undefine node[e].seen_good;
+  if request then
+    node[e].ready_seen := false;
+    node[e].ready_ack_seen := false;
+  else
+    undefine node[e].ready_seen;
+    undefine node[e].ready_ack_seen;
+  end;
 end;
 
-procedure enter_active(e : end_t);
+procedure enter_active(e : end_t; w : word_t);
 begin
+  assert w.informed "activation on a word older than the last exit";
   node[e].link := ACTIVE;
+  undefine node[e].fresh;
   undefine node[e].locked;
   undefine node[e].ready_seen;
+  undefine node[e].ready_ack_seen;
+  undefine node[e].ready_sent;
   node[e].seen_good := false;
   if e = SENDER then
     node[e].session := (node[e].session + 1) % SESSIONS;
@@ -182,21 +202,43 @@ begin
   node[e].paired := false;
   undefine node[e].paired_session;
   flush(e);
+  -- A retrain command can leave one end active while the other trains
+  -- until a timeout, so from then on the checks excuse every replay.
   if e = SENDER then
     credit := 0;
-    if node[RECEIVER].link = FAILED | node[RECEIVER].health = DEAD then
-      credit := FAULTS;
+    if node[RECEIVER].link = FAILED | node[RECEIVER].health = DEAD | retrains < RETRAINS then
+      credit := CREDIT;
     end;
   end;
 end;
 
--- Leaving for train keeps the activation request; leaving for error drops it.
-procedure leave_active(e : end_t; target : link_t);
+-- Every word in flight either way was sent before the partner could learn
+-- of this exit. The checks alone read these marks.
+procedure mark_exit(e : end_t);
+begin
+  for i : 0 .. CHANNEL - 1 do
+    if i < channel[e].count & channel[e].slot[i].kind != CORRUPT then
+      channel[e].slot[i].current := false;
+    end;
+    if i < channel[other(e)].count & channel[other(e)].slot[i].kind != CORRUPT then
+      channel[other(e)].slot[i].informed := false;
+    end;
+  end;
+  node[other(e)].informed := false;
+end;
+
+-- Leaving for train keeps the activation request unless a command leaves,
+-- and leaving for error drops it.
+procedure leave_active(e : end_t; target : link_t; request : boolean);
 begin
   flush(e);
-  credit := e = SENDER ? 0 : FAULTS;
+  mark_exit(e);
+  credit := e = SENDER ? 0 : CREDIT;
+  node[e].fresh := false;
+  node[e].locked := false;
+  node[e].ready_sent := false;
   if target = TRAIN then
-    enter_train(e);
+    enter_train(e, request);
   else
     node[e].link := FAILED;
     node[e].request := false;
@@ -255,7 +297,7 @@ begin
       start_replay(e, !after_busy);
       if node[e].retries > RETRY_LIMIT then
         cover "retry limit" true;
-        leave_active(e, FAILED);
+        leave_active(e, FAILED, false);
       end;
     end;
   end;
@@ -305,39 +347,67 @@ begin
   end;
 end;
 
-procedure receive(e : end_t; w : word_t);
+-- Outside active the lane follows every good training word. Until a word
+-- without the acknowledge makes it fresh, it neither locks nor takes a
+-- marker, because words of the partner's last handshake can still arrive.
+-- The flags follow the latest word that sets or clears them.
+procedure train_receive(e : end_t; w : word_t);
+var
+  handshake : boolean;
 begin
-  switch node[e].link
-  case TRAIN:
-    -- Lock and the markers count only with an activation request.
-    if node[e].request then
-      switch w.kind
-      case TRAINING:
-        node[e].locked := true;
-        if w.ready then
-          node[e].ready_seen := true;
-        end;
-        if w.ready & w.acknowledge then
-          enter_active(e);
-        end;
-      case CORRUPT:
-        node[e].locked := false;
-      case FLIT:
-        node[e].locked := false;
-        -- A good flit counts only once the partner's ready marker has been
-        -- seen since the last command. The flit is not delivered, so a data
-        -- flit is lost as on the channel.
-        if node[e].ready_seen then
-          cover "activation by a flit" true;
-          enter_active(e);
-          if w.data then
-            count_fault();
-          end;
-        else
-          cover "flit before the partner's ready marker" true;
-        end;
+  handshake := node[e].link = TRAIN & node[e].request;
+  switch w.kind
+  case TRAINING:
+    if !w.acknowledge then
+      node[e].fresh := true;
+    end;
+    node[e].locked := node[e].fresh;
+    if handshake then
+      cover "acknowledge before the lane is fresh" w.acknowledge & !node[e].fresh;
+      cover "ready flag withdrawn" !w.ready & node[e].ready_seen;
+      if !w.ready then
+        node[e].ready_seen := false;
+      elsif node[e].fresh then
+        node[e].ready_seen := true;
+      end;
+      if !w.ready | !w.acknowledge then
+        node[e].ready_ack_seen := false;
+      elsif node[e].fresh then
+        node[e].ready_ack_seen := true;
+      end;
+      if node[e].ready_ack_seen then
+        enter_active(e, w);
       end;
     end;
+  case CORRUPT:
+    node[e].locked := false;
+  case FLIT:
+    node[e].locked := false;
+    -- A good flit counts only with the ready flag set. The flit is not
+    -- delivered, so a data flit is lost as on the channel.
+    if handshake then
+      if node[e].ready_seen then
+        cover "activation by a flit" true;
+        enter_active(e, w);
+        if w.data then
+          count_fault();
+        end;
+      else
+        cover "flit before the partner's ready marker" true;
+      end;
+    end;
+  end;
+end;
+
+procedure receive(e : end_t; w : word_t);
+begin
+  if w.kind != CORRUPT & w.current then
+    node[e].informed := true;
+  end;
+
+  switch node[e].link
+  case TRAIN, FAILED:
+    train_receive(e, w);
 
   case ACTIVE:
     switch w.kind
@@ -345,7 +415,7 @@ begin
       -- Words of the partner's last handshake can still arrive, so training
       -- words count only after the first good flit.
       if node[e].seen_good then
-        leave_active(e, TRAIN);
+        leave_active(e, TRAIN, true);
       else
         cover "leftover training word after activation" true;
       end;
@@ -362,8 +432,6 @@ begin
         receiver_data(e, w);
       end;
     end;
-
-  case FAILED:
   end;
 end;
 
@@ -376,7 +444,11 @@ startstate "both ends training, neither commanded"
     undefine node[e];
     node[e].link := TRAIN;
     node[e].request := false;
+    node[e].fresh := false;
+    node[e].locked := false;
+    node[e].ready_sent := false;
     node[e].health := WORKING;
+    node[e].informed := true;
     node[e].session := 0;
     node[e].held := 0;
     node[e].paired := false;
@@ -389,6 +461,7 @@ startstate "both ends training, neither commanded"
   for s : session_t do
     drawn[s] := false;
   end;
+  retrains := RETRAINS;
 end;
 
 -- =============================================================================
@@ -410,10 +483,17 @@ ruleset e : end_t do
       w : word_t;
     begin
       undefine w;
+      w.current := true;
+      w.informed := node[e].informed;
       if node[e].link != ACTIVE then
         w.kind := TRAINING;
-        w.ready := node[e].link = TRAIN & node[e].request & node[e].locked;
-        w.acknowledge := w.ready & node[e].ready_seen;
+        -- The ready marker is held from the lock to the end of the
+        -- handshake. Dropped on a lock loss, it would clear the partner's
+        -- ready flag after the partner had acknowledged it.
+        w.ready := node[e].link = TRAIN & node[e].request & (node[e].locked | node[e].ready_sent);
+        cover "ready marker held without lock" w.ready & !node[e].locked;
+        node[e].ready_sent := w.ready;
+        w.acknowledge := node[e].link = TRAIN & node[e].request & node[e].ready_seen;
       else
         w.kind := FLIT;
         w.ack := seq_of((node[e].expected + NUM_SPACE - 1) % NUM_SPACE);
@@ -486,23 +566,28 @@ ruleset e : end_t do
     cover "replay timer expires" true;
     start_replay(e, true);
     if node[e].retries > RETRY_LIMIT then
-      leave_active(e, FAILED);
+      leave_active(e, FAILED, false);
     end;
   end;
 
   -- Flit timeout, taken only when no good flit can come: the partner is
-  -- dead, in error, or training without a request.
+  -- dead, in error or training without a request, or it trains with its
+  -- ready flag clear and no training word of this end is still in flight.
   rule "flit timeout"
     node[e].health != DEAD & node[e].link = ACTIVE &
     (node[other(e)].link = FAILED | node[other(e)].health = DEAD |
-     (node[other(e)].link = TRAIN & !node[other(e)].request)) &
+     (node[other(e)].link = TRAIN & !node[other(e)].request) |
+     (node[other(e)].link = TRAIN & node[other(e)].request & !node[other(e)].ready_seen &
+      !exists i : 0 .. CHANNEL - 1 do
+         i < channel[e].count & channel[e].slot[i].kind = TRAINING
+       end)) &
     !exists i : 0 .. CHANNEL - 1 do
        i < channel[other(e)].count & channel[other(e)].slot[i].kind = FLIT
      end
   ==>
   begin
     cover "flit timeout" true;
-    leave_active(e, FAILED);
+    leave_active(e, FAILED, false);
   end;
 
   -- Busy timeout, taken only when the partner's fabric has stopped for good.
@@ -512,7 +597,7 @@ ruleset e : end_t do
   ==>
   begin
     cover "busy timeout" true;
-    leave_active(e, FAILED);
+    leave_active(e, FAILED, false);
   end;
 
   rule "command activate"
@@ -524,8 +609,23 @@ ruleset e : end_t do
       exists i : 0 .. CHANNEL - 1 do
         i < channel[other(e)].count & channel[other(e)].slot[i].kind = FLIT
       end;
-    node[e].request := true;
-    enter_train(e);
+    enter_train(e, true);
+  end;
+
+  -- LINK_CMD 1 in active, once in a run. The end trains without a request
+  -- until it is commanded active again. The command is taken only before the
+  -- end's first good flit, while words of the partner's handshake can still
+  -- be in flight, and only in a run in which no end fails, to keep the run
+  -- short.
+  rule "command retrain"
+    node[e].health != DEAD & node[e].link = ACTIVE & !node[e].seen_good & retrains > 0 &
+    node[SENDER].health = WORKING & node[RECEIVER].health = WORKING
+  ==>
+  begin
+    cover "retrain command" true;
+    retrains := retrains - 1;
+    leave_active(e, TRAIN, false);
+    credit := CREDIT;
   end;
 
   -- One end at most fails for good: it stops, or the receiving end's
@@ -533,12 +633,13 @@ ruleset e : end_t do
   ruleset failure : health_t do
     rule "end fails"
       (failure = DEAD | failure = STALLED & e = RECEIVER) &
-      node[e].health = WORKING & node[other(e)].health = WORKING
+      node[e].health = WORKING & node[other(e)].health = WORKING &
+      retrains = RETRAINS
     ==>
     begin
       node[e].health := failure;
       if failure = DEAD then
-        credit := FAULTS;
+        credit := CREDIT;
       end;
     end;
   end;

@@ -165,13 +165,17 @@ module link_fsm (
         end
     end
 
+    // The ready marker holds from lock until the end leaves train with a
+    // request. Were it to drop with a group that loses lock on one bad
+    // word, the partner would clear its ready flag, and a good flit of an
+    // end that has just entered active would no longer bring it in.
     reg marker_ready_q;
 
     always @(posedge clk) begin
         if (rst) begin
             marker_ready_q <= 1'b0;
         end else begin
-            marker_ready_q <= in_train & request_q & (&lock);
+            marker_ready_q <= in_train & request_q & (marker_ready_q | (&lock));
         end
     end
 
