@@ -242,8 +242,9 @@ $(TOP_TIMING_DIR)/common_path_%.summary: $(TOP_FINAL).odb flow/top_common_path.t
 # ---- Clock tree loops -------------------------------------------------------
 # The balancing loops of the clock tree stage must stop the flow and name
 # what is left short when they run out of steps: the lane loop with one step
-# allowed (release 1.2 took seven), the module pin loop with none (it took
-# one).
+# allowed (release 1.2 took seven), the module pin loop with none and a lead
+# of 0 ps, which every lane exceeds (release 1.5 took one step, and the
+# trees of releases 1.6 and 2.1 none at the lead of 150 ps).
 .PHONY: top-cts-steps-bad
 STEPS_BAD_DIR := $(TOP_PNR_DIR)/steps_bad
 
@@ -253,7 +254,7 @@ top-cts-steps-bad: $(TOP_PNR_DIR)/4_place.odb
 	  FLOW_STAGE_IN=$< FLOW_RESULTS_DIR=$(STEPS_BAD_DIR)/lane FLOW_LANE_STEPS=1); then \
 	  echo "top-cts-steps-bad: the lane loop passed with one step"; exit 1; fi
 	@if $(call pnr_cmd,flow/top_cts.tcl,$(STEPS_BAD_DIR)/pin/8_cts.log,$(top_backend_env) \
-	  FLOW_STAGE_IN=$< FLOW_RESULTS_DIR=$(STEPS_BAD_DIR)/pin FLOW_PIN_STEPS=0); then \
+	  FLOW_STAGE_IN=$< FLOW_RESULTS_DIR=$(STEPS_BAD_DIR)/pin FLOW_PIN_STEPS=0 FLOW_PIN_LEAD=0); then \
 	  echo "top-cts-steps-bad: the module pin loop passed with no step"; exit 1; fi
 	grep -h -E 'top_cts: (step|lane|after)' $(STEPS_BAD_DIR)/lane/8_cts.log $(STEPS_BAD_DIR)/pin/8_cts.log
 	@grep -q 'top_cts: after 1 steps the branches' $(STEPS_BAD_DIR)/lane/8_cts.log \

@@ -301,6 +301,13 @@ if {[info exists ::env(FLOW_PIN_STEPS)]} {
     set pin_steps $::env(FLOW_PIN_STEPS)
 }
 
+# A run may also ask a lead that every lane exceeds, so that the pin loop
+# must take a step whatever the tree.
+set pin_lead $top_module_lead
+if {[info exists ::env(FLOW_PIN_LEAD)]} {
+    set pin_lead $::env(FLOW_PIN_LEAD)
+}
+
 # The lanes' goal. A lane short of it by more than top_lead_tolerance takes
 # a delay buffer of some top_delay_step, so it ends within about half a step
 # of the goal either way. Taking the latest lane as the goal left release
@@ -387,7 +394,7 @@ for {set step 0} {1} {incr step} {
         set module_pin [get_pins [[[dict get $module_pins $lane] getInst] getName]/$top_tree_clock]
         set lead [expr {[dict get $times $lane] - [arrival $module_pin]}]
         puts [format "top_cts: lane %s registers %.1f ps after the module pin" $lane $lead]
-        if {$lead > $top_module_lead + $top_pin_tolerance} {
+        if {$lead > $pin_lead + $top_pin_tolerance} {
             lappend early $module_pin
         }
     }
