@@ -33,6 +33,7 @@ set grade_settings {
         eco_skew_port_bound 28
         eco_fast_input_cell BUFx2_ASAP7_75t_R
         eco_leaf_lag        6
+        eco_launch_signoff  1
     }
     top_pdn {
         m5_pitch      2.7

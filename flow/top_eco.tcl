@@ -50,8 +50,46 @@ set eco_skew_port_bound 35
 set eco_fast_input_cell  {}
 set eco_fast_input_below 20
 set eco_leaf_lag         {}
+set eco_launch_signoff   0
 apply_grade top_eco
 set ss_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks core_clk] ss]]
+
+# This session times an output's -max delay from the port reference's early
+# arrival and credits the clock path that the launching register shares
+# with it, where sign-off takes the reference's late arrival and credits
+# nothing, which reads up to 66 ps more slack at SS (specification, section
+# 8). With eco_launch_signoff set, the launch check reads a path to an
+# output as sign-off does, so that a register whose fabric outputs have
+# time to spare at sign-off can still take a later clock.
+if {$eco_launch_signoff} {
+    set reference_words [at_mean_arrival core_clk]
+    set reference_pin [lindex $reference_words [expr {[lsearch -exact $reference_words -reference_pin] + 1}]]
+    with_output_to_variable text [list report_arrival -scene ss $reference_pin]
+    if {![regexp {\(core_clk \^\) r\s+([-\d.]+):([-\d.]+)} $text -> reference_early reference_late]} {
+        error "top_eco: no core_clk arrival at the port reference [get_full_name $reference_pin]"
+    }
+    set output_allowance [expr {$reference_late - $reference_early}]
+}
+
+proc launch_slack {register} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -scenes ss -from $register -slack_max $::eco_skew_launch \
+                      -group_path_count 10000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set end [get_property $path endpoint]
+        if {[llength [get_ports -quiet [get_full_name $end]]] > 0} {
+            with_output_to_variable text [list report_checks -path_delay max -scenes ss -from $register -to $end]
+            set credit 0.0
+            regexp {([-\d.]+)\s+[-\d.]+\s+clock reconvergence pessimism} $text -> credit
+            set slack [expr {$slack + $::output_allowance - $credit}]
+        }
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 set skewed {}
 foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_skew_below \
                   -group_path_count 1000 -endpoint_path_count 1] {
@@ -63,9 +101,14 @@ foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_skew_
         continue
     }
     set register [get_cells -of_objects $end]
-    set launched [find_timing_paths -path_delay max -scenes ss -from $register]
-    if {[llength $launched] > 0 && [get_property [lindex $launched 0] slack] < $eco_skew_launch} {
-        puts "top_eco: [get_full_name $register] keeps its clock, launch slack [get_property [lindex $launched 0] slack] ps"
+    if {$eco_launch_signoff} {
+        set launch [launch_slack $register]
+    } else {
+        set launched [find_timing_paths -path_delay max -scenes ss -from $register]
+        set launch [expr {[llength $launched] > 0 ? [get_property [lindex $launched 0] slack] : ""}]
+    }
+    if {$launch ne "" && $launch < $eco_skew_launch} {
+        puts "top_eco: [get_full_name $register] keeps its clock, launch slack $launch ps"
         continue
     }
     set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
