@@ -24,8 +24,8 @@ constraints, and no common path is credited between that register's clock
 and the clock of the register at the other end of the path. This is how
 sign-off reads the reference, and the chip's fabric timing takes the same
 reference. At the top the level's registers are the top's own, also in
-flat timing of both netlists, which picks the register nearest the mean of
-the top's registers in the flat netlist and prints that mean beside the
+flat timing of the merged layout, which picks the register nearest the mean
+of the top's registers in the flat netlist and prints that mean beside the
 mean of every register. The layout tool reads an input's reference as
 sign-off does, but for an output's -max delay it takes the reference's
 early arrival, as for a capturing register, and credits the clock path
@@ -181,7 +181,7 @@ arrival of its own registers, which its clock distribution places about
 150 ps at SS after each module pin (section 7.1), so that the module's
 registers stand near that mean rather than at the module's own mean. The
 two levels' budgets therefore compose only through that lead, and flat
-timing of both netlists checks the composed paths. With 10 ps of margin and
+timing of the merged layout checks the composed paths. With 10 ps of margin and
 no port buffer one build of an earlier tree missed hold there by 16.5 ps
 (record top_route_r10); the port buffer now adds its own delay to that
 margin.

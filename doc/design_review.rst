@@ -829,7 +829,8 @@ grade's runs showed (records grade_census and grade_closure).
        levels. The fabric input roots stand 32 ps ahead of their lanes,
        and the ECO's port bound is 28 ps (section 10.6).
      - the clocks item of both grade levels' whole runs
-     - closed: 40.7 ps at SS after a first run at 44.1 ps
+     - open: 45.3 ps at SS in release 2.1 (u_egress.accept_q[6]), after
+       40.7 ps in release 2.0
    * - G8
      - A pipeline stage on a handshake, flow-control, reset or settings
        path loses flits or breaks the settings' order.

@@ -9,6 +9,12 @@ Pibgorn-D2D Integration Notes
 1 Block
 =======
 
+The clock arrivals, power and IR figures of sections 3, 6 and 11 are those
+of release 1.5 and grade release 2.0. Releases 1.6 and 2.1 lay the top out
+again, and their sign-off figures stand in the project's README and in
+record release_v1_6; the pins, pin order, outline, supply pins and the
+module's layout are unchanged.
+
 pibgorn_d2d is a hard block of 689.742 x 137.700 um in ASAP7. Its eight
 d2d_module partitions (79.596 x 123.390 um each) stand in a row 2.70 um
 above the south edge, from x = 4.320 um at a step of 85.968 um, so module K
@@ -218,7 +224,7 @@ and the modules' registers left out. A -max budget counts from that
 register's late arrival and a -min budget from its early arrival, with the
 block's 5% derates, and no common clock path is credited between it and the
 block's other registers. That is how sign-off reads the constraints. The
-project's flat timing of both netlists and its final timing of the top use
+project's flat timing of the merged layout and its final timing of the top use
 the same reference in that way (Pibgorn-D2D Design Specification, section
 8). Table 3 (section 3) gives the register and its arrivals in release 1.5.
 
@@ -515,6 +521,25 @@ in a session with its own corner alone, and the top's with the module view
 of the same corner in place of the eight modules. ASAP7 has one set of
 extraction rules, so one SPEF of each level serves every corner. The set-up
 script makes the run-time platform copy without fakeram7_64x256.
+
+Each level's SPEF and Liberty view come from that level's extraction alone,
+so neither holds the coupling between the top's M6 and M7 wires over a
+module and the module's wires beneath them, its clock tree on M4 and M5
+among them. Timing of the chip from these views leaves that coupling out.
+The project's flat timing reads one extraction of the merged layout instead
+(``make flat-timing``), and Table 11a gives what the coupling moved on the
+final layouts, with the reference arrival (record flat_merged). On the
+method's first layouts it made every register's clock arrive 1 to 14 ps
+later at SS and up to 7 ps later at FF, most at the module's registers.
+
+.. table:: Table 11a. Flat worst slack in ps, each level extracted alone / merged layout
+
+   =======  ===============  ===============  ===============
+   Grade    Setup SS         Hold SS          Hold FF
+   =======  ===============  ===============  ===============
+   1.0 GHz  +41.8 / +39.3    +18.5 / +16.8    +7.2 / +6.9
+   1.2 GHz  -10.7 / -18.7    +24.9 / +26.8    +9.9 / +9.6
+   =======  ===============  ===============  ===============
 
 The top's abstract carries every signal pin of section 2 and blocks M1 to
 M7 over the whole outline. On M8 it shows the 33 straps as obstructions of

@@ -490,3 +490,39 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - 0
      - 0
      - final DEFs and all 21 hand-off files equal to release 1.5's
+   * - stale_markers
+     - pibgorn_d2d RTL
+     - locked bench, directed test of stale handshake words, message model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 10 of 10, handshake-stale 12 of 12 (12 of 12 fail on release 1.5's RTL)
+   * - flat_merged (method, intermediate layouts)
+     - both grades, flat
+     - merged layout extracted once, flat timing at SS and FF
+     - +42.9 / +15.5 ps
+     - 0
+     - +7.1 / +9.0 ps (FF)
+     - n/a
+     - n/a
+     - clock arrivals 1.1 to 13.5 ps later at SS than with separate extraction
+   * - release_v1_6 (1.0 GHz whole runs with the record)
+     - d2d_module, pibgorn_d2d
+     - whole sign-off runs, PASS at both levels, frozen against release 1.3
+     - +90.9 / +44.2 ps
+     - 0
+     - +6.6 / +9.6 ps (FF)
+     - 0
+     - 0
+     - 22,906 and 38,022 cells; 2,690 hold delay cells, port spread 39.0 ps; flat +39.3 / +6.9 ps
+   * - release_v1_6 (grade whole runs with the record)
+     - d2d_module_1g2, pibgorn_d2d_1g2
+     - whole sign-off runs, module PASS, top FAIL on the clocks check
+     - +36.7 / +5.2 ps
+     - 0
+     - +9.2 / +8.9 ps (FF)
+     - 0
+     - 0
+     - 24,926 and 38,567 cells; port spread 45.3 ps (open); flat -4.3 ps (open); 376.6 mW

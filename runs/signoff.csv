@@ -49,19 +49,19 @@ pibgorn_d2d,bench_rx_gbps,2048
 pibgorn_d2d,bench_stall_rx_gbps,2048
 pibgorn_d2d,bench_tx_gbps,2048
 pibgorn_d2d,bench_window_flits,64
-pibgorn_d2d,cell_area_um2,5903.28
+pibgorn_d2d,cell_area_um2,5930.2
 pibgorn_d2d,core_area_um2,94085
 pibgorn_d2d,die_area_um2,94977.5
-pibgorn_d2d,excepted_endpoints,1142
+pibgorn_d2d,excepted_endpoints,1238
 pibgorn_d2d,exceptions,8
-pibgorn_d2d,hold_slack_ns,0.008139
+pibgorn_d2d,hold_slack_ns,0.009569
 pibgorn_d2d,max_delays_ns,11
 pibgorn_d2d,period_ns,1
-pibgorn_d2d,power_mw,311.005
-pibgorn_d2d,setup_slack_ns,0.03646
-pibgorn_d2d,synth_cells,21191
-pibgorn_d2d,timed_endpoints,57775
-pibgorn_d2d,wire_length_um,382487
+pibgorn_d2d,power_mw,311.164
+pibgorn_d2d,setup_slack_ns,0.044203
+pibgorn_d2d,synth_cells,21827
+pibgorn_d2d,timed_endpoints,57967
+pibgorn_d2d,wire_length_um,393475
 pibgorn_d2d_1g2,bench_cycles,3417
 pibgorn_d2d_1g2,bench_fabric_to_phy_cycles,4
 pibgorn_d2d_1g2,bench_fifo_to_fabric_cycles,5
@@ -70,16 +70,16 @@ pibgorn_d2d_1g2,bench_rx_gbps,2459
 pibgorn_d2d_1g2,bench_stall_rx_gbps,2459
 pibgorn_d2d_1g2,bench_tx_gbps,2459
 pibgorn_d2d_1g2,bench_window_flits,64
-pibgorn_d2d_1g2,cell_area_um2,6009.6
+pibgorn_d2d_1g2,cell_area_um2,5909.62
 pibgorn_d2d_1g2,core_area_um2,94085
 pibgorn_d2d_1g2,die_area_um2,94977.5
-pibgorn_d2d_1g2,excepted_endpoints,1142
+pibgorn_d2d_1g2,excepted_endpoints,1238
 pibgorn_d2d_1g2,exceptions,8
-pibgorn_d2d_1g2,hold_slack_ns,0.006102
+pibgorn_d2d_1g2,hold_slack_ns,0.008927
 pibgorn_d2d_1g2,max_delays_ns,10.833
 pibgorn_d2d_1g2,period_ns,0.833
-pibgorn_d2d_1g2,power_mw,378.182
-pibgorn_d2d_1g2,setup_slack_ns,0.003251
-pibgorn_d2d_1g2,synth_cells,22411
-pibgorn_d2d_1g2,timed_endpoints,57775
-pibgorn_d2d_1g2,wire_length_um,390952
+pibgorn_d2d_1g2,power_mw,376.609
+pibgorn_d2d_1g2,setup_slack_ns,0.005245
+pibgorn_d2d_1g2,synth_cells,21683
+pibgorn_d2d_1g2,timed_endpoints,57967
+pibgorn_d2d_1g2,wire_length_um,404667
