@@ -62,7 +62,8 @@ released design, with the handshake fault above. The figures come from the
 layouts of commit 9a99308 and their whole runs (record
 [release_v1_6](runs/release_v1_6.rst), run table rows in runs/signoff.csv).
 
-Release 1.4 builds from commit 5b94d1c, release 1.3 from 7f09ee8, release
+Release 1.5 builds from commit 181440b, release 1.4 from 5b94d1c,
+release 1.3 from 7f09ee8, release
 1.2 from d483bfa, release 1.1 from de15e1c and release 1.0 from 8fa8af6,
 each with `make signoff`. These release commits predate the locked limits
 of the 1.2 GHz grade (d2d_module_1g2 and pibgorn_d2d_1g2), so the sign-off
