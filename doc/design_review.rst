@@ -121,9 +121,11 @@ top_hold_causes and release_v1_5).
        other's training checker, reaches the retry limit and breaks lock.
      - serious
      - Activation handshake with ready marker and marker acknowledge. An
-       active receiver that sees training words leaves active. After
-       active, markers and lock count only from a word without the
-       acknowledge (specification, section 3.6).
+       active receiver that sees training words leaves active. After reset,
+       an exit from active or an activate command, the link takes no marker
+       for a hold-off longer than the handshake round trip, and markers and
+       lock count only from a word without the acknowledge (specification,
+       section 3.6).
      - bench run ``handshake``, ``make handshake-stale``, Murphi message
        model
      - passes

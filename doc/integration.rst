@@ -286,9 +286,11 @@ the link up as follows:
 2. Write LINK_CMD = 1 (train) and wait until lnk_lock shows all 32 groups
    locked. A group that does not lock has a wrong rotation, offset or map.
 3. Write LINK_CMD = 2 (activate). The link enters active when the partner
-   has done the same, and lnk_up rises. Finish the settings first, because
-   a settings write taken as the link enters active is ignored (Pibgorn-D2D
-   Interface, section 4, Table 6).
+   has done the same, at the earliest after the hold-off of REPLAY_CFG
+   cycles, and lnk_up rises. REPLAY_CFG must exceed the handshake round
+   trip of the package (Pibgorn-D2D Design Specification, section 3.6).
+   Finish the settings first, because a settings write taken as the link
+   enters active is ignored (Pibgorn-D2D Interface, section 4, Table 6).
 4. Send data beats while lnk_up is high. Beats offered while it is low are
    discarded and counted in lnk_discards.
 

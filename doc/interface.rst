@@ -161,7 +161,9 @@ Address        Register        Bits      Field                                  
                                          and 16 x FLIT_TIMEOUT must exceed the round trip (section 4.7
                                          of the specification)
 0x003          BUSY_TIMEOUT    11:0      lane with busy seen continuously, in units of 16 cycles; 0 off   4095
-0x004          REPLAY_CFG      7:0       replay timer limit in cycles (ctl_replay_timeout)                96
+0x004          REPLAY_CFG      7:0       replay timer limit in cycles (ctl_replay_timeout), also the      96
+                                         handshake hold-off; must exceed the handshake round trip
+                                         (section 3.6 of the specification)
                REPLAY_CFG      11:8      retry limit (ctl_retry_limit)                                    8
 0x100 + 4K+g   GROUP_CFG       3:0       rotation of physical group g of module K                         0
                GROUP_CFG       6:4       FIFO read offset of physical group g of module K                 0

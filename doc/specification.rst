@@ -339,20 +339,19 @@ these rules. Table 4a gives each and where the design stands on it.
        the partner's old session brings the end into active, and a flit of
        the new session is taken as the old session's next.
      - A good flit counts toward activation only while every lane holds the
-       partner's ready marker, and after active a lane takes markers, and
-       its groups lock, only from their first good word without the marker
-       acknowledge (section 3.6). The channel keeps order, so every flit and
-       marker word of the partner's old session arrives before that word.
-       The message model checks on one lane that an end enters active only
-       on a word that the partner sent after it had received one that the
-       end sent since it last left active. It passes with 3,964,273 states
-       in 122 s on two threads, and a copy with flags set by every good
-       marker word fails in 12 steps, on a retrain by command at entry. The
-       model leaves out several lanes and an activate command taken during a
-       handshake, with which, given at both ends within one round trip, it
-       fails (section 3.6). The bench covers the stale flit by a directed
-       run, and the stale marker words by its handshake run and by ``make
-       handshake-stale``.
+       partner's ready marker. After reset, an exit from active or an
+       activate command, the link takes no marker for a hold-off longer
+       than the handshake round trip, and after reset or active a lane
+       takes markers, and its groups lock, only from their first good word
+       without the marker acknowledge (section 3.6). The channel keeps
+       order, so every flit and marker word that the partner sent before it
+       received this end's training words arrives within the hold-off. The
+       message model checks on one lane that an end enters active only on a
+       word that the partner sent after it had received one that the end
+       sent since it last left active, with an activate command also taken
+       during a handshake (the models' document, section 4). The bench
+       covers the stale flit by a directed run, and the stale marker words
+       by its handshake run and by ``make handshake-stale``.
    * - F4
      - With one flit outstanding, a nak at edge 0 and new flits resuming at
        edge 2, a new flit and the replayed flit meet at the transmit mux.
@@ -368,7 +367,9 @@ these rules. Table 4a gives each and where the design stands on it.
 
 The replay timer limit must exceed the round trip of section 4.7 (34 cycles
 at depth 6), or a timer replay starts while the acks are still in flight.
-The reset value of 96 cycles does.
+It also sets the hold-off of the handshake, so it must exceed the handshake
+round trip of section 3.6 as well (46 cycles). The reset value of 96 cycles
+does both.
 
 3.6 Activation handshake
 ------------------------
@@ -399,23 +400,32 @@ request and by LINK_CMD 0, 1 and 2. A marker counts only when all four
 groups of the word are good. The marker acknowledge does not wait for the
 end's own ready marker.
 
+After reset, after each exit from active and after each LINK_CMD 2 taken
+outside active, the link holds every lane off for ctl_replay_timeout cycles.
+While it is held off, no word makes a group fresh or sets or clears a
+marker flag, so neither way into active can be taken. Words that the
+partner sent before this end's first training word reached it answer an
+earlier handshake, whatever commands the partner took in the meantime, and
+every one of them arrives within one handshake round trip. That round trip
+runs from the edge that starts the hold-off to the last edge at which such
+a word reaches the marker flags. With the channel of section 4.7 (5 cycles
+each way) and the reset GROUP_CFG settings it is 46 cycles: 2 to the
+first training word in the ingress register, 20 from there to the
+partner's training checker (measured in simulation), 4 to the partner's
+changed acknowledge in its ingress register, and 20 back. Each further cycle of
+channel latency or read offset on either side adds one. The hold-off that
+the command starts also gives an activation the same length after a recent
+exit as after a long pause.
+
 After reset and once the link has left active, a group counts no training
-word toward its lock, and the lane takes no marker, until the group has received a good
-word without the marker acknowledge. Words that the partner sent before it
-saw this end leave active still arrive for up to a round trip, and they
-carry the acknowledge of the earlier handshake. The partner sends a word
-without the acknowledge only after it has left that handshake. An active
-partner retrains on this end's training words and relocks, and a partner
-that still trains withdraws its acknowledge when it sees this end's words
-without the ready marker, which this end sends until its groups lock again.
-The ready marker that follows is therefore new, and only the partner's
-answer to it, or its flits after that answer, bring the end into active.
-The words carry no session number, so this holds while the partner does not
-itself take a command within about one round trip of this end's exit. With
-an activate command at each end inside that time, a word without the
-acknowledge from the partner's earlier handshake can make a lane fresh, and
-the marker words behind it can still bring the end into active (the models'
-document, section 4).
+word toward its lock, and the lane takes no marker, until the group has
+received a good word without the marker acknowledge after the hold-off. An
+active partner retrains on this end's training words and relocks, and a
+partner that still trains withdraws its acknowledge when it sees this end's
+words without the ready marker, which this end sends until its groups lock
+again. The ready marker that follows is therefore new, and only the
+partner's answer to it, or its flits after that answer, bring the end into
+active.
 
 If the last marker word is corrupted, the partner's good flits still bring
 the waiting end into active, so the handshake cannot hang. Without the
@@ -729,7 +739,9 @@ cause code sets both the cause and the next state, and a command applies
 after an event exit. The activation request is kept only on a retrain.
 Entry into active is held off while a settings write is in flight, up to
 the end of its ctl_fifo_start pulse, so no setting or FIFO start reaches a
-module after its ctl_active rises. Each lane counts, while active, the
+module after its ctl_active rises. After reset, after each exit from
+active and after each LINK_CMD 2 outside active, a counter loaded from
+ctl_replay_timeout holds the lanes off the handshake (section 3.6). Each lane counts, while active, the
 cycles since its last good flit and the cycles of continuous busy, and
 signals a timeout when the count reaches 16 times the limit.
 
@@ -743,8 +755,8 @@ its count equals the count carried by at least three of the lane's four
 groups, and that count is one more than the previous word's. A group locks
 after lock_words consecutive good words and unlocks on a bad one. After
 reset and once the link has left active, a group counts words toward its
-lock only from its
-first good word without the marker acknowledge (section 3.6). The ready
+lock only from its first good word without the marker acknowledge after the
+hold-off (section 3.6). The ready
 marker and marker acknowledge of a lane are taken only from words whose four
 groups are good. The previous word is the lane's previous raw word, and a
 word with no count shared by three groups leaves no reference, so the word

@@ -23,8 +23,10 @@ module link_fsm (
     input  [7:0]  flit_timeout,
     input  [7:0]  busy_timeout,
     input  [7:0]  tx_ready,
+    input  [7:0]  replay_timeout,
 
     output [1:0]  link_state,
+    output        hold,
     output        marker_ready,
     output        marker_ack_next,
     output        fab_in_ready,
@@ -182,6 +184,28 @@ module link_fsm (
     // The acknowledge register stands in every lane
     assign marker_ack_next = in_train & request_q & (&ready_seen_q);
 
+    // Hold-off after reset, after each exit from active and after each
+    // activate command outside active. The replay timer limit must exceed
+    // the handshake round trip, so once it has run down every word that the
+    // partner sent before it received this end's training words has
+    // arrived, whatever commands the partner took. Started by the command
+    // too, it makes an activation take the same time after a recent exit
+    // as after a long pause.
+    wire hold_start = leave_active | (command & (cmd_value == CMD_ACTIVATE) & ~in_active);
+
+    reg [7:0] hold_count_q;
+    reg       hold_q;
+
+    always @(posedge clk) begin
+        if (rst | hold_start) begin
+            hold_count_q <= replay_timeout;
+            hold_q <= 1'b1;
+        end else begin
+            hold_count_q <= hold_count_q - {7'd0, hold_count_q != 8'd0};
+            hold_q <= hold_count_q > 8'd1;
+        end
+    end
+
     // ========================================================================
     // Outputs
     // ========================================================================
@@ -210,6 +234,7 @@ module link_fsm (
     end
 
     assign link_state = state_q;
+    assign hold = hold_q;
     assign marker_ready = marker_ready_q;
     assign fab_in_ready = fab_in_ready_q;
     assign lnk_state = lnk_state_q;

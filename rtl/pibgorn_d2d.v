@@ -125,6 +125,7 @@ module pibgorn_d2d (
     wire [7:0]    lane_busy_timeout;
 
     wire [1:0]    link_state;
+    wire          link_hold;
     wire          marker_ready;
     wire          marker_ack_next;
     wire          cmd_valid;
@@ -162,7 +163,9 @@ module pibgorn_d2d (
         .flit_timeout    (lane_flit_timeout),
         .busy_timeout    (lane_busy_timeout),
         .tx_ready        (lane_tx_ready),
+        .replay_timeout  (replay_timeout),
         .link_state      (link_state),
+        .hold            (link_hold),
         .marker_ready    (marker_ready),
         .marker_ack_next (marker_ack_next),
         .fab_in_ready    (fab_in_ready),
@@ -228,6 +231,7 @@ module pibgorn_d2d (
         .rst                (rst),
         .scan_en            (scan_en),
         .link_state         (link_state),
+        .hold               (link_hold),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
         .settings_load      (settings_load),
@@ -276,6 +280,7 @@ module pibgorn_d2d (
         .rst                (rst),
         .scan_en            (scan_en),
         .link_state         (link_state),
+        .hold               (link_hold),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
         .settings_load      (settings_load),
@@ -324,6 +329,7 @@ module pibgorn_d2d (
         .rst                (rst),
         .scan_en            (scan_en),
         .link_state         (link_state),
+        .hold               (link_hold),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
         .settings_load      (settings_load),
@@ -372,6 +378,7 @@ module pibgorn_d2d (
         .rst                (rst),
         .scan_en            (scan_en),
         .link_state         (link_state),
+        .hold               (link_hold),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
         .settings_load      (settings_load),
@@ -420,6 +427,7 @@ module pibgorn_d2d (
         .rst                (rst),
         .scan_en            (scan_en),
         .link_state         (link_state),
+        .hold               (link_hold),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
         .settings_load      (settings_load),
@@ -468,6 +476,7 @@ module pibgorn_d2d (
         .rst                (rst),
         .scan_en            (scan_en),
         .link_state         (link_state),
+        .hold               (link_hold),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
         .settings_load      (settings_load),
@@ -516,6 +525,7 @@ module pibgorn_d2d (
         .rst                (rst),
         .scan_en            (scan_en),
         .link_state         (link_state),
+        .hold               (link_hold),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
         .settings_load      (settings_load),
@@ -564,6 +574,7 @@ module pibgorn_d2d (
         .rst                (rst),
         .scan_en            (scan_en),
         .link_state         (link_state),
+        .hold               (link_hold),
         .marker_ready       (marker_ready),
         .marker_ack_next    (marker_ack_next),
         .settings_load      (settings_load),

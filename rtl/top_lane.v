@@ -8,6 +8,7 @@ module top_lane (
     input          scan_en,
 
     input  [1:0]   link_state,
+    input          hold,
     input          marker_ready,
     input          marker_ack_next,
     input          settings_load,
@@ -433,16 +434,16 @@ module top_lane (
         group_good_q <= group_good;
     end
 
-    // Training words that the partner sent before it saw this end leave
-    // active still arrive for a round trip, and they carry the marker
-    // acknowledge of the last handshake. After active, a group therefore
-    // counts no word toward its lock, and the lane takes no marker, until
-    // the group has received a good word without the acknowledge. The
-    // partner sends one only once it has left that handshake, and
-    // withdraws its acknowledge when it sees this end's words without the
-    // ready marker.
-    wire       marker_word = field_valid_q & ~active_q & word_good;
-    wire [3:0] ack_free = {4{field_valid_q & ~active_q}} & group_good & ~ack_q;
+    // Words that the partner sent before this end's first training word
+    // reached it can arrive for one round trip after reset or an exit from
+    // active, and they answer the earlier handshake. While the link state
+    // machine holds the lane off for that time, no word makes a group
+    // fresh or sets a marker flag. After reset or active, a group counts no
+    // word toward its lock, and the lane takes no marker, until the group
+    // has received a good word without the acknowledge.
+    wire       take_word = field_valid_q & ~active_q & ~hold;
+    wire       marker_word = take_word & word_good;
+    wire [3:0] ack_free = {4{take_word}} & group_good & ~ack_q;
 
     reg [3:0] fresh_q;
 

@@ -78,7 +78,7 @@ reset-x-bad:
 	  done; \
 	done
 
-# ---- Stale handshake words after a receive reset ----------------------------
+# ---- Stale handshake words after leaving active -----------------------------
 # Another copy of the RTL can stand in for rtl/ with HANDSHAKE_RTL.
 HANDSHAKE_RTL ?=
 handshake_rtl = $(if $(HANDSHAKE_RTL),--rtl-dir $(HANDSHAKE_RTL))

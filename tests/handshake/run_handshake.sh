@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# run_handshake.sh  Stale handshake words after a receive reset
+# run_handshake.sh  Stale handshake words after leaving active
 # =============================================================================
 set -u
 
