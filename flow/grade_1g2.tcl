@@ -26,11 +26,12 @@ set grade_settings {
     }
     top_backend {
         hold_margin         10
-        top_ingress_advance 32.0
+        top_ingress_advance 24.0
+        top_lead_tolerance  6.0
     }
     top_eco {
         eco_skew_launch     25
-        eco_skew_port_bound 28
+        eco_skew_port_bound 37
         eco_fast_input_cell BUFx2_ASAP7_75t_R
         eco_leaf_lag        6
         eco_launch_signoff  1

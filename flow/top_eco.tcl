@@ -35,17 +35,21 @@ global_route -start_incremental
 # paths that those registers launch, to the fabric outputs and their own
 # lane, keep over 60 ps in hand. Such a register whose setup from one of
 # those is under eco_skew_below gets a buffer in front of its clock pin,
-# which moves its capture edge about 20 ps later at SS. The fabric data
+# which moves its capture edge 25 to 34 ps later at SS. The fabric data
 # registers are left alone, because the clocks check holds every port
 # register near the mean arrival. A register that captures from a
 # handshake input or launches to an output is a port register too, and
-# moves only while it stays within eco_skew_port_bound of the mean at SS
-# after the move, well inside the clocks check's 50 ps. Hold repair below
-# sees the change at both corners.
+# keeps its buffer only while it stays within eco_skew_port_bound of the
+# mean at SS, well inside the clocks check's limit. Its arrival is read
+# from the timer with the buffer in place, which came within 4 ps of
+# sign-off's reading, where a fixed step of 20 ps had read up to 14 ps
+# short. A port register that the first cell of eco_skew_cells takes past
+# the bound tries the next, faster one. Hold repair below sees the change
+# at both corners.
 set eco_skew_below      40
 set eco_skew_launch     60
-set eco_skew_cell       BUFx2_ASAP7_75t_R
-set eco_skew_step       20
+set eco_skew_cells      {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
+set eco_skew_passes     2
 set eco_skew_port_bound 35
 set eco_fast_input_cell  {}
 set eco_fast_input_below 20
@@ -90,44 +94,62 @@ proc launch_slack {register} {
     return $worst
 }
 
+# A register that one buffer leaves under eco_skew_below takes a second in
+# the next pass, while its launch slack and the port bound allow it.
 set skewed {}
-foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_skew_below \
-                  -group_path_count 1000 -endpoint_path_count 1] {
-    set start [get_property $path startpoint]
-    set end   [get_property $path endpoint]
-    set start_name [get_full_name $start]
-    if {[get_property $end lib_pin_name] ne "D"
-        || ($start_name ni $top_handshake_ports && ![string match u_module* $start_name])} {
-        continue
-    }
-    set register [get_cells -of_objects $end]
-    if {$eco_launch_signoff} {
-        set launch [launch_slack $register]
-    } else {
-        set launched [find_timing_paths -path_delay max -scenes ss -from $register]
-        set launch [expr {[llength $launched] > 0 ? [get_property [lindex $launched 0] slack] : ""}]
-    }
-    if {$launch ne "" && $launch < $eco_skew_launch} {
-        puts "top_eco: [get_full_name $register] keeps its clock, launch slack $launch ps"
-        continue
-    }
-    set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
-    if {$start_name in $top_handshake_ports
-        || [llength [find_timing_paths -path_delay max -scenes ss -from $register -to [all_outputs]]] > 0} {
-        with_output_to_variable text [list report_arrival -scene ss $clock_pin]
-        if {![regexp {\(core_clk \^\) r\s+([-\d.]+):([-\d.]+)} $text -> early late]} {
-            error "top_eco: no core_clk arrival at [get_full_name $clock_pin]"
-        }
-        set distance [expr {($early + $late) / 2.0 + $eco_skew_step - $ss_mean}]
-        if {$distance > $eco_skew_port_bound} {
-            puts [format "top_eco: %s keeps its clock, a port register %.1f ps after the mean once moved" \
-                [get_full_name $register] $distance]
+for {set pass 0} {$pass < $eco_skew_passes} {incr pass} {
+    foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_skew_below \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        set end   [get_property $path endpoint]
+        set start_name [get_full_name $start]
+        if {[get_property $end lib_pin_name] ne "D"
+            || ($start_name ni $top_handshake_ports && ![string match u_module* $start_name])} {
             continue
         }
+        set register [get_cells -of_objects $end]
+        if {$eco_launch_signoff} {
+            set launch [launch_slack $register]
+        } else {
+            set launched [find_timing_paths -path_delay max -scenes ss -from $register]
+            set launch [expr {[llength $launched] > 0 ? [get_property [lindex $launched 0] slack] : ""}]
+        }
+        if {$launch ne "" && $launch < $eco_skew_launch} {
+            puts "top_eco: [get_full_name $register] keeps its clock, launch slack $launch ps"
+            continue
+        }
+        set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+        set port_register [expr {$start_name in $top_handshake_ports
+            || [llength [find_timing_paths -path_delay max -scenes ss -from $register -to [all_outputs]]] > 0}]
+        set placed ""
+        foreach cell $eco_skew_cells {
+            insert_buffer -load_pins [list $clock_pin] -buffer_cell $cell \
+                -buffer_name clock_skew -net_name clock_skew_net
+            if {!$port_register} {
+                set placed $cell
+                break
+            }
+            with_output_to_variable text [list report_arrival -scene ss $clock_pin]
+            if {![regexp {\(core_clk \^\) r\s+([-\d.]+):([-\d.]+)} $text -> early late]} {
+                error "top_eco: no core_clk arrival at [get_full_name $clock_pin]"
+            }
+            set distance [expr {($early + $late) / 2.0 - $ss_mean}]
+            if {$distance <= $eco_skew_port_bound} {
+                set placed $cell
+                break
+            }
+            set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] \
+                -filter "direction == output"]]
+            remove_buffers [get_full_name $buffer]
+            puts [format "top_eco: %s, a port register, %.1f ps after the mean with %s" \
+                [get_full_name $register] $distance $cell]
+        }
+        if {$placed eq ""} {
+            puts "top_eco: [get_full_name $register] keeps its clock"
+            continue
+        }
+        lappend skewed "[get_full_name $register] $placed"
     }
-    lappend skewed [get_full_name $register]
-    insert_buffer -load_pins [list $clock_pin] -buffer_cell $eco_skew_cell \
-        -buffer_name clock_skew -net_name clock_skew_net
 }
 puts "top_eco: [llength $skewed] registers take a later clock: $skewed"
 
@@ -188,19 +210,29 @@ if {$eco_leaf_lag ne ""} {
 if {$eco_fast_input_cell ne ""} {
     keep_port_buffers 0
     set fast_inputs {}
-    foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_fast_input_below \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-        set port [get_property $path startpoint]
-        set port_name [get_full_name $port]
-        if {![string match fab_in_data* $port_name] || $port_name in $fast_inputs} {
-            continue
-        }
-        foreach load [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
-            set buffer [get_cells -of_objects $load]
-            if {[string match port_buffer_* [get_full_name $buffer]]} {
-                replace_cell $buffer $eco_fast_input_cell
-                lappend fast_inputs $port_name
+    # The search reads one path to each end, so an input that shares its
+    # ends with a worse one shows only once that one is fast. It repeats
+    # until it finds no new input.
+    for {set round 0} {$round < 16} {incr round} {
+        set found {}
+        foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $eco_fast_input_below \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+            set port [get_property $path startpoint]
+            set port_name [get_full_name $port]
+            if {![string match fab_in_data* $port_name] || $port_name in $fast_inputs} {
+                continue
             }
+            foreach load [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+                set buffer [get_cells -of_objects $load]
+                if {[string match port_buffer_* [get_full_name $buffer]]} {
+                    replace_cell $buffer $eco_fast_input_cell
+                    lappend fast_inputs $port_name
+                    lappend found $port_name
+                }
+            }
+        }
+        if {[llength $found] == 0} {
+            break
         }
     }
     keep_port_buffers 1
