@@ -348,10 +348,12 @@ these rules. Table 4a gives each and where the design stands on it.
        received this end's training words arrives within the hold-off. The
        message model checks on one lane that an end enters active only on a
        word that the partner sent after it had received one that the end
-       sent since it last left active, with an activate command also taken
-       during a handshake (the models' document, section 4). The bench
-       covers the stale flit by a directed run, and the stale marker words
-       by its handshake run and by ``make handshake-stale``.
+       sent since it last left active, with an activate or retrain command
+       also taken during a handshake. It passes with 5,951,152 states in
+       226 s on two threads, and a copy without the hold-off fails in 18
+       steps (the models' document, section 4). The bench covers the stale
+       flit by a directed run, and the stale marker words by its handshake
+       run and by ``make handshake-stale``.
    * - F4
      - With one flit outstanding, a nak at edge 0 and new flits resuming at
        edge 2, a new flit and the replayed flit meet at the transmit mux.

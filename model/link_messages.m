@@ -17,7 +17,7 @@ const
   SESSIONS    : 2;              -- sender activations told apart by the checks
   FAULTS      : 2;              -- channel faults in one run, at most
   CREDIT      : 3;              -- counted replays that the checks excuse
-  RETRAINS    : 1;              -- LINK_CMD 1 taken in active, at most
+  COMMANDS    : 1;              -- LINK_CMD 1 in active or any in a handshake
   SENDER      : 0;              -- data flows from this end
   RECEIVER    : 1;
 
@@ -34,8 +34,8 @@ type
 
   -- A training word carries ready and acknowledge. A flit carries ack, nak
   -- and busy, and a data flit its number. Other fields stay undefined. The
-  -- session of a data flit and the last two fields are read by the checks
-  -- only, as the design has no such fields.
+  -- session of a data flit and the last four fields are read by the checks
+  -- and the end of the hold-off only, as the design has no such fields.
   word_t : record
     kind        : kind_t;
     ready       : boolean;
@@ -48,6 +48,8 @@ type
     busy        : boolean;
     current     : boolean;      -- sent since its sender last left active
     informed    : boolean;      -- sender had then received a current word
+    after_hold  : boolean;      -- sent since its sender's hold-off started
+    reached     : boolean;      -- sender had then been reached by such a word
   end;
 
   channel_t : record
@@ -65,6 +67,7 @@ type
     ready_ack_seen : boolean;
     ready_sent     : boolean;
     seen_good      : boolean;
+    holding        : boolean;
     health         : health_t;
 
     -- transmitter
@@ -83,11 +86,13 @@ type
     busy_sent      : boolean;
     held           : 0 .. OUT_DEPTH;
 
-    -- checks only
+    -- checks and hold-off only
     session        : session_t;
     paired         : boolean;
     paired_session : session_t;
     informed       : boolean;   -- received a current word of the partner
+    reached        : boolean;   -- a word sent since the partner's hold-off
+                                -- started arrived, corrupted or lost
   end;
 
 var
@@ -96,7 +101,7 @@ var
   faults   : 0 .. FAULTS;                  -- channel faults still to come
   credit   : 0 .. CREDIT;                  -- faults that may justify a replay
   drawn    : array [session_t] of boolean; -- the receiver took from this session
-  retrains : 0 .. RETRAINS;                -- LINK_CMD 1 still to come
+  commands : 0 .. COMMANDS;                -- further commands still to come
 
 -- =============================================================================
 -- Helpers
@@ -202,11 +207,12 @@ begin
   node[e].paired := false;
   undefine node[e].paired_session;
   flush(e);
-  -- A retrain command can leave one end active while the other trains
+  -- A further command can leave one end active while the other trains
   -- until a timeout, so from then on the checks excuse every replay.
   if e = SENDER then
     credit := 0;
-    if node[RECEIVER].link = FAILED | node[RECEIVER].health = DEAD | retrains < RETRAINS then
+    if node[RECEIVER].link = FAILED | node[RECEIVER].health = DEAD |
+       commands < COMMANDS then
       credit := CREDIT;
     end;
   end;
@@ -227,12 +233,29 @@ begin
   node[other(e)].informed := false;
 end;
 
+-- The hold-off keeps the fresh flag and the lock. Its marks are read only
+-- by the rule that ends it, and a corrupted word keeps them.
+procedure start_hold(e : end_t);
+begin
+  node[e].holding := true;
+  for i : 0 .. CHANNEL - 1 do
+    if i < channel[e].count then
+      channel[e].slot[i].after_hold := false;
+    end;
+    if i < channel[other(e)].count then
+      channel[other(e)].slot[i].reached := false;
+    end;
+  end;
+  node[other(e)].reached := false;
+end;
+
 -- Leaving for train keeps the activation request unless a command leaves,
 -- and leaving for error drops it.
 procedure leave_active(e : end_t; target : link_t; request : boolean);
 begin
   flush(e);
   mark_exit(e);
+  start_hold(e);
   credit := e = SENDER ? 0 : CREDIT;
   node[e].fresh := false;
   node[e].locked := false;
@@ -350,15 +373,21 @@ end;
 -- Outside active the lane follows every good training word. Until a word
 -- without the acknowledge makes it fresh, it neither locks nor takes a
 -- marker, because words of the partner's last handshake can still arrive.
--- The flags follow the latest word that sets or clears them.
+-- The flags follow the latest word that sets or clears them. During the
+-- hold-off no word makes the lane fresh or reaches the flags, while a
+-- fresh lane still locks and loses its lock as words come.
 procedure train_receive(e : end_t; w : word_t);
 var
   handshake : boolean;
 begin
-  handshake := node[e].link = TRAIN & node[e].request;
+  handshake := node[e].link = TRAIN & node[e].request & !node[e].holding;
   switch w.kind
   case TRAINING:
-    if !w.acknowledge then
+    cover "hold-off discards a word of an earlier handshake"
+      node[e].holding & w.ready & !w.reached;
+    cover "lock taken during the hold-off"
+      node[e].holding & node[e].fresh & !node[e].locked;
+    if !w.acknowledge & !node[e].holding then
       node[e].fresh := true;
     end;
     node[e].locked := node[e].fresh;
@@ -448,7 +477,9 @@ startstate "both ends training, neither commanded"
     node[e].locked := false;
     node[e].ready_sent := false;
     node[e].health := WORKING;
+    node[e].holding := false;
     node[e].informed := true;
+    node[e].reached := true;
     node[e].session := 0;
     node[e].held := 0;
     node[e].paired := false;
@@ -461,7 +492,7 @@ startstate "both ends training, neither commanded"
   for s : session_t do
     drawn[s] := false;
   end;
-  retrains := RETRAINS;
+  commands := COMMANDS;
 end;
 
 -- =============================================================================
@@ -485,6 +516,8 @@ ruleset e : end_t do
       undefine w;
       w.current := true;
       w.informed := node[e].informed;
+      w.after_hold := true;
+      w.reached := node[e].reached;
       if node[e].link != ACTIVE then
         w.kind := TRAINING;
         -- The ready marker is held from the lock to the end of the
@@ -537,6 +570,9 @@ ruleset e : end_t do
   begin
     w := channel[other(e)].slot[0];
     pop(other(e));
+    if w.after_hold then
+      node[e].reached := true;
+    end;
     if node[e].health != DEAD then
       receive(e, w);
     end;
@@ -600,30 +636,70 @@ ruleset e : end_t do
     leave_active(e, FAILED, false);
   end;
 
+  -- The hold-off stands for a count of ctl_replay_timeout cycles, which
+  -- exceeds the handshake round trip. It can end once a word that this end
+  -- sent after the start has reached the partner, even as a corrupted or
+  -- lost word, and every word in flight to this end left after that.
+  rule "hold-off ends"
+    node[e].holding & node[other(e)].reached &
+    forall i : 0 .. CHANNEL - 1 do
+      i >= channel[other(e)].count | channel[other(e)].slot[i].reached
+    end
+  ==>
+  begin
+    node[e].holding := false;
+  end;
+
+  -- LINK_CMD 2 outside active starts a hold-off. Taken again in a
+  -- handshake, it clears the flags and keeps lock, the fresh flag and the
+  -- ready marker.
   rule "command activate"
     node[e].health != DEAD &
-    ((node[e].link = TRAIN & !node[e].request) | node[e].link = FAILED)
+    ((node[e].link = TRAIN & !node[e].request) | node[e].link = FAILED |
+     (node[e].link = TRAIN & node[e].request & commands > 0 &
+      node[SENDER].health = WORKING & node[RECEIVER].health = WORKING))
   ==>
   begin
     cover "command with a partner flit in flight"
       exists i : 0 .. CHANNEL - 1 do
         i < channel[other(e)].count & channel[other(e)].slot[i].kind = FLIT
       end;
+    if node[e].link = TRAIN & node[e].request then
+      cover "activate command in a handshake" true;
+      cover "activate command with the ready marker up" node[e].ready_sent;
+      commands := commands - 1;
+      credit := CREDIT;
+    end;
     enter_train(e, true);
+    start_hold(e);
   end;
 
-  -- LINK_CMD 1 in active, once in a run. The end trains without a request
-  -- until it is commanded active again. The command is taken only before the
-  -- end's first good flit, while words of the partner's handshake can still
-  -- be in flight, and only in a run in which no end fails, to keep the run
-  -- short.
+  -- LINK_CMD 1 in a handshake drops the request and the ready marker. The
+  -- end waits in train for its next activate command.
+  rule "command retrain in a handshake"
+    node[e].health != DEAD & node[e].link = TRAIN & node[e].request & commands > 0 &
+    node[SENDER].health = WORKING & node[RECEIVER].health = WORKING
+  ==>
+  begin
+    cover "retrain command in a handshake" true;
+    commands := commands - 1;
+    credit := CREDIT;
+    enter_train(e, false);
+    node[e].ready_sent := false;
+  end;
+
+  -- LINK_CMD 1 in active. The end trains without a request until it is
+  -- commanded active again. The command is taken only before the end's
+  -- first good flit, while words of the partner's handshake can still be in
+  -- flight. To keep the run short, a run takes one command at most beyond
+  -- the activate commands outside a handshake, and only if no end fails.
   rule "command retrain"
-    node[e].health != DEAD & node[e].link = ACTIVE & !node[e].seen_good & retrains > 0 &
+    node[e].health != DEAD & node[e].link = ACTIVE & !node[e].seen_good & commands > 0 &
     node[SENDER].health = WORKING & node[RECEIVER].health = WORKING
   ==>
   begin
     cover "retrain command" true;
-    retrains := retrains - 1;
+    commands := commands - 1;
     leave_active(e, TRAIN, false);
     credit := CREDIT;
   end;
@@ -634,7 +710,7 @@ ruleset e : end_t do
     rule "end fails"
       (failure = DEAD | failure = STALLED & e = RECEIVER) &
       node[e].health = WORKING & node[other(e)].health = WORKING &
-      retrains = RETRAINS
+      commands = COMMANDS
     ==>
     begin
       node[e].health := failure;
@@ -649,12 +725,22 @@ ruleset e : end_t do
     rule "channel fault"
       faults > 0 & channel[e].count > 0 & channel[e].slot[0].kind != CORRUPT
     ==>
+    var
+      after_hold : boolean;
+      reached    : boolean;
     begin
       if lost then
+        if channel[e].slot[0].after_hold then
+          node[other(e)].reached := true;
+        end;
         pop(e);
       else
+        after_hold := channel[e].slot[0].after_hold;
+        reached := channel[e].slot[0].reached;
         undefine channel[e].slot[0];
         channel[e].slot[0].kind := CORRUPT;
+        channel[e].slot[0].after_hold := after_hold;
+        channel[e].slot[0].reached := reached;
       end;
       faults := faults - 1;
       count_fault();
