@@ -631,8 +631,10 @@ top_hold_causes and release_v1_5).
        the clocks check's bound, and the specification's table of the tree
        belonged to an earlier tree.
      - serious
-     - The ECO moves a port register's clock only while it stays within
-       35 ps of the mean at SS once moved. The lanes' goal is chosen among
+     - The ECO keeps a port register's clock buffer only while the
+       register stands within 35 ps of the mean at SS with the buffer in
+       place, where it first assumed a 20 ps move for buffers that move it
+       25 to 34 ps. The lanes' goal is chosen among
        the arrivals that the delay buffers reach rather than the latest
        lane, which moves the mean some 6 ps earlier, toward the fabric input
        registers (port register spread 33.3 ps at SS in trial 7, 43.7 ps in
@@ -828,11 +830,12 @@ grade's runs showed (records grade_census and grade_closure).
        the period, 41.65 ps at the grade, below the 43 ps target.
      - serious
      - Section 10.5 names the check's bound as the binding one at both
-       levels. The fabric input roots stand 32 ps ahead of their lanes,
-       and the ECO's port bound is 28 ps (section 10.6).
+       levels. The fabric input roots stand 24 ps ahead of their lanes,
+       and the ECO's port bound is 37 ps, read with the buffer in place
+       (section 10.6).
      - the clocks item of both grade levels' whole runs
-     - open: 45.3 ps at SS in release 2.1 (u_egress.accept_q[6]), after
-       40.7 ps in release 2.0
+     - passes: 38.5 ps at SS in release 2.2, clean build (record
+       release_v1_7), after 45.3 ps in release 2.1
    * - G8
      - A pipeline stage on a handshake, flow-control, reset or settings
        path loses flits or breaks the settings' order.

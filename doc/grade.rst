@@ -233,7 +233,9 @@ hold_margin            hold repair of the module                      10 ps     
 hold_margin            hold repair of the top                         10 ps       10 ps
 lane_members           cells fenced in lane K's strip                 u_laneK,    and
                                                                       g_lane[K]   accept_q[K]
-top_ingress_advance    fabric input roots ahead of their lane         40 ps       32 ps
+top_ingress_advance    fabric input roots ahead of their lane         40 ps       24 ps
+top_lead_tolerance     shortfall from its goal that a clock branch    12 ps       6 ps
+                       keeps without a further delay step
 core_m5_pitch          module core grid, M5 straps                    3.6 um      2.7 um
 macro_m5_pitch         module macro grid, M5 straps                   2.7 um      1.8 um
 m5_pitch               top core grid, M5 straps                       5.4 um      2.7 um
@@ -241,7 +243,7 @@ m7_core_pitch          top core grid, M7 straps                       10.8 um   
 m8_pitch               top M8 strap pairs                             12.0 um     8.0 um
 eco_skew_launch        launch slack that a register keeps when the    60 ps       25 ps
                        top's ECO delays its clock (section 7.1)
-eco_skew_port_bound    distance from the mean that a port register    35 ps       28 ps
+eco_skew_port_bound    distance from the mean that a port register    35 ps       37 ps
                        may reach by the ECO's move
 eco_fast_input_cell    port cell of a fabric input whose setup is     none        BUFx2
                        under 20 ps in the ECO
@@ -259,16 +261,19 @@ grade.
 
 At the top, each lane's egress accept register stands in the lane's fence
 over the module that it drives, because unfenced it was placed beside the
-strip, off its lane's scan chain strip. The fabric input roots stand 32 ps
-ahead of their lanes, so that the fabric input registers stay within the
-clocks check's 41.65 ps of the mean (44.1 ps at 40 ps, section 10.5). The
-ECO moves a register's clock later while the paths it launches keep 25 ps,
+strip, off its lane's scan chain strip. The fabric input roots stand 24 ps
+ahead of their lanes, and a branch takes a further delay step once it is 6
+ps short of its goal, so that the fabric input registers stay within the
+clocks check's 41.65 ps of the mean (44.1 ps at 40 ps, section 10.5, and
+43.0 ps at 32 ps with the 12 ps tolerance on release 2.2's tree). The ECO
+moves a register's clock later while the paths it launches keep 25 ps,
 where 60 ps left the egress select registers, whose own ends missed, on
-their clocks. A port register moves only while it stays 28 ps after the
-mean by the ECO's estimate, which read u_egress.valid_q 12 ps early against
-sign-off. A fabric input whose setup stays under 20 ps in the ECO takes a
-BUFx2 in place of its HB4xp67 port cell, and hold repair pads the branch to
-its ingress register. Record grade_closure gives every trial.
+their clocks. A port register keeps its buffer only while it stands within
+37 ps of the mean at SS with the buffer in place, a reading that came
+within 4 ps of sign-off's. A fabric input whose setup stays under 20 ps in
+the ECO takes a BUFx2 in place of its HB4xp67 port cell, and hold repair
+pads the branch to its ingress register. Records grade_closure and hold_off
+give every trial.
 
 10.7 The 1.0 GHz build
 ----------------------

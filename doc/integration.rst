@@ -10,10 +10,11 @@ Pibgorn-D2D Integration Notes
 =======
 
 The clock arrivals, power and IR figures of sections 3, 6 and 11 are those
-of release 1.5 and grade release 2.0. Releases 1.6 and 2.1 lay the top out
-again, and their sign-off figures stand in the project's README and in
-record release_v1_6; the pins, pin order, outline, supply pins and the
-module's layout are unchanged.
+of release 1.7 and grade release 2.2, from one ``make signoff`` of each
+grade from a clean checkout (record release_v1_7). Release 1.7 lays the top
+out again with the activation hold-off of the Pibgorn-D2D Design
+Specification, section 3.6. The pins, pin order, outline, supply pins and
+the module's layout are those of release 1.5 and grade release 2.0.
 
 pibgorn_d2d is a hard block of 689.742 x 137.700 um in ASAP7. Its eight
 d2d_module partitions (79.596 x 123.390 um each) stand in a row 2.70 um
@@ -23,12 +24,24 @@ the south edge and the fabric, status and test pins on the north edge. The
 block routes signals on M2 to M7, and M8 and M9 carry its power grid only.
 
 Figures marked as estimates rest on an abstract or timing view of the
-module, or on the typical-only model of the replay macros. The figures of
-these notes are those of release 1.5 (record release_v1_5), whose module
-is release 1.4's, unchanged (record release_v1_4).
+module, or on the typical-only model of the replay macros. The module is
+release 1.4's, unchanged (record release_v1_4).
 
-1.1 Changes from releases 1.4 and 1.3
--------------------------------------
+1.1 Changes from earlier releases
+---------------------------------
+
+Release 1.7 changes the activation handshake of the top's RTL (the
+Pibgorn-D2D Design Specification, section 3.6) and lays the top out again,
+with release 1.4's module, byte for byte, and release 1.3's pins, pin
+order, outline and supply pins. After reset, an exit from active or an
+activate command, the link waits for REPLAY_CFG cycles before it takes any
+handshake word, so software must set REPLAY_CFG above the handshake round
+trip of the package (section 7). The top carries 2,821 hold delay cells.
+Its views, netlist, SPEF and GDS have changed, so the chip's timing must
+be run again with release 1.7's top views, and its clock arrivals (section
+3), power and IR drop (section 6) and scan chains (section 8) have moved.
+The module's views, netlist, SPEF, GDS and spare map are those of release
+1.4, by their SHA-256. The changes of releases 1.5 and 1.4 follow.
 
 Release 1.5 lays out the top again from release 1.4's placement, with
 release 1.4's module, byte for byte, and release 1.4's pins, pin order,
@@ -115,20 +128,18 @@ func, from one package reference, and the receive clocks have an arbitrary
 phase, so they are asynchronous to core_clk for timing. In shift every
 clock runs at 100 MHz from its own pin. The insertion delay is that of the
 timing views, from the clock pin to the earliest and the latest register,
-over the input slews that the views' tables cover, read from the release
-1.5 views as the smallest and largest entry of each clock pin's
-min_clock_tree_path and max_clock_tree_path tables (record release_v1_5).
-Release 1.4's views read in the same way give 389 to 592 ps, 284 to 436
-ps and 222 to 340 ps for core_clk, and the same figures as release 1.5 for
-the receive clocks. The notes of release 1.4 gave 389 to 622 ps and 142 to
-244 ps at SS, read in a way that was not repeated here.
+over the input slews that the views' tables cover. It is read from the
+release 1.7 views as the smallest and the largest value of every
+min_clock_tree_path and max_clock_tree_path table of each clock pin (record
+release_v1_7). Earlier notes read their views in other ways, so their
+figures do not compare with these.
 
 =============  ========  ======================  ======================  ======================
 Clock          Pins      Insertion at SS         at TT                   at FF
                          (estimate)              (estimate)              (estimate)
 =============  ========  ======================  ======================  ======================
-core_clk       north     390 to 601 ps           284 to 441 ps           222 to 344 ps
-phyK_rx_clk    south     142 to 230 ps           102 to 167 ps           80 to 127 ps
+core_clk       north     406 to 628 ps           299 to 469 ps           235 to 372 ps
+phyK_rx_clk    south     142 to 244 ps           103 to 184 ps           80 to 145 ps
 =============  ========  ======================  ======================  ======================
 
 Inside the block core_clk runs from its pin through a balanced trunk to the
@@ -146,23 +157,23 @@ check and, at SS alone, from the layout's report of the tree.
 ==================================================  ====================  ========  ========
 Figure                                              SS                    TT        FF
 ==================================================  ====================  ========  ========
-core_clk at the module clock pins, early            283 to 298 ps
-core_clk at the module clock pins, late             324 to 340 ps
-core_clk at the top's registers, mean of early      412 to 480 ps,
-and late                                            median 452 ps
-mean arrival at the top's registers                 453.3 ps              333.5 ps  263.6 ps
-largest distance of a port register from the mean   36.9 ps               28.9 ps   26.9 ps
-port reference register, its mean arrival           453.2 ps              333.5 ps  263.6 ps
+core_clk at the module clock pins, early            284 to 293 ps
+core_clk at the module clock pins, late             325 to 335 ps
+core_clk at the top's registers, mean of early      430 to 499 ps,
+and late                                            median 476 ps
+mean arrival at the top's registers                 469.1 ps              343.1 ps  270.0 ps
+largest distance of a port register from the mean   40.3 ps               27.5 ps   23.7 ps
+port reference register, its mean arrival           469.1 ps              343.1 ps  270.0 ps
 ==================================================  ====================  ========  ========
 
 The port register farthest from the mean is a fabric input register of
-lane 2 (u_lane2.ingress_n_q[231] at SS), ahead of the mean as section 7.1
+lane 5 (u_lane5.ingress_n_q[24] at SS), ahead of the mean as section 7.1
 of the Pibgorn-D2D Design Specification intends. The clocks check allows
 50 ps, and the release 43 ps. The port reference register (section 5) is
-u_egress.g_lane[2].g_slice[9].entry1_q[36] at SS,
-u_lane2.g_lock[1].locked_q at TT and u_lane0.count_q[30] at FF, in
-sign-off's timing of the released layout; its early and late arrivals are
-those of the views' clock tree paths for that register's clock.
+u_egress.g_lane[2].g_slice[9].entry0_q[12] at SS, u_lane2.count_q[18] at
+TT and u_lane7.idle_count_q[13] at FF, in sign-off's timing of the
+released layout; its early and late arrivals are those of the views' clock
+tree paths for that register's clock.
 
 3.1 Receive clock and data
 --------------------------
@@ -226,7 +237,7 @@ block's 5% derates, and no common clock path is credited between it and the
 block's other registers. That is how sign-off reads the constraints. The
 project's flat timing of the merged layout and its final timing of the top use
 the same reference in that way (Pibgorn-D2D Design Specification, section
-8). Table 3 (section 3) gives the register and its arrivals in release 1.5.
+8). Table 3 (section 3) gives the register and its arrivals in release 1.7.
 
 6 Power
 =======
@@ -253,23 +264,25 @@ VSS     29.54 + 50n, n = 0 to 13           25, 75, 125            42
 The 3% static IR limit is shared as 2.5% for the top grid and 0.5% inside a
 module, and the drops add. Table 6 gives the workload's power at TT, with
 each macro counted at 2.5 mW, and the static IR drop with these feed
-points, beside releases 1.4's and 1.3's figures.
+points, beside releases 1.5's and 1.4's figures.
 
 ====================================  ===========  ===========  ===========
-Figure                                Release 1.5  Release 1.4  Release 1.3
+Figure                                Release 1.7  Release 1.5  Release 1.4
 ====================================  ===========  ===========  ===========
-power of the block at TT              311.0 mW     311.6 mW     313.1 mW
-power of one module at TT             35.5 mW      35.5 mW      35.8 mW
-IR drop of the top grid, VDD          2.17%        2.25%        2.26%
-IR drop of the top grid, VSS          2.43%        2.43%        2.45%
+power of the block at TT              309.6 mW     311.0 mW     311.6 mW
+power of one module at TT             35.4 mW      35.5 mW      35.5 mW
+IR drop of the top grid, VDD          2.41%        2.17%        2.25%
+IR drop of the top grid, VSS          2.42%        2.43%        2.43%
 IR drop in a module, VDD              0.458%       0.458%       0.458%
 IR drop in a module, VSS              0.449%       0.449%       0.449%
 ====================================  ===========  ===========  ===========
 
 The top's worst VSS node lies at the supply pins of u_module3 (302.0,
-63.2 um). These figures are estimates, because the top's analysis sees each
-module through its abstract and the macros' power is the assumed 2.5 mW. A
-sparser feed would break the top's share.
+63.2 um), and its worst VDD node in the row at y = 127.2 um where lane 1's
+clock tap and root buffers stand (127.5 um). These figures are estimates,
+because the top's analysis sees each module through its abstract and the
+macros' power is the assumed 2.5 mW. A sparser feed would break the top's
+share.
 
 7 Configuration
 ===============
@@ -321,10 +334,11 @@ test_mode low before the link is used.
 
 ASAP7's scan flip-flops have an inverted output only, so a chain with an
 odd number of flip-flops returns the complement of what was shifted in.
-Table 7 gives the chains of release 1.5's final layouts. The module's
-chains have release 1.3's lengths. The top's own chains have release 1.4's
-members and lengths, and since release 1.5 run in order of clock arrival
-rather than of place (specification, section 6.3).
+Table 7 gives the chains of release 1.7's final layouts. The module's
+chains have release 1.3's lengths. The top's own chains hold the registers
+of the activation handshake that releases 1.6 and 1.7 add, and since
+release 1.5 run in order of clock arrival rather than of place
+(specification, section 6.3).
 ``make scan-shift`` reports them from the final layout of each level. The
 spare flip-flops of section 9 are on no chain.
 
@@ -334,17 +348,17 @@ Chains              Clock         Flip-flops  Inverts
 6K, 6K+2            core_clk      1,163       yes
 6K+1, 6K+3          core_clk      1,164       no
 6K+4, 6K+5          phyK_rx_clk   771         yes
-48                  core_clk      1,022       no
-49                  core_clk      1,000       no
-50                  core_clk      998         no
-51                  core_clk      1,224       no
-52                  core_clk      1,202       no
-53                  core_clk      999         yes
-54                  core_clk      1,000       no
-55                  core_clk      998         no
+48                  core_clk      1,028       no
+49                  core_clk      1,006       no
+50                  core_clk      1,004       no
+51                  core_clk      1,237       yes
+52                  core_clk      1,211       yes
+53                  core_clk      1,004       no
+54                  core_clk      1,006       no
+55                  core_clk      1,004       no
 ==================  ============  ==========  =======
 
-The longest chain, 51, takes 1,224 shift cycles (12.2 us at 100 MHz). A
+The longest chain, 51, takes 1,237 shift cycles (12.4 us at 100 MHz). A
 later fix that takes a spare flip-flop adds it to a chain of its clock,
 which lengthens that chain by one and changes whether it inverts
 (section 9.3).
@@ -529,8 +543,12 @@ so neither holds the coupling between the top's M6 and M7 wires over a
 module and the module's wires beneath them, its clock tree on M4 and M5
 among them. Timing of the chip from these views leaves that coupling out.
 The project's flat timing reads one extraction of the merged layout instead
-(``make flat-timing``), and Table 11a gives what the coupling moved on the
-final layouts, with the reference arrival (record flat_merged). On the
+(``make flat-timing``), and Table 11a gives what the coupling moved on
+release 1.6's final layouts, with the reference arrival (record
+flat_merged). Release 1.7's layouts read on the merged layout alone, with
+the reference pin for setup, +42.9 ps of setup at SS and +30.8 and +7.0 ps
+of hold at SS and FF at 1.0 GHz, and +2.9, +27.6 and +8.2 ps at the grade, with the reference arrival (record
+release_v1_7). On the
 method's first layouts it made every register's clock arrive 1 to 14 ps
 later at SS and up to 7 ps later at FF, most at the module's registers.
 
@@ -554,7 +572,10 @@ pairs on a 5.4 um pitch, which are the abstract's supply pins. The abstract
 blocks M1 to M5 over the whole outline and has no M6 obstruction, so the
 top routes across the module on M6 between the stripes and on M7.
 
-Release 1.5's module views are release 1.4's, byte for byte. Its top's
+Release 1.7's module views are release 1.4's, byte for byte, and its top's
+views differ from release 1.6's; they were not compared with
+scripts/compare_views.py. Release 1.5's module views are release 1.4's,
+byte for byte. Its top's
 views differ from release 1.4's: with scripts/compare_views.py on each
 corner's pair of views and scan_en left out, the largest change of cell
 delay is 219.0, 139.2 and 95.8 ps at SS, TT and FF, on lnk_discards[4];
@@ -602,8 +623,8 @@ partitions, takes the place of pibgorn_d2d in the chiplet floorplan. Its
 outline, pins, pin order and supply straps are those of sections 1 and 2,
 and sign-off's frozen check found no change at either level. Its function,
 registers and configuration are those of sections 4 and 7. The figures of
-this section come from the grade's whole sign-off runs (record
-release_v2_0).
+this section come from the grade's whole sign-off runs in its clean build
+(record release_v1_7).
 
 11.1 Clocks and port timing
 ---------------------------
@@ -628,12 +649,14 @@ port register and the mean.
 ==================================================  ========  ========  ========
 Figure                                              SS        TT        FF
 ==================================================  ========  ========  ========
-mean arrival at the top's registers                 496.2 ps  363.0 ps  285.2 ps
-largest distance of a port register from the mean   40.7 ps   31.7 ps   28.8 ps
+mean arrival at the top's registers                 470.6 ps  345.9 ps  273.2 ps
+largest distance of a port register from the mean   38.5 ps   35.6 ps   33.2 ps
 ==================================================  ========  ========  ========
 
-The farthest port register at SS is u_egress.accept_q[2], after the mean,
-and at TT a fabric input register of lane 6, before it.
+The farthest port register at every corner is
+u_egress.g_lane[3].g_slice[14].entry0_q[52], an egress data register of
+lane 3, after the mean. The fabric input registers stand 24 ps ahead of
+their lanes at the grade, against 40 ps at 1.0 GHz.
 
 11.2 Power and IR drop
 ----------------------
@@ -645,10 +668,10 @@ the static IR drop.
 ====================================  ===========  ===========
 Figure                                1.2 GHz      1.0 GHz
 ====================================  ===========  ===========
-power of the block at TT              378.2 mW     311.0 mW
-power of one module at TT             43.2 mW      35.5 mW
-IR drop of the top grid, VDD          2.18%        2.17%
-IR drop of the top grid, VSS          2.44%        2.43%
+power of the block at TT              375.7 mW     309.6 mW
+power of one module at TT             43.0 mW      35.4 mW
+IR drop of the top grid, VDD          2.17%        2.41%
+IR drop of the top grid, VSS          2.43%        2.42%
 IR drop in a module, VDD              0.390%       0.458%
 IR drop in a module, VSS              0.387%       0.449%
 ====================================  ===========  ===========
@@ -660,7 +683,7 @@ supply pins themselves, the module's M6 stripes and the top's M9 straps,
 are unchanged. The top's abstract shows its M8 straps as obstructions,
 45 of them where the 1.0 GHz abstract shows 33. The top's worst
 VSS node lies at the supply pins of u_module3 (302.0, 63.2 um), as at
-1.0 GHz.
+1.0 GHz, and its worst VDD node at those of u_module1 (130.1, 63.5 um).
 
 11.3 Deskew range
 -----------------
@@ -688,5 +711,7 @@ largest change of cell delay is 197.0, 127.6 and 107.2 ps (scan_out[51]
 at SS and TT, lnk_discards[2] at FF), of a setup constraint 187.3, 147.6
 and 110.2 ps (fab_in_data[990]), of output transition 384.7, 227.7 and
 146.6 ps (scan_out[52] at SS and TT, lnk_discards[0] at FF), and of pin
-capacitance 5.5 fF (scan_out[51]). The chip's timing of the grade must use
-the grade's views and SPEF.
+capacitance 5.5 fF (scan_out[51]). These top figures compare grade release
+2.0's views with release 1.5's; grade release 2.2's top views were not
+compared. The chip's timing of the grade must use the grade's views and
+SPEF.

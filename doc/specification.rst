@@ -1134,13 +1134,16 @@ The top's timing ECO on the routed layout takes further steps. A second
 setup pass lifts the functional paths to 40 ps. A register whose setup from
 a handshake input (fab_in_valid, fab_out_ready) or from a module's output
 pin is under 40 ps, while the paths that it launches keep 60 ps, gets a
-BUFx2 in front of its clock pin, which takes its capture edge about 20 ps
+BUFx2 in front of its clock pin, which takes its capture edge 25 to 34 ps
 later at SS. These are select, read and valid registers of the egress and
 of the lanes, fed from the modules and from the centre. Fabric data
 registers are never moved so, because the clocks check holds every port
 register near the mean arrival. A register that captures from a handshake
-input or launches to a fabric output is a port register too, and moves
-only while it stays within 35 ps of the mean at SS once moved. Release
+input or launches to a fabric output is a port register too, and keeps
+its buffer only while it stands within 35 ps of the mean at SS with the
+buffer in place. Past that, it tries a BUFx2 of the fastest threshold,
+which moves it less. A register still under 40 ps after one buffer takes a
+second in a second pass, on the same conditions. Release
 1.4 also padded every end under
 36 ps of hold at SS, to keep that figure near release 1.3's. Hold at SS is
 not the limiting corner (the top's worst is over 20 ps there), and the

@@ -526,3 +526,66 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - 0
      - 0
      - 24,926 and 38,567 cells; port spread 45.3 ps (open); flat -4.3 ps (open); 376.6 mW
+   * - hold_off
+     - pibgorn_d2d RTL
+     - locked bench, directed handshake test with two designs, message model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench 10 of 10, handshake-stale 145 of 145 (12 fail on release 1.6's RTL, 103 on release 1.5's); model 5,951,152 states
+   * - hold_off (grade top, measured port bound)
+     - pibgorn_d2d_1g2
+     - ECO on the new routed layout, flow timing
+     - -37.2 ps (ECO's reading)
+     - n/a
+     - not read
+     - 0
+     - n/a
+     - fab_in_data[39] and fab_out_ready ends short; no register past the port bound
+   * - hold_off (grade top, input search, faster buffer, bound 37 ps)
+     - pibgorn_d2d_1g2
+     - ECO, flow timing, clock probe
+     - -16.0 ps (ECO's reading)
+     - n/a
+     - not read
+     - 0
+     - n/a
+     - lane 7's fabric input registers 43.0 ps before the mean; tolerance 8 and 6 ps left them so
+   * - hold_off (grade top, fabric inputs 24 ps ahead)
+     - pibgorn_d2d_1g2
+     - clock tree to ECO, sign-off slack check
+     - -0.5 ps
+     - -0.5 ps
+     - +8.1 ps (FF)
+     - 0
+     - n/a
+     - fab_in_valid into lane 7's tx_valid_q; spread 38.3 ps by the probe
+   * - hold_off (grade top, second skew pass)
+     - pibgorn_d2d_1g2
+     - ECO, sign-off slack check, flat timing of the merged layout
+     - +12.1 ps
+     - 0
+     - +8.1 ps (FF)
+     - 0
+     - n/a
+     - flat +2.9 / +27.6 / +8.2 ps; spread 38.3 ps by the probe; kept
+   * - release_v1_7 (1.0 GHz clean build)
+     - d2d_module, pibgorn_d2d
+     - make signoff from a clean checkout, whole runs with the record
+     - +90.9 / +44.8 ps
+     - 0
+     - +6.6 / +10.6 ps (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both; check-targets 29 passed, IR drop on the top's VDD 2.408% open; 309.6 mW; spread 40.3 ps
+   * - release_v1_7 (grade clean build)
+     - d2d_module_1g2, pibgorn_d2d_1g2
+     - make GRADE=1g2 signoff from a clean checkout, whole runs with the record
+     - +36.7 / +12.1 ps
+     - 0
+     - +9.2 / +8.1 ps (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both; check-targets 37 of 37; 375.7 mW; spread 38.5 ps; flat +2.9 / +8.2 ps

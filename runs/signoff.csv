@@ -1,5 +1,5 @@
 name,figure,value
-d2d_module,bench_cycles,3417
+d2d_module,bench_cycles,3492
 d2d_module,bench_fabric_to_phy_cycles,4
 d2d_module,bench_fifo_to_fabric_cycles,5
 d2d_module,bench_replay_cycles,5
@@ -15,12 +15,12 @@ d2d_module,exceptions,20
 d2d_module,hold_slack_ns,0.006633
 d2d_module,max_delays_ns,11
 d2d_module,period_ns,1
-d2d_module,power_mw,35.543
+d2d_module,power_mw,35.4151
 d2d_module,setup_slack_ns,0.090895
 d2d_module,synth_cells,17891
 d2d_module,timed_endpoints,27322
 d2d_module,wire_length_um,170522
-d2d_module_1g2,bench_cycles,3417
+d2d_module_1g2,bench_cycles,3492
 d2d_module_1g2,bench_fabric_to_phy_cycles,4
 d2d_module_1g2,bench_fifo_to_fabric_cycles,5
 d2d_module_1g2,bench_replay_cycles,5
@@ -36,12 +36,12 @@ d2d_module_1g2,exceptions,20
 d2d_module_1g2,hold_slack_ns,0.009229
 d2d_module_1g2,max_delays_ns,10.833
 d2d_module_1g2,period_ns,0.833
-d2d_module_1g2,power_mw,43.1738
+d2d_module_1g2,power_mw,43.012
 d2d_module_1g2,setup_slack_ns,0.036675
 d2d_module_1g2,synth_cells,18045
 d2d_module_1g2,timed_endpoints,27322
 d2d_module_1g2,wire_length_um,172862
-pibgorn_d2d,bench_cycles,3417
+pibgorn_d2d,bench_cycles,3492
 pibgorn_d2d,bench_fabric_to_phy_cycles,4
 pibgorn_d2d,bench_fifo_to_fabric_cycles,5
 pibgorn_d2d,bench_replay_cycles,5
@@ -49,20 +49,20 @@ pibgorn_d2d,bench_rx_gbps,2048
 pibgorn_d2d,bench_stall_rx_gbps,2048
 pibgorn_d2d,bench_tx_gbps,2048
 pibgorn_d2d,bench_window_flits,64
-pibgorn_d2d,cell_area_um2,5930.2
+pibgorn_d2d,cell_area_um2,5965.96
 pibgorn_d2d,core_area_um2,94085
 pibgorn_d2d,die_area_um2,94977.5
-pibgorn_d2d,excepted_endpoints,1238
+pibgorn_d2d,excepted_endpoints,1258
 pibgorn_d2d,exceptions,8
-pibgorn_d2d,hold_slack_ns,0.009569
+pibgorn_d2d,hold_slack_ns,0.010571
 pibgorn_d2d,max_delays_ns,11
 pibgorn_d2d,period_ns,1
-pibgorn_d2d,power_mw,311.164
-pibgorn_d2d,setup_slack_ns,0.044203
-pibgorn_d2d,synth_cells,21827
-pibgorn_d2d,timed_endpoints,57967
-pibgorn_d2d,wire_length_um,393475
-pibgorn_d2d_1g2,bench_cycles,3417
+pibgorn_d2d,power_mw,309.623
+pibgorn_d2d,setup_slack_ns,0.044796
+pibgorn_d2d,synth_cells,22851
+pibgorn_d2d,timed_endpoints,58004
+pibgorn_d2d,wire_length_um,391493
+pibgorn_d2d_1g2,bench_cycles,3492
 pibgorn_d2d_1g2,bench_fabric_to_phy_cycles,4
 pibgorn_d2d_1g2,bench_fifo_to_fabric_cycles,5
 pibgorn_d2d_1g2,bench_replay_cycles,5
@@ -70,16 +70,16 @@ pibgorn_d2d_1g2,bench_rx_gbps,2459
 pibgorn_d2d_1g2,bench_stall_rx_gbps,2459
 pibgorn_d2d_1g2,bench_tx_gbps,2459
 pibgorn_d2d_1g2,bench_window_flits,64
-pibgorn_d2d_1g2,cell_area_um2,5909.62
+pibgorn_d2d_1g2,cell_area_um2,6040.81
 pibgorn_d2d_1g2,core_area_um2,94085
 pibgorn_d2d_1g2,die_area_um2,94977.5
-pibgorn_d2d_1g2,excepted_endpoints,1238
+pibgorn_d2d_1g2,excepted_endpoints,1256
 pibgorn_d2d_1g2,exceptions,8
-pibgorn_d2d_1g2,hold_slack_ns,0.008927
+pibgorn_d2d_1g2,hold_slack_ns,0.008131
 pibgorn_d2d_1g2,max_delays_ns,10.833
 pibgorn_d2d_1g2,period_ns,0.833
-pibgorn_d2d_1g2,power_mw,376.609
-pibgorn_d2d_1g2,setup_slack_ns,0.005245
-pibgorn_d2d_1g2,synth_cells,21683
-pibgorn_d2d_1g2,timed_endpoints,57967
-pibgorn_d2d_1g2,wire_length_um,404667
+pibgorn_d2d_1g2,power_mw,375.661
+pibgorn_d2d_1g2,setup_slack_ns,0.012127
+pibgorn_d2d_1g2,synth_cells,23055
+pibgorn_d2d_1g2,timed_endpoints,58003
+pibgorn_d2d_1g2,wire_length_um,402951
