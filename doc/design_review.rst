@@ -123,7 +123,8 @@ top_hold_causes and release_v1_5).
      - Activation handshake with ready marker and marker acknowledge. An
        active receiver that sees training words leaves active. After reset,
        an exit from active or an activate command, the link takes no marker
-       for a hold-off longer than the handshake round trip, and markers and
+       for a hold-off longer than the handshake round trip, beyond the word
+       received in the cycle of the command, and markers and
        lock count only from a word without the acknowledge (specification,
        section 3.6).
      - bench run ``handshake``, ``make handshake-stale``, Murphi message

@@ -33,10 +33,11 @@ release 1.4's, unchanged (record release_v1_4).
 Release 1.7 changes the activation handshake of the top's RTL (the
 Pibgorn-D2D Design Specification, section 3.6) and lays the top out again,
 with release 1.4's module, byte for byte, and release 1.3's pins, pin
-order, outline and supply pins. After reset, an exit from active or an
-activate command, the link waits for REPLAY_CFG cycles before it takes any
-handshake word, so software must set REPLAY_CFG above the handshake round
-trip of the package (section 7). The top carries 2,821 hold delay cells.
+order, outline and supply pins. After reset or an exit from active, the
+link waits for REPLAY_CFG cycles before it takes any handshake word. After
+an activate command it takes the word received in the command's cycle and
+then waits in the same way. Software must therefore set REPLAY_CFG above
+the handshake round trip of the package (section 7). The top carries 2,821 hold delay cells.
 Its views, netlist, SPEF and GDS have changed, so the chip's timing must
 be run again with release 1.7's top views, and its clock arrivals (section
 3), power and IR drop (section 6) and scan chains (section 8) have moved.
@@ -299,11 +300,11 @@ the link up as follows:
 2. Write LINK_CMD = 1 (train) and wait until lnk_lock shows all 32 groups
    locked. A group that does not lock has a wrong rotation, offset or map.
 3. Write LINK_CMD = 2 (activate). The link enters active when the partner
-   has done the same, at the earliest after the hold-off of REPLAY_CFG
-   cycles, and lnk_up rises. REPLAY_CFG must exceed the handshake round
-   trip of the package (Pibgorn-D2D Design Specification, section 3.6).
-   Finish the settings first, because a settings write taken as the link
-   enters active is ignored (Pibgorn-D2D Interface, section 4, Table 6).
+   has done the same, and lnk_up rises. REPLAY_CFG must exceed the
+   handshake round trip of the package (Pibgorn-D2D Design Specification,
+   section 3.6). Finish the settings first, because a settings write taken
+   as the link enters active is ignored (Pibgorn-D2D Interface, section 4,
+   Table 6).
 4. Send data beats while lnk_up is high. Beats offered while it is low are
    discarded and counted in lnk_discards.
 

@@ -341,9 +341,11 @@ these rules. Table 4a gives each and where the design stands on it.
      - A good flit counts toward activation only while every lane holds the
        partner's ready marker. After reset, an exit from active or an
        activate command, the link takes no marker for a hold-off longer
-       than the handshake round trip, and after reset or active a lane
-       takes markers, and its groups lock, only from their first good word
-       without the marker acknowledge (section 3.6). The channel keeps
+       than the handshake round trip. Only the word received in the cycle
+       that takes the command still reaches the flags, and it is never
+       stale. After reset or active a lane takes markers, and its groups
+       lock, only from their first good word without the marker
+       acknowledge (section 3.6). The channel keeps
        order, so every flit and marker word that the partner sent before it
        received this end's training words arrives within the hold-off. The
        message model checks on one lane that an end enters active only on a
@@ -405,7 +407,13 @@ end's own ready marker.
 After reset, after each exit from active and after each LINK_CMD 2 taken
 outside active, the link holds every lane off for ctl_replay_timeout cycles.
 While it is held off, no word makes a group fresh or sets or clears a
-marker flag, so neither way into active can be taken. Words that the
+marker flag, so after reset or an exit neither way into active can be taken
+before the hold-off ends. The flags still take the word received in the
+cycle that takes a LINK_CMD 2, so the link can enter active within the
+hold-off that the command starts. That word is never stale. It reaches
+the flags only when no hold-off of reset or of an exit is still running in
+that cycle, so it was sent after the partner had received this end's words
+since its last exit. Words that the
 partner sent before this end's first training word reached it answer an
 earlier handshake, whatever commands the partner took in the meantime, and
 every one of them arrives within one handshake round trip. That round trip
@@ -415,9 +423,11 @@ each way) and the reset GROUP_CFG settings it is 46 cycles: 2 to the
 first training word in the ingress register, 20 from there to the
 partner's training checker (measured in simulation), 4 to the partner's
 changed acknowledge in its ingress register, and 20 back. Each further cycle of
-channel latency or read offset on either side adds one. The hold-off that
-the command starts also gives an activation the same length after a recent
-exit as after a long pause.
+channel latency or read offset on either side adds one.
+
+After an exit, the activation also waits for the groups to lock again
+(section 5.4), so a LINK_CMD 2 taken soon after an exit brings the link up
+later than one taken after a long pause.
 
 After reset and once the link has left active, a group counts no training
 word toward its lock, and the lane takes no marker, until the group has

@@ -188,9 +188,9 @@ module link_fsm (
     // activate command outside active. The replay timer limit must exceed
     // the handshake round trip, so once it has run down every word that the
     // partner sent before it received this end's training words has
-    // arrived, whatever commands the partner took. Started by the command
-    // too, it makes an activation take the same time after a recent exit
-    // as after a long pause.
+    // arrived, whatever commands the partner took. hold_q rises only at
+    // the edge that takes the command, so the lanes still take the word
+    // received in that cycle, after any earlier hold-off has ended.
     wire hold_start = leave_active | (command & (cmd_value == CMD_ACTIVATE) & ~in_active);
 
     reg [7:0] hold_count_q;

@@ -34,7 +34,10 @@ byte. What changed:
 - After reset, after each exit from active and after each LINK_CMD 2 taken
   outside active, the link takes no word toward a lane's fresh flag or
   marker flags for ctl_replay_timeout cycles, which must exceed the
-  handshake round trip of 46 cycles (specification, section 3.6). Release
+  handshake round trip of 46 cycles (specification, section 3.6). The
+  marker flags still take the word received in the cycle of the LINK_CMD
+  2, which cannot be stale, so the link can enter active within that
+  hold-off. Release
   1.6 could still enter active without a relock on marker words of the
   partner's earlier handshake when the partner took a command during that
   handshake; the words carry no session number, and the locked bench fixes
