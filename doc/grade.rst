@@ -168,9 +168,10 @@ their shares on release 1.5's grids.
 
 The supply pins stay, the module's M6 stripes and the top's M9 straps, and
 the grids are strengthened below them. The module's core and macro grids
-take denser M5 straps, and the top's core grid denser M5, M7 and M8 straps,
-at the pitches of Table 24. M8 carries supply alone, and its denser pairs
-take no signal track. Straps are added on the pin layers (M6 in the module,
+take denser M5 straps, and the top's core grid denser M7 straps, at the
+pitches of Table 24. The top's M5 straps every 2.7 um and M8 pairs every
+8 um are the 1.0 GHz top's own (Pibgorn-D2D Design Specification, section
+7). M8 carries supply alone, and its denser pairs take no signal track. Straps are added on the pin layers (M6 in the module,
 M9 at the top) only if these grids miss their shares. They would then be a
 superset of release 1.5's straps, and would be listed in the frozen table
 and in the integration notes. The drops that the layout reaches are given
@@ -238,9 +239,7 @@ top_lead_tolerance     shortfall from its goal that a clock branch    12 ps     
                        keeps without a further delay step
 core_m5_pitch          module core grid, M5 straps                    3.6 um      2.7 um
 macro_m5_pitch         module macro grid, M5 straps                   2.7 um      1.8 um
-m5_pitch               top core grid, M5 straps                       5.4 um      2.7 um
 m7_core_pitch          top core grid, M7 straps                       10.8 um     5.4 um
-m8_pitch               top M8 strap pairs                             12.0 um     8.0 um
 eco_skew_launch        launch slack that a register keeps when the    60 ps       25 ps
                        top's ECO delays its clock (section 7.1)
 eco_skew_port_bound    distance from the mean that a port register    35 ps       37 ps

@@ -37,8 +37,6 @@ set grade_settings {
         eco_launch_signoff  1
     }
     top_pdn {
-        m5_pitch      2.7
         m7_core_pitch 5.4
-        m8_pitch      8.0
     }
 }

@@ -19,10 +19,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # of the north strip lay under an M8 strap, and its VSS read 27.5% of drop.
 # That VDD pair also got a via stack as long as the die, whose M7 landing
 # broke the deck's width rule for M7 (M7.W.2).
-set m5_pitch      5.4
+# The free rows along the module tops, where the clock trunk, the tree's
+# roots and the repair buffers gather, reach the first M6 pair of the
+# north strip only over some 4 um of M5, so M5 straps stand every 2.7 um.
+# M8 straps every 8 um feed the module pins and the strip from more points.
+set m5_pitch      2.7
 set m7_core_pitch 10.8
 set m8_width      0.8
-set m8_pitch      12.0
+set m8_pitch      8.0
 set m8_offset     2.0
 set m7_width      0.416
 set m7_pitch      5.4
