@@ -49,19 +49,19 @@ pibgorn_d2d,bench_rx_gbps,2048
 pibgorn_d2d,bench_stall_rx_gbps,2048
 pibgorn_d2d,bench_tx_gbps,2048
 pibgorn_d2d,bench_window_flits,64
-pibgorn_d2d,cell_area_um2,5965.96
+pibgorn_d2d,cell_area_um2,5999.73
 pibgorn_d2d,core_area_um2,94085
 pibgorn_d2d,die_area_um2,94977.5
 pibgorn_d2d,excepted_endpoints,1258
 pibgorn_d2d,exceptions,8
-pibgorn_d2d,hold_slack_ns,0.010571
+pibgorn_d2d,hold_slack_ns,0.010096
 pibgorn_d2d,max_delays_ns,11
 pibgorn_d2d,period_ns,1
-pibgorn_d2d,power_mw,309.623
-pibgorn_d2d,setup_slack_ns,0.044796
+pibgorn_d2d,power_mw,310.399
+pibgorn_d2d,setup_slack_ns,0.044766
 pibgorn_d2d,synth_cells,22851
 pibgorn_d2d,timed_endpoints,58004
-pibgorn_d2d,wire_length_um,391493
+pibgorn_d2d,wire_length_um,397572
 pibgorn_d2d_1g2,bench_cycles,3492
 pibgorn_d2d_1g2,bench_fabric_to_phy_cycles,4
 pibgorn_d2d_1g2,bench_fifo_to_fabric_cycles,5
