@@ -146,8 +146,8 @@ top_hold_causes and release_v1_5).
      - 16 um bump pads on the M9 straps as feed points, extra straps over
        the macro columns, 2.5% top and 0.5% module.
      - signoff ir at both levels
-     - passes: top 2.26% (VDD) and 2.45% (VSS), module 0.458% (record
-       release_v1_1)
+     - passes: top 1.79% (VDD) and 2.00% (VSS), module 0.458% (record
+       release_v1_8)
    * - R8
      - 900 PHY pins at 0.18 um on one layer are off the M5 track grid and do
        not fit the module edge.

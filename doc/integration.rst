@@ -9,12 +9,14 @@ Pibgorn-D2D Integration Notes
 1 Block
 =======
 
-The clock arrivals, power and IR figures of sections 3, 6 and 11 are those
-of release 1.7 and grade release 2.2, from one ``make signoff`` of each
-grade from a clean checkout (record release_v1_7). Release 1.7 lays the top
-out again with the activation hold-off of the Pibgorn-D2D Design
-Specification, section 3.6. The pins, pin order, outline, supply pins and
-the module's layout are those of release 1.5 and grade release 2.0.
+The clock arrivals, power, IR and scan chain figures of sections 3, 6 and
+8 are those of release 1.8, and those of section 11 of grade release 2.2,
+each from one ``make signoff`` from a clean checkout (records release_v1_8
+and release_v1_7). Release 1.8 lays the top out again on a denser power
+grid, with release 1.7's RTL, which holds the activation hold-off of the
+Pibgorn-D2D Design Specification, section 3.6. The pins, pin order,
+outline, supply pins and the module's layout are those of release 1.5 and
+grade release 2.0.
 
 pibgorn_d2d is a hard block of 689.742 x 137.700 um in ASAP7. Its eight
 d2d_module partitions (79.596 x 123.390 um each) stand in a row 2.70 um
@@ -30,6 +32,16 @@ release 1.4's, unchanged (record release_v1_4).
 1.1 Changes from earlier releases
 ---------------------------------
 
+Release 1.8 lays the top out again from release 1.7's netlist on a denser
+grid, with M5 straps every 2.7 um and M8 pairs every 8 um (section 6). The
+function, pins, pin order, outline and supply pins do not change, and the
+module is release 1.4's, byte for byte. The top carries 2,617 hold delay
+cells. Its views, netlist, SPEF and GDS have changed, so the chip's
+timing must be run again with release 1.8's top views. Its clock arrivals
+(section 3), power and IR drop (section 6) and scan chains (section 8) have
+moved, and its abstract shows 45 M8 straps where release 1.7's showed 33.
+The changes of release 1.7 follow.
+
 Release 1.7 changes the activation handshake of the top's RTL (the
 Pibgorn-D2D Design Specification, section 3.6) and lays the top out again,
 with release 1.4's module, byte for byte, and release 1.3's pins, pin
@@ -37,12 +49,11 @@ order, outline and supply pins. After reset or an exit from active, the
 link waits for REPLAY_CFG cycles before it takes any handshake word. After
 an activate command it takes the word received in the command's cycle and
 then waits in the same way. Software must therefore set REPLAY_CFG above
-the handshake round trip of the package (section 7). The top carries 2,821 hold delay cells.
-Its views, netlist, SPEF and GDS have changed, so the chip's timing must
-be run again with release 1.7's top views, and its clock arrivals (section
-3), power and IR drop (section 6) and scan chains (section 8) have moved.
-The module's views, netlist, SPEF, GDS and spare map are those of release
-1.4, by their SHA-256. The changes of releases 1.5 and 1.4 follow.
+the handshake round trip of the package (section 7). The top carried
+2,821 hold delay cells, and its views, netlist, SPEF, GDS, clock arrivals,
+power, IR drop and scan chains moved against release 1.6's. The module's views, netlist, SPEF, GDS
+and spare map are those of release 1.4, by their SHA-256. The changes of
+releases 1.5 and 1.4 follow.
 
 Release 1.5 lays out the top again from release 1.4's placement, with
 release 1.4's module, byte for byte, and release 1.4's pins, pin order,
@@ -130,17 +141,17 @@ phase, so they are asynchronous to core_clk for timing. In shift every
 clock runs at 100 MHz from its own pin. The insertion delay is that of the
 timing views, from the clock pin to the earliest and the latest register,
 over the input slews that the views' tables cover. It is read from the
-release 1.7 views as the smallest and the largest value of every
+release 1.8 views as the smallest and the largest value of every
 min_clock_tree_path and max_clock_tree_path table of each clock pin (record
-release_v1_7). Earlier notes read their views in other ways, so their
+release_v1_8). Earlier notes read their views in other ways, so their
 figures do not compare with these.
 
 =============  ========  ======================  ======================  ======================
 Clock          Pins      Insertion at SS         at TT                   at FF
                          (estimate)              (estimate)              (estimate)
 =============  ========  ======================  ======================  ======================
-core_clk       north     406 to 628 ps           299 to 469 ps           235 to 372 ps
-phyK_rx_clk    south     142 to 244 ps           103 to 184 ps           80 to 145 ps
+core_clk       north     398 to 632 ps           292 to 474 ps           229 to 376 ps
+phyK_rx_clk    south     142 to 244 ps           102 to 184 ps           80 to 145 ps
 =============  ========  ======================  ======================  ======================
 
 Inside the block core_clk runs from its pin through a balanced trunk to the
@@ -158,22 +169,24 @@ check and, at SS alone, from the layout's report of the tree.
 ==================================================  ====================  ========  ========
 Figure                                              SS                    TT        FF
 ==================================================  ====================  ========  ========
-core_clk at the module clock pins, early            284 to 293 ps
-core_clk at the module clock pins, late             325 to 335 ps
-core_clk at the top's registers, mean of early      430 to 499 ps,
-and late                                            median 476 ps
-mean arrival at the top's registers                 469.1 ps              343.1 ps  270.0 ps
-largest distance of a port register from the mean   40.3 ps               27.5 ps   23.7 ps
-port reference register, its mean arrival           469.1 ps              343.1 ps  270.0 ps
+core_clk at the module clock pins, early            290 to 299 ps
+core_clk at the module clock pins, late             332 to 342 ps
+core_clk at the top's registers, mean of early      422 to 501 ps,
+and late                                            median 466 ps
+mean arrival at the top's registers                 463.6 ps              341.5 ps  270.2 ps
+largest distance of a port register from the mean   39.9 ps               31.6 ps   27.6 ps
+port reference register, its mean arrival           463.6 ps              341.5 ps  270.2 ps
 ==================================================  ====================  ========  ========
 
 The port register farthest from the mean is a fabric input register of
-lane 5 (u_lane5.ingress_n_q[24] at SS), ahead of the mean as section 7.1
-of the Pibgorn-D2D Design Specification intends. The clocks check allows
-50 ps, and the release 43 ps. The port reference register (section 5) is
-u_egress.g_lane[2].g_slice[9].entry0_q[12] at SS, u_lane2.count_q[18] at
-TT and u_lane7.idle_count_q[13] at FF, in sign-off's timing of the
-released layout; its early and late arrivals are those of the views' clock
+lane 6 (u_lane6.ingress_n_q[172] at SS and TT), ahead of the mean as
+section 7.1 of the Pibgorn-D2D Design Specification intends, and at FF a
+configuration register, u_cfg_decoder.g_group[18].offset_q[0]. The clocks
+check allows 50 ps, and the release 43 ps. The port reference register
+(section 5) is u_lane0.word_count_q[13] at SS,
+u_egress.g_lane[0].g_slice[3].entry0_q[59] at TT and
+u_egress.g_lane[0].g_slice[3].entry0_q[10] at FF, in sign-off's timing of
+the released layout; its early and late arrivals are those of the views' clock
 tree paths for that register's clock.
 
 3.1 Receive clock and data
@@ -238,16 +251,19 @@ block's 5% derates, and no common clock path is credited between it and the
 block's other registers. That is how sign-off reads the constraints. The
 project's flat timing of the merged layout and its final timing of the top use
 the same reference in that way (Pibgorn-D2D Design Specification, section
-8). Table 3 (section 3) gives the register and its arrivals in release 1.7.
+8). Table 3 (section 3) gives the register and its arrivals in release 1.8.
 
 6 Power
 =======
 
 The supply pins are the M9 straps of the top's grid, 0.8 um wide and running
 the full height of the block. A VDD strap stands every 25 um from x = 6.14
-um (centre), and a VSS strap 1.6 um west of each. M8 holds 33 straps running
-east to west, which the abstract shows as obstructions, and the modules take
-their supply from M6 through M7 straps of the top.
+um (centre), and a VSS strap 1.6 um west of each. M8 holds 45 straps running
+east to west, pairs every 8 um and further pairs over the macro rows, which
+the abstract shows as obstructions, and the modules take their supply from
+M6 through M7 straps of the top. Below them the top's grid runs M7 straps
+every 10.8 um, M6 pairs every 5.4 um and M5 straps every 2.7 um
+(Pibgorn-D2D Design Specification, section 7).
 
 The chiplet's bump map is not given. Sign-off feeds each rail from bump pads
 16 um wide on the M9 straps, on a 50 um grid per rail, as Table 5 gives.
@@ -265,22 +281,21 @@ VSS     29.54 + 50n, n = 0 to 13           25, 75, 125            42
 The 3% static IR limit is shared as 2.5% for the top grid and 0.5% inside a
 module, and the drops add. Table 6 gives the workload's power at TT, with
 each macro counted at 2.5 mW, and the static IR drop with these feed
-points, beside releases 1.5's and 1.4's figures.
+points, beside releases 1.7's and 1.4's figures.
 
 ====================================  ===========  ===========  ===========
-Figure                                Release 1.7  Release 1.5  Release 1.4
+Figure                                Release 1.8  Release 1.7  Release 1.4
 ====================================  ===========  ===========  ===========
-power of the block at TT              309.6 mW     311.0 mW     311.6 mW
-power of one module at TT             35.4 mW      35.5 mW      35.5 mW
-IR drop of the top grid, VDD          2.41%        2.17%        2.25%
-IR drop of the top grid, VSS          2.42%        2.43%        2.43%
+power of the block at TT              310.4 mW     309.6 mW     311.6 mW
+power of one module at TT             35.4 mW      35.4 mW      35.5 mW
+IR drop of the top grid, VDD          1.79%        2.41%        2.25%
+IR drop of the top grid, VSS          2.00%        2.42%        2.43%
 IR drop in a module, VDD              0.458%       0.458%       0.458%
 IR drop in a module, VSS              0.449%       0.449%       0.449%
 ====================================  ===========  ===========  ===========
 
-The top's worst VSS node lies at the supply pins of u_module3 (302.0,
-63.2 um), and its worst VDD node in the row at y = 127.2 um where lane 1's
-clock tap and root buffers stand (127.5 um). These figures are estimates,
+The top's worst nodes lie at the supply pins of the modules, VSS at
+u_module3 (302.0, 63.2 um) and VDD at u_module1 (130.1, 63.5 um). These figures are estimates,
 because the top's analysis sees each module through its abstract and the
 macros' power is the assumed 2.5 mW. A sparser feed would break the top's
 share.
@@ -326,16 +341,16 @@ scan_en at a falling clock edge, apply one rising edge on core_clk and,
 a quarter period later, one on every phyK_rx_clk, and raise scan_en again at
 the next falling edge. In capture each clock gate follows its functional
 enable (specification, section 6.1). Capture is timed by the func
-constraints. scan_en reaches its last gate or flip-flop up to 1.46 ns after
-the port at SS (0.73 ns at FF; release 1.3 1.51 and 0.76 ns), of which the
+constraints. scan_en reaches its last gate or flip-flop up to 1.51 ns after
+the port at SS (0.78 ns at FF; release 1.3 1.51 and 0.76 ns), of which the
 module's own tree takes up to 0.35 ns at SS, so a tester that moves it at a
 clock edge must keep that delay away from the edge (``make
-scan-enable-timing``, records release_v1_4 and release_v1_5). After test, assert core_rst_n and every phyK_rx_rst_n with
+scan-enable-timing``, records release_v1_4 and release_v1_8). After test, assert core_rst_n and every phyK_rx_rst_n with
 test_mode low before the link is used.
 
 ASAP7's scan flip-flops have an inverted output only, so a chain with an
 odd number of flip-flops returns the complement of what was shifted in.
-Table 7 gives the chains of release 1.7's final layouts. The module's
+Table 7 gives the chains of release 1.8's final layouts. The module's
 chains have release 1.3's lengths. The top's own chains hold the registers
 of the activation handshake that releases 1.6 and 1.7 add, and since
 release 1.5 run in order of clock arrival rather than of place
@@ -352,14 +367,14 @@ Chains              Clock         Flip-flops  Inverts
 48                  core_clk      1,028       no
 49                  core_clk      1,006       no
 50                  core_clk      1,004       no
-51                  core_clk      1,237       yes
-52                  core_clk      1,211       yes
+51                  core_clk      1,238       no
+52                  core_clk      1,210       no
 53                  core_clk      1,004       no
 54                  core_clk      1,006       no
 55                  core_clk      1,004       no
 ==================  ============  ==========  =======
 
-The longest chain, 51, takes 1,237 shift cycles (12.4 us at 100 MHz). A
+The longest chain, 51, takes 1,238 shift cycles (12.4 us at 100 MHz). A
 later fix that takes a spare flip-flop adds it to a chain of its clock,
 which lengthens that chain by one and changes whether it inverts
 (section 9.3).
@@ -398,9 +413,10 @@ pibgorn_d2d  PHY port strip                        23          276
 pibgorn_d2d  whole top                             57          684
 ===========  ====================================  ==========  ==========
 
-The spares are 1.73% of the module's 22,906 standard cells and 1.60% of
-the top's 42,780 in release 1.4 (1.80% of its 37,953 in release 1.5). Every standard cell of either level lies within 16.50 um
-of a complete group, where the specification allows 20 um.
+The spares are 1.73% of the module's 22,906 standard cells and 1.75% of
+the top's 39,101 in release 1.8. Every standard cell lies within 16.50 um
+of a complete group in the module and within 16.70 um at the top, where
+the specification allows 20 um.
 
 9.2 Spare maps
 --------------
@@ -546,10 +562,10 @@ among them. Timing of the chip from these views leaves that coupling out.
 The project's flat timing reads one extraction of the merged layout instead
 (``make flat-timing``), and Table 11a gives what the coupling moved on
 release 1.6's final layouts, with the reference arrival (record
-flat_merged). Release 1.7's layouts read on the merged layout alone, with
-the reference pin for setup, +42.9 ps of setup at SS and +30.8 and +7.0 ps
-of hold at SS and FF at 1.0 GHz, and +2.9, +27.6 and +8.2 ps at the grade, with the reference arrival (record
-release_v1_7). On the
+flat_merged). Release 1.8's layouts read on the merged layout alone, with
+the reference pin for setup, +40.1 ps of setup at SS and +30.7 and +6.9 ps
+of hold at SS and FF (record release_v1_8), and grade release 2.2's +2.9,
++27.6 and +8.2 ps with the reference arrival (record release_v1_7). On the
 method's first layouts it made every register's clock arrive 1 to 14 ps
 later at SS and up to 7 ps later at FF, most at the module's registers.
 
@@ -563,7 +579,7 @@ later at SS and up to 7 ps later at FF, most at the module's registers.
    =======  ===============  ===============  ===============
 
 The top's abstract carries every signal pin of section 2 and blocks M1 to
-M7 over the whole outline. On M8 it shows the 33 straps as obstructions of
+M7 over the whole outline. On M8 it shows the 45 straps as obstructions of
 their own shape, and M9 has no obstruction, since its straps are the VDD and
 VSS pins.
 
@@ -573,8 +589,9 @@ pairs on a 5.4 um pitch, which are the abstract's supply pins. The abstract
 blocks M1 to M5 over the whole outline and has no M6 obstruction, so the
 top routes across the module on M6 between the stripes and on M7.
 
-Release 1.7's module views are release 1.4's, byte for byte, and its top's
-views differ from release 1.6's; they were not compared with
+Release 1.8's and release 1.7's module views are release 1.4's, byte for
+byte. Release 1.8's top views differ from release 1.7's, and release 1.7's
+from release 1.6's; neither pair was compared with
 scripts/compare_views.py. Release 1.5's module views are release 1.4's,
 byte for byte. Its top's
 views differ from release 1.4's: with scripts/compare_views.py on each
@@ -669,22 +686,22 @@ the static IR drop.
 ====================================  ===========  ===========
 Figure                                1.2 GHz      1.0 GHz
 ====================================  ===========  ===========
-power of the block at TT              375.7 mW     309.6 mW
+power of the block at TT              375.7 mW     310.4 mW
 power of one module at TT             43.0 mW      35.4 mW
-IR drop of the top grid, VDD          2.17%        2.41%
-IR drop of the top grid, VSS          2.43%        2.42%
+IR drop of the top grid, VDD          2.17%        1.79%
+IR drop of the top grid, VSS          2.43%        2.00%
 IR drop in a module, VDD              0.390%       0.458%
 IR drop in a module, VSS              0.387%       0.449%
 ====================================  ===========  ===========
 
-The grids under the pins are denser than at 1.0 GHz: the module's M5
-straps stand 2.7 um apart (1.8 um over the macros), and the top's M5
-straps 2.7 um, its M7 straps 5.4 um and its M8 pairs 8 um apart. The
-supply pins themselves, the module's M6 stripes and the top's M9 straps,
-are unchanged. The top's abstract shows its M8 straps as obstructions,
-45 of them where the 1.0 GHz abstract shows 33. The top's worst
-VSS node lies at the supply pins of u_module3 (302.0, 63.2 um), as at
-1.0 GHz, and its worst VDD node at those of u_module1 (130.1, 63.5 um).
+The module's grid is denser than at 1.0 GHz, with M5 straps 2.7 um apart
+(1.8 um over the macros), and so is the top's, with M7 straps 5.4 um
+apart. The top's M5 straps and M8 pairs stand as at 1.0 GHz, 2.7 um and
+8 um apart. The supply pins themselves, the module's M6 stripes and the
+top's M9 straps, are unchanged. The top's abstract shows its 45 M8 straps
+as obstructions, as at 1.0 GHz. The top's worst VSS node lies at the
+supply pins of u_module3 (302.0, 63.2 um) and its worst VDD node at those
+of u_module1 (130.1, 63.5 um), as at 1.0 GHz.
 
 11.3 Deskew range
 -----------------

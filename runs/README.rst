@@ -589,3 +589,30 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - 0
      - 0
      - SIGNOFF PASS at both; check-targets 37 of 37; 375.7 mW; spread 38.5 ps; flat +2.9 / +8.2 ps
+   * - release_v1_8 (grid probe)
+     - pibgorn_d2d
+     - static IR solve of release 1.7's placement on nine grids
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - VDD 2.399% on release 1.7's grid, 1.794% with M5 every 2.7 um and M8 every 8 um
+   * - release_v1_8 (top layout)
+     - pibgorn_d2d
+     - final layout, sign-off slack, power, ir and clocks checks
+     - +44.8 ps
+     - 0
+     - +10.1 ps (FF)
+     - 0
+     - 0
+     - 39,101 cells; VDD 1.801%, VSS 2.008%; spread 39.9 ps
+   * - release_v1_8 (1.0 GHz clean build)
+     - d2d_module, pibgorn_d2d
+     - make signoff from a clean checkout, whole runs with the record
+     - +90.9 / +44.8 ps
+     - 0
+     - +6.6 / +10.1 ps (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both; check-targets 30 of 30; 310.4 mW; IR 1.795 / 2.001%; spread 39.9 ps

@@ -26,10 +26,15 @@ and the notes for chip integration in [doc/integration.rst](doc/integration.rst)
 
 ## Status
 
-Release 1.7 adds a hold-off to the activation handshake and lays the top
-out again, at 1.0 GHz and in the 1.2 GHz grade (grade release 2.2). The
-modules' layouts are those of release 1.5 and grade release 2.0, byte for
-byte. What changed:
+Release 1.8 lays the 1.0 GHz top out again on a denser power grid, with M5
+straps every 2.7 um and M8 pairs every 8 um. Release 1.7's top had read
+2.408% of static IR drop on VDD in the free rows at the bottom of the north
+strip, where the clock trunk, the tree's roots and repair buffers stand,
+over the release target of release 1.4's 2.250% plus 0.01 point. Release
+1.8 reads 1.659% in those rows and 1.795% at worst, on the modules' supply
+pins (record [release_v1_8](runs/release_v1_8.rst)). The RTL, the module's layout and
+the grade's layouts are those of release 1.7 and grade release 2.2.
+Release 1.7 had added:
 
 - After reset, after each exit from active and after each LINK_CMD 2 taken
   outside active, the link takes no word toward a lane's fresh flag or
@@ -41,7 +46,7 @@ byte. What changed:
   1.6 could still enter active without a relock on marker words of the
   partner's earlier handshake when the partner took a command during that
   handshake; the words carry no session number, and the locked bench fixes
-  their format. `make handshake-stale` now runs two copies of the design
+  their format. `make handshake-stale` runs two copies of the design
   against each other and passes 145 of 145 episodes, where 12 fail on
   release 1.6's RTL; the message model, with commands taken during a
   handshake, passes with 5,951,152 states (record
@@ -52,22 +57,21 @@ byte. What changed:
   that move the clock 25 to 34 ps. At the grade the fabric input registers
   stand 24 ps ahead of their lanes, not 32 (record hold_off, section 4).
 
-**Both grades are signed off by the sign-off command at all four levels**:
-one `make signoff` from a clean checkout of commit 81de911 gave SIGNOFF
-PASS at d2d_module (29 passed) and pibgorn_d2d (30 passed), and one `make
-GRADE=1g2 signoff` from a clean checkout of commit fe2e7a6, whose build
-inputs are the same, gave SIGNOFF PASS at d2d_module_1g2 (29 passed) and
-pibgorn_d2d_1g2 (30 passed), with every own check of the grade passed
-(check-targets 37 of 37). **At 1.0 GHz one target of the project's own
-checks is open**, so release 1.7 is not signed off: the top's static IR
-drop on VDD is 2.408%, within sign-off's 2.5% but above release 1.4's
-2.250% plus the 0.01 point that the release allows. The 1.0 GHz build
-stopped at check-targets on it (29 passed, 1 failed). With the miss listed
-in signoff/pending (commit f0b9aab), `make -k own-checks handoff` in the
-same clone passed every own check, check-targets with 29 passed and 1
-open, and wrote the hand-off views. `signoff run --release` was not run.
-The figures come from those clean builds (record
-[release_v1_7](runs/release_v1_7.rst), run table rows in runs/signoff.csv).
+**Both grades are signed off at all four levels, and every own check
+passes.** One `make signoff` from a clean checkout of commit be0ad21 ran
+in 7,120 s with exit 0: SIGNOFF PASS at d2d_module (29 passed) and
+pibgorn_d2d (30 passed), check-targets 30 of 30, every other own check
+passed and the hand-off views written. One `make GRADE=1g2 signoff` from a
+clean checkout of commit fe2e7a6 gave SIGNOFF PASS at d2d_module_1g2 (29
+passed) and pibgorn_d2d_1g2 (30 passed), with check-targets 37 of 37
+(record [release_v1_7](runs/release_v1_7.rst)). The grade's layouts were
+not run again at this commit. Its settings now take the top's M5 and M8
+pitches from the 1.0 GHz defaults, which equal its own, and its grid stage
+and top synthesis, run again from this commit, wrote a DEF and a netlist
+equal to grade release 2.2's byte for byte.
+`signoff run --release` was not run.
+The figures come from those clean builds (run table rows in
+runs/signoff.csv).
 
 Release 1.5 builds from commit 181440b, release 1.4 from 5b94d1c,
 release 1.3 from 7f09ee8, release 1.2 from d483bfa, release 1.1 from
@@ -75,9 +79,11 @@ de15e1c and release 1.0 from 8fa8af6, each with `make signoff`. Releases
 1.6 and 2.1 build from commit 9a99308 and were not released. These commits
 predate the locked limits of the 1.2 GHz grade, so the sign-off command's
 lock item fails on a checkout of any of them, while every other check
-repeats. The ECO drill's edits (eco/) apply to release 1.7's top (`make
-drill-top`), and its sign-off (`make drill-signoff`) last ran on release
-1.4 at commit 5b94d1c.
+repeats. Release 1.7 builds from commit 81de911 and fails check-targets
+on the top's VDD drop. The ECO drill's edits (eco/) apply to release 1.8's
+top (`make drill-top`: 6 edits, 3 nets changed, no cell changed), and its
+sign-off (`make drill-signoff`) last ran on release 1.4 at commit
+5b94d1c.
 
 The outline was fixed at RTL freeze (specification section 7): d2d_module
 79.596 x 123.390 um (die_area_um2 9,821.4) and pibgorn_d2d 689.742 x
@@ -86,39 +92,39 @@ The outline was fixed at RTL freeze (specification section 7): d2d_module
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Module unchanged from release 1.4 | final DEF, GDS, views, netlist, SPEF, spare map by SHA-256 | 9 of 9 equal | check-targets (release_v1_7) |
-| Setup at SS, module | 1.0 GHz, slack >= 0; release 1.3 +38.7 ps less 2 ps | +90.9 ps (TT +205 ps, FF +255 ps) | release_v1_7 |
-| Hold at SS and FF, module | slack >= 0; FF at least +5 ps | +27.4 ps, +6.6 ps | release_v1_7 |
-| Setup at SS, top | 1.0 GHz; release 1.4 +36.1 ps less 2 ps | +44.8 ps (TT +169 ps, FF +223 ps) | release_v1_7 |
-| Hold at SS and FF, top | SS >= 0; FF at least +7.6 ps | +36.9 ps, +10.6 ps | release_v1_7 |
-| Flat timing of the merged layout | setup SS at least +26.3 ps with the reference pin; hold SS >= 0, FF at least +5 ps | setup +42.9 ps SS with the reference pin; hold +30.8 ps SS, +7.0 ps FF | make flat-timing (release_v1_7) |
-| Hold delay cells, top | at most 4,781 (release 1.3) | 2,821 (773 from hold repair, 2,048 port cells) | check-targets (release_v1_7) |
-| Port registers against the mean clock arrival, top | within 50 ps; release at most 43 ps | 40.3 ps SS | release_v1_7 |
-| Spare cells | every standard cell within 20 um of a complete group | module 33 groups, 396 cells, 16.50 um; top 57 groups, 684 cells, 16.66 um | make spare-map (release_v1_7) |
-| Interface of release 1.3 | pins, pin order, outline unchanged | 0 changes at both levels | sign-off frozen (release_v1_7) |
+| Module unchanged from release 1.4 | final DEF, GDS, views, netlist, SPEF, spare map by SHA-256 | 9 of 9 equal | check-targets (release_v1_8) |
+| Setup at SS, module | 1.0 GHz, slack >= 0; release 1.3 +38.7 ps less 2 ps | +90.9 ps (TT +205 ps, FF +255 ps) | release_v1_8 |
+| Hold at SS and FF, module | slack >= 0; FF at least +5 ps | +27.4 ps, +6.6 ps | release_v1_8 |
+| Setup at SS, top | 1.0 GHz; release 1.4 +36.1 ps less 2 ps | +44.8 ps (TT +151 ps, FF +207 ps) | release_v1_8 |
+| Hold at SS and FF, top | SS >= 0; FF at least +7.6 ps | +29.3 ps, +10.1 ps | release_v1_8 |
+| Flat timing of the merged layout | setup SS at least +26.3 ps with the reference pin; hold SS >= 0, FF at least +5 ps | setup +40.1 ps SS with the reference pin; hold +30.7 ps SS, +6.9 ps FF | make flat-timing (release_v1_8) |
+| Hold delay cells, top | at most 4,781 (release 1.3) | 2,617 (569 from hold repair, 2,048 port cells) | check-targets (release_v1_8) |
+| Port registers against the mean clock arrival, top | within 50 ps; release at most 43 ps | 39.9 ps SS | release_v1_8 |
+| Spare cells | every standard cell within 20 um of a complete group | module 33 groups, 396 cells, 16.50 um; top 57 groups, 684 cells, 16.70 um | make spare-map (release_v1_8) |
+| Interface of release 1.3 | pins, pin order, outline unchanged | 0 changes at both levels | sign-off frozen (release_v1_8) |
 | ECO drill | metal only: no cell added, removed, resized or moved | 0, 0, 0, 0 at both levels; 4 and 3 nets routed again | make drill-signoff (release_v1_4) |
-| Scan shift | 100 MHz | +6.5 ns setup slack (top); all 62 chains shift a pattern | release_v1_7, make scan-shift |
-| Clock-gate enables tested by scan capture | every stuck-at fault on every gate's enable detected, the last in the first half of the patterns | module 146 of 146 (last at pattern 84 of 192), top 284 of 284 (24 of 192), spares in, spare flip-flops clocked in the simulation copy | make scan-capture (release_v1_7) |
-| scan_en change between shift and capture | setup and hold at every SE pin | worst +3.89 ns setup, +4.59 ns hold (top, SS) | make scan-enable-timing (release_v1_7) |
+| Scan shift | 100 MHz | +6.5 ns setup slack (top); all 62 chains shift a pattern | release_v1_8, make scan-shift |
+| Clock-gate enables tested by scan capture | every stuck-at fault on every gate's enable detected, the last in the first half of the patterns | module 146 of 146 (last at pattern 84 of 192), top 284 of 284 (25 of 192), spares in, spare flip-flops clocked in the simulation copy | make scan-capture (release_v1_8) |
+| scan_en change between shift and capture | setup and hold at every SE pin | worst +3.80 ns setup, +4.62 ns hold (top, SS) | make scan-enable-timing (release_v1_8) |
 | Fabric input to PHY output | <= 6 cycles | 4 | bench workload |
 | Deskew FIFO read to fabric output | <= 7 cycles | 5 | bench workload |
 | Retry request to first replayed flit | <= 6 cycles | 5 | bench retry |
 | Window | 64 flits | 64 | bench window |
 | Throughput each way | 2,048 Gb/s | 2,048 transmit, 2,048 receive | bench workload |
-| SLVT share | <= 25% of cells | 2.8% module, 4.6% top's own cells, 3.1% whole block (222,372 cells) | check-targets (release_v1_7) |
+| SLVT share | <= 25% of cells | 2.8% module, 4.9% top's own cells, 3.1% whole block (222,349 cells) | check-targets (release_v1_8) |
 | Module utilization | 52% | 52.6% placed (53.1% with the spares) | check-targets |
 | Top outline | 5:1 | 689.742 x 137.700 um, 5.009:1 | check-floorplan-top |
 | Top channels | <= 10 um | 6.372 um between modules | check-floorplan-top |
-| Static IR drop, module share | <= 0.5%; release 1.3 + 0.01 point | 0.458% VDD, 0.449% VSS at 35.4 mW | release_v1_7 |
-| Static IR drop, top share | <= 2.5%; release 1.4 + 0.01 point (VDD 2.26%, VSS 2.44%) | **2.41% VDD** (open), 2.42% VSS at 309.6 mW | release_v1_7 |
-| Layers | module M1-M6, top M1-M7 | module M2-M5 signal, M6 supply; top M2-M7 signal, M8-M9 supply | release_v1_7 |
+| Static IR drop, module share | <= 0.5%; release 1.3 + 0.01 point | 0.458% VDD, 0.449% VSS at 35.4 mW | release_v1_8 |
+| Static IR drop, top share | <= 2.5%; release 1.4 + 0.01 point (VDD 2.26%, VSS 2.44%) | 1.79% VDD, 2.00% VSS at 310.4 mW | release_v1_8 |
+| Layers | module M1-M6, top M1-M7 | module M2-M5 signal, M6 supply; top M2-M7 signal, M8-M9 supply | release_v1_8 |
 | No fakeram7_64x256 | none at any level | none | check-targets, make handoff |
-| Cells, module | about 24,000 (limit 48,000) | 17,891 synthesized, 22,906 final (396 spares) | release_v1_7 |
-| Cells, top's own logic | about 14,000 (limit 28,000) | 22,851 synthesized, 39,124 final with 684 spares | release_v1_7 |
-| DRC and LVS | clean | module and top clean; DRC on the windows that sign-off draws; LVS traces the metal to the cells' pins, as the kit has no LVS deck | release_v1_7 |
-| Coverage | 90% lines and branches | module 100%, 98.7%; top 100%, 99.2% | release_v1_7 |
-| Mutants | 85% of 30, 70% of 20 in control | module 93.3%, 90%; top 96.7%, 100% | release_v1_7 |
-| Power, workload at TT | not above release 1.4's 311.6 mW | 35.4 mW a module, 309.6 mW in all | check-targets (release_v1_7) |
+| Cells, module | about 24,000 (limit 48,000) | 17,891 synthesized, 22,906 final (396 spares) | release_v1_8 |
+| Cells, top's own logic | about 14,000 (limit 28,000) | 22,851 synthesized, 39,101 final with 684 spares | release_v1_8 |
+| DRC and LVS | clean | module and top clean; DRC on the windows that sign-off draws; LVS traces the metal to the cells' pins, as the kit has no LVS deck | release_v1_8 |
+| Coverage | 90% lines and branches | module 100%, 98.7%; top 100%, 99.2% | release_v1_8 |
+| Mutants | 85% of 30, 70% of 20 in control | module 93.3%, 90%; top 96.7%, 100% | release_v1_8 |
+| Power, workload at TT | not above release 1.4's 311.6 mW | 35.4 mW a module, 310.4 mW in all | check-targets (release_v1_8) |
 
 Figures that rest on an abstract or on the typical-only model of the replay
 macro are estimates: the top's timing, which sign-off reads through the
@@ -127,12 +133,12 @@ the top's power and IR drop, which count each module with its own run's
 power through its abstract, and every path through a replay macro, timed on
 the macro's typical view with a 10% derate.
 
-Weak points: hold at FF leaves 6.6 ps in the module, 7.0 ps flat and 10.6
-ps at the top. The top's IR drop on VDD misses its release target (above),
-and both rails leave less than 0.1% of the top's 2.5% share.
+Weak points: hold at FF leaves 6.6 ps in the module, 6.9 ps flat and 10.1
+ps at the top. The workload's power, 310.4 mW, lies 1.2 mW under the
+release 1.4 figure that the release allows.
 No finer step than one 23 ps delay buffer was found that moves a lane's
 clock in a steady direction. The top's views changed against release
-1.6's, so chip integration must time the top again; the module's views are
+1.7's, so chip integration must time the top again; the module's views are
 unchanged. The hold-off's guarantee rests on ctl_replay_timeout exceeding
 the handshake round trip, which software sets (REPLAY_CFG), and the message
 model checks it as an oracle on arrival, not as a count; reset is not in
@@ -146,8 +152,9 @@ reset_sync's test_mode branch, is killed by `make reset-test-mode` and by
 no bench run ([tb/README.rst](tb/README.rst), section 6). DRC runs on the
 windows that sign-off draws, not on the whole die. The bump map under the
 block is an assumption of the integration notes. CI took 2,074 s on a
-clean clone, over its 20-minute aim, of which the directed handshake test,
-with two designs simulated at RTL, took 236 s.
+clean clone of release 1.7 and 1,683 s when its records landed, over its
+20-minute aim; the directed handshake test, with two designs simulated at
+RTL, took 236 s of the first.
 
 ## The 1.2 GHz grade
 
