@@ -616,3 +616,12 @@ FF). Figures from placement use ideal clocks and estimated parasitics.
      - 0
      - 0
      - SIGNOFF PASS at both; check-targets 30 of 30; 310.4 mW; IR 1.795 / 2.001%; spread 39.9 ps
+   * - release_v1_8 (release bars)
+     - d2d_module, pibgorn_d2d
+     - signoff run --release on the clean build, with the record
+     - +90.9 / +44.8 ps
+     - 0
+     - +6.6 / +10.1 ps (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both (30 and 31 passed)

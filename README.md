@@ -68,9 +68,10 @@ passed) and pibgorn_d2d_1g2 (30 passed), with check-targets 37 of 37
 not run again at this commit. Its settings now take the top's M5 and M8
 pitches from the 1.0 GHz defaults, which equal its own, and its grid stage
 and top synthesis, run again from this commit, wrote a DEF and a netlist
-equal to grade release 2.2's byte for byte.
-`signoff run --release` was not run.
-The figures come from those clean builds (run table rows in
+equal to grade release 2.2's byte for byte. In the same 1.0 GHz clone,
+with the run table's figures of commit c4fab53, `signoff run --release`
+gave SIGNOFF PASS at d2d_module (30 passed) and pibgorn_d2d (31 passed),
+the record item included; it was not run at the grade. The figures come from those clean builds (run table rows in
 runs/signoff.csv).
 
 Release 1.5 builds from commit 181440b, release 1.4 from 5b94d1c,
@@ -151,10 +152,10 @@ spare flip-flop on core_clk was drilled. The surviving mutant of the bench,
 reset_sync's test_mode branch, is killed by `make reset-test-mode` and by
 no bench run ([tb/README.rst](tb/README.rst), section 6). DRC runs on the
 windows that sign-off draws, not on the whole die. The bump map under the
-block is an assumption of the integration notes. CI took 2,074 s on a
-clean clone of release 1.7 and 1,683 s when its records landed, over its
-20-minute aim; the directed handshake test, with two designs simulated at
-RTL, took 236 s of the first.
+block is an assumption of the integration notes. CI took 1,762 s on a
+clean clone of commit ec4ff8c with an empty HOME (11 of 11 steps passed),
+over its 20-minute aim; the directed handshake test, with two designs
+simulated at RTL, took 202 s of it.
 
 ## The 1.2 GHz grade
 
