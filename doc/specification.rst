@@ -1012,7 +1012,7 @@ The top's grid runs M5 straps every 2.7 um and M7 straps every 10.8 um, M6
 and M8 pairs east to west every 5.4 um and 8 um, and the M9 straps of the
 supply pins every 25 um, with further M7 and M8 straps over the macro
 columns. The free rows at the bottom of the north strip, which hold the
-clock distribution and many repair buffers, lie up to 4.8 um below the
+clock distribution and many repair buffers, lie up to 5 um below the
 strip's first M6 pair and reach it over M5 alone, which sets the M5
 pitch.
 
