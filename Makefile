@@ -222,7 +222,7 @@ early-top: $(TOP_PNR_DIR)/4_place.odb $(MODULE_CORNER_LIBS)
 CI_DIR   := $(BUILD_DIR)/ci$(GRADE_SUFFIX)
 CI_STEPS := signoff-top signoff-module check-stage-module equivalence-module \
             early-module early-top check-floorplan check-floorplan-top \
-            signoff-grade-top signoff-grade-module handshake-stale
+            signoff-grade-top signoff-grade-module handshake-stale retry-count
 
 .PHONY: ci early early-module early-top signoff-top signoff-module check-stage-module check-stage-module-bad \
         signoff-grade-top signoff-grade-module

@@ -114,7 +114,7 @@ top_hold_causes and release_v1_5).
      - Outside active the top holds fab_in_ready high, takes config and
        discards data beats with a count. Leaving active flushes every lane's
        transmit state.
-     - bench runs ``silent`` and ``window``
+     - bench runs ``silent`` and ``window``, ``make retry-count``
      - passes
    * - R5
      - One die commanded active long before the other sends flits into the

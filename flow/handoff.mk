@@ -73,7 +73,7 @@ signoff-module-full: $(MODULE_GDS) $(MODULE_VIEW_LIBS) $(MODULE_NETLIST) $(BENCH
 signoff-top-full: signoff-module-full $(TOP_GDS) $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/$(TOP_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(TOP_LEVEL)
 
-own-checks: scan-shift reset-x reset-test-mode handshake-stale handshake-stale-bad check-targets flat-timing check-floorplan check-floorplan-top \
+own-checks: scan-shift reset-x reset-test-mode handshake-stale handshake-stale-bad retry-count retry-count-bad check-targets flat-timing check-floorplan check-floorplan-top \
             scan-capture scan-capture-bad scan-enable-timing top-cts-steps-bad spare-map merged-layout-bad
 
 signoff: signoff-top-full own-checks handoff

@@ -1,10 +1,11 @@
 # -----------------------------------------------------------------------------
-# checks.mk  Scan shift, reset, handshake and target checks
+# checks.mk  Scan shift, reset, handshake, retry and target checks
 # -----------------------------------------------------------------------------
 
 include tools/sim.mk
 include tests/scan_capture.mk
 include tests/reset_test_mode.mk
+include tests/retry_count.mk
 
 .PHONY: scan-shift scan-shift-module scan-shift-top scan-shift-bad \
         reset-x reset-x-module reset-x-top reset-x-bad handshake-stale handshake-stale-bad \

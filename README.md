@@ -61,8 +61,9 @@ Release 1.7 had added:
 passes.** One `make signoff` from a clean checkout of commit be0ad21 ran
 in 7,120 s with exit 0: SIGNOFF PASS at d2d_module (29 passed) and
 pibgorn_d2d (30 passed), check-targets 30 of 30, every other own check
-passed and the hand-off views written. One `make GRADE=1g2 signoff` from a
-clean checkout of commit fe2e7a6 gave SIGNOFF PASS at d2d_module_1g2 (29
+passed and the hand-off views written. The retry count test joined the
+own checks and CI after that run, with the RTL unchanged. One `make
+GRADE=1g2 signoff` from a clean checkout of commit fe2e7a6 gave SIGNOFF PASS at d2d_module_1g2 (29
 passed) and pibgorn_d2d_1g2 (30 passed), with check-targets 37 of 37
 (record [release_v1_7](runs/release_v1_7.rst)). The grade's layouts were
 not run again at this commit. Its settings now take the top's M5 and M8
@@ -150,8 +151,11 @@ netlist as shipped too slowly: one run of the shipped module netlist
 reached its 3,600 s limit in four of five simulations. No fix that needs a
 spare flip-flop on core_clk was drilled. The surviving mutant of the bench,
 reset_sync's test_mode branch, is killed by `make reset-test-mode` and by
-no bench run ([tb/README.rst](tb/README.rst), section 6). DRC runs on the
-windows that sign-off draws, not on the whole die. The bump map under the
+no bench run ([tb/README.rst](tb/README.rst), section 6). A retry counter
+that keeps its count across a reset or an exit from active passes every
+bench run as well; `make retry-count`, in CI and the own checks, fails 6
+of 6 episodes with it and passes 6 of 6 on the released RTL. DRC runs on
+the windows that sign-off draws, not on the whole die. The bump map under the
 block is an assumption of the integration notes. CI took 1,762 s on a
 clean clone of commit ec4ff8c with an empty HOME (11 of 11 steps passed),
 over its 20-minute aim; the directed handshake test, with two designs
@@ -221,7 +225,7 @@ says which tool runs each step. Murphi models need Debian's `rumur`.
 | `make gds-module`    | d2d_module routed, with its GDS                               |
 | `make gds-top`       | pibgorn_d2d routed, with its GDS holding the module's         |
 | `make final-timing-top` | the final timing of the top, one corner a session, as sign-off times it |
-| `make own-checks`    | scan shift and capture, scan_en timing, four-state reset, the test_mode reset test, the stale handshake test, targets, flat timing of the merged layout, floorplan checks, spare map and coverage, and the cases that must fail |
+| `make own-checks`    | scan shift and capture, scan_en timing, four-state reset, the test_mode reset test, the stale handshake test, the retry count test, targets, flat timing of the merged layout, floorplan checks, spare map and coverage, and the cases that must fail |
 | `make spare-map`     | each level's spare map and coverage report                    |
 | `make drill`, `make drill-signoff` | the ECO drill on spare buffers and its sign-off, outside `make signoff` |
 | `make handoff`       | the hand-off views in build/handoff                           |
