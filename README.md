@@ -156,10 +156,11 @@ that keeps its count across a reset or an exit from active passes every
 bench run as well; `make retry-count`, in CI and the own checks, fails 6
 of 6 episodes with it and passes 6 of 6 on the released RTL. DRC runs on
 the windows that sign-off draws, not on the whole die. The bump map under the
-block is an assumption of the integration notes. CI took 1,762 s on a
-clean clone of commit ec4ff8c with an empty HOME (11 of 11 steps passed),
-over its 20-minute aim; the directed handshake test, with two designs
-simulated at RTL, took 202 s of it.
+block is an assumption of the integration notes. CI took 1,168 s on a
+clean clone of commit 03f7bc3 with an empty HOME (12 of 12 steps passed),
+within its 20-minute aim; the directed handshake test, with two designs
+simulated at RTL, took 98 s of it and the retry count test 3 s. The same
+CI on commit ec4ff8c had taken 1,762 s on another machine.
 
 ## The 1.2 GHz grade
 
